@@ -1,0 +1,173 @@
+Cotabato-GRS interface
+======================
+
+This document gives what is seen at the ports and registers of
+``garble_resolver``, fully enough to verify the block from. The function
+behind it is in the specification (``doc/specification.rst``).
+
+Ports
+-----
+
+==========================  ===  =====  =========================================
+Port                        Dir  Clock  Function
+==========================  ===  =====  =========================================
+``clk``                     in   -      core clock, 160 MHz
+``pclk``                    in   -      APB clock, 50 MHz, asynchronous to clk
+``rst_n``                   in   -      core reset, active low
+``presetn``                 in   -      APB reset, active low
+``sample_valid``            in   clk    beat valid (no ready)
+``sample_first``            in   clk    beat 0 of a sample
+``sample_data[47:0]``       in   clk    two channels of 12-bit I and Q
+``event_in[127:0]``         in   clk    event bus from the front end
+``event_out[127:0]``        out  clk    event bus to the Mode S decoder
+``reply_tvalid``            out  clk    AXI4-Stream reply valid
+``reply_tready``            in   clk    AXI4-Stream reply ready
+``reply_tdata[63:0]``       out  clk    reply word
+``apb_paddr[11:0]``         in   pclk   byte address
+``apb_psel``                in   pclk
+``apb_penable``             in   pclk
+``apb_pwrite``              in   pclk
+``apb_pwdata[31:0]``        in   pclk
+``apb_prdata[31:0]``        out  pclk
+``apb_pready``              out  pclk
+``apb_pslverr``             out  pclk
+``scan_en``                 in   -      scan shift enable, 0 in function
+``test_mode``               in   -      test mode, 0 in function
+``scan_in[7:0]``            in   -      scan chain inputs
+``scan_out[7:0]``           out  -      scan chain outputs
+==========================  ===  =====  =========================================
+
+``scan_en`` and ``test_mode`` must be 0 in functional operation. The scan
+chains are stitched in the layout; in the RTL ``scan_out`` is 0.
+
+Event bus
+---------
+
+``event_out`` equals ``event_in`` delayed by exactly two ``clk`` cycles. The
+two stages have no reset, so the bus passes through whatever ``rst_n`` and
+``presetn`` do. After power-up the first two words are unknown.
+
+Sample stream
+-------------
+
+The stream has no ready. A beat is taken in every cycle with
+``sample_valid`` high, beat k carrying channels 2k and 2k+1 (I of channel 2k
+in bits 11:0, its Q in 23:12, I of channel 2k+1 in 35:24, its Q in 47:36).
+``sample_first`` marks beat 0. Alignment, gaps and errors follow the
+specification (Samples and the sample counter). While ``rst_n`` or its
+synchronized release is active, beats are dropped; the first beat with
+``sample_first`` after the release starts the first sample, even in the first
+cycle after the release.
+
+Replies
+-------
+
+Each reply is one 64-bit word (specification, Bracket decoder) in an
+AXI4-Stream transfer: ``reply_tdata`` is stable while ``reply_tvalid`` is
+high and ``reply_tready`` low, and ``reply_tvalid`` stays high until the
+transfer. Replies leave in bracket opening order. The reply FIFO holds 8
+words and four more brackets can wait behind it; a bracket found while four
+are held is lost and counted, so under long backpressure the replies that
+arrive are an in-order subsequence of those expected, and the count of lost
+ones is REPLIES_LOST. ``reply_tvalid`` is 0 while ``rst_n`` is active and in
+the first cycle after its synchronized release.
+
+APB
+---
+
+The slave follows APB (AMBA 3 with ``pready`` and ``pslverr``). Addresses are
+byte addresses; bits 1:0 are ignored. Configuration registers complete with
+``apb_pready`` high in the first access cycle. Counter reads hold
+``apb_pready`` low until the value arrives from the ``clk`` domain (at most
+12 ``pclk`` cycles).
+
+=======  ==================  ====  ===========  ========================================
+Offset   Name                Type  Reset        Function
+=======  ==================  ====  ===========  ========================================
+0x000    ID                  RO    see below    0x4752_0000 + 256 LANE_COUNT + 1
+0x004    DET_THRESHOLD       RW    0x0100000    bits 27:0, envelope threshold
+0x008    MATCH_FRACTION      RW    0xE666       bits 15:0, T in units of 2^-16
+0x00C    OVERLAP_FRACTION    RW    0x8000       bits 15:0, T_ov in units of 2^-16
+0x010    AGING_LIMIT         RW    0x040        bits 9:0, 64-sample units; writes
+                                                below 16 store 16
+0x014    TOLERANCE           RW    0x1          bits 1:0, samples
+0x018    STATUS              RO    0            bit 0: core out of reset; bit 1:
+                                                configuration load in progress
+0x100    SAMPLES             RC    0            ``now``, 24 bits
+0x104    PULSES_DETECTED     RC    0            leading edges
+0x108    PULSES_DROPPED      RC    0            pulses lost to a full ring
+0x10C    PULSES_DECIDED      RC    0            decisions
+0x110    PULSES_UNASSIGNED   RC    0            decisions with cl0 = 31
+0x114    OVERLAP_CLAIMS      RC    0            overlapped pulses that claimed a slot
+0x118    REPLIES_SENT        RC    0            reply transfers
+0x11C    REPLIES_LOST        RC    0            brackets lost to a full table
+0x120    ALIGN_ERRORS        RC    0            partial samples discarded
+=======  ==================  ====  ===========  ========================================
+
+RO and RW registers are in the ``pclk`` domain. RC (read, core) registers are
+32-bit wrapping counters in the ``clk`` domain, cleared by ``rst_n``; a read
+returns the value at some cycle between the start of the access and its
+completion. Unused bits read 0.
+
+Errors, each with ``apb_pslverr`` high in the completing cycle and no effect:
+
+* a write to an RO or RC register, or to an unmapped address (reads of an
+  unmapped address return 0);
+* a read of an RC register while the core is in reset, or when ``rst_n``
+  asserts before the value arrives (``apb_prdata`` is then 0).
+
+Requests on one resource
+------------------------
+
+==========================================  ==========================================
+Where requests meet                         Outcome
+==========================================  ==========================================
+APB write to a configuration register while  The shadow is loaded again after the load
+a shadow load is in progress                 in progress; the last written value wins.
+Counter read against the counter's update    The read returns the value before or after
+in the same cycle                            the update; either is correct.
+Attribute SRAM: detection write, assignment  One access a cycle; the assignment write
+write and decoder read in one cycle          goes first, then the detection write, then
+                                             the decoder read. They address different
+                                             entries, so the order does not change a
+                                             result.
+Signature SRAMs: detection write and issue   The write goes first; the prefetch reads
+prefetch                                     another entry a cycle later.
+Lane SRAM port                               Reads in cycles 0 to 31 of a window, the
+                                             pending write in 32 to 39; never both.
+==========================================  ==========================================
+
+Resets
+------
+
+``rst_n`` and ``presetn`` are asserted asynchronously and released through a
+two-stage synchronizer in their own domain. ``test_mode`` bypasses both
+synchronizers.
+
+=================  ==================================================================
+Reset              Effect
+=================  ==================================================================
+``rst_n`` alone    Clears the ``clk`` domain: sample alignment, ring, slots and
+                   centroid pointers, brackets, reply FIFO, counters and the active
+                   and shadow configuration. Centroid SRAM contents are not cleared;
+                   every slot is free after reset, so no old centroid is used. The
+                   event pipeline runs on. APB configuration accesses complete as
+                   usual; counter reads fail with ``apb_pslverr``. After the release
+                   the shadow is loaded from the configuration registers before the
+                   first pulse can issue.
+``presetn`` alone  Clears the configuration registers and the APB slave. An access
+                   in progress is abandoned (the master must not rely on it). After
+                   the release the shadow is loaded with the reset values, whatever
+                   the state of the handshake was. The core runs on with its active
+                   values until that load applies.
+both               Both of the above.
+=================  ==================================================================
+
+Minimum lengths: ``rst_n`` must stay low for at least 4 ``pclk`` periods
+(80 ns), and ``presetn`` for at least 4 ``pclk`` periods (80 ns). These cover
+the two-stage synchronizers of each domain and the two-stage
+synchronization of each handshake toggle on the far side, with one period of
+margin. No port accepts a transfer while the logic behind it is in reset: the
+sample port drops beats, the reply port holds ``reply_tvalid`` low, and APB
+counter reads fail. An APB access in the first ``pclk`` cycle after the
+synchronized release of ``presetn`` completes normally.

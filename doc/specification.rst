@@ -1,0 +1,295 @@
+Cotabato-GRS specification
+==========================
+
+Cotabato-GRS (``garble_resolver``) is the garble resolver of the remote
+receiver ASIC of an airport surface multilateration station. It takes the
+16-channel array samples, detects pulses, forms a spatial signature for each
+pulse, clusters pulses by direction of arrival in comparator lanes and decodes
+Mode A/C replies from the pulses of one cluster. Each reply leaves as a 64-bit
+word on an AXI4-Stream port. The block is one flat hard macro in IHP SG13G2
+with eleven SRAM macros, closed at 160 MHz.
+
+The ports, registers, resets and every ordering rule seen from outside are in
+the interface document (``doc/interface.rst``). This document defines the
+function, bit for bit, and the timing of every event that decides a result.
+The reference model in ``model/`` implements it.
+
+Clocks and timing of events
+---------------------------
+
+All logic except the APB slave runs on ``clk`` (6.25 ns). The APB slave and
+the configuration registers run on ``pclk`` (20 ns), asynchronous to ``clk``.
+A *cycle* below is a ``clk`` cycle, counted from the first cycle after the
+synchronized release of ``rst_n``.
+
+Samples and the sample counter
+------------------------------
+
+A beat is accepted in a cycle with ``sample_valid`` high. Beat k of a sample
+carries channels 2k and 2k+1. Within ``sample_data``, bits 11:0 are I of
+channel 2k, bits 23:12 its Q, bits 35:24 I of channel 2k+1 and bits 47:36 its
+Q, all two's complement.
+
+Alignment follows these rules:
+
+* An accepted beat with ``sample_first`` high is beat 0 of a new sample. A
+  partial sample in progress is discarded and counted as an alignment error.
+* An accepted beat with ``sample_first`` low is the next beat of the sample in
+  progress. With no sample in progress (before the first ``sample_first``
+  after reset, or after beat 7) the beat is discarded; such beats are not
+  counted.
+* The sample is complete when its beat 7 is accepted. Gaps (cycles with
+  ``sample_valid`` low) may fall anywhere and change nothing but timing.
+
+The sample counter ``now`` (24 bits, wrapping) is the number of complete
+samples since reset. It increments in the cycle after the cycle that accepts
+beat 7. The time stamp of a sample is the value of ``now`` before that
+increment, so the first sample after reset has time stamp 0. All times below
+are in samples (50 ns at 20 MS/s) unless they say cycles.
+
+Envelope and pulse detection
+----------------------------
+
+For sample n, the envelope is
+
+    E[n] = sum over the 16 channels of (I^2 + Q^2)
+
+as a 28-bit unsigned value (its maximum, 2^27, fits). E[-1] is 0 after reset.
+
+Sample n is a leading edge when all of these hold:
+
+* E[n] >= DET_THRESHOLD (the active value, see Configuration),
+* E[n] >= 2 E[n-1],
+* no leading edge lies in n-5 to n-1.
+
+A pulse is formed for every leading edge n from samples n+2 to n+5 (the flat
+top). Its attributes are:
+
+* time stamp ``ts`` = n;
+* amplitude = E[n+2] / 2^17, rounded to nearest even and saturated to 11 bits;
+* overlap flag, set when some m in n+2 to n+5 has E[m] >= 2 E[m-1] or
+  2 E[m] < E[m-1] (a second pulse starts or one ends inside the flat top);
+* signature: for each channel c and component (I, Q), the element
+
+      s = sat12( rne( (x[n+2] + x[n+3] + x[n+4] + x[n+5]) / 4 ) )
+
+  where rne is rounding to nearest with ties to even, and sat12 saturates to
+  -2048 to 2047.
+
+A second leading edge cannot occur inside the flat top, because of the
+five-sample blanking; a pulse that starts there marks the earlier pulse as
+overlapped and is not detected on its own.
+
+The signature is 16 complex elements of 12-bit I and Q, 384 bits. Element e
+occupies bits 24e+11 to 24e (I) and 24e+23 to 24e+12 (Q). Element pair p
+(p = 0 to 7) is elements 2p and 2p+1, bits 48p+47 to 48p.
+
+A pulse is ready for the ring in the third cycle after the cycle that accepts
+beat 7 of sample n+5 (cycle A+3 for acceptance in cycle A). Every pulse of
+time stamp n is therefore in the ring, or dropped, before ``now`` reaches n+7.
+This bound is called DET_LAG = 7.
+
+Pulse ring
+----------
+
+The ring holds 256 pulses in arrival order. Entry i holds the signature of a
+pulse in address i of the six 256x64 signature SRAMs (SRAM j holds element
+pairs bits 64j+63 to 64j of the 384-bit signature) and its attribute word in
+address i of the 256x48 attribute SRAM.
+
+Attribute word:
+
+=========  ========  =========================================================
+Bits       Field     Meaning
+=========  ========  =========================================================
+23:0       ts        time stamp
+34:24      amp       amplitude
+35         ovl       overlap flag
+36         gap       first pulse stored after one or more dropped pulses
+41:37      cl0       first cluster, 31 for none
+46:42      cl1       second cluster, 31 for none
+47         decided   the assignment has written cl0 and cl1
+=========  ========  =========================================================
+
+Detection writes the whole word with cl0 = cl1 = 31 and ``decided`` clear.
+The assignment writes bits 47:37 alone, with the SRAM's bit mask.
+
+Pointers (8-bit index, 9-bit count): the write pointer, the issue pointer,
+the decoder pointer and the retire pointer, in that order from newest to
+oldest. The ring is full when it holds 256 entries, counting from the retire
+pointer. A pulse that finds the ring full is dropped and counted
+(PULSES_DROPPED), and the next stored pulse has ``gap`` set.
+
+Issue windows
+-------------
+
+The issue unit takes pulses in ring order. A stored pulse can issue from the
+fourth cycle after its ring write (the write in cycle W, the issue no earlier
+than W+4), and no earlier than 50 cycles after the previous issue. When both
+hold it issues at once, so with pulses waiting one issues every 50 cycles.
+
+The issue cycle is cycle 0 of the pulse's window. In cycles 0 to 31 every
+lane reads its centroid SRAM, beat b reading word 8(b/8) + (b mod 8), which is
+element pair b mod 8 of slot b/8. In cycles 32 to 39 the lane that holds the
+pending update (below) writes its eight words. Cycles 40 to 49 are idle on the
+lane port.
+
+The issue unit broadcasts two 48-bit slices each beat: element pair b mod 8
+of the current pulse's signature and of the previous issued pulse's
+signature (zero before the first issue after reset).
+
+The decision of the pulse is registered in cycle D = 48 of its window,
+exactly, for every pulse. The next window cannot open before cycle 50.
+
+Centroids and the pending update
+--------------------------------
+
+Each lane holds four slots (centroids), slot k of lane l being cluster
+4l + k. A centroid element is 16-bit I and 16-bit Q, two's complement,
+representing 16 times a signature element. A 64-bit SRAM word holds two
+elements: bits 15:0 I and 31:16 Q of the even element, bits 47:32 and 63:48
+of the odd one.
+
+A pending update, left by the decision of the previous pulse, names one slot
+and is one of:
+
+* *move*: c' = c + rne((16 r - c) / 8), saturated to 16 bits, per component,
+  where r is the previous pulse's signature rotated by q quarter turns, q
+  being the quadrant kept with the update;
+* *claim*: c' = 16 s of the previous pulse's signature (no rotation), in place
+  of the read data;
+* none.
+
+Rotation by q quarter turns maps (I, Q) to (I, Q), (-Q, I), (-I, -Q) and
+(Q, -I) for q = 0, 1, 2, 3. The product 16 r is formed exactly (a negated
+-2048 is 2048) before the difference.
+
+During the window, every slot is compared as c' (the read data with the
+pending update applied to its slot, or unchanged for other slots). The lane
+that owns the pending slot holds the eight words of c' and writes them back
+in cycles 32 to 39.
+
+Comparison
+----------
+
+For the current pulse's signature s and a slot's c', over the 16 elements:
+
+* inner product z = sum of conj(s) c', so Re z = sum (sI cI + sQ cQ) and
+  Im z = sum (sI cQ - sQ cI), exact in 33 bits each;
+* P = (Re z)^2 + (Im z)^2, exact in 66 bits;
+* |s|^2 = sum (sI^2 + sQ^2), 28 bits; |c'|^2 = sum (cI^2 + cQ^2), 36 bits;
+* Q = (T |s|^2) |c'|^2, exact in 80 bits, with T the active MATCH_FRACTION,
+  or OVERLAP_FRACTION for a pulse with the overlap flag. T |s|^2 is formed
+  once per pulse by the issue unit;
+* match = slot valid, |s|^2 > 0, |c'|^2 > 0, and P 2^16 >= Q;
+* score = L(P) - L(|c'|^2), 20 bits signed.
+
+The logarithm L(x) for x > 0, in units of 2^-12: let e be the position of the
+leading one of x, and m18 the 18 bits below it (zeros appended where x has
+fewer). With i = m18[17:12] and f = m18[11:0],
+
+    L(x) = 4096 e + G[i] + rne( (G[i+1] - G[i]) f / 4096 )
+
+where G[i] = rne(4096 log2(1 + i/64)) for i = 0 to 64 (G[0] = 0,
+G[64] = 4096). The table is in ``model/grs_model/logtable.py`` and
+``rtl/log2_table.sv`` and is generated by ``model/gen_logtable.py``. The
+error of L is below 0.0003 in log2, so two matching centroids whose
+normalized correlations differ by 0.1% rank correctly.
+
+Quadrant of z, kept for a move: q = 0 if |Re z| >= |Im z| and Re z >= 0;
+q = 2 if |Re z| >= |Im z| and Re z < 0; otherwise q = 1 if Im z > 0, and
+q = 3 if Im z < 0. Rotating r by q aligns the update with the carrier phase
+of the centroid, so replies of unrelated carrier phase reinforce the centroid.
+
+Decision
+--------
+
+The best match is the matching slot with the highest score, the lowest
+cluster number on a tie. For a pulse with the overlap flag, the second match
+is the best of the remaining matching slots by the same rule.
+
+* With a best match: cl0 = best; cl1 = second match for an overlapped pulse,
+  else 31. The pending update for the next window is a move of the best slot
+  with the quadrant of its z. The best slot's age and, if any, the second
+  slot's age are reset to 0.
+* With no match and |s|^2 > 0: the pulse claims the lowest free slot: cl0 =
+  that slot, cl1 = 31, the pending update is a claim of it, the slot becomes
+  claimed with age 0. An overlapped pulse that claims is counted
+  (OVERLAP_CLAIMS).
+* With no match and no free slot, or with |s|^2 = 0: cl0 = cl1 = 31, no
+  update, counted (PULSES_UNASSIGNED).
+
+Every decision is counted (PULSES_DECIDED) and written to the pulse's
+attribute word, after which the decoder may use it.
+
+Slots and aging: a slot is valid when it has been claimed since reset and its
+age is below the active AGING_LIMIT, and free otherwise. Each slot's age
+counts the 64-sample ticks (cycles in which ``now`` increments to a multiple
+of 64) since it was claimed or joined, saturating at 1023. The valid and free
+states used by a window are those of its cycle 0.
+
+Bracket decoder
+---------------
+
+The decoder takes decided pulses in ring order. For a pulse P of time stamp
+t, for cl0 and then cl1 of P, where that cluster k is not 31:
+
+1. F1 search. F1 is the earliest ring entry before P that belongs to k (cl0
+   or cl1 equal to k), with ts in t - 406 - tol to t - 406 + tol (tol the
+   active TOLERANCE) and, where cluster k has a previous-bracket record r,
+   ts > r + tol. With no such entry, nothing further happens for k.
+2. The record of k becomes r = ts(F1) + 493.
+3. A bracket opens with F1, F2 = P and cluster k, if fewer than four brackets
+   are held; otherwise it is lost and counted (REPLIES_LOST).
+4. Code positions. With t1 = ts(F1), position j (1 to 13) is set when an
+   entry strictly between F1 and P belongs to k with ts within tol of
+   t1 + 29 j. Positions 1 to 13 are C1, A1, C2, A2, C4, A4, X, B1, D1, B2,
+   D2, B4, D4.
+5. SPI. The bracket settles when ``now`` - (t1 + 493 + tol) >= DET_LAG and
+   no undecided entry has ts <= t1 + 493 + tol. SPI is then set when an entry
+   after P belongs to k with ts within tol of t1 + 493.
+
+The incomplete flag is set when an entry with ts in t1 + 1 to t1 + 493 + tol
+has ``gap`` set or is decided with cl0 = 31. The framing-overlap flag is set
+when F1 or F2 has ``ovl``; the code-overlap flag when an entry counted for a
+code position or SPI has ``ovl``.
+
+Brackets leave in the order in which they opened, each as soon as it and all
+older ones have settled and the reply FIFO (8 words) has room.
+
+Reply word:
+
+=========  ==========  ====================================================
+Bits       Field       Meaning
+=========  ==========  ====================================================
+23:0       f1_ts       time stamp of F1
+35:24      code        A4 A2 A1 B4 B2 B1 C4 C2 C1 D4 D2 D1, bit 35 first
+36         spi         SPI present
+37         x           X position present
+42:38      cluster     cluster k
+43         frame_ovl   F1 or F2 overlapped
+44         code_ovl    a code or SPI pulse overlapped
+45         incomplete  a gap or unassigned pulse lies inside the bracket
+56:46      f1_amp      amplitude of F1
+63:57      zero
+=========  ==========  ====================================================
+
+Retiring entries. The oldest entry is retired when the decoder has passed it,
+no unsettled bracket has its F2 at or before it, and its age against the
+reference exceeds 406 + tol, where the reference is the time stamp of the
+oldest entry that the decoder has not taken, or ``now`` - DET_LAG when there
+is none. Because entries are retired by time even without new pulses, and the
+decoder never waits for the reply port, every time stamp compared is within
+2^22 samples of the other, and all comparisons are exact modulo 2^24.
+
+Configuration
+-------------
+
+The configuration registers live in the ``pclk`` domain. The ``clk`` domain
+keeps a shadow copy, loaded as one set through a toggle handshake after every
+APB write to a configuration register, after every release of ``rst_n`` and
+after every release of ``presetn``. A loaded shadow is applied to the active
+copy at the first cycle that is either cycle 0 of a window, or a cycle in
+which ``now`` increments while no window is open. A pulse issued in the
+applying cycle uses the new fractions. The detection, aging and decoder use
+the active values from the cycle after it.
