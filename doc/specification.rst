@@ -78,7 +78,11 @@ top). Its attributes are:
 
 A second leading edge cannot occur inside the flat top, because of the
 five-sample blanking; a pulse that starts there marks the earlier pulse as
-overlapped and is not detected on its own.
+overlapped and is not detected on its own. The blanking limits detection to
+one pulse every six samples (48 cycles), just above the issue rate of one
+pulse every 50 cycles, so pulses wait only in dense trains. The edge test of
+sample n uses the DET_THRESHOLD active in the cycle in which ``now``
+increments for sample n.
 
 The signature is 16 complex elements of 12-bit I and Q, 384 bits. Element e
 occupies bits 24e+11 to 24e (I) and 24e+23 to 24e+12 (Q). Element pair p
@@ -225,8 +229,11 @@ attribute word, after which the decoder may use it.
 Slots and aging: a slot is valid when it has been claimed since reset and its
 age is below the active AGING_LIMIT, and free otherwise. Each slot's age
 counts the 64-sample ticks (cycles in which ``now`` increments to a multiple
-of 64) since it was claimed or joined, saturating at 1023. The valid and free
-states used by a window are those of its cycle 0.
+of 64) since it was claimed or joined, saturating at 1023; a reset to 0 and a
+tick in the same cycle leave 0. The valid and free states used by a window
+are those at the start of its cycle 0, before that cycle's tick and before an
+AGING_LIMIT applied in it. L(0) is taken as 0 (it is reached only with
+T = 0).
 
 Bracket decoder
 ---------------
@@ -249,10 +256,17 @@ t, for cl0 and then cl1 of P, where that cluster k is not 31:
    no undecided entry has ts <= t1 + 493 + tol. SPI is then set when an entry
    after P belongs to k with ts within tol of t1 + 493.
 
-The incomplete flag is set when an entry with ts in t1 + 1 to t1 + 493 + tol
-has ``gap`` set or is decided with cl0 = 31. The framing-overlap flag is set
-when F1 or F2 has ``ovl``; the code-overlap flag when an entry counted for a
-code position or SPI has ``ovl``.
+The incomplete flag is set when an entry after F1 and up to the end of the
+SPI window has ``gap`` set or is decided with cl0 = 31. The entries from F1 to
+F2 are judged when the bracket opens (they may retire before it settles), the
+entries after F2 when it settles. The framing-overlap flag is set when F1 or
+F2 has ``ovl``; the code-overlap flag when an entry counted for a code
+position or SPI has ``ovl``.
+
+A bracket lost at step 3 still updates the record at step 2. Settled brackets
+that wait for the FIFO count as held. The decoder takes a decided pulse within
+32 cycles of its decision; the exact cycle changes nothing but the moment an
+entry retires, which matters only to a pulse that meets a full ring.
 
 Brackets leave in the order in which they opened, each as soon as it and all
 older ones have settled and the reply FIFO (8 words) has room.
@@ -278,9 +292,12 @@ Retiring entries. The oldest entry is retired when the decoder has passed it,
 no unsettled bracket has its F2 at or before it, and its age against the
 reference exceeds 406 + tol, where the reference is the time stamp of the
 oldest entry that the decoder has not taken, or ``now`` - DET_LAG when there
-is none. Because entries are retired by time even without new pulses, and the
-decoder never waits for the reply port, every time stamp compared is within
-2^22 samples of the other, and all comparisons are exact modulo 2^24.
+is none. The record of a cluster is cleared in the same way once the reference
+exceeds r + 406 + 2 tol, after which no F1 candidate can lie at or before
+r + tol, so clearing it changes no result. Because entries and records are
+retired by time even without new pulses, and the decoder never waits for the
+reply port, every time stamp compared is within 2^22 samples of the other,
+and all comparisons are exact modulo 2^24.
 
 Configuration
 -------------
