@@ -1,4 +1,4 @@
 from .config import PRESETN, RESET, Configuration, from_words
-from .core import COUNTERS, Core, run
+from .core import COUNTERS, LANE_COUNT, Core, run
 
-__all__ = ["COUNTERS", "Configuration", "Core", "PRESETN", "RESET", "from_words", "run"]
+__all__ = ["COUNTERS", "Configuration", "LANE_COUNT", "Core", "PRESETN", "RESET", "from_words", "run"]

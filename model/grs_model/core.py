@@ -26,8 +26,12 @@ def decode_beat(beat):
     return beat
 
 
+# lanes of the block as built; the specification's unit table gives the reason
+LANE_COUNT = 3
+
+
 class Core:
-    def __init__(self, registers, events=(), lane_count=4, ts_bits=24, ring_size=256,
+    def __init__(self, registers, events=(), lane_count=LANE_COUNT, ts_bits=24, ring_size=256,
                  decoder_delay=0):
         self.ts_bits = ts_bits
         self.decoder_delay = decoder_delay
@@ -174,7 +178,7 @@ class Core:
         return [value & 0xFFFFFFFF for value in values]
 
 
-def run(beats, registers, events=(), lane_count=4, ts_bits=24, ring_size=256, decoder_delay=0,
+def run(beats, registers, events=(), lane_count=LANE_COUNT, ts_bits=24, ring_size=256, decoder_delay=0,
         drain_limit=100000):
     """Traffic of one beat per cycle; returns the replies in order and the counters after the drain."""
     core = Core(registers, events, lane_count, ts_bits, ring_size, decoder_delay)
