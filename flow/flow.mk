@@ -1,0 +1,77 @@
+DESIGN = garble_resolver
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SYNTH_DIR = build/synth
+FLOW_DIR = build/flow
+NETLIST = $(SYNTH_DIR)/$(DESIGN).v
+FLOW_STAGES = floorplan macros pins scan pdn global_place repair detail_place
+
+export FLOW_BUILD = $(FLOW_DIR)
+export NETLIST
+
+.PHONY: synth place $(FLOW_STAGES) check_floorplan check_floorplan_test FORCE
+FORCE:
+
+# Stamps hold a hash of their inputs' contents and are rewritten only when that hash changes,
+# so a stage reruns on a changed input and never on a touched one.
+define content_stamp
+	@mkdir -p $(dir $@)
+	@sha256sum $(filter-out FORCE,$^) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# synthesis
+$(SYNTH_DIR)/synth.sum: design.json $(RTL_FILES) tools/synth.tcl tools/tools.mk constraints/func.sdc FORCE
+	$(content_stamp)
+
+$(NETLIST): $(SYNTH_DIR)/synth.sum
+	rm -f $@
+	$(SYNTHESIS) $(SYNTH_DIR) constraints/func.sdc $(DESIGN) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1
+
+synth: $(NETLIST)
+
+# layout stages, each from the database of the one before
+FLOW_COMMON = flow/open.tcl flow/settings.tcl constraints/func.sdc tools/tools.mk
+
+$(FLOW_DIR)/floorplan.sum: flow/floorplan.tcl $(FLOW_COMMON) $(SYNTH_DIR)/synth.sum FORCE
+	$(content_stamp)
+$(FLOW_DIR)/macros.sum: flow/macros.tcl $(FLOW_COMMON) $(FLOW_DIR)/floorplan.sum FORCE
+	$(content_stamp)
+$(FLOW_DIR)/pins.sum: flow/pins.tcl $(FLOW_COMMON) $(FLOW_DIR)/macros.sum FORCE
+	$(content_stamp)
+$(FLOW_DIR)/scan.sum: flow/scan_swap.tcl $(FLOW_COMMON) $(FLOW_DIR)/pins.sum FORCE
+	$(content_stamp)
+$(FLOW_DIR)/pdn.sum: flow/pdn.tcl $(FLOW_COMMON) $(FLOW_DIR)/scan.sum FORCE
+	$(content_stamp)
+$(FLOW_DIR)/global_place.sum: flow/global_place.tcl flow/scan_stitch.tcl $(FLOW_COMMON) $(FLOW_DIR)/pdn.sum FORCE
+	$(content_stamp)
+$(FLOW_DIR)/repair.sum: flow/repair.tcl $(FLOW_COMMON) $(FLOW_DIR)/global_place.sum FORCE
+	$(content_stamp)
+$(FLOW_DIR)/detail_place.sum: flow/detail_place.tcl flow/regions.tcl $(FLOW_COMMON) $(FLOW_DIR)/repair.sum FORCE
+	$(content_stamp)
+
+$(FLOW_DIR)/floorplan.odb: $(FLOW_DIR)/floorplan.sum | $(NETLIST)
+$(FLOW_DIR)/macros.odb: $(FLOW_DIR)/macros.sum | $(FLOW_DIR)/floorplan.odb
+$(FLOW_DIR)/pins.odb: $(FLOW_DIR)/pins.sum | $(FLOW_DIR)/macros.odb
+$(FLOW_DIR)/scan.odb: $(FLOW_DIR)/scan.sum | $(FLOW_DIR)/pins.odb
+$(FLOW_DIR)/pdn.odb: $(FLOW_DIR)/pdn.sum | $(FLOW_DIR)/scan.odb
+$(FLOW_DIR)/global_place.odb: $(FLOW_DIR)/global_place.sum | $(FLOW_DIR)/pdn.odb
+$(FLOW_DIR)/repair.odb: $(FLOW_DIR)/repair.sum | $(FLOW_DIR)/global_place.odb
+$(FLOW_DIR)/detail_place.odb: $(FLOW_DIR)/detail_place.sum | $(FLOW_DIR)/repair.odb
+
+STAGE_SCRIPT_scan = flow/scan_swap.tcl
+$(FLOW_DIR)/%.odb:
+	@mkdir -p $(FLOW_DIR)/logs
+	rm -f $@
+	$(LAYOUT) $(or $(STAGE_SCRIPT_$*),flow/$*.tcl) > $(FLOW_DIR)/logs/$*.log 2>&1
+
+$(FLOW_STAGES): %: $(FLOW_DIR)/%.odb
+
+place: detail_place
+
+# floorplan and scan targets of the placed design
+check_floorplan: detail_place
+	python3 scripts/check_floorplan.py $(FLOW_DIR)/placed.def --settings flow/settings.tcl
+
+# the check refuses a placed DEF with a west pin moved to the east edge
+check_floorplan_test: detail_place
+	sh tests/check_floorplan_bad_pin.sh $(FLOW_DIR)/placed.def

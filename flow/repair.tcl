@@ -1,0 +1,18 @@
+set previous_stage global_place
+source flow/open.tcl
+
+estimate_parasitics -placement
+
+# ports
+buffer_ports -inputs
+
+# slew, load, fanout and long wires
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+
+# setup before the tree, against ideal clocks
+repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
+
+report_worst_slack -max -digits 3
+report_tns -max -digits 3
+
+write_db $build_dir/repair.odb
