@@ -1,0 +1,40 @@
+# garble_resolver: make builds every result from the committed files
+.DEFAULT_GOAL := all
+
+include tools/tools.mk
+include flow/flow.mk
+-include tools/eqcheck.mk
+
+SIGNOFF_CONFIG = signoff/garble_resolver.toml
+MODEL_PYTHON = python3
+
+.PHONY: all ci test model-test cases bench units function early signoff
+
+all: model-test bench place check_floorplan
+
+# reference model and its generated cases
+model-test:
+	cd model && $(MODEL_PYTHON) -m pytest -q
+
+cases:
+	cd model && $(MODEL_PYTHON) gen_cases.py
+
+# testbench in both simulators, and the unit testbenches
+bench:
+	tb/run_bench.sh
+
+units:
+	tests/unit/run_cluster_engine.sh
+	tests/unit/run_rest_units.sh
+
+# sign-off groups that need only the sources
+function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/function
+
+# constraints and placement legality of the placed design
+early: detail_place
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/placed.def --out build/signoff/early
+
+# everything that continuous integration holds a landing to
+ci: model-test function place check_floorplan check_floorplan_test early eqcheck
+test: ci

@@ -1,0 +1,168 @@
+Plan review
+===========
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, and again from the plan and requirements alone in
+a second pass. Each row gives the failing case, its severity, the fix taken
+into the specification (or the reason for none) and the test or run that
+covers it. A row whose test or run does not exist yet says *open*.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - O1
+     - Two equal-power replies overlap with steering vectors of
+       cross-correlation 0.1; the mixture correlates 0.34 to 0.66 with
+       either centroid and matches neither at T = 0.9.
+     - high
+     - Second fraction T_ov for pulses with the overlap flag; an overlapped
+       pulse joins the best and the second match; overlapped claims are
+       counted.
+     - bench run ``overlap``
+   * - O2
+     - One bracket open at a time for 680 cycles while replies complete every
+       400 cycles; the decoder falls behind and the ring overflows.
+     - high
+     - Four brackets held in opening order; the search goes on while they
+       wait.
+     - bench run ``workload`` checks every expected reply
+   * - O3
+     - A six-bit logarithm ranked |c_B|^2 = 55,115,156,331 (correlation 0.95)
+       above |c_A|^2 = 65,568,857,409 (0.99).
+     - medium
+     - Score L(P) - L(|c|^2) with a 12-bit fraction (see also S5).
+     - model unit test ``test_review_o3``
+   * - O4
+     - C2 and SPI lie 406 samples apart and framed a phantom reply.
+     - medium
+     - A new F1 of a cluster must lie after the previous bracket's SPI
+       window.
+     - bench run ``codes``; model unit test ``test_phantom_c2_spi``
+   * - O5
+     - Detection wrote three fields, so a wrapped entry showed its former
+       occupant's clusters and decided flag.
+     - medium
+     - Detection writes the whole attribute word, clusters 31, decided
+       clear.
+     - bench run ``workload`` (over 256 pulses)
+   * - L1
+     - Time stamps compared across the 24-bit wrap after a long reply stall
+       or quiet gap.
+     - high
+     - Per-slot age counters; SPI settled from the sample counter and the
+       oldest undecided entry; entries retired by time; the decoder never
+       waits for the reply port.
+     - bracket decoder unit test with a narrow time stamp; bench runs
+       ``backpressure`` and ``aging``
+   * - L2
+     - Dropped pulses gave wrong codes with no flag.
+     - medium
+     - Gap flag on the first pulse after a drop; incomplete flag in the
+       reply.
+     - bench run ``ring_full``
+   * - L3
+     - A write of T from 0x7FFF to 0x8000 could be captured as any mix of
+       bits.
+     - medium
+     - Shadow loaded by one toggle handshake and applied at an apply point.
+     - bench runs ``config_change`` and ``reset_both``
+   * - L4
+     - A core reset cut the event bus and lost the first ``sample_first``.
+     - medium
+     - Event stages without reset; the first ``sample_first`` after the
+       release starts the first sample.
+     - bench run ``reset_core``
+   * - L5
+     - A zero signature matched every slot; T = 0 ranked by raw P.
+     - medium
+     - Zero norms neither match nor claim; the score does not use T.
+     - bench run ``corner_values``; model unit tests
+   * - B1
+     - Regions did not follow the unit areas (back end 92% full).
+     - high
+     - Region widths from the unit areas.
+     - first placement run, region density report
+   * - B2
+     - 50 um SRAM register channels held 93 of 278 flops.
+     - medium
+     - 90 um channels between facing pin edges.
+     - first placement run
+   * - B3
+     - A fixed multiply-accumulate split left 3 ns of slack in some lane
+       stages and none in the score stage.
+     - high
+     - Stage cuts set from synthesis stage delays, D kept at 48.
+     - stage balance report on placed timing; routed timing *open*
+   * - B4
+     - The cell ceiling is twice the plan.
+     - medium
+     - Not adopted: the ceiling allows for synthesis settings. LANE_COUNT set
+       nearest 105,000 instances at the first synthesis.
+     - first synthesis run; sign-off memory *open*
+   * - B5
+     - SRAM input hold fails at the slow corner with a 0.5 ns early clock.
+     - medium
+     - SRAM clock pins 1.0 ns ahead of the register tree.
+     - *open*: hold on every SRAM pin after the clock tree
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A threshold raised to mute the block is never lowered again, because
+       configuration applied only at cycle 0 of a window.
+     - high
+     - A loaded shadow also applies at a sample boundary while no window is
+       open.
+     - bench run ``config_change``; model unit test
+   * - S2
+     - The centroid update ignored carrier phase, so replies of opposite
+       phase cancelled their own centroid.
+     - high
+     - The quadrant of the winning inner product rotates the previous
+       signature before the update.
+     - bench run ``phase``; model unit test
+   * - S3
+     - SPI settled before its pulse could be in the ring or decided.
+     - high
+     - Settle only once the sample counter has passed the SPI window plus
+       DET_LAG and no undecided entry lies at or before it.
+     - model unit test ``test_spi_settling``; bench run ``codes``
+   * - S4
+     - In quiet traffic 256 entries span more than 2^23 samples and the
+       framing search compares across the wrap.
+     - high
+     - Entries and previous-bracket records retired by time, even without
+       new pulses.
+     - bracket decoder unit test with a narrow time stamp; model unit test
+   * - S5
+     - A 64-entry table without interpolation has 0.0035 of error and picks
+       the wrong best match.
+     - medium
+     - 65 entries with linear interpolation; error below 0.0003.
+     - model unit test ``test_log_table_case``
+   * - S6
+     - After ``presetn`` alone the core's configuration depended on the
+       toggle state.
+     - medium
+     - The shadow is loaded after every release of ``presetn``, starting
+       from the synchronized acknowledge.
+     - bench run ``reset_apb``
