@@ -89,7 +89,12 @@ occupies bits 24e+11 to 24e (I) and 24e+23 to 24e+12 (Q). Element pair p
 (p = 0 to 7) is elements 2p and 2p+1, bits 48p+47 to 48p.
 
 A pulse is ready for the ring in the third cycle after the cycle that accepts
-beat 7 of sample n+5 (cycle A+3 for acceptance in cycle A). Every pulse of
+beat 7 of sample n+5 (cycle A+3 for acceptance in cycle A). Its signature is
+written in that cycle W = A+3 and its attribute word in W+3 (a cycle later
+when the assignment write takes the port); the pulse cannot issue before its
+attribute word is written. Neither the signature nor the amplitude needs
+saturation logic, because four rounded 12-bit samples divided by 4 and
+E <= 2^27 stay within range. Every pulse of
 time stamp n is therefore in the ring, or dropped, before ``now`` reaches n+7.
 This bound is called DET_LAG = 7.
 
@@ -268,6 +273,11 @@ that wait for the FIFO count as held. The decoder takes a decided pulse within
 32 cycles of its decision; the exact cycle changes nothing but the moment an
 entry retires, which matters only to a pulse that meets a full ring.
 
+A bracket also waits until the decoder has taken every entry with ts up to
+t1 + 493 + tol, which delays settling by the decoder's lag only. The F2
+pulse's own ``gap`` flag sets the incomplete flag, and X counts as a code
+position for the code-overlap flag.
+
 Brackets leave in the order in which they opened, each as soon as it and all
 older ones have settled and the reply FIFO (8 words) has room.
 
@@ -292,9 +302,9 @@ Retiring entries. The oldest entry is retired when the decoder has passed it,
 no unsettled bracket has its F2 at or before it, and its age against the
 reference exceeds 406 + tol, where the reference is the time stamp of the
 oldest entry that the decoder has not taken, or ``now`` - DET_LAG when there
-is none. The record of a cluster is cleared in the same way once the reference
-exceeds r + 406 + 2 tol, after which no F1 candidate can lie at or before
-r + tol, so clearing it changes no result. Because entries and records are
+is none. A sweep over the clusters clears a record once ``now`` - r reaches 2^22
+samples. By then no F1 candidate can lie at or before r + tol, so clearing it
+changes no result, and no record is compared across the wrap. Because entries and records are
 retired by time even without new pulses, and the decoder never waits for the
 reply port, every time stamp compared is within 2^22 samples of the other,
 and all comparisons are exact modulo 2^24.
@@ -309,4 +319,139 @@ after every release of ``presetn``. A loaded shadow is applied to the active
 copy at the first cycle that is either cycle 0 of a window, or a cycle in
 which ``now`` increments while no window is open. A pulse issued in the
 applying cycle uses the new fractions. The detection, aging and decoder use
-the active values from the cycle after it.
+the active values from the cycle after it. "``now`` increments" means the
+cycle in which the new value of ``now`` is first visible (A+1 for beat 7
+accepted in cycle A); the aging tick uses the same cycle. A release of
+``rst_n`` returns the active and shadow copies to the register reset values
+until the reload arrives.
+
+Counter reads use a four-phase handshake (request and acknowledge levels,
+each through a two-stage synchronizer); the counter value is captured into a
+holding register that is stable while the acknowledge is high. A level that
+resets to 0 cannot be faked by a core reset, as a toggle could be.
+
+Units and size
+--------------
+
+============================  ==============  ============  =================
+Module                        Function        Planned cells Synthesized cells
+============================  ==============  ============  =================
+``sample_ingest``             alignment, now  1,000         254
+``envelope_detector``         envelope, edges 4,000         2,650
+``signature_builder``         flat-top sums   5,000         4,479
+``pulse_list``                ring, prefetch  4,000         2,254
+``issue_unit``                windows, norm   5,000         8,194
+``comparator_lane`` (each)    one lane        17,500        25,454
+``assignment_unit``           slots, decision 5,000         2,608
+``attribute_store``           attribute SRAM  1,500         381
+``bracket_decoder``           framing, codes  5,000         10,749
+``reply_output``              FIFO, stream    1,000         1,968
+``apb_registers``             APB, shadow     3,500         1,570
+``core_counters``             counters        (in APB)      920
+``event_pipeline``            event stages    400           256
+============================  ==============  ============  =================
+
+The synthesized counts come from synthesis of each module alone at the slow
+corner (the assignment unit with four lanes); flat synthesis of the whole
+block shares some logic, so its totals are lower than the sum. The lane is
+45% over the plan, mainly in the per-beat products, the 512-bit write-back
+buffer and the P and Q multipliers, which are shared between two passes.
+
+``LANE_COUNT`` is set from the first synthesis of the whole block, to the
+value in its range nearest the planned 105,000 instances:
+
+==========  ==========  ==========  ==============================
+LANE_COUNT  Cells       Registers   Cell and macro area (um2)
+==========  ==========  ==========  ==============================
+2           79,125      10,407      1,900,470
+**3**       **106,016** **12,601**  **2,295,477**
+4           134,622     15,153      2,721,819
+5           161,852     17,027      3,102,240
+==========  ==========  ==========  ==============================
+
+The block is built with three lanes: 12 tracked directions and ten SRAM
+macros (6 + 1 + 3). Cluster numbers run from 0 to 11, and the ID register
+reads 0x4752_0301.
+
+Memories
+--------
+
+=================================  =====  ================  ===========================
+Macro                              Count  Size (um)         Use
+=================================  =====  ================  ===========================
+RM_IHPSG13_1P_256x64_c2_bm_bist    6      784.48 x 118.78   pulse signatures
+RM_IHPSG13_1P_256x48_c2_bm_bist    1      596.48 x 118.78   pulse attributes
+RM_IHPSG13_1P_64x64_c2_bm_bist     3      784.48 x 64.36    centroids, one per lane
+=================================  =====  ================  ===========================
+
+The ten macros take 781,400 um2. Clock to read data is 5.0 to 5.6 ns at the
+slow corner, so every read data pin goes straight into a read register at the
+pins, and the SRAM clock pins are clocked 1.0 ns ahead of the register tree
+(0.8 to 1.2 ns at the slow corner, at least 0.2 ns at the fast corner). The
+lead gives the read path its slack and the data and address pins the 1.05 ns
+of hold that they need at the slow corner. Before the tree is built the
+constraints model the lead as a latency of -1.0 ns on the SRAM clock pins.
+BIST inputs are tied off and A_DLY is tied to 1.
+
+Floorplan
+---------
+
+The outline follows from the placed cell area and the macro area at 62%
+utilization and 1.6:1:
+
+    core area = (1,899,514 + 781,400) / 0.62 = 4,324,000 um2
+    width = sqrt(1.6 x 4,324,000) = 2,630 um, height = 1,644 um
+
+The placed cell area (scan flops and repair buffers included) is that of the
+three-lane placement run recorded in ``runs/``. The die adds a 10 um margin on
+every side. Data flows from west to east, so the core is split into three
+columns, each sized to hold its own units at about 60% density after its
+macros and their 20 um halos are taken out:
+
+==========  ==========  ====================================================
+Region      Width       Content
+==========  ==========  ====================================================
+front end   37.0%       six signature SRAMs in three facing pairs from the
+                        south edge, each pair sharing a 90 um channel between
+                        its pin edges for the read registers; ingest, envelope,
+                        signature builder, pulse list and issue unit above
+lanes       47.5%       one band a lane, the lane's 64x64 SRAM on the band's
+                        south edge at its west end with its pins facing north
+                        into the lane logic
+back end    15.5%       assignment, attribute SRAM turned so that its pins
+                        face west, bracket decoder, reply FIFO, APB
+==========  ==========  ====================================================
+
+Each pulse-list channel is a fenced region that holds only the cells wired
+to that pair's pins. Without the fence the placer filled the channels with
+signature logic and nets detoured round the SRAM stack. SRAMs block Metal1
+to Metal4, so only Metal5 crosses them. The event bus pins sit at the same
+height on the west and east edges, in the neighbours' bit order, and the bus
+runs in the northern 200 um of the core, which no SRAM enters. Pins: west for
+samples and event input, east for event output and replies, north for APB,
+clocks, resets and test.
+
+Timing plan
+-----------
+
+A register-to-register stage has 6.25 ns less 0.19 ns of uncertainty, the 5%
+late derate on cells and nets, the scan flop's clock to output and setup and
+the clock gate, which leaves about 5.1 ns of Liberty delay at the slow
+corner. The target at placement is worst slack no worse than -0.31 ns (5% of
+the period). Every lane arithmetic stage after the SRAM read register (stages
+1 to 10 of the lane) must have its worst slack within 0.6 ns of the others'.
+Ports are budgeted against the mean clock arrival at the registers: samples
+2.5 ns, event bus 2.8 ns each edge, replies 3.1 ns each way, APB 9 ns each
+way on pclk. Crossings between clk and pclk are bounded by one clk period
+with set_max_delay and have no hold check.
+
+Test
+----
+
+Full scan in eight chains of equal length (within 10%). Flops are swapped for
+scan flops after the floorplan and stitched by location after global
+placement. The pclk flops sit at the end of chain 7 behind a lockup latch
+(sg13g2_dllrq_1). No chain ends on a synchronizer's first stage. Clock gates
+on the lane pipeline, signature and pulse-list registers take ``scan_en`` as
+their test enable, so they are open in shift. ``test_mode`` bypasses both
+reset synchronizers.

@@ -1,0 +1,49 @@
+Runs
+====
+
+One row a run that decided something. Timing is at the slow corner
+(slow_1p08V_125C) with 5% derates and 0.19 ns setup uncertainty; at placement
+the clocks are ideal and the parasitics are the placer's estimate. Hold is at
+the fast corner where a tree exists, else at the corners the flow loads. Area
+is standard cells without macros. Overflow and DRC count are those of the
+router; a dash means the run did not reach that stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - first synthesis, four lanes
+     - synthesis
+     - -1.047
+     - -822.9
+     - \-
+     - \-
+     - \-
+     - 1,889,963
+     - ``first_synthesis.rst``
+   * - placement, four lanes
+     - detailed placement
+     - -0.847
+     - -25.8
+     - +0.086
+     - \-
+     - \-
+     - 2,298,885
+     - ``first_placement.rst``
+   * - placement, three lanes
+     - detailed placement
+     - -0.174
+     - -0.854
+     - +0.115
+     - \-
+     - \-
+     - 1,899,514
+     - ``three_lanes.rst``
