@@ -27,7 +27,10 @@ First review
      - Second fraction T_ov for pulses with the overlap flag; an overlapped
        pulse joins the best and the second match; overlapped claims are
        counted.
-     - bench run ``overlap``
+     - bench run ``overlap``. At 0, 30, 60, 300 and 330 degrees of carrier
+       phase both replies decode with the shared bit. At 180 degrees the
+       envelope does not double at the second onset, the overlap flag stays
+       clear and both replies lose the shared bit; this weakness stands.
    * - O2
      - One bracket open at a time for 680 cycles while replies complete every
        400 cycles; the decoder falls behind and the ring overflows.
@@ -40,13 +43,13 @@ First review
        above |c_A|^2 = 65,568,857,409 (0.99).
      - medium
      - Score L(P) - L(|c|^2) with a 12-bit fraction (see also S5).
-     - model unit test ``test_review_o3``
+     - model unit test ``test_design_review_score_ranking``
    * - O4
      - C2 and SPI lie 406 samples apart and framed a phantom reply.
      - medium
      - A new F1 of a cluster must lie after the previous bracket's SPI
        window.
-     - bench run ``codes``; model unit test ``test_phantom_c2_spi``
+     - bench run ``codes``; model unit test ``test_c2_and_spi_frame_no_second_reply``
    * - O5
      - Detection wrote three fields, so a wrapped entry showed its former
        occupant's clusters and decided flag.
@@ -61,8 +64,9 @@ First review
      - Per-slot age counters; SPI settled from the sample counter and the
        oldest undecided entry; entries retired by time; the decoder never
        waits for the reply port.
-     - bracket decoder unit test with a narrow time stamp; bench runs
-       ``backpressure`` and ``aging``
+     - bracket decoder unit test with a 12-bit time stamp; bench runs
+       ``backpressure`` and ``aging``; model unit test
+       ``test_time_stamps_wrap``
    * - L2
      - Dropped pulses gave wrong codes with no flag.
      - medium
@@ -101,7 +105,8 @@ First review
        stages and none in the score stage.
      - high
      - Stage cuts set from synthesis stage delays, D kept at 48.
-     - stage balance report on placed timing; routed timing *open*
+     - stage balance report on placed timing (spread 0.79 ns on the first
+       three-lane placement, *open*); routed timing *open*
    * - B4
      - The cell ceiling is twice the plan.
      - medium
@@ -133,13 +138,16 @@ Second review
      - A loaded shadow also applies at a sample boundary while no window is
        open.
      - bench run ``config_change``; model unit test
+       ``test_apply_at_sample_boundary_with_no_window_open``
    * - S2
      - The centroid update ignored carrier phase, so replies of opposite
        phase cancelled their own centroid.
      - high
      - The quadrant of the winning inner product rotates the previous
        signature before the update.
-     - bench run ``phase``; model unit test
+     - bench run ``backpressure`` (case ``phase``); model unit tests
+       ``test_opposite_carrier_phase_keeps_centroid`` and
+       ``test_quarter_turn_carrier_phase_keeps_centroid``
    * - S3
      - SPI settled before its pulse could be in the ring or decided.
      - high
@@ -152,17 +160,19 @@ Second review
      - high
      - Entries and previous-bracket records retired by time, even without
        new pulses.
-     - bracket decoder unit test with a narrow time stamp; model unit test
+     - bracket decoder unit test with a 12-bit time stamp; model unit test
+       ``test_time_stamps_wrap``
    * - S5
      - A 64-entry table without interpolation has 0.0035 of error and picks
        the wrong best match.
      - medium
      - 65 entries with linear interpolation; error below 0.0003.
-     - model unit test ``test_log_table_case``
+     - model unit test ``test_mantissa_correction_ranking``
    * - S6
      - After ``presetn`` alone the core's configuration depended on the
        toggle state.
      - medium
      - The shadow is loaded after every release of ``presetn``, starting
        from the synchronized acknowledge.
-     - bench run ``reset_apb``
+     - bench run ``reset_apb``; model unit test
+       ``test_presetn_restores_reset_values_in_the_core``
