@@ -83,6 +83,7 @@ module bracket_decoder #(
   // previous-bracket records
   logic [CLUSTERS-1:0] record_valid_q;
   ts_t           record_ts_q [CLUSTERS];
+  ts_t           swept_ts;
   logic [CLUSTER_BITS-1:0] sweep_index_q;
   logic [CLUSTER_BITS-1:0] sweep_index_delay_q;
   ts_t           sweep_age_q;
@@ -407,7 +408,7 @@ module bracket_decoder #(
     end else begin
       sweep_index_q <= (sweep_index_q == CLUSTER_BITS'(CLUSTERS - 1)) ? '0 : sweep_index_q + 1'b1;
       sweep_index_delay_q <= sweep_index_q;
-      sweep_age_q <= ts_t'(now) - record_ts_q[sweep_index_q];
+      sweep_age_q <= ts_t'(now) - swept_ts;
       // the age just taken belongs to the record being replaced
       sweep_stale_q <= record_update && record_index == sweep_index_q;
       if (sweep_expired) begin
@@ -419,6 +420,8 @@ module bracket_decoder #(
     end
   end
 
+  // the index never passes CLUSTERS - 1; the guard keeps the read defined for equivalence
+  assign swept_ts = (int'(sweep_index_q) < CLUSTERS) ? record_ts_q[sweep_index_q] : '0;
   assign sweep_expired = ~sweep_stale_q & ~sweep_age_q[TS_WIDTH-1] & sweep_age_q[TS_WIDTH-2];
   assign record_update = (state_q == OPEN) & found_q[open_select_q];
   assign record_index = pulse_cluster_q[open_select_q][CLUSTER_BITS-1:0];

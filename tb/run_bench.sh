@@ -6,7 +6,7 @@ set -u
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 
-build=build/tb
+build=${BENCH_BUILD:-build/tb}
 mkdir -p "$build"
 jobs=${BENCH_JOBS:-8}
 period_ns=6.25
