@@ -1,6 +1,10 @@
 # garble_resolver: make builds every result from the committed files
 .DEFAULT_GOAL := all
 
+# kit and platform locations of the build machine, unless the environment gives them
+export PDK_ROOT ?= /opt/pdk
+export FLOW_HOME ?= /opt/orfs/flow
+
 include tools/tools.mk
 include flow/flow.mk
 -include tools/eqcheck.mk
@@ -34,6 +38,12 @@ function:
 # constraints and placement legality of the placed design
 early: detail_place
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/placed.def --out build/signoff/early
+
+# worst slack of each lane stage at placement, within the specification's band
+.PHONY: stage_balance
+stage_balance: detail_place
+	STAGE_DB=detail_place STAGE_PARASITICS=placement $(LAYOUT) flow/stages.tcl > $(FLOW_DIR)/logs/stages.log 2>&1
+	python3 scripts/check_stage_balance.py $(FLOW_DIR)/reports/detail_place_stages.rpt
 
 # everything that continuous integration holds a landing to
 ci: model-test function place check_floorplan check_floorplan_test early eqcheck

@@ -39,10 +39,10 @@ First review
        wait.
      - bench run ``workload`` checks every expected reply
    * - O3
-     - A six-bit logarithm ranked |c_B|^2 = 55,115,156,331 (correlation 0.95)
-       above |c_A|^2 = 65,568,857,409 (0.99).
+     - A six-bit logarithm ranked \|c_B\|^2 = 55,115,156,331 (correlation 0.95)
+       above \|c_A\|^2 = 65,568,857,409 (0.99).
      - medium
-     - Score L(P) - L(|c|^2) with a 12-bit fraction (see also S5).
+     - Score L(P) - L(\|c\|^2) with a 12-bit fraction (see also S5).
      - model unit test ``test_design_review_score_ranking``
    * - O4
      - C2 and SPI lie 406 samples apart and framed a phantom reply.

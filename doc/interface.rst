@@ -119,23 +119,29 @@ Errors, each with ``apb_pslverr`` high in the completing cycle and no effect:
 Requests on one resource
 ------------------------
 
-==========================================  ==========================================
-Where requests meet                         Outcome
-==========================================  ==========================================
-APB write to a configuration register while  The shadow is loaded again after the load
-a shadow load is in progress                 in progress; the last written value wins.
-Counter read against the counter's update    The read returns the value before or after
-in the same cycle                            the update; either is correct.
-Attribute SRAM: detection write, assignment  One access a cycle; the assignment write
-write and decoder read in one cycle          goes first, then the detection write, then
-                                             the decoder read. They address different
-                                             entries, so the order does not change a
-                                             result.
-Signature SRAMs: detection write and issue   The write goes first; the prefetch reads
-prefetch                                     another entry a cycle later.
-Lane SRAM port                               Reads in cycles 0 to 31 of a window, the
-                                             pending write in 32 to 39; never both.
-==========================================  ==========================================
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Where requests meet
+     - Outcome
+   * - APB write to a configuration register while a shadow load is in
+       progress
+     - The shadow is loaded again after the load in progress; the last
+       written value wins.
+   * - Counter read against the counter's update in the same cycle
+     - The read returns the value before or after the update; either is
+       correct.
+   * - Attribute SRAM: detection write, assignment write and decoder read in
+       one cycle
+     - One access a cycle; the assignment write goes first, then the
+       detection write, then the decoder read. They address different
+       entries, so the order does not change a result.
+   * - Signature SRAMs: detection write and issue prefetch
+     - The write goes first; the prefetch reads another entry a cycle later.
+   * - Lane SRAM port
+     - Reads in cycles 0 to 31 of a window, the pending write in 32 to 39;
+       never both.
 
 Resets
 ------

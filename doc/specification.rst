@@ -186,12 +186,12 @@ For the current pulse's signature s and a slot's c', over the 16 elements:
 * inner product z = sum of conj(s) c', so Re z = sum (sI cI + sQ cQ) and
   Im z = sum (sI cQ - sQ cI), exact in 33 bits each;
 * P = (Re z)^2 + (Im z)^2, exact in 66 bits;
-* |s|^2 = sum (sI^2 + sQ^2), 28 bits; |c'|^2 = sum (cI^2 + cQ^2), 36 bits;
-* Q = (T |s|^2) |c'|^2, exact in 80 bits, with T the active MATCH_FRACTION,
-  or OVERLAP_FRACTION for a pulse with the overlap flag. T |s|^2 is formed
+* \|s\|^2 = sum (sI^2 + sQ^2), 28 bits; \|c'\|^2 = sum (cI^2 + cQ^2), 36 bits;
+* Q = (T \|s\|^2) \|c'\|^2, exact in 80 bits, with T the active MATCH_FRACTION,
+  or OVERLAP_FRACTION for a pulse with the overlap flag. T \|s\|^2 is formed
   once per pulse by the issue unit;
-* match = slot valid, |s|^2 > 0, |c'|^2 > 0, and P 2^16 >= Q;
-* score = L(P) - L(|c'|^2), 20 bits signed.
+* match = slot valid, \|s\|^2 > 0, \|c'\|^2 > 0, and P 2^16 >= Q;
+* score = L(P) - L(\|c'\|^2), 20 bits signed.
 
 The logarithm L(x) for x > 0, in units of 2^-12: let e be the position of the
 leading one of x, and m18 the 18 bits below it (zeros appended where x has
@@ -205,8 +205,8 @@ G[64] = 4096). The table is in ``model/grs_model/logtable.py`` and
 error of L is below 0.0003 in log2, so two matching centroids whose
 normalized correlations differ by 0.1% rank correctly.
 
-Quadrant of z, kept for a move: q = 0 if |Re z| >= |Im z| and Re z >= 0;
-q = 2 if |Re z| >= |Im z| and Re z < 0; otherwise q = 1 if Im z > 0, and
+Quadrant of z, kept for a move: q = 0 if \|Re z\| >= \|Im z\| and Re z >= 0;
+q = 2 if \|Re z\| >= \|Im z\| and Re z < 0; otherwise q = 1 if Im z > 0, and
 q = 3 if Im z < 0. Rotating r by q aligns the update with the carrier phase
 of the centroid, so replies of unrelated carrier phase reinforce the centroid.
 
@@ -221,11 +221,11 @@ is the best of the remaining matching slots by the same rule.
   else 31. The pending update for the next window is a move of the best slot
   with the quadrant of its z. The best slot's age and, if any, the second
   slot's age are reset to 0.
-* With no match and |s|^2 > 0: the pulse claims the lowest free slot: cl0 =
+* With no match and \|s\|^2 > 0: the pulse claims the lowest free slot: cl0 =
   that slot, cl1 = 31, the pending update is a claim of it, the slot becomes
   claimed with age 0. An overlapped pulse that claims is counted
   (OVERLAP_CLAIMS).
-* With no match and no free slot, or with |s|^2 = 0: cl0 = cl1 = 31, no
+* With no match and no free slot, or with \|s\|^2 = 0: cl0 = cl1 = 31, no
   update, counted (PULSES_UNASSIGNED).
 
 Every decision is counted (PULSES_DECIDED) and written to the pulse's
@@ -333,23 +333,65 @@ resets to 0 cannot be faked by a core reset, as a toggle could be.
 Units and size
 --------------
 
-============================  ==============  ============  =================
-Module                        Function        Planned cells Synthesized cells
-============================  ==============  ============  =================
-``sample_ingest``             alignment, now  1,000         254
-``envelope_detector``         envelope, edges 4,000         2,650
-``signature_builder``         flat-top sums   5,000         4,479
-``pulse_list``                ring, prefetch  4,000         2,254
-``issue_unit``                windows, norm   5,000         8,194
-``comparator_lane`` (each)    one lane        17,500        25,454
-``assignment_unit``           slots, decision 5,000         2,608
-``attribute_store``           attribute SRAM  1,500         381
-``bracket_decoder``           framing, codes  5,000         10,749
-``reply_output``              FIFO, stream    1,000         1,968
-``apb_registers``             APB, shadow     3,500         1,570
-``core_counters``             counters        (in APB)      920
-``event_pipeline``            event stages    400           256
-============================  ==============  ============  =================
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Function
+     - Planned cells
+     - Synthesized cells
+   * - ``sample_ingest``
+     - alignment and the sample counter
+     - 1,000
+     - 254
+   * - ``envelope_detector``
+     - envelope and leading edges
+     - 4,000
+     - 2,650
+   * - ``signature_builder``
+     - flat-top sums
+     - 5,000
+     - 4,479
+   * - ``pulse_list``
+     - ring pointers and prefetch
+     - 4,000
+     - 2,254
+   * - ``issue_unit``
+     - windows, norms, broadcast
+     - 5,000
+     - 8,194
+   * - ``comparator_lane`` (each)
+     - one lane
+     - 17,500
+     - 25,454
+   * - ``assignment_unit``
+     - slot table and decision
+     - 5,000
+     - 2,608
+   * - ``attribute_store``
+     - attribute SRAM and its clients
+     - 1,500
+     - 381
+   * - ``bracket_decoder``
+     - framing, codes, replies
+     - 5,000
+     - 10,749
+   * - ``reply_output``
+     - reply FIFO and stream
+     - 1,000
+     - 1,968
+   * - ``apb_registers``
+     - APB slave and shadow
+     - 3,500
+     - 1,570
+   * - ``core_counters``
+     - counters
+     - (with APB)
+     - 920
+   * - ``event_pipeline``
+     - event stages
+     - 400
+     - 256
 
 The synthesized counts come from synthesis of each module alone at the slow
 corner (the assignment unit with four lanes); flat synthesis of the whole
@@ -360,14 +402,14 @@ buffer and the P and Q multipliers, which are shared between two passes.
 ``LANE_COUNT`` is set from the first synthesis of the whole block, to the
 value in its range nearest the planned 105,000 instances:
 
-==========  ==========  ==========  ==============================
+==========  ==========  ==========  ==========================
 LANE_COUNT  Cells       Registers   Cell and macro area (um2)
-==========  ==========  ==========  ==============================
+==========  ==========  ==========  ==========================
 2           79,125      10,407      1,900,470
-**3**       **106,016** **12,601**  **2,295,477**
+3           106,016     12,601      2,295,477
 4           134,622     15,153      2,721,819
 5           161,852     17,027      3,102,240
-==========  ==========  ==========  ==============================
+==========  ==========  ==========  ==========================
 
 The block is built with three lanes: 12 tracked directions and ten SRAM
 macros (6 + 1 + 3). Cluster numbers run from 0 to 11, and the ID register
