@@ -33,3 +33,37 @@ reason = "scan flops are swapped in after the floorplan and the chains are stitc
 what = "latch"
 names = ["scan_lockup*"]
 reason = "lockup latch between the clk chain section and the pclk flops at the end of chain 7"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "APB addresses are byte addresses of 32-bit registers, and no register is wider than 28 bits"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.counter_ack_q", "u_apb.counter_request_q", "u_apb.load_ack_q", "u_apb.load_request_q", "u_apb.core_ready_q"]
+reason = "four-phase counter read and toggle shadow load handshakes, and the core-ready level read on pclk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.transfer_threshold_q", "u_apb.transfer_match_q", "u_apb.transfer_overlap_q", "u_apb.transfer_aging_q", "u_apb.transfer_tolerance_q"]
+to = ["u_apb.shadow_threshold_q", "u_apb.shadow_match_q", "u_apb.shadow_overlap_q", "u_apb.shadow_aging_q", "u_apb.shadow_tolerance_q"]
+reason = "configuration held stable on pclk and loaded into the shadow when the synchronized load request toggles"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.counter_select_q"]
+to = ["u_apb.counter_snapshot_q"]
+reason = "counter select held while the synchronized request is high"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.counter_snapshot_q"]
+to = ["u_apb.response_data_q"]
+reason = "counter value held while the acknowledge is high, taken on pclk after the synchronized acknowledge"
+
+[[crossing]]
+scheme = "other"
+from = ["u_apb.u_core_ready_sync.stage2_q"]
+to = ["scan_out"]
+reason = "the last flop of scan chain 7 is a pclk flop; scan_out only shifts in the shift mode, where clk and pclk are one clock"
