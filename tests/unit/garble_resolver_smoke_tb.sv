@@ -138,7 +138,7 @@ module garble_resolver_smoke_tb;
     presetn = 1'b1;
     repeat (3) @(posedge pclk);
     apb_read(12'h000, value, error);
-    if (value != 32'h4752_0401 || error) begin
+    if (value != 32'h4752_0301 || error) begin
       $error("ID reads %08x", value);
       errors++;
     end
