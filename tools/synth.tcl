@@ -34,9 +34,12 @@ set_design_rules -same_polarity
 read_slang -top $top {*}$rtl_files
 link_design $top
 
-# clock gates stay as instantiated, including ones held open
+# clock gates stay as instantiated, including ones held open, and so do the reset bypass
+# multiplexers, whose select carries the test-mode case analysis
 set gates [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]
 if {[llength $gates]} { set_dont_touch $gates }
+set bypasses [get_cells -hierarchical -filter "ref_name == sg13g2_mux2_1"]
+if {[llength $bypasses]} { set_dont_touch $bypasses }
 
 set ::test_ports_free 1
 read_sdc -read_dir /opt/signoff $sdc_file
