@@ -196,6 +196,7 @@ module comparator_lane #(
   logic        [3:0]  seven_low [4];
   logic        [63:0] stage1_centroid;
   logic        [63:0] stage1_centroid_q;
+  logic        [63:0] stage1_norm_centroid_q;
 
   assign stage1_enable = (cycle_q >= 6'd2) & (cycle_q <= 6'd33);
   assign stage1_beat = cycle_q - 6'd2;
@@ -233,8 +234,10 @@ module comparator_lane #(
     .gated_clk   (stage1_clk)
   );
 
+  // The norm products take their own copy of c' to halve the load on the centroid register.
   always_ff @(posedge stage1_clk) begin
     stage1_centroid_q <= stage1_centroid;
+    stage1_norm_centroid_q <= stage1_centroid;
   end
 
   // write-back of the pending slot
@@ -297,14 +300,15 @@ module comparator_lane #(
   logic signed [23:0] imag_high;
   logic signed [24:0] imag_low;
   logic        [16:0] norm_high;
-  logic signed [18:0] norm_cross;
+  logic signed [17:0] norm_cross [2];
   logic        [17:0] norm_low;
   logic signed [23:0] stage2_real_high_q;
   logic signed [24:0] stage2_real_low_q;
   logic signed [23:0] stage2_imag_high_q;
   logic signed [24:0] stage2_imag_low_q;
   logic        [16:0] stage2_norm_high_q;
-  logic signed [18:0] stage2_norm_cross_q;
+  logic signed [17:0] stage2_norm_cross_even_q;
+  logic signed [17:0] stage2_norm_cross_odd_q;
   logic        [17:0] stage2_norm_low_q;
 
   assign stage2_enable = (cycle_q >= 6'd3) & (cycle_q <= 6'd34);
@@ -315,15 +319,16 @@ module comparator_lane #(
       updated_component[component] = stage1_centroid_q[16 * component +: 16];
       signature_high[component] = signature_component[component][11:6];
       signature_low[component] = {1'b0, signature_component[component][5:0]};
-      centroid_high[component] = updated_component[component][15:8];
-      centroid_low[component] = {1'b0, updated_component[component][7:0]};
+      centroid_high[component] = stage1_norm_centroid_q[16 * component + 8 +: 8];
+      centroid_low[component] = {1'b0, stage1_norm_centroid_q[16 * component +: 8]};
     end
     real_high = '0;
     real_low = '0;
     imag_high = '0;
     imag_low = '0;
     norm_high = '0;
-    norm_cross = '0;
+    norm_cross[0] = '0;
+    norm_cross[1] = '0;
     norm_low = '0;
     for (int element = 0; element < 2; element++) begin
       real_high = real_high + 24'(signature_high[2 * element] * updated_component[2 * element]) + 24'(signature_high[2 * element + 1] * updated_component[2 * element + 1]);
@@ -333,7 +338,7 @@ module comparator_lane #(
     end
     for (int component = 0; component < 4; component++) begin
       norm_high = norm_high + 17'(unsigned'(16'(centroid_high[component] * centroid_high[component])));
-      norm_cross = norm_cross + 19'(centroid_high[component] * centroid_low[component]);
+      norm_cross[component / 2] = norm_cross[component / 2] + 18'(centroid_high[component] * centroid_low[component]);
       norm_low = norm_low + 18'(unsigned'(16'(centroid_low[component] * centroid_low[component])));
     end
   end
@@ -351,7 +356,8 @@ module comparator_lane #(
     stage2_imag_high_q <= imag_high;
     stage2_imag_low_q <= imag_low;
     stage2_norm_high_q <= norm_high;
-    stage2_norm_cross_q <= norm_cross;
+    stage2_norm_cross_even_q <= norm_cross[0];
+    stage2_norm_cross_odd_q <= norm_cross[1];
     stage2_norm_low_q <= norm_low;
   end
 
@@ -365,6 +371,10 @@ module comparator_lane #(
   logic signed [32:0] real_base;
   logic signed [32:0] imag_base;
   logic        [35:0] norm_base;
+  logic        [35:0] norm_sum;
+  logic        threshold_operand_enable;
+  logic        threshold_operand_clk;
+  logic        [17:0] stage3_threshold_operand_q;
 
   assign stage3_enable = (cycle_q >= 6'd4) & (cycle_q <= 6'd35);
   assign stage3_first = cycle_q[2:0] == 3'd4;
@@ -382,7 +392,24 @@ module comparator_lane #(
   always_ff @(posedge stage3_clk) begin
     stage3_real_q <= real_base + (33'(stage2_real_high_q) <<< 6) + 33'(stage2_real_low_q);
     stage3_imag_q <= imag_base + (33'(stage2_imag_high_q) <<< 6) + 33'(stage2_imag_low_q);
-    stage3_norm_q <= norm_base + {3'd0, stage2_norm_high_q, 16'd0} + {{8{stage2_norm_cross_q[18]}}, stage2_norm_cross_q, 9'd0} + {18'd0, stage2_norm_low_q};
+    stage3_norm_q <= norm_sum;
+  end
+
+  // Threshold multiplier operand, the low half of the norm with the last beat of the slot and the
+  // high half in the cycle after. The select sits here and not before the multipliers of stage 4.
+  assign norm_sum = norm_base + {3'd0, stage2_norm_high_q, 16'd0} + {{9{stage2_norm_cross_even_q[17]}}, stage2_norm_cross_even_q, 9'd0}
+                  + {{9{stage2_norm_cross_odd_q[17]}}, stage2_norm_cross_odd_q, 9'd0} + {18'd0, stage2_norm_low_q};
+  assign threshold_operand_enable = slot_stage(cycle_q, 3) | slot_stage(cycle_q, 4);
+
+  clock_gate u_threshold_operand_gate (
+    .clk         (clk),
+    .enable      (threshold_operand_enable),
+    .test_enable (scan_en),
+    .gated_clk   (threshold_operand_clk)
+  );
+
+  always_ff @(posedge threshold_operand_clk) begin
+    stage3_threshold_operand_q <= slot_stage(cycle_q, 4) ? stage3_norm_q[35:18] : norm_sum[17:0];
   end
 
   // stages 4 to 6: P and Q, each multiplier used for the real part then the imaginary part,
@@ -393,7 +420,6 @@ module comparator_lane #(
   logic        square_clk;
   logic        second_pass_q;
   logic signed [32:0] square_operand;
-  logic        [17:0] threshold_operand;
   logic signed [10:0] operand_top;
   logic        [10:0] operand_middle;
   logic        [10:0] operand_bottom;
@@ -410,7 +436,6 @@ module comparator_lane #(
   logic        [21:0] stage4_bottom_bottom_q;
   logic        [49:0] stage4_threshold_part_q [3];
   logic signed [32:0] stage4_imag_q;
-  logic        [17:0] stage4_norm_upper_q;
   logic        [1:0]  stage4_quadrant_q;
   logic        [5:0]  stage4_norm_exponent_q;
   logic        [17:0] stage4_norm_mantissa_q;
@@ -419,7 +444,6 @@ module comparator_lane #(
   assign stage4_enable = slot_stage(cycle_q, 4);
   assign square_enable = stage4_enable | second_pass_q;
   assign square_operand = second_pass_q ? stage4_imag_q : stage3_real_q;
-  assign threshold_operand = second_pass_q ? stage4_norm_upper_q : stage3_norm_q[17:0];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -465,7 +489,7 @@ module comparator_lane #(
     stage4_middle_bottom_q <= 22'(operand_middle * operand_bottom);
     stage4_bottom_bottom_q <= 22'(operand_bottom * operand_bottom);
     for (int part = 0; part < 3; part++) begin
-      stage4_threshold_part_q[part] <= 50'(weighted_norm_q * threshold_operand[6 * part +: 6]);
+      stage4_threshold_part_q[part] <= 50'(weighted_norm_q * stage3_threshold_operand_q[6 * part +: 6]);
     end
   end
 
@@ -478,20 +502,11 @@ module comparator_lane #(
 
   always_ff @(posedge stage4_clk) begin
     stage4_imag_q <= stage3_imag_q;
-    stage4_norm_upper_q <= stage3_norm_q[35:18];
     stage4_quadrant_q <= quadrant;
     stage4_norm_exponent_q <= norm_exponent;
     stage4_norm_mantissa_q <= norm_mantissa;
     stage4_norm_nonzero_q <= stage3_norm_q != 36'd0;
   end
-
-  // square of one part from its six pieces, and a third of the threshold
-  logic [65:0] square_sum;
-  logic [61:0] threshold_sum;
-
-  assign square_sum = (66'(stage4_top_top_q) <<< 44) + (66'(stage4_top_middle_q) <<< 34) + (66'(stage4_top_bottom_q) <<< 23)
-                    + (66'(stage4_middle_middle_q) << 22) + (66'(stage4_middle_bottom_q) << 12) + 66'(stage4_bottom_bottom_q);
-  assign threshold_sum = 62'(stage4_threshold_part_q[0]) + (62'(stage4_threshold_part_q[1]) << 6) + (62'(stage4_threshold_part_q[2]) << 12);
 
   logic        stage5_enable;
   logic        stage5_clk;
@@ -501,6 +516,28 @@ module comparator_lane #(
   logic [5:0]  stage5_norm_exponent_q;
   logic [17:0] stage5_norm_mantissa_q;
   logic        stage5_norm_nonzero_q;
+
+  // Stages 5 and 6 share one adder for P and one for Q, so that stage 6 has a single carry chain.
+  // Stage 5 sums the first pass alone, stage 6 adds the second pass to the stage 5 result. The
+  // three squares of the pieces do not overlap and go in as one operand.
+  logic [65:0] square_base;
+  logic [65:0] square_sum;
+  logic [79:0] threshold_base;
+  logic [79:0] threshold_parts [3];
+  logic [79:0] threshold_sum;
+
+  assign square_base = second_pass_q ? 66'd0 : stage5_real_square_q;
+  assign square_sum = square_base + {stage4_top_top_q, stage4_middle_middle_q, stage4_bottom_bottom_q}
+                    + (66'(stage4_top_middle_q) <<< 34) + (66'(stage4_top_bottom_q) <<< 23) + (66'(stage4_middle_bottom_q) << 12);
+
+  always_comb begin
+    threshold_base = second_pass_q ? 80'd0 : 80'(stage5_threshold_low_q);
+    for (int part = 0; part < 3; part++) begin
+      threshold_parts[part] = second_pass_q ? 80'(stage4_threshold_part_q[part]) << (6 * part) : 80'(stage4_threshold_part_q[part]) << (6 * part + 18);
+    end
+  end
+
+  assign threshold_sum = threshold_base + threshold_parts[0] + threshold_parts[1] + threshold_parts[2];
 
   assign stage5_enable = second_pass_q;
 
@@ -513,7 +550,7 @@ module comparator_lane #(
 
   always_ff @(posedge stage5_clk) begin
     stage5_real_square_q <= square_sum;
-    stage5_threshold_low_q <= threshold_sum;
+    stage5_threshold_low_q <= threshold_sum[61:0];
     stage5_quadrant_q <= stage4_quadrant_q;
     stage5_norm_exponent_q <= stage4_norm_exponent_q;
     stage5_norm_mantissa_q <= stage4_norm_mantissa_q;
@@ -539,8 +576,8 @@ module comparator_lane #(
   );
 
   always_ff @(posedge stage6_clk) begin
-    stage6_power_q <= stage5_real_square_q + square_sum;
-    stage6_threshold_q <= 80'(stage5_threshold_low_q) + (80'(threshold_sum) << 18);
+    stage6_power_q <= square_sum;
+    stage6_threshold_q <= threshold_sum;
     stage6_quadrant_q <= stage5_quadrant_q;
     stage6_norm_exponent_q <= stage5_norm_exponent_q;
     stage6_norm_mantissa_q <= stage5_norm_mantissa_q;

@@ -23,7 +23,6 @@ module pulse_list (
 );
 
   logic [8:0]   write_pointer_q;
-  logic [8:0]   write_pointer_delay_q;
   logic [8:0]   issue_pointer_q;
   logic [8:0]   attribute_pointer_q;
   logic         gap_pending_q;
@@ -35,14 +34,17 @@ module pulse_list (
   logic [47:0]  detection_word_q;
   logic [255:0] overlap_flag_q;
   logic         prefetch_read_q;
+  logic         prefetch_load_q;
   logic         prefetch_valid_q;
   logic         next_overlap_q;
+  logic [383:0] read_data_q;
   logic [383:0] next_signature_q;
 
   logic         ring_full;
   logic         store;
   logic         prefetch_read;
   logic         attribute_arrives;
+  logic         read_clock;
   logic         signature_clock;
   logic [5:0][63:0] read_data;
 
@@ -53,13 +55,11 @@ module pulse_list (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_pointer_q <= 9'd0;
-      write_pointer_delay_q <= 9'd0;
       gap_pending_q <= 1'b0;
       attribute_pending_q <= 1'b0;
       attribute_index_q <= 8'd0;
       attribute_gap_q <= 1'b0;
     end else begin
-      write_pointer_delay_q <= write_pointer_q;
       if (store) begin
         write_pointer_q <= write_pointer_q + 9'd1;
         gap_pending_q <= 1'b0;
@@ -106,22 +106,26 @@ module pulse_list (
     end
   end
 
-  // signature prefetch at the issue pointer; a read waits two cycles after the ring write
-  assign prefetch_read = ~prefetch_valid_q & ~prefetch_read_q & ~store
-                       & (issue_pointer_q != write_pointer_delay_q);
+  // Signature prefetch at the issue pointer. The read data passes a register at the SRAM pins and
+  // a second one that feeds the issue unit and lanes, so the read may follow the ring write in the
+  // next cycle and the pulse still issues in W+4.
+  assign prefetch_read = ~prefetch_valid_q & ~prefetch_read_q & ~prefetch_load_q & ~store
+                       & (issue_pointer_q != write_pointer_q);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       issue_pointer_q <= 9'd0;
       prefetch_read_q <= 1'b0;
+      prefetch_load_q <= 1'b0;
       prefetch_valid_q <= 1'b0;
       next_overlap_q <= 1'b0;
     end else begin
       prefetch_read_q <= prefetch_read;
+      prefetch_load_q <= prefetch_read_q;
       if (next_take) begin
         issue_pointer_q <= issue_pointer_q + 9'd1;
         prefetch_valid_q <= 1'b0;
-      end else if (prefetch_read_q) begin
+      end else if (prefetch_load_q) begin
         prefetch_valid_q <= 1'b1;
       end
       if (attribute_arrives && attribute_index_q == issue_pointer_q[7:0]) begin
@@ -144,15 +148,27 @@ module pulse_list (
     );
   end
 
-  clock_gate u_signature_gate (
+  // read register at the pins, fanout of one
+  clock_gate u_read_gate (
     .clk         (clk),
     .enable      (prefetch_read_q),
+    .test_enable (scan_en),
+    .gated_clk   (read_clock)
+  );
+
+  always_ff @(posedge read_clock) begin
+    read_data_q <= read_data;
+  end
+
+  clock_gate u_signature_gate (
+    .clk         (clk),
+    .enable      (prefetch_load_q),
     .test_enable (scan_en),
     .gated_clk   (signature_clock)
   );
 
   always_ff @(posedge signature_clock) begin
-    next_signature_q <= read_data;
+    next_signature_q <= read_data_q;
   end
 
   assign detection_request = detection_request_q;

@@ -18,7 +18,13 @@ module reset_synchronizer (
     end
   end
 
-  // the tester drives the reset pin directly in test mode
-  assign rst_n_sync = test_mode ? rst_n : stage2_q;
+  // The tester drives the reset pin directly in test mode. The bypass is a kept kit
+  // multiplexer so that case analysis on test_mode cuts the port from the reset net.
+  sg13g2_mux2_1 u_bypass (
+    .A0 (stage2_q),
+    .A1 (rst_n),
+    .S  (test_mode),
+    .X  (rst_n_sync)
+  );
 
 endmodule

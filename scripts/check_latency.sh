@@ -19,7 +19,7 @@ verdict() {
 run_rtl() {
     local log=$build/rtl_$1.log
     verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL --top-module decision_latency_tb \
-        --Mdir "$build/rtl_obj" -o latency tb/sg13g2_slgcp_1.v $memories $rtl tests/latency/decision_latency_tb.sv \
+        --Mdir "$build/rtl_obj" -o latency tb/models/sg13g2_slgcp_1.v tb/models/sg13g2_mux2_1.v $memories $rtl tests/latency/decision_latency_tb.sv \
         > "$build/rtl_build.log" 2>&1 || { echo "build failed: $build/rtl_build.log"; return 1; }
     "$build/rtl_obj/latency" "${@:2}" > "$log" 2>&1
     verdict "$log"

@@ -47,7 +47,7 @@ sram_files=(
   "$sram_dir/RM_IHPSG13_1P_256x48_c2_bm_bist.v"
   "$sram_dir/RM_IHPSG13_1P_64x64_c2_bm_bist.v"
 )
-bench_files=(tb/sg13g2_slgcp_1.v tb/tb_garble_resolver.sv)
+bench_files=(tb/models/sg13g2_slgcp_1.v tb/models/sg13g2_mux2_1.v tb/tb_garble_resolver.sv)
 
 file_list=$build/files.f
 {

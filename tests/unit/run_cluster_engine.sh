@@ -20,7 +20,7 @@ $root/rtl/issue_unit.sv
 $root/rtl/comparator_lane.sv
 $root/rtl/assignment_unit.sv
 $root/rtl/cluster_engine.sv
-$root/tests/unit/models/sg13g2_slgcp_1.v
+$root/tb/models/sg13g2_slgcp_1.v
 $sram/RM_IHPSG13_1P_64x64_c2_bm_bist.v
 $sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 $root/tests/unit/cluster_engine_tb.sv

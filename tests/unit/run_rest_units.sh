@@ -15,18 +15,18 @@ mkdir -p "$build"
 files() {
   case $1 in
     front_end)
-      echo "$root/tests/unit/models/sg13g2_slgcp_1.v $root/rtl/clock_gate.sv $root/rtl/sample_ingest.sv"
+      echo "$root/tb/models/sg13g2_slgcp_1.v $root/rtl/clock_gate.sv $root/rtl/sample_ingest.sv"
       echo "$root/rtl/envelope_detector.sv $root/rtl/signature_builder.sv" ;;
     bracket_decoder)
       echo "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v $sram/RM_IHPSG13_1P_256x48_c2_bm_bist.v"
       echo "$root/rtl/sram_256x48.sv $root/rtl/attribute_store.sv $root/rtl/bracket_decoder.sv" ;;
     apb_registers)
-      echo "$root/rtl/synchronizer.sv $root/rtl/reset_synchronizer.sv $root/rtl/core_counters.sv"
+      echo "$root/tb/models/sg13g2_mux2_1.v $root/rtl/synchronizer.sv $root/rtl/reset_synchronizer.sv $root/rtl/core_counters.sv"
       echo "$root/rtl/apb_registers.sv" ;;
     garble_resolver_smoke)
       echo "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v $sram/RM_IHPSG13_1P_256x64_c2_bm_bist.v"
       echo "$sram/RM_IHPSG13_1P_256x48_c2_bm_bist.v $sram/RM_IHPSG13_1P_64x64_c2_bm_bist.v"
-      echo "$root/tests/unit/models/sg13g2_slgcp_1.v"
+      echo "$root/tb/models/sg13g2_slgcp_1.v $root/tb/models/sg13g2_mux2_1.v"
       python3 -c "import json; print(' '.join('$root/' + f for f in json.load(open('$root/design.json'))['files']))" ;;
   esac
   echo "$root/tests/unit/${1%_smoke}_tb.sv" | sed 's/garble_resolver_tb/garble_resolver_smoke_tb/'

@@ -1,0 +1,24 @@
+# worst setup slack of each lane arithmetic stage after the SRAM read register
+set previous_stage $::env(STAGE_DB)
+source flow/open.tcl
+if {$::env(STAGE_PARASITICS) eq "placement"} {
+    estimate_parasitics -placement
+} else {
+    read_spef $::env(STAGE_PARASITICS)
+}
+
+set report [open $build_dir/reports/$::env(STAGE_DB)_stages.rpt w]
+puts $report "stage endpoints worst_slack_ns"
+for {set stage 1} {$stage <= 10} {incr stage} {
+    set endpoints [get_pins -quiet -hierarchical "u_cluster.g_lane*.u_lane.stage${stage}_*/D"]
+    if {[llength $endpoints] == 0} {
+        puts $report "stage$stage 0 missing"
+        continue
+    }
+    set worst inf
+    foreach pin $endpoints {
+        set worst [expr {min($worst, [get_property $pin slack_max])}]
+    }
+    puts $report [format "stage%d %d %.3f" $stage [llength $endpoints] $worst]
+}
+close $report

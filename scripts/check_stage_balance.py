@@ -1,0 +1,89 @@
+#!/usr/bin/env python3
+"""Check that the worst slacks of the lane arithmetic stages lie within one band.
+
+The report has a header line and then one line a stage, `stageN ENDPOINTS WORST_SLACK_NS`.
+"""
+
+import argparse
+import re
+import sys
+
+HEADER = "stage endpoints worst_slack_ns"
+LINE = re.compile(r"^stage(\d+)\s+(\d+)\s+(-?\d+(?:\.\d+)?)$")
+
+
+def read_report(path, stage_count):
+    errors = []
+    stages = {}
+    try:
+        with open(path) as report:
+            lines = report.read().splitlines()
+    except OSError as error:
+        return stages, [f"cannot read {path}: {error.strerror}"]
+
+    if not lines or lines[0].split() != HEADER.split():
+        errors.append(f"{path}:1: header '{HEADER}' missing")
+        body = enumerate(lines, start=1)
+    else:
+        body = enumerate(lines[1:], start=2)
+
+    for number, text in body:
+        text = text.strip()
+        if not text:
+            continue
+        match = LINE.match(text)
+        if not match:
+            errors.append(f"{path}:{number}: unparsed line '{text}'")
+            continue
+        stage, endpoints, slack = int(match.group(1)), int(match.group(2)), float(match.group(3))
+        if stage < 1 or stage > stage_count:
+            errors.append(f"{path}:{number}: stage {stage} outside 1 to {stage_count}")
+        elif stage in stages:
+            errors.append(f"{path}:{number}: stage {stage} reported twice")
+        elif endpoints == 0:
+            errors.append(f"{path}:{number}: stage {stage} has no endpoints")
+        else:
+            stages[stage] = (endpoints, slack)
+
+    for stage in range(1, stage_count + 1):
+        if stage not in stages and not any(f"stage {stage} " in error for error in errors):
+            errors.append(f"{path}: stage {stage} missing")
+    return stages, errors
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("report", help="stage report of the layout flow")
+    parser.add_argument("--spread", type=float, default=0.6, help="largest allowed spread in ns")
+    parser.add_argument("--stages", type=int, default=10, help="number of lane stages")
+    options = parser.parse_args()
+
+    stages, errors = read_report(options.report, options.stages)
+
+    if stages:
+        worst = min(slack for _, slack in stages.values())
+        print(f"{'stage':>5} {'endpoints':>9} {'worst slack':>11} {'above worst':>11}")
+        for stage in sorted(stages):
+            endpoints, slack = stages[stage]
+            print(f"{stage:>5} {endpoints:>9} {slack:>11.3f} {slack - worst:>11.3f}")
+
+    if errors:
+        for error in errors:
+            print(f"error: {error}", file=sys.stderr)
+        print(f"stage balance FAIL: {len(errors)} error(s) in {options.report}")
+        return 1
+
+    best = max(slack for _, slack in stages.values())
+    worst_stage = min(stages, key=lambda stage: stages[stage][1])
+    best_stage = max(stages, key=lambda stage: stages[stage][1])
+    spread = best - worst
+    if spread > options.spread:
+        print(f"stage balance FAIL: spread {spread:.3f} ns between stage {worst_stage} ({worst:.3f} ns) "
+              f"and stage {best_stage} ({best:.3f} ns) exceeds {options.spread:.3f} ns")
+        return 1
+    print(f"stage balance PASS: spread {spread:.3f} ns (limit {options.spread:.3f} ns)")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

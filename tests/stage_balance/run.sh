@@ -1,0 +1,34 @@
+#!/usr/bin/env bash
+# The stage balance check must refuse a wide spread and an incomplete report, and pass a balanced one.
+set -u
+
+here=$(cd "$(dirname "$0")" && pwd)
+check="python3 $here/../../scripts/check_stage_balance.py"
+output=$(mktemp)
+trap 'rm -f "$output"' EXIT
+passed=0
+failed=0
+
+expect() {
+  local name=$1 status=$2 pattern=$3 report=$4
+  $check "$report" > "$output" 2>&1
+  local actual=$?
+  cat "$output"
+  if [ "$actual" -eq "$status" ] && grep -q -- "$pattern" "$output"; then
+    passed=$((passed + 1))
+    echo "pass $name (exit $actual)"
+  else
+    failed=$((failed + 1))
+    echo "FAIL $name: exit $actual, expected $status and '$pattern'"
+  fi
+  echo
+}
+
+expect unbalanced 1 "exceeds 0.600 ns" "$here/unbalanced.rpt"
+expect missing 1 "stage 9 missing" "$here/missing.rpt"
+expect missing_endpoints 1 "unparsed line 'stage5 0 missing'" "$here/missing.rpt"
+expect no_report 1 "cannot read" "$here/absent.rpt"
+expect balanced 0 "stage balance PASS" "$here/balanced.rpt"
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
