@@ -33,7 +33,7 @@ units:
 
 # sign-off groups that need only the sources
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 # constraints and placement legality of the placed design
 early: detail_place

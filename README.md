@@ -57,7 +57,7 @@ The test command, which continuous integration runs, is
 
     make ci
 
-It runs the model's unit tests, `signoff run --only lock,design,bench,mutants`,
+It runs the model's unit tests, `signoff run --only lock,design,bench,coverage,mutants`,
 synthesis and the layout flow through detailed placement, the floorplan check
 and its failing case, `signoff run --early` on the placed DEF and the
 equivalence check of the synthesized netlist. `make` alone rebuilds the model
