@@ -58,6 +58,10 @@ class Case:
     def event(self, sample, offset, value):
         self.events.append((sample, offset, value))
 
+    def pulse(self, start, amplitude, sine, degrees=0.0, width=scenario.PULSE_WIDTH):
+        """One pulse with no fractional onset and a carrier phase in degrees."""
+        self.scene.add_pulse(start, amplitude, scenario.steering(sine), math.radians(degrees), width=width)
+
     def train(self, start, count, sines, amplitude):
         """Pulses at the blanking limit, one leading edge every six samples; each pulse's carrier
         is set against the previous one so that the envelope at least doubles at every edge."""
@@ -193,10 +197,11 @@ def case_stream_errors():
     for sample in range(1, case.scene.length):
         if case.rng.random() < 0.08:
             case.gaps[(sample, case.rng.randrange(8))] = case.rng.randrange(1, 6)
-    # misplaced sample_first in quiet stretches, and one inside a reply
-    case.misplaced = [(540, 3), (1110, 7), (1660, 1), (800, 5)]
+    # misplaced sample_first in quiet stretches, and one inside a reply; the one in the last sample
+    # leaves a partial sample that nothing discards, so it counts one error instead of two
+    case.misplaced = [(540, 3), (1110, 7), (1660, 1), (800, 5), (3439, 4)]
     case.stray = [550, 1700, 2300]
-    case.summary = ("gaps before 8% of beats, four misplaced sample_first (one inside a reply), "
+    case.summary = ("gaps before 8% of beats, five misplaced sample_first (one inside a reply, one in the last sample), "
                     "three stray beats")
     return case
 
@@ -237,6 +242,62 @@ def case_corner_values():
     return case
 
 
+def case_reply_train():
+    case = Case("reply_train", 3920, 22)
+    start = LEAD
+    # 13 replies, so that one is lost when reply_tready is held low from the start
+    for count in range(7):
+        case.reply(start, random_code(case.rng), 700, 0.3, spi=count % 2 == 0)
+        if count < 6:
+            case.reply(start + 14, random_code(case.rng), 650, -0.2, spi=count % 2 == 1)
+        start += 520
+    case.summary = "thirteen replies from two aircraft, one round every 520 samples"
+    return case
+
+
+SPREAD = 0.015
+BEAMS = (0.25, 0.5, 0.75, -1.0, -0.75, -0.5, -0.25)
+
+
+def contest_round(case, start, amplitude, contests, beams):
+    """Claims slot 0 at sine -SPREAD, then one slot per beam, then the mirror image at +SPREAD.
+    Every phase is 0, so the two centroids are complex conjugates of each other and a pulse at
+    broadside scores exactly the same against both. Each side then replies (F1 and F2 on its own
+    direction, 14 samples apart), and the contest pulses sit on the code positions of the left
+    reply, so its code shows which of the two clusters took each of them."""
+    case.pulse(start, amplitude, -SPREAD)
+    for k, sine in enumerate(beams):
+        case.pulse(start + 20 * (k + 1), 700, sine)
+    case.pulse(start + 20 * (len(beams) + 1), amplitude, SPREAD)
+    f1 = start + 20 * (len(beams) + 2) + 40
+    for offset, sine in ((0, -SPREAD), (14, SPREAD)):
+        case.pulse(f1 + offset, amplitude, sine)
+        case.pulse(f1 + offset + scenario.F2_OFFSET, amplitude, sine)
+    for position, (sine, degrees, level) in enumerate(contests, start=1):
+        case.pulse(f1 + scenario.CODE_SPACING * position, level, sine, degrees)
+    # every slot ages out before the next round
+    return f1 + scenario.F2_OFFSET + 14 + 1150
+
+
+def case_ranking():
+    case = Case("ranking", 3820, 21, noise=0.0, config=[0x0000100, 0xE666, 0x0000, 0x010, 0x1])
+    # slots 0 and 8: a broadside pulse a quarter turn off the carrier ties the two, the lower
+    # cluster takes it and is moved with quadrant 3, then two pulses near broadside follow
+    start = contest_round(case, LEAD, 700, [(0.0, 90, 725), (0.004, 0, 700), (0.0, 0, 700)], BEAMS)
+    # slots 0 and 4 with centroids of amplitude 8, moved by mirror pulses so that their low bits
+    # are set; the broadside pulse of amplitude 700 is 0.0001 towards slot 4, which wins by a
+    # few units of score
+    start = contest_round(case, start, 8, [(-0.006, 0, 8), (0.006, 0, 8), (0.0001, 0, 700)], BEAMS[:3])
+    # an overlapped pulse (it ends inside its flat top) orthogonal to the one valid cluster;
+    # with OVERLAP_FRACTION 0 it joins that cluster and claims nothing
+    case.pulse(start, 700, 0.0)
+    case.pulse(start + 40, 700, 0.25, width=4)
+    case.summary = ("two mirror-image centroids in lanes 0 and 2 tied by a broadside pulse, a near tie "
+                    "between small centroids in lanes 0 and 1, an overlapped pulse with OVERLAP_FRACTION 0")
+    assert start + 300 == case.scene.length
+    return case
+
+
 CASES = {
     "workload": case_workload,
     "codes": case_codes,
@@ -247,6 +308,8 @@ CASES = {
     "stream_errors": case_stream_errors,
     "config_change": case_config_change,
     "corner_values": case_corner_values,
+    "reply_train": case_reply_train,
+    "ranking": case_ranking,
 }
 
 

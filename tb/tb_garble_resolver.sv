@@ -649,24 +649,37 @@ module tb_garble_resolver;
 
   // one whole case, from configuration to counters
 
-  task automatic check_counters(input bit backpressure);
+  // replies that the FIFO and the bracket table can hold while reply_tready stays low
+  localparam int HeldReplies = 12;
+
+  function automatic int held_reply_count();
+    return reply_count < HeldReplies ? reply_count : HeldReplies;
+  endfunction
+
+  // With reply_tready low from the first beat, the first twelve brackets fill the FIFO and the
+  // bracket table and every later one is lost, so REPLIES_LOST is the excess over twelve.
+  task automatic check_counters(input bit backpressure, input bit held = 1'b0);
     logic [31:0] value;
     logic [31:0] sent;
     logic [31:0] lost;
     for (int i = 0; i < CounterCount; i++) begin
       read_counter(AddrSamples + 12'(4 * i), value);
       if (i == 0) value = value & 32'h00FF_FFFF;
-      if (backpressure && (i == 6 || i == 7)) begin
+      if ((backpressure || held) && (i == 6 || i == 7)) begin
         if (i == 6) sent = value;
         else lost = value;
       end else begin
         expect_equal($sformatf("%s after the drain", counter_names[i]), value, expected_counters[i]);
       end
     end
-    if (backpressure) begin
+    if (backpressure || held) begin
       expect_equal("REPLIES_SENT against replies received", sent, replies_received);
       expect_equal("REPLIES_SENT + REPLIES_LOST against expected replies", sent + lost, reply_count);
       $display("backpressure: %0d replies sent, %0d lost of %0d", sent, lost, reply_count);
+    end
+    if (held) begin
+      expect_equal("REPLIES_SENT with reply_tready held low", sent, held_reply_count());
+      expect_equal("REPLIES_LOST with reply_tready held low", lost, reply_count - held_reply_count());
     end
   endtask
 
@@ -696,8 +709,10 @@ module tb_garble_resolver;
       measure_window();
     join
     if (ready != ReadyAlways) flush_replies();
-    check_counters(ready == ReadyLongStalls);
-    if (ready != ReadyLongStalls)
+    check_counters(ready == ReadyLongStalls, ready == ReadyHeld);
+    if (ready == ReadyHeld)
+      expect_equal($sformatf("%s: replies received", label), replies_received, held_reply_count());
+    else if (ready != ReadyLongStalls)
       expect_equal($sformatf("%s: replies received", label), replies_received, reply_count);
     $display("%s: %0d replies received, %0d mismatched", label, replies_received, reply_mismatches);
     set_reply_mode(ReplyIgnore);
@@ -768,9 +783,15 @@ module tb_garble_resolver;
 
   // workload and the generator's cases
 
-  task automatic test_case_run(input string name);
+  // a second case, if given, runs after a core reset
+  task automatic test_case_run(input string name, input string next_name = "");
     if (!load_case(name)) return;
     run_case(name, ReadyAlways, 1'b0);
+    if (next_name == "") return;
+    if (!load_case(next_name)) return;
+    pulse_core_reset(ResetMinimumNs);
+    repeat (4) @(posedge clk);
+    run_case(next_name, ReadyAlways, 1'b0);
   endtask
 
   task automatic test_workload(input string name);
@@ -786,8 +807,9 @@ module tb_garble_resolver;
 
   // reply_tready short stalls lose nothing; long stalls lose whole replies
   // and count them. A case of at most 12 replies held back to its end fills
-  // the reply FIFO and the bracket table exactly, so none may be lost.
-  task automatic test_backpressure(input string name, input string held_name);
+  // the reply FIFO and the bracket table exactly, so none may be lost. A case
+  // of more than 12 replies held back loses all but the first 12.
+  task automatic test_backpressure(input string name, input string held_name, input string lost_name);
     if (!load_case(name)) return;
     run_case("backpressure short stalls", ReadyShortStalls, 1'b0);
     pulse_core_reset(ResetMinimumNs);
@@ -799,6 +821,11 @@ module tb_garble_resolver;
     pulse_core_reset(ResetMinimumNs);
     repeat (4) @(posedge clk);
     run_case("backpressure held to the end", ReadyHeld, 1'b0);
+    if (!load_case(lost_name)) return;
+    expect_true($sformatf("case %s has more than 12 replies", lost_name), reply_count > 12);
+    pulse_core_reset(ResetMinimumNs);
+    repeat (4) @(posedge clk);
+    run_case("backpressure held past twelve replies", ReadyHeld, 1'b0);
   endtask
 
   task automatic pulse_core_reset(input real length_ns);
@@ -1187,9 +1214,11 @@ module tb_garble_resolver;
       "reset_apb": test_reset_apb(case_override == "" ? "aging" : case_override);
       "reset_both": test_reset_both(case_override == "" ? "codes" : case_override);
       "backpressure": test_backpressure(case_override == "" ? "phase" : case_override,
-                                        fresh == "" ? "overlap" : fresh);
-      "ring_full", "aging", "overlap", "stream_errors", "config_change", "codes", "corner_values":
+                                        fresh == "" ? "overlap" : fresh, "reply_train");
+      "ring_full", "aging", "overlap", "stream_errors", "config_change", "codes":
         test_case_run(case_override == "" ? test : case_override);
+      "corner_values": test_case_run(case_override == "" ? test : case_override,
+                                     case_override == "" ? "ranking" : "");
       default: fail($sformatf("unknown test %s", test));
     endcase
 
