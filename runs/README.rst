@@ -47,3 +47,12 @@ router; a dash means the run did not reach that stage.
      - \-
      - 1,899,514
      - ``three_lanes.rst``
+   * - stage balance revision
+     - detailed placement
+     - -0.748
+     - -11.66
+     - +0.097
+     - \-
+     - \-
+     - 1,943,955
+     - ``stage_balance.rst``
