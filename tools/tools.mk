@@ -5,3 +5,7 @@ RUN_TIMED = /usr/bin/time -v taskset -c $(CPUS)
 
 SYNTHESIS = $(RUN_TIMED) gatesyn tools/synth.tcl
 LAYOUT = $(RUN_TIMED) laypnr -threads $(THREADS) -exit
+
+# open tools: the GDS merge in KLayout's Python and pictures in OpenROAD's viewer
+GDS_MERGE = $(RUN_TIMED) $(PYTHON_EXE)
+PICTURE = QT_QPA_PLATFORM=offscreen $(RUN_TIMED) openroad -no_init -exit

@@ -45,3 +45,7 @@ eqcheck: $(NETLIST) tools/eqcheck_job.yaml
 		/usr/bin/time -v taskset -c $(EQCHECK_CPUS) eqcheck --config job.yaml > eqcheck.log 2>&1 || \
 		{ status=$$?; tail -n 40 eqcheck.log; echo "eqcheck: exit $$status, see $(EQCHECK_DIR)/eqcheck.log"; exit 1; }
 	@grep -v '^\s' $(EQCHECK_DIR)/eqcheck.log | tail -n 5
+
+# tool-neutral name for the top Makefile
+.PHONY: equivalence
+equivalence: eqcheck
