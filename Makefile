@@ -7,7 +7,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 
 include tools/tools.mk
 include flow/flow.mk
--include tools/eqcheck.mk
+include tools/equivalence.mk
 
 SIGNOFF_CONFIG = signoff/garble_resolver.toml
 MODEL_PYTHON = python3
@@ -46,5 +46,5 @@ stage_balance: detail_place
 	python3 scripts/check_stage_balance.py $(FLOW_DIR)/reports/detail_place_stages.rpt
 
 # everything that continuous integration holds a landing to
-ci: model-test function place check_floorplan check_floorplan_test early eqcheck
+ci: model-test function place check_floorplan check_floorplan_test early equivalence
 test: ci

@@ -75,3 +75,65 @@ check_floorplan: detail_place
 # the check refuses a placed DEF with a west pin moved to the east edge
 check_floorplan_test: detail_place
 	sh tests/check_floorplan_bad_pin.sh $(FLOW_DIR)/placed.def
+
+# clock tree, routing and the final database
+ROUTE_STAGES = cts global_route detail_route
+TREE_COMMON = flow/tree_constraints.tcl flow/clock_lead.tcl
+
+.PHONY: $(ROUTE_STAGES) route finish ir_drop gds pictures
+
+$(FLOW_DIR)/cts.sum: flow/cts.tcl flow/channel_cells.tcl $(TREE_COMMON) $(FLOW_COMMON) $(FLOW_DIR)/detail_place.sum FORCE
+	$(content_stamp)
+$(FLOW_DIR)/global_route.sum: flow/global_route.tcl $(TREE_COMMON) $(FLOW_COMMON) $(FLOW_DIR)/cts.sum FORCE
+	$(content_stamp)
+$(FLOW_DIR)/detail_route.sum: flow/detail_route.tcl $(TREE_COMMON) $(FLOW_COMMON) $(FLOW_DIR)/global_route.sum FORCE
+	$(content_stamp)
+$(FLOW_DIR)/final.sum: flow/finish.tcl $(TREE_COMMON) $(FLOW_COMMON) $(FLOW_DIR)/detail_route.sum FORCE
+	$(content_stamp)
+
+$(FLOW_DIR)/cts.odb: $(FLOW_DIR)/cts.sum | $(FLOW_DIR)/detail_place.odb
+$(FLOW_DIR)/global_route.odb: $(FLOW_DIR)/global_route.sum | $(FLOW_DIR)/cts.odb
+$(FLOW_DIR)/detail_route.odb: $(FLOW_DIR)/detail_route.sum | $(FLOW_DIR)/global_route.odb
+$(FLOW_DIR)/final.odb: $(FLOW_DIR)/final.sum | $(FLOW_DIR)/detail_route.odb
+
+STAGE_SCRIPT_final = flow/finish.tcl
+
+$(ROUTE_STAGES): %: $(FLOW_DIR)/%.odb
+
+route: detail_route
+
+finish: $(FLOW_DIR)/final.odb
+
+# supply drop at the typical corner, with the [power] sources for sign-off
+$(FLOW_DIR)/ir_drop.sum: flow/ir_drop.tcl $(FLOW_COMMON) $(FLOW_DIR)/final.sum FORCE
+	$(content_stamp)
+
+$(FLOW_DIR)/reports/ir_drop.rpt: $(FLOW_DIR)/ir_drop.sum | $(FLOW_DIR)/final.odb
+	rm -f $@
+	$(LAYOUT) flow/ir_drop.tcl > $(FLOW_DIR)/logs/ir_drop.log 2>&1
+
+ir_drop: $(FLOW_DIR)/reports/ir_drop.rpt
+
+# layout with the cells' and memories' drawn views
+$(FLOW_DIR)/gds.sum: flow/merge_gds.py $(FLOW_DIR)/final.sum FORCE
+	$(content_stamp)
+
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/gds.sum | $(FLOW_DIR)/final.odb
+	rm -f $@
+	$(GDS_MERGE) flow/merge_gds.py $(FLOW_DIR)/final.def $@ > $(FLOW_DIR)/logs/gds.log 2>&1
+
+gds: $(FLOW_DIR)/final.gds
+
+# pictures of the placed and the routed design
+$(FLOW_DIR)/placed_picture.sum: flow/picture.tcl flow/settings.tcl $(FLOW_DIR)/detail_place.sum FORCE
+	$(content_stamp)
+$(FLOW_DIR)/routed_picture.sum: flow/picture.tcl flow/settings.tcl $(FLOW_DIR)/final.sum FORCE
+	$(content_stamp)
+
+$(FLOW_DIR)/reports/placed.png: $(FLOW_DIR)/placed_picture.sum | $(FLOW_DIR)/detail_place.odb
+	PICTURE_DEF=$(FLOW_DIR)/placed.def PICTURE_PNG=$@ $(PICTURE) flow/picture.tcl > $(FLOW_DIR)/logs/placed_picture.log 2>&1
+
+$(FLOW_DIR)/reports/routed.png: $(FLOW_DIR)/routed_picture.sum | $(FLOW_DIR)/final.odb
+	PICTURE_DEF=$(FLOW_DIR)/final.def PICTURE_PNG=$@ $(PICTURE) flow/picture.tcl > $(FLOW_DIR)/logs/routed_picture.log 2>&1
+
+pictures: $(FLOW_DIR)/reports/placed.png $(FLOW_DIR)/reports/routed.png

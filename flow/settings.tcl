@@ -47,3 +47,43 @@ set placement_density 0.62
 set slew_margin 20
 set cap_margin 20
 set setup_margin 0.0
+
+# clock tree
+# IHP's Liberty limits every pin to a fanout of 8, clock pins too.
+set clock_cluster_size 8
+# A leaf cluster stays narrower than a memory, so that no leaf net spans one.
+set clock_cluster_diameter 60
+set clock_max_skew 0.15
+set memory_clock_buffer sg13g2_buf_8
+set memory_lead_aim 1.0
+set memory_lead_cell sg13g2_buf_8
+set memory_lead_step 0.15
+set memory_lead_steps 8
+# The memory tree's long branches get strong cells alone, for a sharp edge at the memory pins.
+set memory_clock_cells {sg13g2_buf_8 sg13g2_buf_16}
+set memory_lead_slow {0.8 1.2}
+set memory_lead_fast 0.2
+set hold_margin 0.1
+
+# global route
+# Capacity cuts by layer, kept low because the floorplan overflows at the heavier cuts that
+# shorten detailed routing on IHP.
+set layer_adjustments {Metal2 0.15 Metal3 0.15 Metal4 0.15 Metal5 0.15}
+set allow_congestion 1
+set antenna_cell sg13g2_antennanp
+set antenna_margin 30
+
+# detailed route
+# The present floorplan overflows at global route, so the router is stopped after a bound.
+set route_time_limit 900
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# pictures
+set picture_width 1000
+
+# supply drop
+set supply_voltage 1.2
+set data_activity 0.1
+set chip_strap_pitch 200.0
+set chip_strap_offset 50.0
+set feed_size 2.0

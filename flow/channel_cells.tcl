@@ -1,0 +1,142 @@
+# Strings of buffers that the placement's repairs laid round a memory, between two points of one
+# channel, are taken out: moved into the channel they would keep the detour's delay.
+proc remove_channel_detours {} {
+    set block [ord::get_db_block]
+    set channels [channel_memories]
+    set removed {}
+    foreach inst [$block getInsts] {
+        if {![string match sg13g2_buf_* [[$inst getMaster] getName]] || [dict exists $removed $inst]} continue
+        set input [[$inst findITerm A] getNet]
+        if {$input eq "NULL" || [llength [$input getBTerms]]} continue
+        set start [common_channel [drivers_of $input] $channels]
+        if {$start eq ""} continue
+
+        # follow the string from its first buffer
+        set string [list $inst]
+        set cell $inst
+        while {[llength $string] <= 64} {
+            set net [[$cell findITerm X] getNet]
+            if {$net eq "NULL" || [llength [$net getBTerms]]} { set loads {}; break }
+            set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]} }]
+            set next [lindex $loads 0]
+            if {[llength $loads] != 1 || ![string match sg13g2_buf_* [[$next getMaster] getName]] || [$next getGroup] ne "NULL"} break
+            lappend string $next
+            set cell $next
+        }
+        if {[llength $loads] == 0 || [common_channel $loads $channels] ne $start} continue
+        foreach cell $string {
+            dict set removed $cell [$cell getName]
+        }
+    }
+    if {[dict size $removed]} {
+        remove_buffers {*}[dict values $removed]
+    }
+    puts "channels: [dict size $removed] buffers of detours taken out"
+}
+
+# A memory's read register goes next to its data pin, with any repeaters left between them: the
+# clock to data time leaves the read path too little for a wire along the channel.
+proc place_read_registers {} {
+    global macro_halo row_height
+    set moved 0
+    dict for {group memories} [channel_memories] {
+        set box [lindex [[$group getRegion] getBoundaries] 0]
+        set low [expr {[$box yMin] + [ord::microns_to_dbu $macro_halo]}]
+        set high [expr {[$box yMax] - [ord::microns_to_dbu [expr {$macro_halo + $row_height}]]}]
+        foreach memory $memories {
+            foreach iterm [$memory getITerms] {
+                if {![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+                set cells {}
+                set net [$iterm getNet]
+                while {[llength $cells] < 16} {
+                    set loads [lmap other [$net getITerms] { expr {[$other isInputSignal] ? $other : [continue]} }]
+                    if {[llength $loads] != 1} { set cells {}; break }
+                    set cell [[lindex $loads 0] getInst]
+                    lappend cells $cell
+                    if {[[[lindex $loads 0] getMTerm] getName] eq "D"} break
+                    if {![regexp {^sg13g2_(buf|inv)_} [[$cell getMaster] getName]]} { set cells {}; break }
+                    set output [$cell findITerm [expr {[$cell findITerm X] ne "NULL" ? "X" : "Y"}]]
+                    set net [$output getNet]
+                }
+                if {[llength $cells] == 0 || [[[lindex $cells end] getMaster] getName] ni {sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2 sg13g2_sdfrbp_1 sg13g2_sdfrbp_2}} continue
+                set pin [$iterm getBBox]
+                set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, $low), $high)}]
+                foreach cell $cells {
+                    set x [expr {([$pin xMin] + [$pin xMax]) / 2 - [[$cell getMaster] getWidth] / 2}]
+                    $cell setLocation $x $y
+                }
+                incr moved
+            }
+        }
+    }
+    puts "channels: $moved read registers moved to their data pins"
+}
+
+# channel groups and the two memories that face each
+proc channel_memories {} {
+    set block [ord::get_db_block]
+    set channels {}
+    foreach region [$block getRegions] {
+        set box [lindex [$region getBoundaries] 0]
+        set memories {}
+        foreach inst [$block getInsts] {
+            if {![[$inst getMaster] isBlock]} continue
+            set edge [$inst getBBox]
+            if {[$edge xMin] == [$box xMin] && ([$edge yMax] == [$box yMin] || [$edge yMin] == [$box yMax])} {
+                lappend memories $inst
+            }
+        }
+        dict set channels [lindex [$region getGroups] 0] $memories
+    }
+    return $channels
+}
+
+proc drivers_of {net} {
+    lmap iterm [$net getITerms] { expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]} }
+}
+
+# channel that every given cell lies in or faces, or none
+proc common_channel {cells channels} {
+    set owner ""
+    foreach cell $cells {
+        set channel ""
+        set group [$cell getGroup]
+        if {$group ne "NULL" && [dict exists $channels $group]} {
+            set channel $group
+        } elseif {[[$cell getMaster] isBlock]} {
+            dict for {candidate memories} $channels {
+                if {$cell in $memories} { set channel $candidate }
+            }
+        }
+        if {$channel eq "" || ($owner ne "" && $channel ne $owner)} { return "" }
+        set owner $channel
+    }
+    return $owner
+}
+
+# The tree builder legalizes its buffers outside the channels, so a leaf buffer of channel
+# registers can stand across a memory from them. Each leaf whose registers all lie in one channel
+# joins that channel's group and is legalized into it.
+proc join_channel_leaves {} {
+    set block [ord::get_db_block]
+    set joined 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver ""
+        set owner ""
+        foreach iterm [$net getITerms] {
+            set cell [$iterm getInst]
+            if {[$iterm isOutputSignal]} {
+                set driver $cell
+                continue
+            }
+            set group [$cell getGroup]
+            if {$group eq "NULL" || ($owner ne "" && $group ne $owner)} { set owner ""; break }
+            set owner $group
+        }
+        if {$owner eq "" || $driver eq "" || [$driver getGroup] ne "NULL" || [[$driver getMaster] isBlock]} continue
+        $owner addInst $driver
+        incr joined
+    }
+    puts "channels: $joined leaf buffers joined their channel"
+}
