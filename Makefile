@@ -12,7 +12,7 @@ include tools/equivalence.mk
 SIGNOFF_CONFIG = signoff/garble_resolver.toml
 MODEL_PYTHON = python3
 
-.PHONY: all ci test model-test cases bench units function early signoff
+.PHONY: all ci test model-test cases bench units function early signoff check_flow check_flow_test
 
 all: model-test bench place check_floorplan
 
@@ -45,6 +45,13 @@ stage_balance: detail_place
 	STAGE_DB=detail_place STAGE_PARASITICS=placement $(LAYOUT) flow/stages.tcl > $(FLOW_DIR)/logs/stages.log 2>&1
 	python3 scripts/check_stage_balance.py $(FLOW_DIR)/reports/detail_place_stages.rpt
 
+# the routed database against its targets, less the misses that signoff/pending lists
+check_flow: finish
+	python3 scripts/check_flow.py $(FLOW_DIR)
+
+check_flow_test:
+	tests/check_flow/run.sh
+
 # everything that continuous integration holds a landing to
-ci: model-test function place check_floorplan check_floorplan_test early equivalence
+ci: model-test function place check_floorplan check_floorplan_test stage_balance early check_flow_test check_flow equivalence
 test: ci

@@ -56,3 +56,12 @@ router; a dash means the run did not reach that stage.
      - \-
      - 1,943,955
      - ``stage_balance.rst``
+   * - first route
+     - detailed routing, stopped at its time bound
+     - -2.167
+     - -287.1
+     - -0.976
+     - 182,175
+     - 2,709,992
+     - \-
+     - ``first_route.rst``
