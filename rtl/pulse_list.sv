@@ -40,6 +40,7 @@ module pulse_list (
   logic [383:0] read_data_q;
   logic [383:0] next_signature_q;
 
+  logic [8:0]   retire_pointer_q;
   logic         ring_full;
   logic         store;
   logic         prefetch_read;
@@ -49,7 +50,18 @@ module pulse_list (
   logic [5:0][63:0] read_data;
 
   // ring occupancy counted from the retire pointer
-  assign ring_full = (write_pointer_q - retire_pointer) == 9'h100;
+  // The retire pointer comes from the back end, across the lanes, and reached the SRAM address
+  // pins through this compare. It is taken a cycle late; the ring then only looks full a cycle
+  // longer after a retirement, which the specification allows.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      retire_pointer_q <= 9'd0;
+    end else begin
+      retire_pointer_q <= retire_pointer;
+    end
+  end
+
+  assign ring_full = (write_pointer_q - retire_pointer_q) == 9'h100;
   assign store = signature_valid & ~ring_full;
 
   always_ff @(posedge clk or negedge rst_n) begin
