@@ -453,25 +453,33 @@ macros and their 20 um halos are taken out:
 ==========  ==========  ====================================================
 Region      Width       Content
 ==========  ==========  ====================================================
-front end   37.0%       six signature SRAMs in three facing pairs from the
-                        south edge, each pair sharing a 90 um channel between
-                        its pin edges for the read registers; ingest, envelope,
+front end   41.0%       six signature SRAMs upright in three facing pairs
+                        from the west edge along the south edge, each pair
+                        sharing a 90 um vertical channel between its pin
+                        edges for the read registers; ingest, envelope,
                         signature builder, pulse list and issue unit above
-lanes       47.5%       one band a lane, the lane's 64x64 SRAM on the band's
-                        south edge at its west end with its pins facing north
-                        into the lane logic
-back end    15.5%       assignment, attribute SRAM turned so that its pins
+lanes       44.0%       one column a lane, the lane's 64x64 SRAM upright on
+                        the column's west edge with its pins facing east
+                        into the lane logic, at the south, north and middle
+                        of the column in turn
+back end    15.0%       assignment, attribute SRAM turned so that its pins
                         face west, bracket decoder, reply FIFO, APB
 ==========  ==========  ====================================================
 
+SRAMs block Metal1 to Metal4, so only Metal5 crosses them, and it runs
+horizontally. Every SRAM therefore stands upright, so that horizontal wires
+cross it on Metal5 and vertical wires pass in the channels and in the gaps
+between SRAMs. An SRAM laid flat would be a wall for the vertical layers.
 Each pulse-list channel is a fenced region that holds only the cells wired
-to that pair's pins. Without the fence the placer filled the channels with
-signature logic and nets detoured round the SRAM stack. SRAMs block Metal1
-to Metal4, so only Metal5 crosses them. The event bus pins sit at the same
-height on the west and east edges, in the neighbours' bit order, and the bus
-runs in the northern 200 um of the core, which no SRAM enters. Pins: west for
-samples and event input, east for event output and replies, north for APB,
-clocks, resets and test.
+to that pair's pins, and each read register is placed at its data pin.
+Without the fence the placer filled the channels with signature logic and
+nets detoured round the pairs. A turned SRAM has its supply bars across the
+TopMetal1 straps, which feed it directly. The lane SRAMs' VDDARRAY! bars
+cover only 19 um of their width, so each lane SRAM is placed under a VDD
+strap. The event bus pins sit at the same height on the west and east edges,
+in the neighbours' bit order, and the bus runs in the northern 200 um of the
+core, which no SRAM enters. Pins: west for samples and event input, east for
+event output and replies, north for APB, clocks, resets and test.
 
 Timing plan
 -----------

@@ -41,8 +41,7 @@ proc place_read_registers {} {
     set moved 0
     dict for {group memories} [channel_memories] {
         set box [lindex [[$group getRegion] getBoundaries] 0]
-        set low [expr {[$box yMin] + [ord::microns_to_dbu $macro_halo]}]
-        set high [expr {[$box yMax] - [ord::microns_to_dbu [expr {$macro_halo + $row_height}]]}]
+        set halo [ord::microns_to_dbu $macro_halo]
         foreach memory $memories {
             foreach iterm [$memory getITerms] {
                 if {![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
@@ -60,9 +59,13 @@ proc place_read_registers {} {
                 }
                 if {[llength $cells] == 0 || [[[lindex $cells end] getMaster] getName] ni {sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2 sg13g2_sdfrbp_1 sg13g2_sdfrbp_2}} continue
                 set pin [$iterm getBBox]
-                set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, $low), $high)}]
+                set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+                set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
                 foreach cell $cells {
-                    set x [expr {([$pin xMin] + [$pin xMax]) / 2 - [[$cell getMaster] getWidth] / 2}]
+                    set width [[$cell getMaster] getWidth]
+                    set height [[$cell getMaster] getHeight]
+                    set x [expr {min(max($pin_x - $width / 2, [$box xMin] + $halo), [$box xMax] - $halo - $width)}]
+                    set y [expr {min(max($pin_y - $height / 2, [$box yMin] + $halo), [$box yMax] - $halo - $height)}]
                     $cell setLocation $x $y
                 }
                 incr moved
@@ -82,7 +85,9 @@ proc channel_memories {} {
         foreach inst [$block getInsts] {
             if {![[$inst getMaster] isBlock]} continue
             set edge [$inst getBBox]
-            if {[$edge xMin] == [$box xMin] && ([$edge yMax] == [$box yMin] || [$edge yMin] == [$box yMax])} {
+            set beside [expr {[$edge yMin] == [$box yMin] && ([$edge xMax] == [$box xMin] || [$edge xMin] == [$box xMax])}]
+            set above [expr {[$edge xMin] == [$box xMin] && ([$edge yMax] == [$box yMin] || [$edge yMin] == [$box yMax])}]
+            if {$beside || $above} {
                 lappend memories $inst
             }
         }

@@ -1,6 +1,9 @@
 set previous_stage repair
 source flow/open.tcl
 
+# Repair buffers of the read paths go back to the data pins with their registers.
+source flow/channel_cells.tcl
+place_read_registers
 detailed_placement
 
 # Legalizing moves buffers of the repair away from their nets, so repair once more and legalize

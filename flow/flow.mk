@@ -42,11 +42,11 @@ $(FLOW_DIR)/scan.sum: flow/scan_swap.tcl $(FLOW_COMMON) $(FLOW_DIR)/pins.sum FOR
 	$(content_stamp)
 $(FLOW_DIR)/pdn.sum: flow/pdn.tcl $(FLOW_COMMON) $(FLOW_DIR)/scan.sum FORCE
 	$(content_stamp)
-$(FLOW_DIR)/global_place.sum: flow/global_place.tcl flow/scan_stitch.tcl $(FLOW_COMMON) $(FLOW_DIR)/pdn.sum FORCE
+$(FLOW_DIR)/global_place.sum: flow/global_place.tcl flow/scan_stitch.tcl flow/channel_cells.tcl $(FLOW_COMMON) $(FLOW_DIR)/pdn.sum FORCE
 	$(content_stamp)
 $(FLOW_DIR)/repair.sum: flow/repair.tcl $(FLOW_COMMON) $(FLOW_DIR)/global_place.sum FORCE
 	$(content_stamp)
-$(FLOW_DIR)/detail_place.sum: flow/detail_place.tcl flow/regions.tcl $(FLOW_COMMON) $(FLOW_DIR)/repair.sum FORCE
+$(FLOW_DIR)/detail_place.sum: flow/detail_place.tcl flow/regions.tcl flow/channel_cells.tcl $(FLOW_COMMON) $(FLOW_DIR)/repair.sum FORCE
 	$(content_stamp)
 
 $(FLOW_DIR)/floorplan.odb: $(FLOW_DIR)/floorplan.sum | $(NETLIST)

@@ -34,30 +34,31 @@ set front_end_width [expr {[lindex $region_shares 0] * $core_width}]
 set lanes_x [expr {$core_lx + $front_end_width}]
 set back_end_x [expr {$lanes_x + [lindex $region_shares 1] * $core_width}]
 
-# pulse list: facing pairs from the south edge, pins towards a shared channel
+# pulse list: upright facing pairs side by side from the west edge, pins towards a vertical
+# channel. Horizontal wires cross the memories on Metal5, vertical wires take the channels and the
+# gaps between pairs, and the channel mouths open north into the front end's logic.
 set pulse_list [memories RM_IHPSG13_1P_256x64_c2_bm_bist]
-set y $core_ly
-foreach {lower upper} $pulse_list {
-    set height [ord::dbu_to_microns [[$lower getMaster] getHeight]]
-    put $lower $core_lx $y MX
-    put $upper $core_lx [expr {$y + $height + $pair_channel}] R0
-    set y [expr {$y + 2 * $height + $pair_channel + 2 * $macro_halo}]
+set x $core_lx
+foreach {west east} $pulse_list {
+    put $west $x $core_ly R90
+    put $east [expr {[ord::dbu_to_microns [[$west getBBox] xMax]] + $pair_channel}] $core_ly R270
+    set x [expr {[ord::dbu_to_microns [[$east getBBox] xMax]] + 2 * $macro_halo}]
 }
 
 # The channels between facing memories hold only the cells wired straight to the memories' pins,
-# the read registers and the last gates before the inputs; clock, reset and tie nets are left out. Other logic placed there would need
-# vertical wires, which the memories block on Metal1 to Metal4, and the detours round the stack
-# cost far more than the placer's wire model shows.
+# the read registers and the last gates before the inputs; clock, reset and tie nets are left out.
+# Other logic placed there would need horizontal wires, which the memories block on Metal1 to
+# Metal4, and the detours round a pair cost far more than the placer's wire model shows.
 set count 0
 set pair 0
-foreach {lower upper} $pulse_list {
+foreach {west east} $pulse_list {
     set channel [odb::dbRegion_create $block channel_$pair]
     $channel setRegionType EXCLUSIVE
-    set low [$lower getBBox]
-    set high [$upper getBBox]
-    odb::dbBox_create $channel [$low xMin] [$low yMax] [$low xMax] [$high yMin]
+    set low [$west getBBox]
+    set high [$east getBBox]
+    odb::dbBox_create $channel [$low xMax] [$low yMin] [$high xMin] [$low yMax]
     set members [odb::dbGroup_create $channel channel_$pair]
-    foreach memory [list $lower $upper] {
+    foreach memory [list $west $east] {
         foreach iterm [$memory getITerms] {
             set net [$iterm getNet]
             if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 8} continue
@@ -73,22 +74,39 @@ foreach {lower upper} $pulse_list {
 }
 puts "channels: $count cells at the pulse list pins"
 
-# lanes: one memory on the south edge of each band, pins north into the lane
-set lane_memories [memories RM_IHPSG13_1P_64x64_c2_bm_bist]
-set band_height [expr {$core_height / [llength $lane_memories]}]
-set band 0
-foreach inst $lane_memories {
-    set y [expr {$core_ly + $band * $band_height}]
-    if {$band > 0} { set y [expr {$y + $macro_halo}] }
-    put $inst [expr {$lanes_x + $macro_halo}] $y MX
-    incr band
-}
-
 # back end: attributes on the east edge, turned so that the pins face west
 foreach inst [memories RM_IHPSG13_1P_256x48_c2_bm_bist] {
     set width [ord::dbu_to_microns [[$inst getMaster] getHeight]]
     set x [expr {$core_lx + floor(($core_width - $width) / $site_width) * $site_width}]
     put $inst $x $core_ly R270
+}
+
+# The power grid shifts its TopMetal1 pattern to put a VDD strap over the attribute memory's VDD!
+# bars, so VDD straps lie at this phase on the pitch.
+set attribute [lindex [memories RM_IHPSG13_1P_256x48_c2_bm_bist] 0]
+set bars [[$attribute findITerm VDD!] getBBox]
+set vdd_phase [expr {([ord::dbu_to_microns [$bars xMin]] + [ord::dbu_to_microns [$bars xMax]]) / 2}]
+
+# lanes: one column a lane, west to east, with the lane's memory upright on the column's west edge
+# and its pins east into the lane logic. The memories stand at the south, the north and the middle
+# in turn, below the event band, so that no two block the same rows on Metal1 to Metal4.
+set lane_memories [memories RM_IHPSG13_1P_64x64_c2_bm_bist]
+set column_width [expr {[lindex $region_shares 1] * $core_width / [llength $lane_memories]}]
+set event_floor [expr {$core_uy - $event_band}]
+set column 0
+foreach inst $lane_memories {
+    set height [ord::dbu_to_microns [[$inst getMaster] getWidth]]
+    set north [expr {$event_floor - $macro_halo - $height - $row_height}]
+    set y [lindex [list $core_ly $north [expr {($core_ly + $north) / 2}]] [expr {$column % 3}]]
+    # The VDDARRAY! bars of a turned lane memory cover only the 19 um at its back, away from the
+    # pins, so the memory steps east until a VDD strap runs over their middle.
+    set x [expr {$lanes_x + $column * $column_width + $macro_halo}]
+    set array_bars [[[$inst getMaster] findMTerm VDDARRAY!] getBBox]
+    set array_middle [expr {[ord::dbu_to_microns [[$inst getMaster] getHeight]]
+        - ([ord::dbu_to_microns [$array_bars yMin]] + [ord::dbu_to_microns [$array_bars yMax]]) / 2}]
+    set x [expr {$x + fmod($vdd_phase - $x - $array_middle + 100 * $strap_pitch_top, $strap_pitch_top)}]
+    put $inst $x $y R90
+    incr column
 }
 
 # halos

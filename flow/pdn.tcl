@@ -10,13 +10,15 @@ add_global_connection -net VSS -pin_pattern {^VSS!$}
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# A turned memory has its supply bars across TopMetal1. Its VDD! bars cover only the third of its
-# width next to the pins, so the TopMetal1 pattern is shifted to put a VDD strap over them.
+# A turned memory has its supply bars across TopMetal1. Most of its VDD! bars cover only the third
+# of its width next to the pins, so the TopMetal1 pattern is shifted to put a VDD strap over those of
+# the attribute memory. The turned pulse list memories are reached through their VSS! and
+# VDDARRAY! bars, which any strap crosses, and the four VDD! bars of full width in their middle.
 set block [ord::get_db_block]
 set core_lx [ord::dbu_to_microns [[$block getCoreArea] xMin]]
 set top_offset 0.0
 foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock] || [$inst getOrient] ni {R90 R270 MXR90 MYR90}} continue
+    if {[[$inst getMaster] getName] ne "RM_IHPSG13_1P_256x48_c2_bm_bist"} continue
     foreach iterm [$inst getITerms] {
         if {[[$iterm getMTerm] getName] ne "VDD!"} continue
         set box [$iterm getBBox]

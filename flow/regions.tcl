@@ -6,7 +6,7 @@ set core_ux [ord::dbu_to_microns [$core xMax]]
 set core_uy [ord::dbu_to_microns [$core yMax]]
 set core_width [expr {$core_ux - $core_lx}]
 
-# plan regions as boxes: the three columns, and the lane column split into one band a lane
+# plan regions as boxes: the three columns, and the lane column split into one column a lane
 set lane_bands 0
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq "RM_IHPSG13_1P_64x64_c2_bm_bist"} { incr lane_bands }
@@ -17,10 +17,10 @@ foreach name $region_names share $region_shares {
     set width [expr {$share * $core_width}]
     dict set regions $name [list $x $core_ly [expr {$x + $width}] $core_uy]
     if {$name eq "lanes"} {
-        set band_height [expr {($core_uy - $core_ly) / $lane_bands}]
-        for {set band 0} {$band < $lane_bands} {incr band} {
-            set low [expr {$core_ly + $band * $band_height}]
-            dict set regions "lane $band" [list $x $low [expr {$x + $width}] [expr {$low + $band_height}]]
+        set column_width [expr {$width / $lane_bands}]
+        for {set lane 0} {$lane < $lane_bands} {incr lane} {
+            set low [expr {$x + $lane * $column_width}]
+            dict set regions "lane $lane" [list $low $core_ly [expr {$low + $column_width}] $core_uy]
         }
     }
     set x [expr {$x + $width}]

@@ -17,7 +17,7 @@ set row_height 3.78
 
 # regions, west to east, as shares of the core width
 set region_names {front_end lanes back_end}
-set region_shares {0.370 0.475 0.155}
+set region_shares {0.410 0.440 0.150}
 set event_band 200.0
 
 # macros
