@@ -94,19 +94,23 @@ First review
      - Regions did not follow the unit areas (back end 92% full).
      - high
      - Region widths from the unit areas.
-     - first placement run, region density report
+     - region density report of every placement; on the upright-SRAM
+       floorplan the regions hold 58.7 to 60.6% (run ``floorplan_rework``)
    * - B2
      - 50 um SRAM register channels held 93 of 278 flops.
      - medium
      - 90 um channels between facing pin edges.
-     - first placement run
+     - first placement run (legal with one fenced channel a pair); the
+       channels are now vertical, between upright pairs
    * - B3
      - A fixed multiply-accumulate split left 3 ns of slack in some lane
        stages and none in the score stage.
      - high
      - Stage cuts set from synthesis stage delays, D kept at 48.
-     - stage balance report on placed timing (spread 0.79 ns on the first
-       three-lane placement, *open*); routed timing *open*
+     - ``make stage_balance`` on placed timing: 0.79 ns on the first
+       three-lane placement, 0.335 ns after the stage revision, 0.362 ns on
+       the upright-SRAM floorplan; routed timing *open* until the design
+       routes
    * - B4
      - The cell ceiling is twice the plan.
      - medium
@@ -117,7 +121,9 @@ First review
      - SRAM input hold fails at the slow corner with a 0.5 ns early clock.
      - medium
      - SRAM clock pins 1.0 ns ahead of the register tree.
-     - *open*: hold on every SRAM pin after the clock tree
+     - clock lead measured after the tree at 0.98 to 1.02 ns (slow) and 0.40
+       to 0.44 ns (fast), and hold after the tree +0.093 ns at both corners
+       (run ``first_route``); hold on routed, extracted wires *open*
 
 Second review
 -------------

@@ -65,3 +65,12 @@ router; a dash means the run did not reach that stage.
      - 2,709,992
      - \-
      - ``first_route.rst``
+   * - upright SRAMs
+     - global route
+     - +0.181 (placed)
+     - 0.000 (placed)
+     - +0.096 (tree)
+     - 47,315
+     - \-
+     - 1,921,246
+     - ``floorplan_rework.rst``
