@@ -10,25 +10,35 @@ ten SRAM macros, closed at 160 MHz.
 
 ![Placed layout](doc/layout_placed.png)
 
-The design is **not signed off**: the layout has been placed, and the clock
-tree, routing and the full sign-off run are open (see *Status*).
+*The placed block (`make pictures`, run `floorplan_rework`): six upright signature SRAMs in facing pairs in the south-west, the three lane SRAMs upright and staggered, the attribute SRAM at the east edge; TopMetal1 straps run north to south.*
+
+The design is **not signed off**. It is placed and its clock tree is built,
+but it does not route yet: global routing still overflows by 47,315 tracks on
+the vertical layers, so detailed routing stops at its time bound, and no full
+`signoff` run has been made. `signoff/pending` lists each open figure.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner, 5% OCV | 6.25 ns | placed WNS -0.174 ns, TNS -0.854 ns (ideal clocks) | `runs/three_lanes.rst` |
-| Placement target | WNS >= -0.31 ns | -0.174 ns | `runs/three_lanes.rst` |
-| Hold, fast corner | >= 0 | +0.115 ns at placement | `runs/three_lanes.rst` |
+| Core clock, slow corner, 5% OCV | 6.25 ns, WNS >= -0.31 ns at placement | +0.181 ns placed, -0.109 ns after the clock tree | `runs/floorplan_rework.rst` |
+| Hold | >= 0 at the slow and fast corners | +0.096 ns after the clock tree | `runs/floorplan_rework.rst` |
+| SRAM clock lead | 0.8 to 1.2 ns slow, >= 0.2 ns fast | 0.98 to 1.02 ns slow, 0.40 to 0.44 ns fast after the tree | `runs/first_route.rst` |
 | Throughput | at most 50 cycles a pulse | 50 (`FIGURE cycles_per_pulse`) | bench run `workload` |
-| Decision latency | constant, at most 50 cycles | 48, asserted in the unit bench | `tests/unit/cluster_engine_tb.sv` |
-| Lane count | 2 to 5, nearest 105,000 instances | 3 (106,016 cells) | `runs/first_synthesis.rst` |
-| Utilization | 62% | 61.6% | `runs/three_lanes.rst` |
-| Aspect ratio | 1.6:1 | 1.600 | `runs/three_lanes.rst` |
-| Lane stage balance | within 0.6 ns | 0.79 ns at placement (open) | `runs/three_lanes.rst` |
-| Scan chains | 8, within 10% | 8, spread 0.2% | `make check_floorplan` |
-| Static IR drop | 3% per rail | not yet measured | |
-| Sign-off | SIGNOFF PASS | function groups and early run pass | `make ci` |
+| Decision latency | constant, at most 50 cycles | 48 for all 336 pulses, RTL and synthesized netlist | `scripts/check_latency.sh` |
+| Lane stage balance | within 0.6 ns | 0.362 ns at placement | `runs/floorplan_rework.rst` |
+| Lane count | 2 to 5, nearest 105,000 instances | 3 (106,016 cells at the sizing run, 112,761 now) | `runs/first_synthesis.rst` |
+| Utilization | 62% | 62.6% | `runs/floorplan_rework.rst` |
+| Aspect ratio | 1.6:1 | 1.600 | `make check_floorplan` |
+| Scan chains | 8, within 10% | 8, spread 0.1% | `make check_floorplan` |
+| Routing | no overflow, no DRC | 47,315 tracks of overflow | `runs/floorplan_rework.rst` |
+| Static IR drop | 3% per rail | estimate 0.59% VDD, 1.12% VSS at an assumed 227.5 mW, old floorplan | `runs/first_route.rst` |
+| Coverage | 90% lines and branches | 98.9% and 97.9% | `signoff run --only coverage` |
+| Mutants | 26 of 30, 14 of 20 control | 28 of 30, 16 of 20 | `signoff run --only mutants` |
+| Sign-off | SIGNOFF PASS | function groups, crossings, structure and the early run pass; full run not made | `make ci` |
+
+The outline is not frozen yet; it follows from `cell_area` in
+`flow/settings.tcl` (see the specification, Floorplan).
 
 ## Layout of the repository
 
@@ -57,10 +67,18 @@ The test command, which continuous integration runs, is
 
     make ci
 
-It runs the model's unit tests, `signoff run --only lock,design,bench,coverage,mutants`,
-synthesis and the layout flow through detailed placement, the floorplan check
-and its failing case, `signoff run --early` on the placed DEF and the
-equivalence check of the synthesized netlist. `make` alone rebuilds the model
-tests, the testbench runs and the placed layout. Build results go to `build/`.
+It runs the model's unit tests, `signoff run --only
+lock,design,bench,coverage,mutants`, synthesis and the layout flow through
+placement, the floorplan and stage balance checks with their failing cases,
+`signoff run --early` on the placed DEF, the clock tree, routing and finish
+stages with `scripts/check_flow.py` (which fails on any miss that
+`signoff/pending` does not list), and the equivalence check of the
+synthesized netlist. `make` alone rebuilds the model tests, the testbench
+runs and the placed layout. `scripts/check_latency.sh` measures the decision
+latency on the RTL and on a netlist. Build results go to `build/`, which is
+best a link to a folder outside the checkout.
+
+The tools are named only in `tools/`, which holds their command lines,
+versions and the synthesis script (`tools/README.rst`).
 
 The block is one level, so flat timing across a hierarchy does not apply.
