@@ -74,3 +74,12 @@ router; a dash means the run did not reach that stage.
      - \-
      - 1,921,246
      - ``floorplan_rework.rst``
+   * - upright SRAMs, route
+     - detailed routing, stopped at its time bound
+     - -5.741
+     - -404.5
+     - +0.070
+     - 47,315
+     - 11,062
+     - 1,921,246
+     - ``upright_route.rst``
