@@ -14,15 +14,15 @@ ten SRAM macros, closed at 160 MHz.
 
 The design is **not signed off**. It is placed and its clock tree is built,
 but it does not route yet: global routing still overflows by 47,315 tracks on
-the vertical layers, so detailed routing stops at its time bound, and no full
-`signoff` run has been made. `signoff/pending` lists each open figure.
+the vertical layers, and detailed routing stops at its 900 s bound with
+11,062 markers, still falling. No full `signoff` run has been made. `signoff/pending` lists each open figure.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock, slow corner, 5% OCV | 6.25 ns, WNS >= -0.31 ns at placement | +0.181 ns placed, -0.109 ns after the clock tree | `runs/floorplan_rework.rst` |
-| Hold | >= 0 at the slow and fast corners | +0.096 ns after the clock tree | `runs/floorplan_rework.rst` |
+| Hold | >= 0 at the slow and fast corners | +0.096 ns after the clock tree, +0.070 ns fast on the unfinished route | `runs/upright_route.rst` |
 | SRAM clock lead | 0.8 to 1.2 ns slow, >= 0.2 ns fast | 0.98 to 1.02 ns slow, 0.40 to 0.44 ns fast after the tree | `runs/first_route.rst` |
 | Throughput | at most 50 cycles a pulse | 50 (`FIGURE cycles_per_pulse`) | bench run `workload` |
 | Decision latency | constant, at most 50 cycles | 48 for all 336 pulses, RTL and synthesized netlist | `scripts/check_latency.sh` |
@@ -31,8 +31,8 @@ the vertical layers, so detailed routing stops at its time bound, and no full
 | Utilization | 62% | 62.6% | `runs/floorplan_rework.rst` |
 | Aspect ratio | 1.6:1 | 1.600 | `make check_floorplan` |
 | Scan chains | 8, within 10% | 8, spread 0.1% | `make check_floorplan` |
-| Routing | no overflow, no DRC | 47,315 tracks of overflow | `runs/floorplan_rework.rst` |
-| Static IR drop | 3% per rail | estimate 0.59% VDD, 1.12% VSS at an assumed 227.5 mW, old floorplan | `runs/first_route.rst` |
+| Routing | no overflow, no DRC | 47,315 tracks of overflow, 11,062 router markers at the time bound | `runs/upright_route.rst` |
+| Static IR drop | 3% per rail | estimate 2.23% VDD, 3.28% VSS at an assumed 214.5 mW (VSS over) | `runs/upright_route.rst` |
 | Coverage | 90% lines and branches | 98.9% and 97.9% | `signoff run --only coverage` |
 | Mutants | 26 of 30, 14 of 20 control | 28 of 30, 16 of 20 | `signoff run --only mutants` |
 | Sign-off | SIGNOFF PASS | function groups, crossings, structure and the early run pass; full run not made | `make ci` |
