@@ -39,3 +39,13 @@ upright and their rails are fed only from the channel ends. VSS is over the
 
 The GDS merge replaced every cell by its layout; KLayout DRC and LVS were not
 run, because the route is not finished.
+
+A further router call of 1,500 s on this result (a scratch run, not part of
+the flow) took the markers to 4,889 and stopped on its own::
+
+   [WARNING DRT-9910] 4889 violations are left after 8 rounds; this call does not close the route.
+   [INFO DRT-9984] Why: the count falls too slowly to reach 0 (8929 to 6331 in 16 passes). Cure: fewer wires over blocks (most over u_pulse_list.g_signature_sram\[5\].u_signature_sram.u_macro)
+
+So more router time alone does not close this floorplan. The next changes
+are at the pulse list: wider channels or a turn of the outer pair so that its
+buses go round it, and fewer TopMetal1 straps over the signature SRAMs.
