@@ -23,6 +23,9 @@ setup WNS / TNS, extracted (ns)    -2.167 / -287.1  -5.741 / -404.5
 hold WNS, fast, extracted (ns)     -0.976           +0.070
 =================================  ===============  ===============  ======
 
+After the clock tree the SRAM clock lead is 0.94 to 1.03 ns at the slow
+corner and 0.30 to 0.39 ns at the fast corner (``reports/clock_lead.rpt``).
+
 Detailed routing was still converging when its bound stopped it, so this
 floorplan may route with more router time; the remaining global overflow at
 the channel mouths sets how far. Setup on extracted wires is dominated by

@@ -23,7 +23,7 @@ the vertical layers, and detailed routing stops at its 900 s bound with
 |---|---|---|---|
 | Core clock, slow corner, 5% OCV | 6.25 ns, WNS >= -0.31 ns at placement | +0.181 ns placed, -0.109 ns after the clock tree | `runs/floorplan_rework.rst` |
 | Hold | >= 0 at the slow and fast corners | +0.096 ns after the clock tree, +0.070 ns fast on the unfinished route | `runs/upright_route.rst` |
-| SRAM clock lead | 0.8 to 1.2 ns slow, >= 0.2 ns fast | 0.98 to 1.02 ns slow, 0.40 to 0.44 ns fast after the tree | `runs/first_route.rst` |
+| SRAM clock lead | 0.8 to 1.2 ns slow, >= 0.2 ns fast | 0.94 to 1.03 ns slow, 0.30 to 0.39 ns fast after the tree | `runs/upright_route.rst` |
 | Throughput | at most 50 cycles a pulse | 50 (`FIGURE cycles_per_pulse`) | bench run `workload` |
 | Decision latency | constant, at most 50 cycles | 48 for all 336 pulses, RTL and synthesized netlist | `scripts/check_latency.sh` |
 | Lane stage balance | within 0.6 ns | 0.362 ns at placement | `runs/floorplan_rework.rst` |
