@@ -116,6 +116,8 @@ report_checks -path_delay min -scenes slow -group_path_count 10 -format full_clo
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/cts_electrical.rpt
 report_clock_skew -digits 3
 report_clock_lead $reports/clock_lead.rpt
+source flow/memory_hold.tcl
+report_memory_hold $reports/memory_hold_cts.rpt
 report_design_area
 
 write_db $build_dir/cts.odb

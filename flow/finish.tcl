@@ -37,4 +37,6 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/
 report_clock_skew -digits 3
 source flow/clock_lead.tcl
 report_clock_lead $reports/clock_lead_final.rpt
+source flow/memory_hold.tcl
+report_memory_hold $reports/memory_hold_final.rpt
 report_design_area

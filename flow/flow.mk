@@ -78,7 +78,7 @@ check_floorplan_test: detail_place
 
 # clock tree, routing and the final database
 ROUTE_STAGES = cts global_route detail_route
-TREE_COMMON = flow/tree_constraints.tcl flow/clock_lead.tcl
+TREE_COMMON = flow/tree_constraints.tcl flow/clock_lead.tcl flow/memory_hold.tcl
 
 .PHONY: $(ROUTE_STAGES) route finish ir_drop gds pictures
 

@@ -1,6 +1,9 @@
 # worst setup slack of each lane arithmetic stage after the SRAM read register
 set previous_stage $::env(STAGE_DB)
 source flow/open.tcl
+if {$::env(STAGE_DB) ne "detail_place"} {
+    source flow/tree_constraints.tcl
+}
 if {$::env(STAGE_PARASITICS) eq "placement"} {
     estimate_parasitics -placement
 } else {
