@@ -9,3 +9,9 @@ LAYOUT = $(RUN_TIMED) laypnr -threads $(THREADS) -exit
 # open tools: the GDS merge in KLayout's Python and pictures in OpenROAD's viewer
 GDS_MERGE = $(RUN_TIMED) $(PYTHON_EXE)
 PICTURE = QT_QPA_PLATFORM=offscreen $(RUN_TIMED) openroad -no_init -exit
+
+# hook of the detailed-route stage: the router's own pass over the markers it left
+export ROUTE_FINISH_HOOK = tools/route_finish.tcl
+
+# hook of the ECO stage: the router's own repair of the routed design on extracted wires
+export ROUTED_REPAIR_HOOK = tools/routed_repair.tcl
