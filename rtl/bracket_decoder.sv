@@ -119,7 +119,9 @@ module bracket_decoder #(
   logic [10:0]   slot_amplitude_q [4];
   logic          slot_frame_overlap_q [4];
   logic          slot_code_overlap_q [4];
-  logic [13:1]   slot_position_q [4];
+  // Zero-based, unlike build_position_q: synthesis names the bits of an array element from 0,
+  // whatever range it is declared with, and the register names must match the RTL's.
+  logic [12:0]   slot_position_q [4];
   logic          slot_spi_q [4];
   logic          slot_incomplete_q [4];
   logic [1:0]    slot_head_q;

@@ -8,6 +8,8 @@ module sram_256x48 (
   output logic [47:0] read_data
 );
 
+  // The test port is unused. Its address, data and mask pins take the functional nets, whose pins
+  // lie next to theirs, so that no tie cells crowd the pin edge.
   RM_IHPSG13_1P_256x48_c2_bm_bist u_macro (
     .A_CLK       (clk),
     .A_MEN       (enable),
@@ -23,9 +25,9 @@ module sram_256x48 (
     .A_BIST_MEN  (1'b0),
     .A_BIST_WEN  (1'b0),
     .A_BIST_REN  (1'b0),
-    .A_BIST_ADDR ('0),
-    .A_BIST_DIN  ('0),
-    .A_BIST_BM   ('0)
+    .A_BIST_ADDR (address),
+    .A_BIST_DIN  (write_data),
+    .A_BIST_BM   (write_mask)
   );
 
 endmodule
