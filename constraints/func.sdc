@@ -74,20 +74,25 @@ set_output_delay {*}$apb -min 0.0 $apb_outputs
 
 # flow: scan enable
 # scan_en only switches between shift cycles, which come at 40 ns. The flow times its tree over
-# six core periods for setup and keeps the hold check of the same edge.
+# six core periods for setup and keeps the hold check of the same edge. The pclk flops get the same
+# bound in place of the crossing bound below, and no hold check, since no mode times one.
 if {[info exists ::test_ports_free] && $::test_ports_free} {
-    set_multicycle_path 6 -setup -from [get_ports scan_en]
+    set_multicycle_path 6 -setup -from [get_ports scan_en] -to [get_clocks clk]
     # hold stays on the launch edge
-    set_multicycle_path 5 -hold -from [get_ports scan_en]
+    set_multicycle_path 5 -hold -from [get_ports scan_en] -to [get_clocks clk]
+    set_max_delay 37.5 -from [get_ports scan_en] -to [get_clocks pclk]
+    set_false_path -hold -from [get_ports scan_en] -to [get_clocks pclk]
 }
 
 # clk and pclk crossings
 # Every crossing goes through a synchronizer or a handshake whose data is stable when sampled.
 # The bound of one clk period keeps each crossing's skew below the synchronizer's settling cycle.
 set_max_delay 6.25 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
-# no hold relation between asynchronous clocks
-set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
-# same bound towards the core
 set_max_delay 6.25 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
-# no hold relation between asynchronous clocks
-set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
+
+# Asynchronous clocks have no hold relation in function. Shift mode runs both clocks in phase, so
+# the flow keeps hold on the crossings and repairs it for that mode.
+if {!([info exists ::test_ports_free] && $::test_ports_free)} {
+    set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
+    set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
+}

@@ -38,7 +38,9 @@ Port                        Dir  Clock  Function
 ==========================  ===  =====  =========================================
 
 ``scan_en`` and ``test_mode`` must be 0 in functional operation. The scan
-chains are stitched in the layout; in the RTL ``scan_out`` is 0.
+chains are stitched in the layout, and each chain's last flop reaches its
+``scan_out`` through an AND gate with ``scan_en``. ``scan_out`` is therefore 0
+whenever ``scan_en`` is 0, in the RTL and in the layout.
 
 Event bus
 ---------

@@ -433,7 +433,11 @@ pins, and the SRAM clock pins are clocked 1.0 ns ahead of the register tree
 lead gives the read path its slack and the data and address pins the 1.05 ns
 of hold that they need at the slow corner. Before the tree is built the
 constraints model the lead as a latency of -1.0 ns on the SRAM clock pins.
-BIST inputs are tied off and A_DLY is tied to 1.
+The BIST port is unused: its clock, enable and strobes are tied to 0, and its
+address, data and mask inputs take the functional nets, whose pins lie next to
+theirs (0.5 to 1.4 um). Tied off instead, they needed about 140 tie
+connections a macro along the pin edge, and the channels overflowed more
+(run ``congestion``). A_DLY is tied to 1.
 
 Floorplan
 ---------
@@ -493,7 +497,9 @@ the period). Every lane arithmetic stage after the SRAM read register (stages
 Ports are budgeted against the mean clock arrival at the registers: samples
 2.5 ns, event bus 2.8 ns each edge, replies 3.1 ns each way, APB 9 ns each
 way on pclk. Crossings between clk and pclk are bounded by one clk period
-with set_max_delay and have no hold check.
+with set_max_delay and have no hold check in functional operation. The shift
+mode runs both clocks in phase, so the flow keeps their hold check and repairs
+it for that mode.
 
 Test
 ----
@@ -501,7 +507,10 @@ Test
 Full scan in eight chains of equal length (within 10%). Flops are swapped for
 scan flops after the floorplan and stitched by location after global
 placement. The pclk flops sit at the end of chain 7 behind a lockup latch
-(sg13g2_dllrq_1). No chain ends on a synchronizer's first stage. Clock gates
+(sg13g2_dllrq_1). No chain ends on a synchronizer's first stage. Each chain
+reaches its ``scan_out`` through an AND gate with ``scan_en`` (sg13g2_and2_1),
+which takes the place of the RTL's constant driver, so the port stays at 0 in
+functional operation. Clock gates
 on the lane pipeline, signature and pulse-list registers take ``scan_en`` as
 their test enable, so they are open in shift. ``test_mode`` bypasses both
 reset synchronizers.

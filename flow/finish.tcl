@@ -1,4 +1,4 @@
-set previous_stage detail_route
+set previous_stage eco
 source flow/open.tcl
 source flow/tree_constraints.tcl
 

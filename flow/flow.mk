@@ -77,7 +77,7 @@ check_floorplan_test: detail_place
 	sh tests/check_floorplan_bad_pin.sh $(FLOW_DIR)/placed.def
 
 # clock tree, routing and the final database
-ROUTE_STAGES = cts global_route detail_route
+ROUTE_STAGES = cts global_route detail_route eco
 TREE_COMMON = flow/tree_constraints.tcl flow/clock_lead.tcl flow/memory_hold.tcl
 
 .PHONY: $(ROUTE_STAGES) route finish ir_drop gds pictures
@@ -86,15 +86,18 @@ $(FLOW_DIR)/cts.sum: flow/cts.tcl flow/channel_cells.tcl $(TREE_COMMON) $(FLOW_C
 	$(content_stamp)
 $(FLOW_DIR)/global_route.sum: flow/global_route.tcl $(TREE_COMMON) $(FLOW_COMMON) $(FLOW_DIR)/cts.sum FORCE
 	$(content_stamp)
-$(FLOW_DIR)/detail_route.sum: flow/detail_route.tcl $(TREE_COMMON) $(FLOW_COMMON) $(FLOW_DIR)/global_route.sum FORCE
+$(FLOW_DIR)/detail_route.sum: flow/detail_route.tcl tools/route_finish.tcl $(TREE_COMMON) $(FLOW_COMMON) $(FLOW_DIR)/global_route.sum FORCE
 	$(content_stamp)
-$(FLOW_DIR)/final.sum: flow/finish.tcl $(TREE_COMMON) $(FLOW_COMMON) $(FLOW_DIR)/detail_route.sum FORCE
+$(FLOW_DIR)/eco.sum: flow/eco.tcl tools/routed_repair.tcl tools/route_finish.tcl $(TREE_COMMON) $(FLOW_COMMON) $(FLOW_DIR)/detail_route.sum FORCE
+	$(content_stamp)
+$(FLOW_DIR)/final.sum: flow/finish.tcl $(TREE_COMMON) $(FLOW_COMMON) $(FLOW_DIR)/eco.sum FORCE
 	$(content_stamp)
 
 $(FLOW_DIR)/cts.odb: $(FLOW_DIR)/cts.sum | $(FLOW_DIR)/detail_place.odb
 $(FLOW_DIR)/global_route.odb: $(FLOW_DIR)/global_route.sum | $(FLOW_DIR)/cts.odb
 $(FLOW_DIR)/detail_route.odb: $(FLOW_DIR)/detail_route.sum | $(FLOW_DIR)/global_route.odb
-$(FLOW_DIR)/final.odb: $(FLOW_DIR)/final.sum | $(FLOW_DIR)/detail_route.odb
+$(FLOW_DIR)/eco.odb: $(FLOW_DIR)/eco.sum | $(FLOW_DIR)/detail_route.odb
+$(FLOW_DIR)/final.odb: $(FLOW_DIR)/final.sum | $(FLOW_DIR)/eco.odb
 
 STAGE_SCRIPT_final = flow/finish.tcl
 

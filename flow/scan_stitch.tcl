@@ -125,6 +125,7 @@ if {$swap != $last} {
 # stitch
 set lockup_master [$db findMaster sg13g2_dllrq_1]
 set tie_master [$db findMaster sg13g2_tiehi]
+set gate_master [$db findMaster sg13g2_and2_1]
 for {set chain 0} {$chain < $chains} {incr chain} {
     set path [lindex $members $chain]
     set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
@@ -160,21 +161,25 @@ for {set chain 0} {$chain < $chains} {incr chain} {
         set previous [net_of [$flop findITerm Q] "[$flop getName]_scan_q"]
     }
 
-    # The RTL ties scan_out low through an output buffer; that buffer now carries the chain.
-    set port_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
-    set carried 0
+    # The RTL ties scan_out low through an output buffer. An AND gate with scan_en takes its place,
+    # so that scan_out stays 0 in functional operation, as in the RTL, and the chain's last flop
+    # drives no port outside shift.
+    set port [$block findBTerm "scan_out\[$chain\]"]
+    set port_net [$port getNet]
+    set box [[lindex [$port getBPins] 0] getBBox]
+    set place [list [$box xMin] [$box yMin]]
     foreach iterm [$port_net getITerms] {
         if {![$iterm isOutputSignal]} continue
-        set driver [$iterm getInst]
-        set input [$driver findITerm A]
-        if {$input ne "NULL"} {
-            $input connect $previous
-            set carried 1
-        } else {
-            $iterm disconnect
-        }
+        set place [centre [$iterm getInst]]
+        odb::dbInst_destroy [$iterm getInst]
     }
-    if {!$carried} { [$block findBTerm "scan_out\[$chain\]"] connect $previous }
+    set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$chain"]
+    lassign $place x y
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+    [$gate findITerm A] connect $previous
+    [$gate findITerm B] connect [[$block findBTerm scan_en] getNet]
+    [$gate findITerm X] connect $port_net
     puts "scan: chain $chain holds [llength [lindex $members $chain]] clk flops[expr {$chain == $chains - 1 ? " and [llength $apb_path] pclk flops behind the lockup latch" : ""}]"
 }
 

@@ -17,12 +17,12 @@ set row_height 3.78
 
 # regions, west to east, as shares of the core width
 set region_names {front_end lanes back_end}
-set region_shares {0.410 0.440 0.150}
+set region_shares {0.455 0.395 0.150}
 set event_band 200.0
 
 # macros
 set macro_halo 20.0
-set pair_channel 90.0
+set pair_channel 130.0
 
 # pins
 set pin_layer_ns Metal2
@@ -74,8 +74,15 @@ set antenna_cell sg13g2_antennanp
 set antenna_margin 30
 
 # detailed route
-# The present floorplan overflows at global route, so the router is stopped after a bound.
-set route_time_limit 900
+# The router is stopped after a bound, and the ECO stage's routing mends what it left.
+set route_time_limit 2700
+
+# eco
+# Rounds of repair on extracted wires, each with incremental routing, within one time bound.
+set eco_rounds 3
+set eco_route_time_limit 2400
+
+# finish
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # pictures

@@ -1,0 +1,17 @@
+set previous_stage detail_route
+source flow/open.tcl
+source flow/tree_constraints.tcl
+
+set reports $build_dir/reports
+file mkdir $reports
+
+# The routed wires of some nets run longer than the estimates that sized their drivers, so slew,
+# load and the paths behind them are repaired on extracted wires, with incremental routing, by the
+# hook that the make include names.
+if {![info exists ::env(ROUTED_REPAIR_HOOK)]} {
+    puts "eco: no routed repair hook"
+    exit 1
+}
+source $::env(ROUTED_REPAIR_HOOK)
+
+write_db $build_dir/eco.odb
