@@ -1,10 +1,15 @@
-include = "signoff/garble_resolver.limits.toml"
+include = ["signoff/garble_resolver.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 patience = 4
 
+[decks]
+# The die is over 4 mm2; the extra rules are left out, as at a release of over 10,000 cells.
+extra_rules = false
+
 [files]
 synth = "build/synth/garble_resolver.v"
-def = "build/flow/placed.def"
+def = "build/flow/final.def"
+gds = "build/flow/final.gds"
 
 [[mode]]
 name = "func"
@@ -61,9 +66,3 @@ scheme = "qualified"
 from = ["u_apb.counter_snapshot_q"]
 to = ["u_apb.response_data_q"]
 reason = "counter value held while the acknowledge is high, taken on pclk after the synchronized acknowledge"
-
-[[crossing]]
-scheme = "other"
-from = ["u_apb.u_core_ready_sync.stage2_q"]
-to = ["scan_out"]
-reason = "the last flop of scan chain 7 is a pclk flop; scan_out only shifts in the shift mode, where clk and pclk are one clock"
