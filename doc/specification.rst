@@ -451,18 +451,17 @@ utilization and 1.6:1:
 The placed cell area (scan flops and repair buffers included) is that of the
 three-lane placement run recorded in ``runs/``. The die adds a 10 um margin on
 every side. Data flows from west to east, so the core is split into three
-columns, each sized to hold its own units at about 60% density after its
-macros and their 20 um halos are taken out:
+columns, which place the macros and the pins:
 
 ==========  ==========  ====================================================
 Region      Width       Content
 ==========  ==========  ====================================================
-front end   41.0%       six signature SRAMs upright in three facing pairs
+front end   45.5%       six signature SRAMs upright in three facing pairs
                         from the west edge along the south edge, each pair
-                        sharing a 90 um vertical channel between its pin
+                        sharing a 130 um vertical channel between its pin
                         edges for the read registers; ingest, envelope,
                         signature builder, pulse list and issue unit above
-lanes       44.0%       one column a lane, the lane's 64x64 SRAM upright on
+lanes       39.5%       one column a lane, the lane's 64x64 SRAM upright on
                         the column's west edge with its pins facing east
                         into the lane logic, at the south, north and middle
                         of the column in turn
@@ -476,6 +475,11 @@ cross it on Metal5 and vertical wires pass in the channels and in the gaps
 between SRAMs. An SRAM laid flat would be a wall for the vertical layers.
 Each pulse-list channel is a fenced region that holds only the cells wired
 to that pair's pins, and each read register is placed at its data pin.
+Other cells are placed freely. The lanes are 61% of the logic and do not fit
+their columns at 60% density, so the placer spreads them into the front end's
+northern part, next to the issue unit that feeds them. Fences that held each
+lane next to its SRAM lengthened the wiring and trebled the routing overflow
+(run ``congestion``).
 Without the fence the placer filled the channels with signature logic and
 nets detoured round the pairs. A turned SRAM has its supply bars across the
 TopMetal1 straps, which feed it directly. The lane SRAMs' VDDARRAY! bars

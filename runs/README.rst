@@ -83,3 +83,30 @@ router; a dash means the run did not reach that stage.
      - 11,062
      - 1,921,246
      - ``upright_route.rst``
+   * - first full sign-off run (upright SRAMs)
+     - sign-off
+     - -6.961
+     - -586.1
+     - -1.026 (shift)
+     - 47,315
+     - 11,062
+     - 2,000,800
+     - ``first_signoff.rst``
+   * - congestion trials
+     - global route
+     - -1.35 to -6.81
+     - \-
+     - \-
+     - 34,728 to 146,066
+     - \-
+     - \-
+     - ``congestion.rst``
+   * - 130 um channels, test ports on functional nets
+     - finish
+     - -6.081
+     - -183.2
+     - +0.077
+     - 37,896
+     - 162
+     - 1,991,363
+     - ``congestion.rst``
