@@ -1,6 +1,7 @@
-# equivalence of the synthesized netlist to the RTL
+# equivalence of the flow's final netlist to the RTL, in functional mode
 # include after flow/flow.mk, which sets DESIGN, RTL_FILES, SYNTH_DIR and NETLIST
 EQCHECK_DIR = build/eqcheck
+EQCHECK_NETLIST ?= $(FLOW_DIR)/final.v
 EQCHECK_CPUS ?= 8-11
 EQCHECK_THREADS ?= 4
 EQCHECK_WALL ?= 3600
@@ -22,10 +23,10 @@ comma := ,
 
 # the checker refuses paths through a symbolic link and inputs in its own
 # folder, so it runs in the resolved folder with every input one level down
-eqcheck: $(NETLIST) tools/eqcheck_job.yaml
+eqcheck: $(EQCHECK_NETLIST) tools/eqcheck_job.yaml
 	rm -rf $(EQCHECK_DIR)
 	mkdir -p $(EQCHECK_DIR)/inputs
-	cp $(NETLIST) $(EQCHECK_DIR)/inputs/$(DESIGN).v
+	cp $(EQCHECK_NETLIST) $(EQCHECK_DIR)/inputs/$(DESIGN).v
 	cp -r $(SYNTH_DIR)/stages $(EQCHECK_DIR)/inputs/stages
 
 	taskset -c $(EQCHECK_CPUS) gatesyn ref --top $(DESIGN) --threads $(EQCHECK_THREADS) \
