@@ -53,7 +53,7 @@ check_flow_test:
 	tests/check_flow/run.sh
 
 # everything that continuous integration holds a landing to
-ci: model-test function place check_floorplan check_floorplan_test stage_balance early check_flow_test check_flow equivalence
+ci: model-test function place check_floorplan check_floorplan_test stage_balance early check_flow_test check_flow own_checks stage_balance_routed equivalence
 test: ci
 
 # worst slack of each lane stage on the routed, extracted database

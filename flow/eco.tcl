@@ -14,4 +14,13 @@ if {![info exists ::env(ROUTED_REPAIR_HOOK)]} {
 }
 source $::env(ROUTED_REPAIR_HOOK)
 
+# antennas that the repair's routing left, cured by diodes and routed again
+if {[check_antennas -report_file $reports/antenna_eco.rpt]} {
+    repair_antennas $antenna_cell -ratio_margin $antenna_margin
+    detailed_route -droute_time_limit $eco_route_time_limit -verbose 1
+    if {[info exists ::env(ROUTE_FINISH_HOOK)]} {
+        source $::env(ROUTE_FINISH_HOOK)
+    }
+}
+
 write_db $build_dir/eco.odb

@@ -107,6 +107,9 @@ route: detail_route
 
 finish: $(FLOW_DIR)/final.odb
 
+# written by the finish stage with the database
+$(FLOW_DIR)/final.v $(FLOW_DIR)/final.def $(FLOW_DIR)/final.spef: $(FLOW_DIR)/final.odb ;
+
 # supply drop at the typical corner, with the [power] sources for sign-off
 $(FLOW_DIR)/ir_drop.sum: flow/ir_drop.tcl $(FLOW_COMMON) $(FLOW_DIR)/final.sum FORCE
 	$(content_stamp)
