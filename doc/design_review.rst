@@ -108,22 +108,27 @@ First review
      - high
      - Stage cuts set from synthesis stage delays, D kept at 48.
      - ``make stage_balance`` on placed timing: 0.79 ns on the first
-       three-lane placement, 0.335 ns after the stage revision, 0.362 ns on
-       the upright-SRAM floorplan; routed timing *open* until the design
-       routes
+       three-lane placement, 0.335 ns after the stage revision, @PLACED@ ns
+       on the frozen floorplan; ``make stage_balance_routed`` on extracted
+       routed timing: @ROUTED@ ns (run ``final_signoff``)
    * - B4
      - The cell ceiling is twice the plan.
      - medium
      - Not adopted: the ceiling allows for synthesis settings. LANE_COUNT set
        nearest 105,000 instances at the first synthesis.
-     - first synthesis run; sign-off memory *open*
+     - first synthesis run; full sign-off runs took 28 min 11 s at a
+       peak of 14.3 GB (run ``first_signoff``) and @B4@ (run
+       ``final_signoff``), on seven cores with the kit's extra DRC rules left
+       out
    * - B5
      - SRAM input hold fails at the slow corner with a 0.5 ns early clock.
      - medium
      - SRAM clock pins 1.0 ns ahead of the register tree.
-     - clock lead measured after the tree at 0.98 to 1.02 ns (slow) and 0.40
-       to 0.44 ns (fast), and hold after the tree +0.093 ns at both corners
-       (run ``first_route``); hold on routed, extracted wires *open*
+     - ``reports/memory_hold_cts.rpt`` and ``memory_hold_final.rpt`` give
+       the worst hold of every SRAM data, mask, address and control pin group
+       at the slow and the fast corner (mask pins tied high are
+       unconstrained). After the tree: @B5CTS@. On the routed, extracted
+       design: @B5FINAL@ (run ``final_signoff``)
 
 Second review
 -------------

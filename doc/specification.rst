@@ -442,26 +442,29 @@ connections a macro along the pin edge, and the channels overflowed more
 Floorplan
 ---------
 
-The outline follows from the placed cell area and the macro area at 62%
-utilization and 1.6:1:
+The RTL is frozen. The outline follows from the placed cell area of the
+frozen RTL and the macro area at 62% utilization and 1.6:1:
 
-    core area = (1,899,514 + 781,400) / 0.62 = 4,324,000 um2
-    width = sqrt(1.6 x 4,324,000) = 2,630 um, height = 1,644 um
+    core area = (1,917,403 + 781,401) / 0.62 = 4,352,910 um2
+    width = sqrt(1.6 x 4,352,910) = 2,639 um, height = 1,649 um
 
 The placed cell area (scan flops and repair buffers included) is that of the
-three-lane placement run recorded in ``runs/``. The die adds a 10 um margin on
-every side. Data flows from west to east, so the core is split into three
+placement with the frozen RTL (run ``congestion``, kept floorplan). On the
+site and row grid the core is 2,639.04 x 1,648.08 um (4,349,349 um2, aspect
+1.601), and the die adds a margin of one row and whole sites (10.08 um east
+and west, 11.34 um north and south): 2,659.20 x 1,670.76 um (4,442,885 um2).
+Data flows from west to east, so the core is split into three
 columns, which place the macros and the pins:
 
 ==========  ==========  ====================================================
 Region      Width       Content
 ==========  ==========  ====================================================
-front end   45.5%       six signature SRAMs upright in three facing pairs
+front end   51.5%       six signature SRAMs upright in three facing pairs
                         from the west edge along the south edge, each pair
-                        sharing a 130 um vertical channel between its pin
+                        sharing a 180 um vertical channel between its pin
                         edges for the read registers; ingest, envelope,
                         signature builder, pulse list and issue unit above
-lanes       39.5%       one column a lane, the lane's 64x64 SRAM upright on
+lanes       33.5%       one column a lane, the lane's 64x64 SRAM upright on
                         the column's west edge with its pins facing east
                         into the lane logic, at the south, north and middle
                         of the column in turn

@@ -5,9 +5,9 @@ set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set memory_masters {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist}
 
 # floorplan
-# Standard cell area in um2 that sizes the core: the placed area of a first layout, scan flops
-# and repair buffers included, macros excluded. It is frozen with the outline.
-set cell_area 1899514
+# Standard cell area in um2 that sizes the core: the placed area of the frozen RTL, scan flops
+# and repair buffers included, macros excluded. The outline is frozen with it.
+set cell_area 1917403
 set utilization 0.62
 set aspect 1.6
 set core_margin 10.0
@@ -17,12 +17,12 @@ set row_height 3.78
 
 # regions, west to east, as shares of the core width
 set region_names {front_end lanes back_end}
-set region_shares {0.455 0.395 0.150}
+set region_shares {0.515 0.335 0.150}
 set event_band 200.0
 
 # macros
 set macro_halo 20.0
-set pair_channel 130.0
+set pair_channel 180.0
 
 # pins
 set pin_layer_ns Metal2
@@ -79,7 +79,7 @@ set route_time_limit 2700
 
 # eco
 # Rounds of repair on extracted wires, each with incremental routing, within one time bound.
-set eco_rounds 3
+set eco_rounds 8
 set eco_route_time_limit 2400
 
 # finish
