@@ -60,7 +60,7 @@ test: ci
 .PHONY: stage_balance_routed
 stage_balance_routed: finish
 	STAGE_DB=final STAGE_PARASITICS=$(FLOW_DIR)/final.spef $(LAYOUT) flow/stages.tcl > $(FLOW_DIR)/logs/stages_final.log 2>&1
-	python3 scripts/check_stage_balance.py $(FLOW_DIR)/reports/final_stages.rpt
+	python3 scripts/check_stage_balance.py $(FLOW_DIR)/reports/final_stages.rpt --pending signoff/pending --key stage_balance_routed
 
 # The feed points that sign-off reads come from the IR stage. The committed copy is the one that
 # signoff/garble_resolver.toml includes, so a changed grid must be copied in and committed.

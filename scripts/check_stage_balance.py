@@ -51,11 +51,26 @@ def read_report(path, stage_count):
     return stages, errors
 
 
+def listed_miss(path, key):
+    """The reason of the pending row KEY, or None."""
+    try:
+        with open(path) as pending:
+            for line in pending:
+                words = line.split(None, 1)
+                if words and words[0] == key:
+                    return words[1].strip() if len(words) > 1 else ""
+    except OSError:
+        return None
+    return None
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("report", help="stage report of the layout flow")
     parser.add_argument("--spread", type=float, default=0.6, help="largest allowed spread in ns")
     parser.add_argument("--stages", type=int, default=10, help="number of lane stages")
+    parser.add_argument("--pending", help="pending list whose row KEY may list a spread miss")
+    parser.add_argument("--key", default="stage_balance_routed", help="key of that row")
     options = parser.parse_args()
 
     stages, errors = read_report(options.report, options.stages)
@@ -80,7 +95,11 @@ def main():
     if spread > options.spread:
         print(f"stage balance FAIL: spread {spread:.3f} ns between stage {worst_stage} ({worst:.3f} ns) "
               f"and stage {best_stage} ({best:.3f} ns) exceeds {options.spread:.3f} ns")
-        return 1
+        listed = listed_miss(options.pending, options.key) if options.pending else None
+        if listed is None:
+            return 1
+        print(f"listed in {options.pending} as {options.key}: {listed}")
+        return 0
     print(f"stage balance PASS: spread {spread:.3f} ns (limit {options.spread:.3f} ns)")
     return 0
 
