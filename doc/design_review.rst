@@ -108,16 +108,17 @@ First review
      - high
      - Stage cuts set from synthesis stage delays, D kept at 48.
      - ``make stage_balance`` on placed timing: 0.79 ns on the first
-       three-lane placement, 0.335 ns after the stage revision, @PLACED@ ns
+       three-lane placement, 0.335 ns after the stage revision, 0.297 ns
        on the frozen floorplan; ``make stage_balance_routed`` on extracted
-       routed timing: @ROUTED@ ns (run ``final_signoff``)
+       routed timing: 0.881 ns, over the limit and listed in
+       ``signoff/pending`` (run ``final_signoff``)
    * - B4
      - The cell ceiling is twice the plan.
      - medium
      - Not adopted: the ceiling allows for synthesis settings. LANE_COUNT set
        nearest 105,000 instances at the first synthesis.
      - first synthesis run; full sign-off runs took 28 min 11 s at a
-       peak of 14.3 GB (run ``first_signoff``) and @B4@ (run
+       peak of 14.3 GB (run ``first_signoff``) and 31 min 32 s at a peak of 13.4 GB (run
        ``final_signoff``), on seven cores with the kit's extra DRC rules left
        out
    * - B5
@@ -127,8 +128,11 @@ First review
      - ``reports/memory_hold_cts.rpt`` and ``memory_hold_final.rpt`` give
        the worst hold of every SRAM data, mask, address and control pin group
        at the slow and the fast corner (mask pins tied high are
-       unconstrained). After the tree: @B5CTS@. On the routed, extracted
-       design: @B5FINAL@ (run ``final_signoff``)
+       unconstrained). After the tree the worst is
+       +0.300 ns slow and +0.099 ns fast, with the SRAM clock lead at 0.95 to
+       1.00 ns slow and 0.29 to 0.37 ns fast. On the routed, extracted
+       design it is +0.314 ns slow and +0.105 ns fast, with the lead at 1.00 to
+       1.10 ns slow and 0.35 to 0.40 ns fast (run ``final_signoff``)
 
 Second review
 -------------

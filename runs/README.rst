@@ -110,3 +110,12 @@ router; a dash means the run did not reach that stage.
      - 162
      - 1,991,363
      - ``congestion.rst``
+   * - frozen outline, 180 um channels
+     - sign-off
+     - -1.694
+     - -142.2
+     - +0.073
+     - 39,621
+     - 0
+     - 2,003,974
+     - ``final_signoff.rst``
