@@ -75,9 +75,11 @@ Misses and their causes
    * - exceptions
      - ``2 of 8 exceptions match no path in any mode: set_false_path at
        constraints/func.sdc:89, set_max_delay at constraints/func.sdc:91``
-     - Open. A timing report with those constraints shows paths from pclk to
-       clk under the named ``set_max_delay`` (for example into
-       ``u_apb.counter_snapshot_q``).
+     - A timing report with those constraints shows paths from pclk to clk
+       under the named ``set_max_delay`` (for example into
+       ``u_apb.counter_snapshot_q``). The check passed in the next two full
+       runs, after the scan_out gate and the rearranged crossing constraints;
+       which of the two changes cleared it was not isolated.
    * - record
      - ``runs/signoff.csv has no row for garble_resolver``
      - Recorded once the layout is final.
