@@ -476,21 +476,39 @@ SRAMs block Metal1 to Metal4, so only Metal5 crosses them, and it runs
 horizontally. Every SRAM therefore stands upright, so that horizontal wires
 cross it on Metal5 and vertical wires pass in the channels and in the gaps
 between SRAMs. An SRAM laid flat would be a wall for the vertical layers.
-Each pulse-list channel is a fenced region that holds only the cells wired
-to that pair's pins, and each read register is placed at its data pin.
-Other cells are placed freely. The lanes are 61% of the logic and do not fit
-their columns at 60% density, so the placer spreads them into the front end's
-northern part, next to the issue unit that feeds them. Fences that held each
-lane next to its SRAM lengthened the wiring and trebled the routing overflow
-(run ``congestion``).
-Without the fence the placer filled the channels with signature logic and
-nets detoured round the pairs. A turned SRAM has its supply bars across the
-TopMetal1 straps, which feed it directly. The lane SRAMs' VDDARRAY! bars
-cover only 19 um of their width, so each lane SRAM is placed under a VDD
-strap. The event bus pins sit at the same height on the west and east edges,
-in the neighbours' bit order, and the bus runs in the northern 200 um of the
-core, which no SRAM enters. Pins: west for samples and event input, east for
-event output and replies, north for APB, clocks, resets and test.
+Each pulse-list channel is a fenced region that holds only the cells wired to
+that pair's pins, and each read register is placed at its data pin. Without
+the fence the placer filled the channels with signature logic and nets
+detoured round the pairs. Other cells are placed freely. The lanes are 61% of
+the logic and do not fit their columns at 60% density, so the placer spreads
+them into the front end's northern part, next to the issue unit that feeds
+them. Fences that held each lane next to its SRAM lengthened the wiring and
+trebled the routing overflow (run ``congestion``). A turned SRAM has its
+supply bars across the TopMetal1 straps, which feed it directly. The lane
+SRAMs' VDDARRAY! bars cover only 19 um of their width, so each lane SRAM is
+placed under a VDD strap. The event bus pins sit at the same height on the
+west and east edges, in the neighbours' bit order, and the bus runs in the
+northern 200 um of the core, which no SRAM enters. Pins: west for samples and
+event input, east for event output and replies, north for APB, clocks, resets
+and test.
+
+Power grid
+----------
+
+The cells' Metal1 rails are fed from TopMetal1 straps 2.2 um wide that run
+north to south, VDD and VSS alternating, each at a 50 um pitch, with vias
+from Metal1 to TopMetal1 at every crossing. A flat SRAM gets Metal5 straps
+across its Metal4 supply bars (2.2 um at a 20 um pitch), which the TopMetal1
+straps cross. A turned SRAM has its bars across the TopMetal1 straps, which
+feed it directly. The block's supply pins are its TopMetal1 straps.
+TopMetal2 belongs to the chip. Its straps are assumed to run east to west at
+a 200 um pitch, with VDD and VSS alternating at half that pitch and the first
+VDD strap 50 um above the die's south edge. The block is fed where they cross
+its TopMetal1 straps (477 VDD and 420 VSS points on the frozen outline). The
+IR stage writes these points, and sign-off reads them as its power sources
+(``signoff/power_sources.toml``). Static drop is at most 3% of the supply on
+each rail. Sign-off measured 0.21% (2.48 mV) at 81.3 mW of workload power
+(run ``final_signoff``).
 
 Timing plan
 -----------
