@@ -205,6 +205,9 @@ class Netlist:
             elif ("GATE" in self.pins[instance] or "GATE_N" in self.pins[instance]) and "D" in self.pins[instance]:
                 elements.append(("latch", instance))
                 net = self.input_net(instance, "D")
+            elif not elements and instance.lstrip("\\").startswith("scan_out_gate") and re.search(r"_and2_\d+$", cell):
+                # the gate by which scan_en holds scan_out at 0 in function
+                net = self.input_net(instance, "A")
             elif INVERTER.search(cell):
                 inverted = not inverted
                 buffers += 1

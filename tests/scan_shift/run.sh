@@ -46,7 +46,9 @@ done
 sed '0,/^ *wire .*;$/s//&\n&/' "$netlist" > "$build/declared_twice.v"
 
 expect good 0 "^SCAN SHIFT PASS$" "$netlist"
-expect scan_data 1 "^chain 3 not traced: stops at " "$build/broken_scan_data.v"
+# The tied SCD net reaches either a gate, which ends the trace, or a buffered register output,
+# which leaves the rest of chain 3 off every chain.
+expect scan_data 1 "^(chain 3 not traced: stops at |off every chain: )" "$build/broken_scan_data.v"
 expect scan_enable 1 "^chain 3: length [0-9]+, [0-9]+ bits compared, [1-9][0-9]* mismatches" "$build/broken_scan_enable.v"
 expect bypass 1 "^off every chain: " "$build/broken_bypass.v"
 expect declared_twice 1 "^simulation failed" "$build/declared_twice.v"
