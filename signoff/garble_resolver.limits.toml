@@ -85,3 +85,9 @@ load_ff = 20.0
 [[goal]]
 figure = "bench_cycles_per_pulse"
 max = 50
+
+# outline frozen with the RTL: 62% utilization at 1.6:1, die 2,659.20 x 1,670.76 um
+[[goal]]
+figure = "die_area_um2"
+min = 4435000
+max = 4450000
