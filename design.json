@@ -3,6 +3,7 @@
  "files": [
   "rtl/synchronizer.sv",
   "rtl/reset_synchronizer.sv",
+  "rtl/reset_repeater.sv",
   "rtl/clock_gate.sv",
   "rtl/sram_256x64.sv",
   "rtl/sram_256x48.sv",

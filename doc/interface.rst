@@ -141,16 +141,22 @@ Requests on one resource
        entries, so the order does not change a result.
    * - Signature SRAMs: detection write and issue prefetch
      - The write goes first; the prefetch reads another entry a cycle later.
+       Both reach the SRAMs a cycle after they are decided, through the
+       command register of each SRAM pair, in the order decided.
    * - Lane SRAM port
      - Reads in cycles 0 to 31 of a window, the pending write in 32 to 39;
-       never both.
+       never both. From cycle 50 until the next issue every lane reads word
+       0 in each cycle.
 
 Resets
 ------
 
 ``rst_n`` and ``presetn`` are asserted asynchronously and released through a
-two-stage synchronizer in their own domain. ``test_mode`` bypasses both
-synchronizers.
+two-stage synchronizer in their own domain. The ``clk`` domain's release then
+passes one repeater register beside each unit, so every unit of that domain
+leaves reset together at the third ``clk`` edge after ``rst_n`` rises, and
+the first cycle after the release is the cycle that follows that edge.
+``test_mode`` bypasses the synchronizers and the repeaters.
 
 =================  ==================================================================
 Reset              Effect

@@ -7,7 +7,8 @@ receiver ASIC of an airport surface multilateration station. It takes the
 pulse, clusters pulses by direction of arrival in comparator lanes and decodes
 Mode A/C replies from the pulses of one cluster. Each reply leaves as a 64-bit
 word on an AXI4-Stream port. The block is one flat hard macro in IHP SG13G2
-with eleven SRAM macros, closed at 160 MHz.
+with ten SRAM macros (six for signatures, one for attributes and one for each
+of the three lanes), closed at 160 MHz.
 
 The ports, registers, resets and every ordering rule seen from outside are in
 the interface document (``doc/interface.rst``). This document defines the
@@ -133,15 +134,20 @@ Issue windows
 -------------
 
 The issue unit takes pulses in ring order. A stored pulse can issue from the
-fourth cycle after its ring write (the write in cycle W, the issue no earlier
-than W+4), and no earlier than 50 cycles after the previous issue. When both
+fifth cycle after its ring write (the write in cycle W, the issue no earlier
+than W+5), and no earlier than 50 cycles after the previous issue. The SRAM
+command of each signature pair is registered beside the pair, so a write or
+prefetch decided in cycle C reaches the SRAM pins in C+1, and the prefetched
+signature reaches the issue unit in C+4. When both
 hold it issues at once, so with pulses waiting one issues every 50 cycles.
 
 The issue cycle is cycle 0 of the pulse's window. In cycles 0 to 31 every
 lane reads its centroid SRAM, beat b reading word 8(b/8) + (b mod 8), which is
 element pair b mod 8 of slot b/8. In cycles 32 to 39 the lane that holds the
 pending update (below) writes its eight words. Cycles 40 to 49 are idle on the
-lane port.
+lane port. From cycle 50 until the next issue each lane reads word 0 in every
+cycle, so that the read of the issue cycle does not wait for the issue strobe,
+which comes from across the block.
 
 The issue unit broadcasts two 48-bit slices each beat: element pair b mod 8
 of the current pulse's signature and of the previous issued pulse's

@@ -89,17 +89,22 @@ module comparator_lane #(
   assign owns_pending = (move_q | claim_q) & (cluster_q[4:2] == 3'(LANE_INDEX));
 
   // centroid memory port
+  logic        issue_window;
   logic        write_phase;
   logic        sram_enable;
   logic [5:0]  sram_address;
   logic [63:0] sram_read_data;
   logic [63:0] write_data_q;
 
+  // The issue strobe crosses the block from the pulse list, so it does not reach the memory pins.
+  // Word 0 is read in every cycle in which an issue may come, from cycle 50 on, and the read
+  // register takes the word of the issue cycle.
+  assign issue_window = cycle_q >= 6'd50;
   assign write_phase = owns_pending & (cycle_q >= 6'd32) & (cycle_q <= 6'd39);
-  assign sram_enable = issue | ((cycle_q >= 6'd1) & (cycle_q <= 6'd31)) | write_phase;
+  assign sram_enable = issue_window | ((cycle_q >= 6'd1) & (cycle_q <= 6'd31)) | write_phase;
 
   always_comb begin
-    if (issue) begin
+    if (issue_window) begin
       sram_address = 6'd0;
     end else if (write_phase) begin
       sram_address = {1'b0, cluster_q[1:0], cycle_q[2:0]};

@@ -28,6 +28,16 @@ module garble_resolver #(
 );
 
   logic               core_rst_n;
+  logic               ingest_rst_n;
+  logic               envelope_rst_n;
+  logic               signature_rst_n;
+  logic               pulse_list_rst_n;
+  logic               cluster_rst_n;
+  logic               attribute_rst_n;
+  logic               bracket_rst_n;
+  logic               reply_rst_n;
+  logic               counters_rst_n;
+  logic               registers_rst_n;
   logic               apb_rst_n;
 
   logic               beat_valid;
@@ -97,6 +107,88 @@ module garble_resolver #(
     .rst_n_sync (core_rst_n)
   );
 
+  // The core reset leaves the synchronizer for one repeater register beside each unit, so that no
+  // recovery path spans the block. Every unit leaves reset in the same cycle.
+  reset_repeater u_ingest_reset (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .rst_n_sync (core_rst_n),
+    .test_mode  (test_mode),
+    .rst_n_unit (ingest_rst_n)
+  );
+
+  reset_repeater u_envelope_reset (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .rst_n_sync (core_rst_n),
+    .test_mode  (test_mode),
+    .rst_n_unit (envelope_rst_n)
+  );
+
+  reset_repeater u_signature_reset (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .rst_n_sync (core_rst_n),
+    .test_mode  (test_mode),
+    .rst_n_unit (signature_rst_n)
+  );
+
+  reset_repeater u_pulse_list_reset (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .rst_n_sync (core_rst_n),
+    .test_mode  (test_mode),
+    .rst_n_unit (pulse_list_rst_n)
+  );
+
+  reset_repeater u_cluster_reset (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .rst_n_sync (core_rst_n),
+    .test_mode  (test_mode),
+    .rst_n_unit (cluster_rst_n)
+  );
+
+  reset_repeater u_attribute_reset (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .rst_n_sync (core_rst_n),
+    .test_mode  (test_mode),
+    .rst_n_unit (attribute_rst_n)
+  );
+
+  reset_repeater u_bracket_reset (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .rst_n_sync (core_rst_n),
+    .test_mode  (test_mode),
+    .rst_n_unit (bracket_rst_n)
+  );
+
+  reset_repeater u_reply_reset (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .rst_n_sync (core_rst_n),
+    .test_mode  (test_mode),
+    .rst_n_unit (reply_rst_n)
+  );
+
+  reset_repeater u_counters_reset (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .rst_n_sync (core_rst_n),
+    .test_mode  (test_mode),
+    .rst_n_unit (counters_rst_n)
+  );
+
+  reset_repeater u_registers_reset (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .rst_n_sync (core_rst_n),
+    .test_mode  (test_mode),
+    .rst_n_unit (registers_rst_n)
+  );
+
   reset_synchronizer u_apb_reset (
     .clk        (pclk),
     .rst_n      (presetn),
@@ -114,7 +206,7 @@ module garble_resolver #(
   // front end
   sample_ingest u_sample_ingest (
     .clk          (clk),
-    .rst_n        (core_rst_n),
+    .rst_n        (ingest_rst_n),
     .sample_valid (sample_valid),
     .sample_first (sample_first),
     .sample_data  (sample_data),
@@ -131,7 +223,7 @@ module garble_resolver #(
 
   envelope_detector u_envelope (
     .clk             (clk),
-    .rst_n           (core_rst_n),
+    .rst_n           (envelope_rst_n),
     .beat_valid      (beat_valid),
     .beat_first      (beat_first),
     .beat_last       (beat_last),
@@ -147,7 +239,7 @@ module garble_resolver #(
 
   signature_builder u_signature (
     .clk             (clk),
-    .rst_n           (core_rst_n),
+    .rst_n           (signature_rst_n),
     .scan_en         (scan_en),
     .beat_valid      (beat_valid),
     .beat_last       (beat_last),
@@ -161,7 +253,7 @@ module garble_resolver #(
   // pulse ring
   pulse_list u_pulse_list (
     .clk               (clk),
-    .rst_n             (core_rst_n),
+    .rst_n             (pulse_list_rst_n),
     .scan_en           (scan_en),
     .signature_valid   (signature_valid),
     .signature         (signature),
@@ -188,7 +280,7 @@ module garble_resolver #(
     .LANE_COUNT (LANE_COUNT)
   ) u_cluster (
     .clk                 (clk),
-    .rst_n               (core_rst_n),
+    .rst_n               (cluster_rst_n),
     .scan_en             (scan_en),
     .next_valid          (next_valid),
     .next_signature      (next_signature),
@@ -211,7 +303,7 @@ module garble_resolver #(
   // attributes and decode
   attribute_store u_attribute (
     .clk                (clk),
-    .rst_n              (core_rst_n),
+    .rst_n              (attribute_rst_n),
     .decision_valid     (decision_valid),
     .decision_index     (decision_index),
     .decision_cluster0  (decision_cluster0),
@@ -232,7 +324,7 @@ module garble_resolver #(
     .LANE_COUNT (LANE_COUNT)
   ) u_bracket (
     .clk                (clk),
-    .rst_n              (core_rst_n),
+    .rst_n              (bracket_rst_n),
     .now                (now),
     .tolerance          (tolerance),
     .attribute_pointer  (attribute_pointer),
@@ -251,7 +343,7 @@ module garble_resolver #(
 
   reply_output u_reply (
     .clk          (clk),
-    .rst_n        (core_rst_n),
+    .rst_n        (reply_rst_n),
     .push_valid   (bracket_valid),
     .push_data    (bracket_reply),
     .push_ready   (bracket_ready),
@@ -264,7 +356,7 @@ module garble_resolver #(
   // registers and counters
   core_counters u_counters (
     .clk              (clk),
-    .rst_n            (core_rst_n),
+    .rst_n            (counters_rst_n),
     .now              (now),
     .pulse_detected   (leading_edge),
     .pulse_dropped    (pulse_dropped),
@@ -291,7 +383,7 @@ module garble_resolver #(
     .apb_pready       (apb_pready),
     .apb_pslverr      (apb_pslverr),
     .clk              (clk),
-    .rst_n            (core_rst_n),
+    .rst_n            (registers_rst_n),
     .sample_done      (beat_last),
     .window_start     (next_take),
     .window_open      (window_open),

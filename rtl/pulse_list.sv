@@ -34,6 +34,7 @@ module pulse_list (
   logic [47:0]  detection_word_q;
   logic [255:0] overlap_flag_q;
   logic         prefetch_read_q;
+  logic         prefetch_access_q;
   logic         prefetch_load_q;
   logic         prefetch_valid_q;
   logic         next_overlap_q;
@@ -48,6 +49,9 @@ module pulse_list (
   logic         read_clock;
   logic         signature_clock;
   logic [5:0][63:0] read_data;
+  logic [2:0]       memory_enable_q;
+  logic [2:0]       memory_write_q;
+  logic [2:0][7:0]  memory_address_q;
 
   // ring occupancy counted from the retire pointer
   // The retire pointer comes from the back end, across the lanes, and reached the SRAM address
@@ -118,22 +122,24 @@ module pulse_list (
     end
   end
 
-  // Signature prefetch at the issue pointer. The read data passes a register at the SRAM pins and
-  // a second one that feeds the issue unit and lanes, so the read may follow the ring write in the
-  // next cycle and the pulse still issues in W+4.
-  assign prefetch_read = ~prefetch_valid_q & ~prefetch_read_q & ~prefetch_load_q & ~store
-                       & (issue_pointer_q != write_pointer_q);
+  // Signature prefetch at the issue pointer. The memory command is registered beside each pair, and
+  // the read data passes a register at the SRAM pins and a second one that feeds the issue unit and
+  // lanes, so the read may follow the ring write in the next cycle and the pulse issues in W+5.
+  assign prefetch_read = ~prefetch_valid_q & ~prefetch_read_q & ~prefetch_access_q & ~prefetch_load_q
+                       & ~store & (issue_pointer_q != write_pointer_q);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       issue_pointer_q <= 9'd0;
       prefetch_read_q <= 1'b0;
+      prefetch_access_q <= 1'b0;
       prefetch_load_q <= 1'b0;
       prefetch_valid_q <= 1'b0;
       next_overlap_q <= 1'b0;
     end else begin
       prefetch_read_q <= prefetch_read;
-      prefetch_load_q <= prefetch_read_q;
+      prefetch_access_q <= prefetch_read_q;
+      prefetch_load_q <= prefetch_access_q;
       if (next_take) begin
         issue_pointer_q <= issue_pointer_q + 9'd1;
         prefetch_valid_q <= 1'b0;
@@ -148,12 +154,28 @@ module pulse_list (
     end
   end
 
+  // Memory command, one register set beside each facing pair. A write lands a cycle after the store,
+  // while the signature register still holds the pulse's signature.
+  for (genvar pair = 0; pair < 3; pair++) begin : g_memory_command
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        memory_enable_q[pair] <= 1'b0;
+        memory_write_q[pair] <= 1'b0;
+        memory_address_q[pair] <= 8'd0;
+      end else begin
+        memory_enable_q[pair] <= store | prefetch_read;
+        memory_write_q[pair] <= store;
+        memory_address_q[pair] <= store ? write_pointer_q[7:0] : issue_pointer_q[7:0];
+      end
+    end
+  end
+
   for (genvar j = 0; j < 6; j++) begin : g_signature_sram
     sram_256x64 u_signature_sram (
       .clk        (clk),
-      .enable     (store | prefetch_read),
-      .write      (store),
-      .address    (store ? write_pointer_q[7:0] : issue_pointer_q[7:0]),
+      .enable     (memory_enable_q[j / 2]),
+      .write      (memory_write_q[j / 2]),
+      .address    (memory_address_q[j / 2]),
       .write_data (signature[64*j +: 64]),
       .write_mask ({64{1'b1}}),
       .read_data  (read_data[j])
@@ -163,7 +185,7 @@ module pulse_list (
   // read register at the pins, fanout of one
   clock_gate u_read_gate (
     .clk         (clk),
-    .enable      (prefetch_read_q),
+    .enable      (prefetch_access_q),
     .test_enable (scan_en),
     .gated_clk   (read_clock)
   );

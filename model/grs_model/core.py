@@ -9,7 +9,7 @@ from .ring import Ring
 
 WINDOW = 50
 DECISION = 48
-ISSUE_DELAY = 4
+ISSUE_DELAY = 5
 WRITE_DELAY = 3
 TICK = 64
 

@@ -290,7 +290,7 @@ module front_end_tb;
     for (int i = 0; i < observed_pulses && i < observed_signatures && i < edge_sample.size(); i++) begin
       check_pulse(i, pulse_ts_seen[i], pulse_amplitude_seen[i], pulse_overlap_seen[i],
                   signature_seen[i], signature_cycle_seen[i]);
-      // the pulse list needs the overlap flag before the W+4 issue
+      // the pulse list needs the overlap flag before the W+5 issue
       if (pulse_cycle_seen[i] != signature_cycle_seen[i] + 3) begin
         $error("pulse %0d: attributes %0d cycles after the signature, expected 3", i,
                pulse_cycle_seen[i] - signature_cycle_seen[i]);
