@@ -15,3 +15,6 @@ export ROUTE_FINISH_HOOK = tools/route_finish.tcl
 
 # hook of the ECO stage: the router's own repair of the routed design on extracted wires
 export ROUTED_REPAIR_HOOK = tools/routed_repair.tcl
+
+# repair policy of every layout stage: the router's own settings of its timing repair
+export REPAIR_POLICY_HOOK = tools/repair_policy.tcl
