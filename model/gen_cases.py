@@ -42,6 +42,7 @@ class Case:
         self.stray = []
         self.measure = False
         self.summary = ""
+        self.checks = []
 
     def reply(self, f1, code, amplitude, sine, phase=None, spi=False, x=False, delay=None,
               jitter=0.0, check=True):
@@ -62,21 +63,22 @@ class Case:
         """One pulse with no fractional onset and a carrier phase in degrees."""
         self.scene.add_pulse(start, amplitude, scenario.steering(sine), math.radians(degrees), width=width)
 
-    def train(self, start, count, sines, amplitude):
+    def train(self, start, count, sines, amplitude, replace=None):
         """Pulses at the blanking limit, one leading edge every six samples; each pulse's carrier
-        is set against the previous one so that the envelope at least doubles at every edge."""
+        is set against the previous one so that the envelope at least doubles at every edge.
+        replace maps pulse numbers to the direction (sine) that they take instead."""
         vectors = [scenario.steering(sine) for sine in sines]
         order = list(range(len(sines))) + list(range(len(sines) - 2, 0, -1))
+        replace = replace or {}
         phase = self.rng.uniform(0, 2 * math.pi)
         previous = None
         for k in range(count):
-            index = order[k % len(order)]
+            vector = scenario.steering(replace[k]) if k in replace else vectors[order[k % len(order)]]
             if previous is not None:
-                inner = sum(a.conjugate() * b for a, b in zip(vectors[previous], vectors[index]))
+                inner = sum(a.conjugate() * b for a, b in zip(previous, vector))
                 phase = phase - cmath.phase(inner) + self.rng.uniform(-math.pi / 6, math.pi / 6)
-            self.scene.add_pulse(start + TRAIN_SPACING * k, amplitude, vectors[index], phase,
-                                 label=("train", k))
-            previous = index
+            self.scene.add_pulse(start + TRAIN_SPACING * k, amplitude, vector, phase, label=("train", k))
+            previous = vector
         return start + TRAIN_SPACING * count
 
 
@@ -298,6 +300,58 @@ def case_ranking():
     return case
 
 
+def case_ring_gap():
+    case = Case("ring_gap", 29630, 23)
+    sines = [-0.3, -0.1, 0.1, 0.3]
+    direction = 0.55
+    # F1 after a hole in the train, and F2 in the train's place 406 samples later, just before the
+    # ring first fills; one idle cycle puts ring writes in the cycle after signature prefetches
+    f1 = 600 + TRAIN_SPACING * 4651 + 10
+    f2 = f1 + scenario.F2_OFFSET
+    case.train(600, 4652, sines, 800)
+    case.pulse(f1, 800, direction)
+    after = (f2 - f1 - 10) // TRAIN_SPACING
+    case.train(f1 + 10, after + 18, sines, 800, replace={after: direction})
+    case.gaps[(15000, 0)] = 1
+
+    def first_gap_after_f2(result):
+        stored = {entry.ts for entry in result.entries}
+        gaps = [entry.ts for entry in result.entries if entry.gap and f1 < entry.ts <= f1 + scenario.SPI_OFFSET]
+        assert f2 in stored and gaps and gaps[0] >= f2, f"ring_gap: F2 {f2} stored {f2 in stored}, gaps {gaps}"
+
+    case.checks.append(first_gap_after_f2)
+    case.summary = ("a 4,652-pulse train fills the ring just after F2 of a reply, so that the first pulse "
+                    "stored after a drop lies in its SPI window")
+    return case
+
+
+ORTHOGONAL = [-0.875 + 0.125 * k for k in range(14)]
+
+
+def case_all_slots():
+    case = Case("all_slots", 1420, 24, noise=0.0, config=[0x0000100, 0xFFFF, 0x8000, 0x040, 0x1])
+    # one F1 and F2 pair on each of 14 orthogonal directions, 29 samples apart; the first 12 claim
+    # clusters 0 to 11 and the last two find no free slot. Cluster 4 is small against cluster 7,
+    # so that its F2 matches its own claim by less than T |s|^2 times the upper half of the norm
+    # of cluster 7.
+    amplitudes = {4: 30, 7: 1800}
+    for k, sine in enumerate(ORTHOGONAL):
+        start = LEAD + scenario.CODE_SPACING * k
+        for offset in (0, scenario.F2_OFFSET):
+            case.pulse(start + offset, amplitudes.get(k, 700), sine)
+    # an idle cycle moves the last F1 to the other cycle parity
+    case.gaps[(LEAD + scenario.CODE_SPACING * 13 - 10, 0)] = 1
+
+    def every_slot_claimed(result):
+        clusters = sorted((word >> 38) & 31 for word in result.replies)
+        assert clusters == list(range(12)) and result.counters[4] == 4, f"all_slots: {clusters} {result.counters}"
+
+    case.checks.append(every_slot_claimed)
+    case.summary = ("14 orthogonal directions, 12 claim every slot and two are unassigned; MATCH_FRACTION "
+                    "65535, a small centroid in lane 1 beside a large one")
+    return case
+
+
 CASES = {
     "workload": case_workload,
     "codes": case_codes,
@@ -310,6 +364,8 @@ CASES = {
     "corner_values": case_corner_values,
     "reply_train": case_reply_train,
     "ranking": case_ranking,
+    "ring_gap": case_ring_gap,
+    "all_slots": case_all_slots,
 }
 
 
@@ -398,6 +454,9 @@ def main():
         late = grs_model.run(beats, from_words(case.config), events, decoder_delay=DECODER_LATENCY)
         if late.replies != result.replies or late.counters != result.counters:
             raise SystemExit(f"{name}: results change with a decoder latency of {DECODER_LATENCY} cycles")
+        for check in case.checks:
+            check(result)
+            check(late)
         write_case(args.out / name, case, beats, events, result, window)
         counters = " ".join(f"{label}={value}" for label, value in zip(grs_model.COUNTERS, result.counters))
         print(f"{name}: {case.summary}")

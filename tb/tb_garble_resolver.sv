@@ -205,7 +205,7 @@ module tb_garble_resolver;
     else fail("reply_tvalid or reply_tdata changed while the transfer was stalled");
 
   reply_idle_in_reset : assert property (@(posedge clk)
-      core_reset_seen && (!rst_n || edges_since_core_release <= 3) |-> !reply_tvalid)
+      core_reset_seen && (!rst_n || edges_since_core_release <= 4) |-> !reply_tvalid)
     else fail("reply_tvalid high during core reset or the first cycle after its release");
 
   reply_zero_bits : assert property (@(posedge clk) disable iff (!rst_n || !core_reset_seen)
@@ -836,7 +836,7 @@ module tb_garble_resolver;
   endtask
 
   // rst_n alone in mid-traffic of the workload, then fresh traffic from the
-  // first cycle after the synchronized release
+  // first cycle after the release
   task automatic test_reset_core(input string name, input string fresh_name);
     int stop_line;
     logic [31:0] value;
@@ -888,15 +888,15 @@ module tb_garble_resolver;
         #(ResetMinimumNs);
         rst_n = 1'b1;
         released = $realtime;
-        // The second clk edge after the release ends the synchronized
-        // release, and play_traffic drives line 0 right after it. The beat
-        // before it starts a sample that must be dropped, or line 0 would
-        // count an alignment error.
-        @(posedge clk);
+        // The third clk edge after the release, through the synchronizer and
+        // the repeater, ends the release, and play_traffic drives line 0 right
+        // after it. The beat before it starts a sample that must be dropped,
+        // or line 0 would count an alignment error.
+        repeat (2) @(posedge clk);
         filler_on = 1'b0;
         #(DriveDelayNs);
         drive_beat({2'b11, 48'({$urandom, $urandom})});
-        $display("reset_core: fresh traffic of %s from the first cycle after the synchronized release", fresh_name);
+        $display("reset_core: fresh traffic of %s from the first cycle after the release", fresh_name);
         ready_mode = ReadyAlways;
         set_reply_mode(ReplyExact);
         traffic_cycle = -1;
@@ -921,7 +921,7 @@ module tb_garble_resolver;
               expect_true($sformatf("SAMPLES just after the release (%0d) fits the beats driven by then", first_value),
                           first_value <= 32'(traffic_cycle / 8 + 1));
             outcome = first_error ? "refused with apb_pslverr" : "completed with data";
-            $display("reset_core: counter read requested at the synchronized release, %0.1f ns after rst_n rose, %s",
+            $display("reset_core: counter read requested at the release, %0.1f ns after rst_n rose, %s",
                      requested - released, outcome);
           end
         join
@@ -1215,8 +1215,12 @@ module tb_garble_resolver;
       "reset_both": test_reset_both(case_override == "" ? "codes" : case_override);
       "backpressure": test_backpressure(case_override == "" ? "phase" : case_override,
                                         fresh == "" ? "overlap" : fresh, "reply_train");
-      "ring_full", "aging", "overlap", "stream_errors", "config_change", "codes":
+      "aging", "overlap", "stream_errors", "config_change":
         test_case_run(case_override == "" ? test : case_override);
+      "ring_full": test_case_run(case_override == "" ? test : case_override,
+                                 case_override == "" ? "ring_gap" : "");
+      "codes": test_case_run(case_override == "" ? test : case_override,
+                             case_override == "" ? "all_slots" : "");
       "corner_values": test_case_run(case_override == "" ? test : case_override,
                                      case_override == "" ? "ranking" : "");
       default: fail($sformatf("unknown test %s", test));

@@ -33,4 +33,4 @@ def test_committed_case_is_current(name):
     assert read(directory, "config.hex") == case.config
     assert events == [cycle << 48 | offset << 32 | value for cycle, offset, value in expected_events]
     assert header[4:] == list(window)
-    assert len(beats) <= 45000 or name == "ring_full"
+    assert len(beats) <= 45000 or name in ("ring_full", "ring_gap")
