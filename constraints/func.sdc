@@ -34,6 +34,14 @@ if {[info exists ::test_ports_free] && $::test_ports_free} {
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 
+# flow: slew limit
+# Sign-off times the slow corner with 12% more wire capacitance than the flow extracts, and long nets
+# of little activity (scan, resets) came within a few percent of the cells' 2.5 ns limit. The flow
+# holds every pin to a lower limit, which no mode times.
+if {[info exists ::test_ports_free] && $::test_ports_free} {
+    set_max_transition 1.5 [current_design]
+}
+
 source /opt/signoff/sdc.tcl
 
 # clk: resets and test

@@ -191,3 +191,89 @@ Second review
        from the synchronized acknowledge.
      - bench run ``reset_apb``; model unit test
        ``test_presetn_restores_reset_values_in_the_core``
+
+Review of the changes after freeze
+----------------------------------
+
+Three changes after the RTL freeze were reviewed from the requirements and
+the plan alone: the lane SRAMs in a row along the north edge, the signature
+SRAM command registered beside each pair (issue from W+5) with the lanes'
+word-0 read from cycle 50, and the core reset's repeater registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - At 0.43 mm2 of cells a lane and 62% density, lanes 0 and 1 do not fit
+       the area under their SRAMs once the front end's logic shares it, so
+       the placer would split them again.
+     - high
+     - None in the plan. The placer keeps each lane under or beside its
+       SRAM: lane 1 takes a column in the middle under its SRAM, down to
+       the south edge, and the front end's logic stays north of the pulse
+       list. Measured as the spread of each lane's registers.
+     - run ``closure_floorplan``: 90% of each lane's registers within
+       1,236 x 488 um (lane 0), 532 x 1,440 um (lane 1) and 771 x 744 um
+       (lane 2), against 1,706 x 1,478 um for lane 0 before
+   * - F2
+     - A flat lane SRAM's VDDARRAY! bars cover only its top 18.9 um; Metal5
+       straps at a 20 um pitch can miss them and leave the array supply
+       open.
+     - medium
+     - The text gives the strap over the bars; the grid stage checks that
+       every supply shape is connected.
+     - grid stage (``PSM-0040`` on VDD and VSS); sign-off ``lvs`` and
+       ``grid``
+   * - F3
+     - With pulses waiting, a prefetch decided late in the window and
+       delayed by a detection write would issue at 51.
+     - low
+     - None needed. The prefetch follows the issue within a few cycles, and
+       two ring writes are at least 48 cycles apart, so the signature is
+       back long before cycle 50.
+     - bench run ``workload`` (50 cycles a pulse); ``ring_gap`` case
+   * - F4
+     - "Third edge after ``rst_n`` rises" is ambiguous when ``rst_n`` rises
+       close to an edge, and a repeater cleared only on an edge would let a
+       port accept a transfer while ``rst_n`` is low.
+     - low
+     - The release is counted from the first edge that samples ``rst_n``
+       high; the repeaters are cleared asynchronously by the synchronizer's
+       output; the Test section names the repeaters.
+     - bench run ``reset_core`` (first access in the first cycle after the
+       release, and one edge early or late fails); four-state reset run
+   * - F5
+     - The power-grid figures (feed points, IR drop) predate the change.
+     - low
+     - Feed points and drop rebuilt from the new layout.
+     - ``make power_sources``; sign-off ``ir``
+   * - F6
+     - Pins and row: 2,473 um of row, 18 scan pins in the first gap, 83
+       APB pins east of the row, 128 event bits in the band.
+     - \-
+     - None needed; checked and holds.
+     - ``make check_floorplan``
+   * - F7
+     - Timing of the longer hops: lane read path, issue strobe, broadcast to
+       lane 2, lane 0 to the assignment unit.
+     - \-
+     - None needed; each long hop is register to register.
+     - flow timing at placement, after the tree and routed
+   * - F8
+     - Issue from W+5, read-after-write order, full and empty ring, word-0
+       reads from cycle 50.
+     - \-
+     - None needed; checked and holds.
+     - bench runs ``workload``, ``ring_full``, ``codes``
+   * - F9
+     - Reset rules after the change, shadow reload before the first issue,
+       ``test_mode`` bypass.
+     - \-
+     - None needed; checked and holds.
+     - bench runs ``reset_core``, ``reset_apb``, ``reset_both``

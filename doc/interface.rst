@@ -154,8 +154,10 @@ Resets
 ``rst_n`` and ``presetn`` are asserted asynchronously and released through a
 two-stage synchronizer in their own domain. The ``clk`` domain's release then
 passes one repeater register beside each unit, so every unit of that domain
-leaves reset together at the third ``clk`` edge after ``rst_n`` rises, and
-the first cycle after the release is the cycle that follows that edge.
+leaves reset together at the third ``clk`` edge that samples ``rst_n`` high,
+and the first cycle after the release is the cycle that follows that edge.
+The repeaters are cleared asynchronously by the synchronizer's output, so an
+assertion of ``rst_n`` reaches every unit without waiting for an edge.
 ``test_mode`` bypasses the synchronizers and the repeaters.
 
 =================  ==================================================================

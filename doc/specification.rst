@@ -460,7 +460,8 @@ site and row grid the core is 2,639.04 x 1,648.08 um (4,349,349 um2, aspect
 1.601), and the die adds a margin of one row and whole sites (10.08 um east
 and west, 11.34 um north and south): 2,659.20 x 1,670.76 um (4,442,885 um2).
 Data flows from west to east, so the core is split into three
-columns, which place the macros and the pins:
+columns, which place the pulse list, the back end and the pins. The lane
+SRAMs lie in a row along the north edge, above the logic of their lanes:
 
 ==========  ==========  ====================================================
 Region      Width       Content
@@ -470,33 +471,42 @@ front end   51.5%       six signature SRAMs upright in three facing pairs
                         sharing a 180 um vertical channel between its pin
                         edges for the read registers; ingest, envelope,
                         signature builder, pulse list and issue unit above
-lanes       33.5%       one column a lane, the lane's 64x64 SRAM upright on
-                        the column's west edge with its pins facing east
-                        into the lane logic, at the south, north and middle
-                        of the column in turn
+lanes       33.5%       lane logic, which also takes the north of the front
+                        end and of the back end below the lane SRAM row
 back end    15.0%       assignment, attribute SRAM turned so that its pins
                         face west, bracket decoder, reply FIFO, APB
+north row   full width  the three 64x64 lane SRAMs flat, west to east in
+                        lane order, pins facing south, with 60 um gaps
 ==========  ==========  ====================================================
 
 SRAMs block Metal1 to Metal4, so only Metal5 crosses them, and it runs
-horizontally. Every SRAM therefore stands upright, so that horizontal wires
-cross it on Metal5 and vertical wires pass in the channels and in the gaps
-between SRAMs. An SRAM laid flat would be a wall for the vertical layers.
-Each pulse-list channel is a fenced region that holds only the cells wired to
-that pair's pins, and each read register is placed at its data pin. Without
-the fence the placer filled the channels with signature logic and nets
-detoured round the pairs. Other cells are placed freely. The lanes are 61% of
-the logic and do not fit their columns at 60% density, so the placer spreads
-them into the front end's northern part, next to the issue unit that feeds
-them. Fences that held each lane next to its SRAM lengthened the wiring and
-trebled the routing overflow (run ``congestion``). A turned SRAM has its
-supply bars across the TopMetal1 straps, which feed it directly. The lane
-SRAMs' VDDARRAY! bars cover only 19 um of their width, so each lane SRAM is
-placed under a VDD strap. The event bus pins sit at the same height on the
-west and east edges, in the neighbours' bit order, and the bus runs in the
-northern 200 um of the core, which no SRAM enters. Pins: west for samples and
-event input, east for event output and replies, north for APB, clocks, resets
-and test.
+horizontally. An SRAM inside the core would be a wall for the vertical
+layers if it lay flat, so the pulse-list SRAMs stand upright: horizontal wires
+cross them on Metal5 and vertical wires pass in the channels and in the gaps
+between pairs. The lane SRAMs lie flat along the north edge instead, where
+nothing lies beyond them, so they block no route, and each faces the logic of
+its own lane. Lane l occupies the area under its SRAM (lane 0 in the
+north-west, lane 1 in the middle, lane 2 in the north-east), and the placer
+keeps it there without a fence because the SRAM's 64 data outputs and the
+lane's read register pull it. With the lane SRAMs upright and staggered in a
+33.5% column (the floorplan before this one), the lanes did not fit their
+column and the placer split them between the column and the front end's
+north, which left long wires inside a lane; global routing overflowed by
+34,988 tracks, against 8,971 with the row (run ``closure_floorplan``). Each
+pulse-list channel is a fenced region that holds only the cells wired to that
+pair's pins. Without the fence the placer filled the channels with signature
+logic and nets detoured round the pairs. The read register of every SRAM data
+output is placed at its pin, since an SRAM output may drive only 64 fF.
+Other cells are placed freely.
+
+The gaps of the north row carry the north pins: scan in the first gap (over
+the front end), ``clk`` and ``rst_n`` in the second, APB east of the row. The
+event bus pins sit at the same height on the west and east edges, in the
+neighbours' bit order, in a 200 um band under the north row, which no other
+SRAM enters. A turned SRAM has its supply bars across the TopMetal1 straps,
+which feed it directly; a flat SRAM gets Metal5 straps across its bars.
+Pins: west for samples and event input, east for event output and replies,
+north for APB, clocks, resets and test.
 
 Power grid
 ----------
@@ -504,8 +514,11 @@ Power grid
 The cells' Metal1 rails are fed from TopMetal1 straps 2.2 um wide that run
 north to south, VDD and VSS alternating, each at a 50 um pitch, with vias
 from Metal1 to TopMetal1 at every crossing. A flat SRAM gets Metal5 straps
-across its Metal4 supply bars (2.2 um at a 20 um pitch), which the TopMetal1
-straps cross. A turned SRAM has its bars across the TopMetal1 straps, which
+2.2 um wide at a 20 um pitch across its Metal4 supply bars, which the
+TopMetal1 straps cross. The VDDARRAY! bars of a flat lane SRAM cover only its
+top 18.9 um. In the north row one VDD strap lies over them (1,645.3 to
+1,647.5 um), and the grid stage's connectivity check finds every supply shape
+connected. A turned SRAM has its bars across the TopMetal1 straps, which
 feed it directly. The block's supply pins are its TopMetal1 straps.
 TopMetal2 belongs to the chip. Its straps are assumed to run east to west at
 a 200 um pitch, with VDD and VSS alternating at half that pitch and the first
@@ -544,4 +557,4 @@ which takes the place of the RTL's constant driver, so the port stays at 0 in
 functional operation. Clock gates
 on the lane pipeline, signature and pulse-list registers take ``scan_en`` as
 their test enable, so they are open in shift. ``test_mode`` bypasses both
-reset synchronizers.
+reset synchronizers and the core reset's repeater registers.

@@ -35,44 +35,85 @@ proc remove_channel_detours {} {
 }
 
 # A memory's read register goes next to its data pin, with any repeaters left between them: the
-# clock to data time leaves the read path too little for a wire along the channel.
+# clock to data time leaves the read path too little for a wire along the channel, and a memory's
+# data outputs may drive only 64 fF. In a channel the cells stay inside its box; beside any other
+# memory they stand just past the halo, out from the pin edge.
 proc place_read_registers {} {
-    global macro_halo row_height
+    global macro_halo
+    set block [ord::get_db_block]
+    set halo [ord::microns_to_dbu $macro_halo]
+    set channels [channel_memories]
     set moved 0
-    dict for {group memories} [channel_memories] {
-        set box [lindex [[$group getRegion] getBoundaries] 0]
-        set halo [ord::microns_to_dbu $macro_halo]
-        foreach memory $memories {
-            foreach iterm [$memory getITerms] {
-                if {![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
-                set cells {}
-                set net [$iterm getNet]
-                while {[llength $cells] < 16} {
-                    set loads [lmap other [$net getITerms] { expr {[$other isInputSignal] ? $other : [continue]} }]
-                    if {[llength $loads] != 1} { set cells {}; break }
-                    set cell [[lindex $loads 0] getInst]
-                    lappend cells $cell
-                    if {[[[lindex $loads 0] getMTerm] getName] eq "D"} break
-                    if {![regexp {^sg13g2_(buf|inv)_} [[$cell getMaster] getName]]} { set cells {}; break }
-                    set output [$cell findITerm [expr {[$cell findITerm X] ne "NULL" ? "X" : "Y"}]]
-                    set net [$output getNet]
-                }
-                if {[llength $cells] == 0 || [[[lindex $cells end] getMaster] getName] ni {sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2 sg13g2_sdfrbp_1 sg13g2_sdfrbp_2}} continue
-                set pin [$iterm getBBox]
-                set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
-                set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
-                foreach cell $cells {
-                    set width [[$cell getMaster] getWidth]
-                    set height [[$cell getMaster] getHeight]
-                    set x [expr {min(max($pin_x - $width / 2, [$box xMin] + $halo), [$box xMax] - $halo - $width)}]
-                    set y [expr {min(max($pin_y - $height / 2, [$box yMin] + $halo), [$box yMax] - $halo - $height)}]
-                    $cell setLocation $x $y
-                }
-                incr moved
+    foreach memory [$block getInsts] {
+        if {![[$memory getMaster] isBlock]} continue
+        set box ""
+        dict for {group members} $channels {
+            if {$memory in $members} {
+                set box [lindex [[$group getRegion] getBoundaries] 0]
+                set box [list [expr {[$box xMin] + $halo}] [expr {[$box yMin] + $halo}] \
+                    [expr {[$box xMax] - $halo}] [expr {[$box yMax] - $halo}]]
             }
         }
+        if {$box eq ""} {
+            set edge [$memory getBBox]
+            set core [$block getCoreArea]
+            set box [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
+            set outside [list [expr {[$edge xMin] - $halo}] [expr {[$edge yMin] - $halo}] \
+                [expr {[$edge xMax] + $halo}] [expr {[$edge yMax] + $halo}]]
+        } else {
+            set outside ""
+        }
+        foreach iterm [$memory getITerms] {
+            if {![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+            set cells {}
+            set net [$iterm getNet]
+            while {[llength $cells] < 16} {
+                set loads [lmap other [$net getITerms] { expr {[$other isInputSignal] ? $other : [continue]} }]
+                if {[llength $loads] != 1} { set cells {}; break }
+                set cell [[lindex $loads 0] getInst]
+                lappend cells $cell
+                if {[[[lindex $loads 0] getMTerm] getName] eq "D"} break
+                if {![regexp {^sg13g2_(buf|inv)_} [[$cell getMaster] getName]]} { set cells {}; break }
+                set output [$cell findITerm [expr {[$cell findITerm X] ne "NULL" ? "X" : "Y"}]]
+                set net [$output getNet]
+            }
+            if {[llength $cells] == 0 || [[[lindex $cells end] getMaster] getName] ni {sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2 sg13g2_sdfrbp_1 sg13g2_sdfrbp_2}} continue
+            set pin [$iterm getBBox]
+            set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+            set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+            if {$outside ne ""} {
+                # out from the pin edge to the halo's boundary
+                lassign $outside low_x low_y high_x high_y
+                set edge [$memory getBBox]
+                set side [lindex [lsort -integer -index 0 [list \
+                    [list [expr {$pin_x - [$edge xMin]}] west] [list [expr {[$edge xMax] - $pin_x}] east] \
+                    [list [expr {$pin_y - [$edge yMin]}] south] [list [expr {[$edge yMax] - $pin_y}] north]]] 0 1]
+                switch $side {
+                    west { set pin_x $low_x }
+                    east { set pin_x $high_x }
+                    south { set pin_y $low_y }
+                    north { set pin_y $high_y }
+                }
+            }
+            lassign $box box_lx box_ly box_ux box_uy
+            foreach cell $cells {
+                set width [[$cell getMaster] getWidth]
+                set height [[$cell getMaster] getHeight]
+                set x [expr {min(max($pin_x - $width / 2, $box_lx), $box_ux - $width)}]
+                set y [expr {min(max($pin_y - $height / 2, $box_ly), $box_uy - $height)}]
+                if {$outside ne ""} {
+                    # a cell whose centre would fall in the halo goes past it
+                    if {$side eq "south"} { set y [expr {min($y, [lindex $outside 1] - $height)}] }
+                    if {$side eq "north"} { set y [expr {max($y, [lindex $outside 3])}] }
+                    if {$side eq "west"} { set x [expr {min($x, [lindex $outside 0] - $width)}] }
+                    if {$side eq "east"} { set x [expr {max($x, [lindex $outside 2])}] }
+                }
+                $cell setLocation $x $y
+            }
+            incr moved
+        }
     }
-    puts "channels: $moved read registers moved to their data pins"
+    puts "read registers: $moved moved to their memories' data pins"
 }
 
 # channel groups and the two memories that face each
@@ -120,8 +161,9 @@ proc common_channel {cells channels} {
 }
 
 # The tree builder legalizes its buffers outside the channels, so a leaf buffer of channel
-# registers can stand across a memory from them. Each leaf whose registers all lie in one channel
-# joins that channel's group and is legalized into it.
+# registers can stand across a memory from them, or at the channel's mouth far from registers deep
+# inside it. Each leaf whose registers all lie in one channel joins that channel's group and moves
+# to the middle of its registers, where it is legalized.
 proc join_channel_leaves {} {
     set block [ord::get_db_block]
     set joined 0
@@ -139,8 +181,22 @@ proc join_channel_leaves {} {
             if {$group eq "NULL" || ($owner ne "" && $group ne $owner)} { set owner ""; break }
             set owner $group
         }
-        if {$owner eq "" || $driver eq "" || [$driver getGroup] ne "NULL" || [[$driver getMaster] isBlock]} continue
-        $owner addInst $driver
+        if {$owner eq "" || $driver eq "" || [[$driver getMaster] isBlock]} continue
+        if {[$driver getGroup] eq "NULL"} {
+            $owner addInst $driver
+        }
+        set x 0
+        set y 0
+        set loads 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set box [[$iterm getInst] getBBox]
+            incr x [expr {([$box xMin] + [$box xMax]) / 2}]
+            incr y [expr {([$box yMin] + [$box yMax]) / 2}]
+            incr loads
+        }
+        $driver setLocation [expr {$x / $loads - [[$driver getMaster] getWidth] / 2}] \
+            [expr {$y / $loads - [[$driver getMaster] getHeight] / 2}]
         incr joined
     }
     puts "channels: $joined leaf buffers joined their channel"

@@ -26,6 +26,9 @@ foreach inst [$block getInsts] {
 }
 
 # register trees
+# Clock pin slew is limited at the typical corner, which the flow does not load. The same figure
+# at the slow corner keeps the typical slew under it.
+set_max_transition $clock_sink_slew -clock_path [all_clocks]
 clock_tree_synthesis -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
     -max_skew $clock_max_skew
 

@@ -12,6 +12,10 @@ if {![info exists ::env(ROUTED_REPAIR_HOOK)]} {
     puts "eco: no routed repair hook"
     exit 1
 }
+# The repair extracts the wires, so the vias get the technology LEF's resistance back first.
+foreach {name ohms} $lef_resistance {
+    [[ord::get_db_tech] findLayer $name] setResistance $ohms
+}
 source $::env(ROUTED_REPAIR_HOOK)
 
 # antennas that the repair's routing left, cured by diodes and routed again

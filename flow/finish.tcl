@@ -22,10 +22,37 @@ write_def $build_dir/final.def
 write_verilog $build_dir/final.v
 
 # timing on extracted wires
+# setRC.tcl leaves the vias at a tenth of the kit's resistance in the database, and extraction
+# reads them there, so the technology LEF's values are put back first.
+foreach {name ohms} $lef_resistance {
+    [[ord::get_db_tech] findLayer $name] setResistance $ohms
+}
 # Opens and shorts are counted by the checks above, so extraction goes on past them.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -allow_connection_faults
 write_spef $build_dir/final.spef
-read_spef $build_dir/final.spef
+
+# one copy of the wires for each corner, with its capacitance scaled
+foreach {corner scale} $capacitance_scale {
+    set input [open $build_dir/final.spef]
+    set output [open $build_dir/final_$corner.spef w]
+    set scaled 0
+    while {!$scaled && [gets $input line] >= 0} {
+        if {[regexp {^\*C_UNIT\s+(\S+)\s+(\S+)} $line -> value unit]} {
+            set line [format "*C_UNIT %g %s" [expr {$value * $scale}] $unit]
+            set scaled 1
+        }
+        puts $output $line
+    }
+    if {!$scaled} {
+        error "finish: no *C_UNIT line in $build_dir/final.spef"
+    }
+    fconfigure $input -translation binary
+    fconfigure $output -translation binary
+    fcopy $input $output
+    close $input
+    close $output
+    read_spef -corner $corner $build_dir/final_$corner.spef
+}
 report_worst_slack -max -digits 3
 report_tns -max -digits 3
 report_worst_slack -min -digits 3

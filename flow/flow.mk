@@ -44,7 +44,7 @@ $(FLOW_DIR)/pdn.sum: flow/pdn.tcl $(FLOW_COMMON) $(FLOW_DIR)/scan.sum FORCE
 	$(content_stamp)
 $(FLOW_DIR)/global_place.sum: flow/global_place.tcl flow/scan_stitch.tcl flow/channel_cells.tcl $(FLOW_COMMON) $(FLOW_DIR)/pdn.sum FORCE
 	$(content_stamp)
-$(FLOW_DIR)/repair.sum: flow/repair.tcl $(FLOW_COMMON) $(FLOW_DIR)/global_place.sum FORCE
+$(FLOW_DIR)/repair.sum: flow/repair.tcl flow/channel_cells.tcl flow/memory_ties.tcl $(FLOW_COMMON) $(FLOW_DIR)/global_place.sum FORCE
 	$(content_stamp)
 $(FLOW_DIR)/detail_place.sum: flow/detail_place.tcl flow/regions.tcl flow/channel_cells.tcl $(FLOW_COMMON) $(FLOW_DIR)/repair.sum FORCE
 	$(content_stamp)
@@ -108,7 +108,7 @@ route: detail_route
 finish: $(FLOW_DIR)/final.odb
 
 # written by the finish stage with the database
-$(FLOW_DIR)/final.v $(FLOW_DIR)/final.def $(FLOW_DIR)/final.spef: $(FLOW_DIR)/final.odb ;
+$(FLOW_DIR)/final.v $(FLOW_DIR)/final.def $(FLOW_DIR)/final.spef $(FLOW_DIR)/final_slow.spef $(FLOW_DIR)/final_fast.spef: $(FLOW_DIR)/final.odb ;
 
 # supply drop at the typical corner, with the [power] sources for sign-off
 $(FLOW_DIR)/ir_drop.sum: flow/ir_drop.tcl $(FLOW_COMMON) $(FLOW_DIR)/final.sum FORCE

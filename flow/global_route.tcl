@@ -18,11 +18,16 @@ if {$allow_congestion} {
     global_route -congestion_report_file $reports/congestion.rpt -verbose
 }
 
-# Clock nets into the channels run longer on their routes than the placement estimate showed,
-# which opens hold misses at channel registers.
+# Routes run longer than the placement estimate, round the memories and through the channel
+# mouths, so setup is repaired on the routes. Clock nets into the channels also run longer, which
+# opens hold misses at channel registers.
 estimate_parasitics -global_routing
 global_route -start_incremental
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+
+# Hold buffers come out weak and drive the long routes, so slew is mended behind them.
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion.rpt
 

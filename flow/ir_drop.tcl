@@ -6,14 +6,24 @@ read_lef $platform/lef/sg13g2_stdcell.lef
 foreach master $memory_masters {
     read_lef $platform/lef/$master.lef
 }
+set lef_resistance {}
+foreach layer [[ord::get_db_tech] getLayers] {
+    lappend lef_resistance [$layer getName] [$layer getResistance]
+}
 define_corners typical
-read_liberty -corner typical $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+read_liberty -corner typical $platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 foreach master $memory_masters {
     read_liberty -corner typical $kit/sg13g2_sram/lib/${master}_typ_1p20V_25C.lib
 }
 
 set build_dir $::env(FLOW_BUILD)
 read_db $build_dir/final.odb
+
+# The database keeps the layer resistances that setRC.tcl gave the estimates (Metal1 ten times
+# the kit's sheet resistance, vias a tenth), so the technology LEF's are put back for the grid.
+foreach {name ohms} $lef_resistance {
+    [[ord::get_db_tech] findLayer $name] setResistance $ohms
+}
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
@@ -23,19 +33,49 @@ set reports $build_dir/reports
 file mkdir $reports
 
 # power
-# Until the workload's activity is read, every data net toggles at an assumed rate.
+# Every data net toggles at an assumed rate. That rate also runs every gated clock branch and
+# every memory each cycle, so an instance listed in INSTANCE_POWER (the per-instance table of a
+# sign-off power run on the workload) takes its power from there instead.
 set_power_activity -global -activity $data_activity
 set_power_activity -input -activity $data_activity
 report_power > $reports/power.rpt
 set total_power [lindex [sta::design_power [lindex [sta::scenes] 0]] 3]
-puts [format "power: %.1f mW at a data activity of %.2f" [expr {$total_power * 1e3}] $data_activity]
+set power_source [format "data activity %.2f" $data_activity]
+if {[info exists ::env(INSTANCE_POWER)]} {
+    set workload [dict create]
+    set file [open $::env(INSTANCE_POWER)]
+    gets $file
+    while {[gets $file line] >= 0} {
+        lassign [split $line \t] name cell internal switching leakage total
+        dict set workload $name $total
+    }
+    close $file
+    set scene [lindex [sta::scenes] 0]
+    set total_power 0.0
+    set listed 0
+    set assumed 0
+    foreach instance [sta::network_leaf_instances] {
+        set name [string map {\\ {}} [get_full_name $instance]]
+        if {[dict exists $workload $name]} {
+            set watts [dict get $workload $name]
+            set_pdnsim_inst_power -inst [get_full_name $instance] -power $watts -corner typical
+            incr listed
+        } else {
+            set watts [lindex [sta::instance_power $instance $scene] 3]
+            incr assumed
+        }
+        set total_power [expr {$total_power + $watts}]
+    }
+    set power_source "workload table for $listed instances, data activity $data_activity for $assumed"
+}
+puts [format "power: %.1f mW, %s" [expr {$total_power * 1e3}] $power_source]
 
 # Feed points lie where the chip's TopMetal2 straps cross the block's TopMetal1 pins. The chip
 # straps run east to west, VDD and VSS alternating at half their pitch.
 set block [ord::get_db_block]
 set summary [open $reports/ir_drop.rpt w]
-puts $summary [format "power %.1f mW, data activity %.2f, TopMetal1 pitch %.1f um, chip TopMetal2 pitch %.1f um" \
-    [expr {$total_power * 1e3}] $data_activity $strap_pitch_top $chip_strap_pitch]
+puts $summary [format "power %.1f mW (%s), TopMetal1 pitch %.1f um, chip TopMetal2 pitch %.1f um" \
+    [expr {$total_power * 1e3}] $power_source $strap_pitch_top $chip_strap_pitch]
 set sources [open $reports/power_sources.toml w]
 puts $sources "\[power\]"
 foreach {net offset volts} [list VDD 0.0 $supply_voltage VSS [expr {$chip_strap_pitch / 2}] 0.0] {

@@ -30,10 +30,6 @@ proc put {inst x y orient} {
     puts [format "macro %-50s %-4s %9.2f %9.2f" [$inst getName] $orient $x $y]
 }
 
-set front_end_width [expr {[lindex $region_shares 0] * $core_width}]
-set lanes_x [expr {$core_lx + $front_end_width}]
-set back_end_x [expr {$lanes_x + [lindex $region_shares 1] * $core_width}]
-
 # pulse list: upright facing pairs side by side from the west edge, pins towards a vertical
 # channel. Horizontal wires cross the memories on Metal5, vertical wires take the channels and the
 # gaps between pairs, and the channel mouths open north into the front end's logic.
@@ -81,40 +77,67 @@ foreach inst [memories RM_IHPSG13_1P_256x48_c2_bm_bist] {
     put $inst $x $core_ly R270
 }
 
-# The power grid shifts its TopMetal1 pattern to put a VDD strap over the attribute memory's VDD!
-# bars, so VDD straps lie at this phase on the pitch.
-set attribute [lindex [memories RM_IHPSG13_1P_256x48_c2_bm_bist] 0]
-set bars [[$attribute findITerm VDD!] getBBox]
-set vdd_phase [expr {([ord::dbu_to_microns [$bars xMin]] + [ord::dbu_to_microns [$bars xMax]]) / 2}]
-
-# lanes: one column a lane, west to east, with the lane's memory upright on the column's west edge
-# and its pins east into the lane logic. The memories stand at the south, the north and the middle
-# in turn, below the event band, so that no two block the same rows on Metal1 to Metal4.
+# lanes: the lane memories lie flat in a row along the north edge, pins south into the lanes,
+# with gaps for the north pins between them and the APB pins east of the row
 set lane_memories [memories RM_IHPSG13_1P_64x64_c2_bm_bist]
-set column_width [expr {[lindex $region_shares 1] * $core_width / [llength $lane_memories]}]
-set event_floor [expr {$core_uy - $event_band}]
-set column 0
+set x $core_lx
 foreach inst $lane_memories {
-    set height [ord::dbu_to_microns [[$inst getMaster] getWidth]]
-    set north [expr {$event_floor - $macro_halo - $height - $row_height}]
-    set y [lindex [list $core_ly $north [expr {($core_ly + $north) / 2}]] [expr {$column % 3}]]
-    # The VDDARRAY! bars of a turned lane memory cover only the 19 um at its back, away from the
-    # pins, so the memory steps east until a VDD strap runs over their middle.
-    set x [expr {$lanes_x + $column * $column_width + $macro_halo}]
-    set array_bars [[[$inst getMaster] findMTerm VDDARRAY!] getBBox]
-    set array_middle [expr {[ord::dbu_to_microns [[$inst getMaster] getHeight]]
-        - ([ord::dbu_to_microns [$array_bars yMin]] + [ord::dbu_to_microns [$array_bars yMax]]) / 2}]
-    set x [expr {$x + fmod($vdd_phase - $x - $array_middle + 100 * $strap_pitch_top, $strap_pitch_top)}]
-    put $inst $x $y R90
-    incr column
+    set width [ord::dbu_to_microns [[$inst getMaster] getWidth]]
+    set height [ord::dbu_to_microns [[$inst getMaster] getHeight]]
+    set y [expr {$core_ly + floor(($core_height - $height) / $row_height) * $row_height}]
+    put $inst $x $y R0
+    set x [expr {[ord::dbu_to_microns [[$inst getBBox] xMax]] + $lane_memory_gap}]
 }
 
 # halos
+# The memories have a wide Metal1 rail along the pin edge, which their LEF hides in one Metal1
+# obstruction over the whole macro. The router keeps only the minimum spacing from an obstruction,
+# 0.18 um, where the rail needs 0.22 over a parallel run of 1 um, so a Metal1 blockage 0.04 um wide
+# lines the pin edge. It leaves a gap at each pin, shorter than that run, for the pin's access.
+set metal1 [[ord::get_db_tech] findLayer Metal1]
+set rail_margin [ord::microns_to_dbu 0.04]
+set access_margin [ord::microns_to_dbu 0.1]
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-        set halo [ord::microns_to_dbu $macro_halo]
-        odb::dbBox_create $inst $halo $halo $halo $halo
-        $inst setPlacementStatus FIRM
+    if {![[$inst getMaster] isBlock]} continue
+    set halo [ord::microns_to_dbu $macro_halo]
+    odb::dbBox_create $inst $halo $halo $halo $halo
+    $inst setPlacementStatus FIRM
+
+    # pin edge and the pins along it
+    set box [$inst getBBox]
+    set pins {}
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
+        lappend pins [$iterm getBBox]
+    }
+    set pin [lindex $pins 0]
+    set edge [lindex [lsort -integer -index 0 [list \
+        [list [expr {[$pin xMin] - [$box xMin]}] west] [list [expr {[$box xMax] - [$pin xMax]}] east] \
+        [list [expr {[$pin yMin] - [$box yMin]}] south] [list [expr {[$box yMax] - [$pin yMax]}] north]]] 0 1]
+    set vertical [expr {$edge in {west east}}]
+    set spans {}
+    foreach pin $pins {
+        if {$vertical} {
+            lappend spans [list [expr {[$pin yMin] - $access_margin}] [expr {[$pin yMax] + $access_margin}]]
+        } else {
+            lappend spans [list [expr {[$pin xMin] - $access_margin}] [expr {[$pin xMax] + $access_margin}]]
+        }
+    }
+
+    # blockage pieces between the pin gaps
+    set low [expr {$vertical ? [$box yMin] : [$box xMin]}]
+    set end [expr {$vertical ? [$box yMax] : [$box xMax]}]
+    foreach span [concat [lsort -integer -index 0 $spans] [list [list $end $end]]] {
+        lassign $span gap_low gap_high
+        if {$gap_low > $low} {
+            switch $edge {
+                west { odb::dbObstruction_create $block $metal1 [expr {[$box xMin] - $rail_margin}] $low [$box xMin] $gap_low }
+                east { odb::dbObstruction_create $block $metal1 [$box xMax] $low [expr {[$box xMax] + $rail_margin}] $gap_low }
+                south { odb::dbObstruction_create $block $metal1 $low [expr {[$box yMin] - $rail_margin}] $gap_low [$box yMin] }
+                north { odb::dbObstruction_create $block $metal1 $low [$box yMax] $gap_low [expr {[$box yMax] + $rail_margin}] }
+            }
+        }
+        set low [expr {max($low, $gap_high)}]
     }
 }
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo

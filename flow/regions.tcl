@@ -6,24 +6,21 @@ set core_ux [ord::dbu_to_microns [$core xMax]]
 set core_uy [ord::dbu_to_microns [$core yMax]]
 set core_width [expr {$core_ux - $core_lx}]
 
-# plan regions as boxes: the three columns, and the lane column split into one column a lane
-set lane_bands 0
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq "RM_IHPSG13_1P_64x64_c2_bm_bist"} { incr lane_bands }
-}
+# plan regions as boxes: the three columns, and under each lane memory the lane's own column
 set regions {}
 set x $core_lx
 foreach name $region_names share $region_shares {
     set width [expr {$share * $core_width}]
     dict set regions $name [list $x $core_ly [expr {$x + $width}] $core_uy]
-    if {$name eq "lanes"} {
-        set column_width [expr {$width / $lane_bands}]
-        for {set lane 0} {$lane < $lane_bands} {incr lane} {
-            set low [expr {$x + $lane * $column_width}]
-            dict set regions "lane $lane" [list $low $core_ly [expr {$low + $column_width}] $core_uy]
-        }
-    }
     set x [expr {$x + $width}]
+}
+set lane 0
+foreach inst [lsort -dictionary [lmap inst [$block getInsts] {
+        expr {[[$inst getMaster] getName] eq "RM_IHPSG13_1P_64x64_c2_bm_bist" ? [$inst getName] : [continue]}}]] {
+    set box [[$block findInst $inst] getBBox]
+    dict set regions "lane $lane" [list [ord::dbu_to_microns [$box xMin]] $core_ly \
+        [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMin]]]
+    incr lane
 }
 
 # free row area and cell area by region, cells counted at their centre

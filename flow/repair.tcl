@@ -4,7 +4,12 @@ source flow/open.tcl
 estimate_parasitics -placement
 
 # ports
-buffer_ports -inputs
+buffer_ports
+
+# memory ties
+source flow/channel_cells.tcl
+source flow/memory_ties.tcl
+tie_memory_pins $memory_tie_group
 
 # slew, load, fanout and long wires
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin

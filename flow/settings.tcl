@@ -23,6 +23,7 @@ set event_band 200.0
 # macros
 set macro_halo 20.0
 set pair_channel 180.0
+set lane_memory_gap 60.0
 
 # pins
 set pin_layer_ns Metal2
@@ -45,6 +46,7 @@ set placement_density 0.62
 
 # repair
 set slew_margin 20
+set memory_tie_group 1
 set cap_margin 20
 set setup_margin 0.0
 
@@ -54,6 +56,7 @@ set clock_cluster_size 8
 # A leaf cluster stays narrower than a memory, so that no leaf net spans one.
 set clock_cluster_diameter 60
 set clock_max_skew 0.15
+set clock_sink_slew 0.15
 set memory_clock_buffer sg13g2_buf_8
 set memory_lead_aim 1.0
 set memory_lead_cell sg13g2_buf_8
@@ -80,10 +83,16 @@ set route_time_limit 2700
 # eco
 # Rounds of repair on extracted wires, each with incremental routing, within one time bound.
 set eco_rounds 8
+# The repair's own extraction has no corner scale, while sign-off times the slow corner with 12% more
+# wire capacitance; on run closure_c2 the repair's last round read 0.15 ns more slack than the finish
+# stage's scaled wires and 0.06 ns more than sign-off.
+set eco_setup_margin 0.1
 set eco_route_time_limit 2400
 
 # finish
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+# Sign-off times one extraction with its capacitance scaled by corner, max RC at slow and min at fast.
+set capacitance_scale {slow 1.12 fast 0.88}
 
 # pictures
 set picture_width 1000

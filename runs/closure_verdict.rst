@@ -1,0 +1,26 @@
+Verdict of the final sign-off run
+=================================
+
+Every miss of run ``final_signoff`` stood in ``signoff/pending`` when that
+run was recorded, yet the command printed::
+
+   SIGNOFF FAIL garble_resolver (not signed off): 25 passed; failed: drc, slack,
+   clocks, electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+The command reads ``signoff/pending`` when it starts. The run
+(``build/signoff/full_3``) wrote its report at 05:09:24, and the rows for
+setup, recovery, slew, capacitance, port buffers, clock slew and M1.e were
+committed at 05:14:53, with the record of that run. When the run started, the
+list held only the two rows of the project's own scripts
+(``flow_setup_slack`` and ``stage_balance_routed``), which no check of the
+command reads. Every failing item was therefore unlisted, and ``report.json``
+shows no item as pending.
+
+The keys themselves follow the command's form ``NAME:CHECK:ITEM``, with the
+item as ``report.json`` names it (for example
+``garble_resolver:slack:setup/func/slow_1p08V_125C`` for item
+``setup/func/slow_1p08V_125C`` of check ``slack``).
+
+From now on a row is written when the miss is first seen, ahead of the next
+full run, and a row under which nothing fails is removed before it. The first
+run after this change that had only listed misses is given below.
