@@ -8,6 +8,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 include tools/tools.mk
 include flow/flow.mk
 include tools/equivalence.mk
+include flow/handoff.mk
 
 SIGNOFF_CONFIG = signoff/garble_resolver.toml
 MODEL_PYTHON = python3
@@ -53,13 +54,13 @@ check_flow_test:
 	tests/check_flow/run.sh
 
 # everything that continuous integration holds a landing to
-ci: model-test function place check_floorplan check_floorplan_test stage_balance early check_flow_test check_flow own_checks stage_balance_routed equivalence
+ci: model-test function place check_floorplan check_floorplan_test stage_balance early check_flow_test check_flow own_checks stage_balance_routed equivalence pin_order_test handoff_current
 test: ci
 
 # worst slack of each lane stage on the routed, extracted database
 .PHONY: stage_balance_routed
 stage_balance_routed: finish
-	STAGE_DB=final STAGE_PARASITICS=$(FLOW_DIR)/final.spef $(LAYOUT) flow/stages.tcl > $(FLOW_DIR)/logs/stages_final.log 2>&1
+	STAGE_DB=final STAGE_PARASITICS=$(FLOW_DIR)/final_slow.spef $(LAYOUT) flow/stages.tcl > $(FLOW_DIR)/logs/stages_final.log 2>&1
 	python3 scripts/check_stage_balance.py $(FLOW_DIR)/reports/final_stages.rpt --pending signoff/pending --key stage_balance_routed
 
 # The feed points that sign-off reads come from the IR stage. The committed copy is the one that
@@ -79,5 +80,5 @@ own_checks: finish
 	scripts/run_own_checks.sh $(FLOW_DIR)
 
 # layout to GDS, the whole sign-off run and the own checks
-signoff: gds pictures power_sources_current own_checks stage_balance_routed check_flow
+signoff: gds pictures power_sources_current own_checks stage_balance_routed check_flow handoff handoff_current
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/garble_resolver

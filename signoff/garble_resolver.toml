@@ -11,6 +11,10 @@ synth = "build/synth/garble_resolver.v"
 def = "build/flow/final.def"
 gds = "build/flow/final.gds"
 
+[[rebuilt]]
+committed = "doc/pin_order.csv"
+built = "build/handoff/pin_order.csv"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]

@@ -1,0 +1,299 @@
+Cotabato-GRS integration
+========================
+
+``garble_resolver`` is delivered as one hard block in IHP SG13G2, 2,659.20 x
+1,670.76 um, with its ten SRAMs, clock trees, scan chains and power grid up to
+TopMetal1 inside. It runs on ``clk`` at 160 MHz and ``pclk`` at 50 MHz, fed
+from a single 1.2 V supply. The block is not signed off, because its setup
+misses at the slow corner (see Open items). The figures below come from the
+routed database of run ``final_signoff`` unless another run is named.
+
+Views
+-----
+
+``make handoff`` builds the views from the routed database into
+``build/handoff/``. Each view is rebuilt only when the database or its script
+changes.
+
+=============================================  ==================================================
+File                                           Content
+=============================================  ==================================================
+``garble_resolver.gds``                        merged stream, as sign-off reads it
+``garble_resolver.lef``                        abstract with size, pins, obstructions and supply
+                                               pins
+``garble_resolver_slow.lib``                   timing view, slow_1p08V_125C (SRAMs the same)
+``garble_resolver_typical.lib``                timing view, typ_1p20V_25C
+``garble_resolver_fast.lib``                   timing view, fast_1p32V_m40C (SRAMs m55C)
+``garble_resolver.v``                          routed netlist
+``garble_resolver_supplies.v``                 routed netlist with VDD and VSS
+``garble_resolver_{slow,typical,fast}.spef``   routed parasitics of each corner
+``func.sdc``, ``shift.sdc``                    constraints of each mode
+``pin_order.csv``                              every port with its edge, offset, layer and width
+=============================================  ==================================================
+
+The pin order is also committed as ``doc/pin_order.csv``. ``make
+handoff_current`` fails when the committed copy differs from the one just
+built, and ``make pin_order`` copies the new one in.
+
+The stream's cell ``garble_resolver`` is the block. The stream also holds 110
+unreferenced top cells of the kit's SRAM and cell layouts, which the chip can
+drop. Both netlists hold the 151,385 fill cells.
+
+Placement and orientation
+-------------------------
+
+The block is placed in R0 only. Its pin sides follow the data flow from west
+to east, and its supply analysis assumed the chip's TopMetal2 straps at fixed
+heights above its south edge (see Power). The core stands 10.08 um inside the
+die on the east and west and 11.34 um on the north and south, and that
+margin holds only pin wires and the supply straps, so the block needs no
+halo of its own.
+
+The abstract obstructs Metal1 to Metal5 over the whole footprint. TopMetal1
+holds the block's supply straps and nothing else, so the abstract leaves it
+open between them. Chip wiring there would couple into the block's Metal5,
+which the block's timing does not include, so it is best kept to quiet nets.
+TopMetal2 belongs to the chip.
+
+Pins
+----
+
+Every signal pin is 0.20 um wide and 0.72 um deep, on Metal3 on the west and
+east edges and on Metal2 on the north edge. The south edge has none. Offsets
+are from the die's south-west corner.
+
+=====================================================  =====  ==================================
+Ports                                                  Edge   Offset (um)
+=====================================================  =====  ==================================
+``sample_data``, ``sample_first``, ``sample_valid``    west   y 859.74 to 1,134.42
+``event_in[127:0]``                                    west   y 1,479.24 to 1,639.26
+``reply_tdata[63:0]``                                  east   y 1,123.50 to 1,379.70
+``reply_tvalid``, ``reply_tready``                     east   y 1,399.86 and 1,428.42
+``event_out[127:0]``                                   east   y 1,479.24 to 1,639.26
+``scan_in``, ``scan_en``, ``scan_out``, ``test_mode``  north  x 20.64 to 1,368.48
+``clk``                                                north  x 1,417.44
+``rst_n``, ``presetn``, ``pclk``                       north  x 2,190.24, 2,273.76 and 2,339.04
+APB ports                                              north  x 2,053.92 to 2,503.20
+=====================================================  =====  ==================================
+
+Bit i of ``event_in`` and bit i of ``event_out`` sit at the same height, bit
+0 southmost, at a pitch of 1.26 um, so the bus passes straight through the
+block between its west and east neighbours in their bit order. It runs in
+the northern 200 um of the core, which no SRAM enters. ``scripts/pin_order.py``
+writes the pin order from the routed DEF and fails when any event bit is at
+two heights.
+
+Power
+-----
+
+The block's supply pins are its TopMetal1 straps, 2.2 um wide, running the
+full height from north to south:
+
+======  =====  ======================================================
+Net     Count  Centre line (um from the west edge)
+======  =====  ======================================================
+VDD     53     x = 38.37 + 50 k, k = 0 to 52
+VSS     52     x = 63.37 + 50 k, k = 0 to 51
+VSS     1      x = 1,376.30, from y 10.71 to 820.89 only
+======  =====  ======================================================
+
+Metal1 rails are fed from these straps at every crossing, and each SRAM
+through Metal5 straps or directly. The supply analysis assumed the chip's
+TopMetal2 straps run east to west at a 200 um pitch, VDD at y = 50 + 200 k
+and VSS at y = 150 + 200 k above the block's south edge, and fed the block
+at their 477 VDD and 420 VSS crossings with the TopMetal1 straps (the
+specification, Power grid). The chip must place its TopMetal2 grid so, or
+analyse the drop again with its own crossings. A trial grid at a small top
+joined TopMetal2 straps at that pitch to the abstract's pins with 844 vias
+(run ``handoff``).
+
+The specification allows 3% static drop on each rail across the hierarchy,
+36 mV at 1.2 V. The block measured 0.21% (2.48 mV) at 81.3 mW of workload
+power, so 2.79% (33.5 mV) is left for the chip between its supply and the
+feed points.
+
+Clocks
+------
+
+``clk`` (6.25 ns) and ``pclk`` (20 ns) are asynchronous. Each enters at one
+north pin and drives its own tree inside the block. Port budgets count from
+the mean clock arrival at the block's registers, so the chip balances its
+neighbours' registers to that arrival, not to the clock pin:
+
+================================  ============  ============  ============
+Figure (ns)                       slow          typical       fast
+================================  ============  ============  ============
+mean ``clk`` register arrival     2.12          1.38          0.84
+mean ``pclk`` register arrival    0.43          0.29          0.18
+SRAM clock lead                   1.00 to 1.10  0.59 to 0.69  0.35 to 0.40
+================================  ============  ============  ============
+
+The slow ``clk`` arrival and the slow and fast SRAM lead are from run
+``final_signoff``. The other figures are from the timing views (run
+``handoff``, late arrivals at slow and typical, early ones at fast). The
+registers on port paths lay within 0.343 ns of the mean arrival at sign-off
+(run ``final_signoff``). The SRAM clock pins are clocked ahead of the
+register tree by design (the specification, Memories), and the views carry
+that lead as built. Clock pin slew is 156.5 ps at the typical corner on 11
+registers next to the pulse-list channels, against a limit of 150 ps (see
+Open items).
+
+Resets
+------
+
+``rst_n`` (``clk`` domain) and ``presetn`` (``pclk`` domain) are asserted
+asynchronously and released through a two-stage synchronizer in their own
+domain. Either can be asserted alone, and each must stay low for at least
+80 ns (4 ``pclk`` periods), alone or together (the interface document,
+Resets):
+
+=================  ======================================================
+Reset              What the neighbours see
+=================  ======================================================
+``rst_n`` alone    samples dropped, ``reply_tvalid`` low, APB counter
+                   reads fail with ``apb_pslverr``, configuration accesses
+                   complete, the event bus runs on
+``presetn`` alone  the APB access in progress is abandoned, the core runs
+                   on with its active configuration
+=================  ======================================================
+
+The release is timed, with the 2.5 ns budget of the ``clk`` inputs on
+``rst_n`` and an 8.0 ns budget on ``pclk`` on ``presetn``. ``test_mode`` bypasses both
+synchronizers and must be 0 in function.
+
+Scan
+----
+
+The block has eight scan chains of 1,704 flops each, stitched by location in
+the layout. Chain 7 ends with the ``pclk`` flops behind a lockup latch
+(sg13g2_dllrq_1), and no chain ends on a synchronizer's first stage. Each
+chain reaches its ``scan_out`` pin through an AND gate with ``scan_en``
+(sg13g2_and2_1), so ``scan_out`` is 0 whenever ``scan_en`` is 0.
+
+In shift, ``scan_en`` and ``test_mode`` are 1 and the tester drives ``clk``
+and ``pclk`` in phase at 40 ns. Every data port then has a budget of 10 ns,
+a quarter of the period. In function, ``scan_en`` and ``test_mode`` must be
+held at 0. Clock gates on the lane pipeline, signature and pulse-list
+registers take ``scan_en`` as their test enable.
+
+The SRAMs' BIST ports are held off inside the block (clock, enable and
+strobes tied to 0, address, data and mask on the functional nets, A_DLY
+tied to 1), so the chip has no BIST access to the memories.
+
+Port budgets
+------------
+
+The functional budgets count from the mean register clock arrival. An
+input must arrive at the pin by the maximum after that edge and hold until
+the minimum. An output is valid at the pin the maximum before the next edge
+and holds until the minimum after it.
+
+===================================================  =====  ===========  ==========
+Ports                                                Clock  Max (ns)     Min (ns)
+===================================================  =====  ===========  ==========
+``sample_valid``, ``sample_first``, ``sample_data``  clk    2.5 in       0.0 in
+``rst_n``, ``scan_en``, ``test_mode``, ``scan_in``   clk    2.5 in       0.0 in
+``event_in``                                         clk    2.8 in       0.0 in
+``reply_tready``                                     clk    3.1 in       0.0 in
+``event_out``                                        clk    2.8 out      0.0 out
+``reply_tvalid``, ``reply_tdata``                    clk    3.1 out      0.0 out
+``scan_out``                                         clk    2.5 out      0.0 out
+``presetn``                                          pclk   8.0 in       0.0 in
+APB inputs                                           pclk   9.0 in       0.0 in
+APB outputs                                          pclk   9.0 out      0.0 out
+===================================================  =====  ===========  ==========
+
+The block was closed with an sg13g2_buf_4 driving each input and 20 fF on
+each output. Every port path met its budget at sign-off in both modes and at
+every corner. The narrowest were setup at ``reply_tdata[17]`` (+0.057 ns) and
+``reply_tready`` (+0.064 ns) at the slow corner, and removal at ``presetn``
+(+0.147 ns) and hold at ``scan_in[1]`` (+0.181 ns) at the fast corner.
+
+Constraints
+-----------
+
+``func.sdc`` and ``shift.sdc`` are the block's constraints with the flow's
+own branches resolved for a built tree. Left out are the -1.0 ns latency
+that stands in for the SRAM clock lead before the tree exists, and the
+flow's free ``scan_en``, with its multicycle paths of 6 and 5 core periods
+and its 37.5 ns bound into ``pclk``. The files set ``::clock_tree_built``
+and source the sign-off installation's ``sdc.tcl``, whose ``at_mean_arrival``
+places the budgets at a register clock pin with the mean arrival.
+
+The exceptions, each with its reason:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Exception
+     - Reason
+   * - ``set_case_analysis 0`` on ``scan_en`` and ``test_mode`` (func)
+     - functional mode, scan shift and reset bypass off
+   * - ``set_case_analysis 1`` on both (shift)
+     - shift mode, resets bypass their synchronizers
+   * - ``set_max_delay 6.25 -ignore_clock_latency`` between ``clk`` and
+       ``pclk``, both ways
+     - every crossing goes through a synchronizer or a handshake whose data
+       is stable when sampled
+   * - ``set_false_path -hold`` between ``clk`` and ``pclk``, both ways
+       (func)
+     - asynchronous clocks have no hold relation in function
+
+Timing views
+------------
+
+Each view was written with one corner loaded, from the functional
+constraints without the driving cell, on propagated clocks and that corner's
+routed parasitics. The cells and SRAMs are timed with the platform's copies
+of the kit's Liberty (revision 0.1.3), which sign-off reads too. ``scan_en``, ``test_mode`` and ``scan_out`` carry no
+arcs, since ``scan_en`` is held at 0, and the shift mode has no view. To use
+them:
+
+* Propagate the clocks at the top. The views carry the block's clock tree
+  delays as clock tree path arcs.
+* Derate the block instance's cell delays by 5%, early and late, as the
+  block itself was timed. The input checks of a view already include the
+  derates, but its output arcs do not. So derated, a small top matched flat
+  timing of the block within 2 ps on every port group but the APB outputs
+  (run ``handoff``).
+* The APB outputs read up to 1.26 ns later than flat timing, because the
+  views also hold the path from the APB reset synchronizer through the
+  registers' asynchronous clear. At the slow corner they still show 7.27 ns
+  of slack.
+* The ``area`` attribute of the views is not the footprint. The abstract
+  gives the footprint.
+
+The typical parasitics are extracted with the platform's rules, as in the
+flow, and with the technology LEF's via resistances. The slow and fast files
+are the typical one with its capacitance scaled by 1.12 and 0.88, max RC at
+slow and min at fast, as sign-off scales its own. Their total wire
+capacitance is 1.4% above sign-off's at each corner, and the total
+resistance is within 1% (run ``handoff``).
+
+What the block expects of its neighbours
+----------------------------------------
+
+* Samples and the event bus from the front end enter on the west. The Mode
+  S decoder takes ``event_out`` on the east at the same heights, and the
+  reply sink takes the AXI4-Stream on the east. APB, clocks, resets and test
+  come from the north.
+* Inputs are driven no weaker than sg13g2_buf_4, and outputs see no more
+  than 20 fF. Outputs are driven from the block's logic, not from port
+  buffers.
+* The neighbours' registers are clocked at the block's mean register
+  arrival, within the budgets above.
+* ``scan_en`` and ``test_mode`` are 0 in function, and each reset is held
+  for at least 80 ns.
+* The chip's TopMetal2 straps cross the block as assumed under Power, and
+  the chip's own drop stays within 2.79%.
+
+Open items
+----------
+
+At sign-off (run ``final_signoff``) the block missed setup by 1.694 ns at the
+slow corner (564 endpoints, inside the block), recovery by 1.046 ns at one
+register, slew on 75 pins and capacitance on 13, clock pin slew on 11
+registers and Metal1 spacing at 8 places next to signature SRAM 0. It also
+listed the 41 output ports that have no buffer. Each miss stands in
+``signoff/pending`` with its figure.

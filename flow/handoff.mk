@@ -1,0 +1,92 @@
+HANDOFF_DIR = build/handoff
+HANDOFF_CORNERS = slow typical fast
+SCALED_CORNERS = slow fast
+export HANDOFF_DIR
+
+# Wires of the slow and fast corners are the typical extraction with its capacitance scaled, max
+# RC at the slow corner and min at the fast one, as sign-off times them.
+CAPACITANCE_SCALE_slow = 1.12
+CAPACITANCE_SCALE_fast = 0.88
+
+HANDOFF_VIEWS = $(HANDOFF_DIR)/$(DESIGN).gds $(HANDOFF_DIR)/$(DESIGN).lef \
+	$(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/$(DESIGN)_%.lib) \
+	$(HANDOFF_DIR)/$(DESIGN).v $(HANDOFF_DIR)/$(DESIGN)_supplies.v \
+	$(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/$(DESIGN)_%.spef) \
+	$(HANDOFF_DIR)/func.sdc $(HANDOFF_DIR)/shift.sdc $(HANDOFF_DIR)/pin_order.csv
+
+.PHONY: handoff handoff_current pin_order pin_order_test
+
+handoff: $(HANDOFF_VIEWS)
+
+# stream as sign-off reads it
+$(HANDOFF_DIR)/gds.sum: $(FLOW_DIR)/gds.sum FORCE
+	$(content_stamp)
+
+$(HANDOFF_DIR)/$(DESIGN).gds: $(HANDOFF_DIR)/gds.sum | $(FLOW_DIR)/final.gds
+	rm -f $@
+	cp $(FLOW_DIR)/final.gds $@
+
+# constraints for integration, and for the timing views
+$(HANDOFF_DIR)/constraints.sum: flow/handoff.tcl constraints/func.sdc constraints/shift.sdc FORCE
+	$(content_stamp)
+
+$(HANDOFF_DIR)/func.sdc $(HANDOFF_DIR)/shift.sdc $(HANDOFF_DIR)/func_model.sdc &: $(HANDOFF_DIR)/constraints.sum
+	@mkdir -p $(HANDOFF_DIR)/logs
+	rm -f $(HANDOFF_DIR)/func.sdc $(HANDOFF_DIR)/shift.sdc $(HANDOFF_DIR)/func_model.sdc
+	HANDOFF_VIEW=constraints $(LAYOUT) flow/handoff.tcl > $(HANDOFF_DIR)/logs/constraints.log 2>&1
+
+# abstract, netlists and typical wires from the routed database
+$(HANDOFF_DIR)/layout.sum: flow/handoff.tcl flow/settings.tcl $(FLOW_DIR)/final.sum FORCE
+	$(content_stamp)
+
+HANDOFF_LAYOUT_VIEWS = $(HANDOFF_DIR)/$(DESIGN).lef $(HANDOFF_DIR)/$(DESIGN).v \
+	$(HANDOFF_DIR)/$(DESIGN)_supplies.v $(HANDOFF_DIR)/$(DESIGN)_typical.spef
+
+$(HANDOFF_LAYOUT_VIEWS) &: $(HANDOFF_DIR)/layout.sum | $(FLOW_DIR)/final.odb
+	@mkdir -p $(HANDOFF_DIR)/logs
+	rm -f $(HANDOFF_LAYOUT_VIEWS)
+	HANDOFF_VIEW=layout $(LAYOUT) flow/handoff.tcl > $(HANDOFF_DIR)/logs/layout.log 2>&1
+
+# wires of the slow and fast corners
+$(SCALED_CORNERS:%=$(HANDOFF_DIR)/wires_%.sum): $(HANDOFF_DIR)/wires_%.sum: flow/handoff.mk $(HANDOFF_DIR)/layout.sum FORCE
+	$(content_stamp)
+
+$(SCALED_CORNERS:%=$(HANDOFF_DIR)/$(DESIGN)_%.spef): $(HANDOFF_DIR)/$(DESIGN)_%.spef: $(HANDOFF_DIR)/wires_%.sum | $(HANDOFF_DIR)/$(DESIGN)_typical.spef
+	rm -f $@
+	awk -v scale=$(CAPACITANCE_SCALE_$*) ' \
+		NR == 1 {print; print "// $* corner: the typical wires with capacitance x" scale; next} \
+		/^\*/ {section = $$1} \
+		/^\*D_NET/ {$$3 *= scale} \
+		section == "*CAP" && /^[0-9]/ {$$NF *= scale} \
+		{print}' $(HANDOFF_DIR)/$(DESIGN)_typical.spef > $@.new
+	mv $@.new $@
+
+# timing views, one corner a session
+$(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/timing_%.sum): $(HANDOFF_DIR)/timing_%.sum: flow/handoff_liberty.tcl flow/clock_lead.tcl flow/settings.tcl flow/handoff.mk $(HANDOFF_DIR)/constraints.sum $(HANDOFF_DIR)/layout.sum FORCE
+	$(content_stamp)
+
+$(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/$(DESIGN)_%.lib): $(HANDOFF_DIR)/$(DESIGN)_%.lib: $(HANDOFF_DIR)/timing_%.sum | $(HANDOFF_DIR)/$(DESIGN)_%.spef $(HANDOFF_DIR)/func_model.sdc
+	@mkdir -p $(HANDOFF_DIR)/logs
+	rm -f $@
+	HANDOFF_CORNER=$* $(LAYOUT) flow/handoff_liberty.tcl > $(HANDOFF_DIR)/logs/liberty_$*.log 2>&1
+
+# pin order, with the event bus held to one height a bit
+$(HANDOFF_DIR)/pin_order.sum: scripts/pin_order.py $(FLOW_DIR)/final.sum FORCE
+	$(content_stamp)
+
+$(HANDOFF_DIR)/pin_order.csv: $(HANDOFF_DIR)/pin_order.sum | $(FLOW_DIR)/final.def
+	rm -f $@
+	python3 scripts/pin_order.py $(FLOW_DIR)/final.def -o $@
+
+# the pin order refuses an event bit at two heights
+pin_order_test:
+	sh tests/pin_order/run.sh
+
+# The committed pin order is the one that the chip team reads, so a moved pin must be copied in
+# and committed.
+pin_order: $(HANDOFF_DIR)/pin_order.csv
+	cp $< doc/pin_order.csv
+
+handoff_current: $(HANDOFF_DIR)/pin_order.csv
+	cmp -s $< doc/pin_order.csv \
+		|| { echo "doc/pin_order.csv differs from the pin order just built: run make pin_order"; exit 1; }
