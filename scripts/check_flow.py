@@ -13,6 +13,7 @@ CHECKS = [
     ("wiring faults", "flow_wiring"),
     ("antenna nets", "flow_antenna"),
     ("errors in the final stage", "flow_errors"),
+    ("global route overflow (tracks)", "flow_route_overflow"),
 ]
 
 
@@ -33,6 +34,14 @@ def read_figures(flow):
     if match:
         figures["antenna nets"] = int(match.group(1))
     figures["errors in the final stage"] = len(re.findall(r"^\[ERROR", log, re.M))
+
+    # the router's final congestion table of the global route stage
+    route_log = flow / "logs" / "global_route.log"
+    if route_log.exists():
+        tables = re.findall(r"^Total\s+\d+\s+\d+\s+\S+%\s+\d+ /\s+\d+ /\s+(\d+)\s*$",
+                            route_log.read_text(errors="replace"), re.M)
+        if tables:
+            figures["global route overflow (tracks)"] = int(tables[-1])
 
     drc = flow / "reports" / "final_drc.rpt"
     if drc.exists():

@@ -11,6 +11,7 @@ make_flow() {
     mkdir -p "$work/$1/logs" "$work/$1/reports"
     printf 'worst slack max %s\nworst slack min 0.020\n[INFO DRT-9905] check_wiring: 0 faults.\n[INFO ANT-0002] Found 0 net violations.\n' "$2" > "$work/$1/logs/final.log"
     : > "$work/$1/reports/final_drc.rpt"
+    printf 'Total          3954044       1809819           45.77%%             3 /  7 / %s\n' "${3:-0}" > "$work/$1/logs/global_route.log"
 }
 
 expect() {
@@ -26,9 +27,11 @@ expect() {
 printf 'flow_setup_slack  -0.500 ns, listed\n' > "$work/listed_pending"
 make_flow clean 0.010
 make_flow late -0.500
+make_flow crowded 0.010 3291
 expect pass clean "$work/empty_pending" "a clean result passes"
 expect fail late "$work/empty_pending" "negative setup slack without a pending row fails"
 expect pass late "$work/listed_pending" "negative setup slack with its pending row is open"
+expect fail crowded "$work/empty_pending" "global route overflow without a pending row fails"
 expect fail missing "$work/empty_pending" "a missing log fails"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
