@@ -13,6 +13,9 @@ PICTURE = QT_QPA_PLATFORM=offscreen $(RUN_TIMED) openroad -no_init -exit
 # hook of the detailed-route stage: the router's own pass over the markers it left
 export ROUTE_FINISH_HOOK = tools/route_finish.tcl
 
+# hook of the finish stage: the router's own wiring check
+export ROUTE_CHECK_HOOK = tools/route_check.tcl
+
 # hook of the ECO stage: the router's own repair of the routed design on extracted wires
 export ROUTED_REPAIR_HOOK = tools/routed_repair.tcl
 

@@ -1,0 +1,2 @@
+# opens, dead ends and rings by metal alone
+check_wiring
