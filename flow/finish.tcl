@@ -14,7 +14,7 @@ check_placement -verbose
 # routing checks
 check_antennas -report_file $reports/antenna_final.rpt
 detailed_route -check_only -output_drc $reports/final_drc.rpt
-check_wiring
+source $::env(ROUTE_CHECK_HOOK)
 
 # The database and the DEF are written before extraction, which drops the router's patches.
 write_db $build_dir/final.odb

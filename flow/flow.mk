@@ -90,7 +90,7 @@ $(FLOW_DIR)/detail_route.sum: flow/detail_route.tcl tools/route_finish.tcl $(TRE
 	$(content_stamp)
 $(FLOW_DIR)/eco.sum: flow/eco.tcl tools/routed_repair.tcl tools/route_finish.tcl $(TREE_COMMON) $(FLOW_COMMON) $(FLOW_DIR)/detail_route.sum FORCE
 	$(content_stamp)
-$(FLOW_DIR)/final.sum: flow/finish.tcl $(TREE_COMMON) $(FLOW_COMMON) $(FLOW_DIR)/eco.sum FORCE
+$(FLOW_DIR)/final.sum: flow/finish.tcl tools/route_check.tcl $(TREE_COMMON) $(FLOW_COMMON) $(FLOW_DIR)/eco.sum FORCE
 	$(content_stamp)
 
 $(FLOW_DIR)/cts.odb: $(FLOW_DIR)/cts.sum | $(FLOW_DIR)/detail_place.odb
@@ -142,4 +142,16 @@ $(FLOW_DIR)/reports/placed.png: $(FLOW_DIR)/placed_picture.sum | $(FLOW_DIR)/det
 $(FLOW_DIR)/reports/routed.png: $(FLOW_DIR)/routed_picture.sum | $(FLOW_DIR)/final.odb
 	PICTURE_DEF=$(FLOW_DIR)/final.def PICTURE_PNG=$@ $(PICTURE) flow/picture.tcl > $(FLOW_DIR)/logs/routed_picture.log 2>&1
 
-pictures: $(FLOW_DIR)/reports/placed.png $(FLOW_DIR)/reports/routed.png
+# placement with the memories and each unit's registers in their own colour
+PLATFORM_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef
+MEMORY_MASTERS = RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
+$(FLOW_DIR)/units_picture.sum: scripts/placement_picture.py $(FLOW_DIR)/detail_place.sum FORCE
+	$(content_stamp)
+
+$(FLOW_DIR)/reports/placed_units.png: $(FLOW_DIR)/units_picture.sum | $(FLOW_DIR)/detail_place.odb
+	$(PYTHON_EXE) scripts/placement_picture.py $(FLOW_DIR)/placed.def $@ --width 1400 \
+		--lef $(PLATFORM_LEF)/sg13g2_stdcell.lef \
+		$(foreach master,$(MEMORY_MASTERS),--lef $(PLATFORM_LEF)/$(master).lef --memory $(master)) \
+		> $(FLOW_DIR)/logs/units_picture.log 2>&1
+
+pictures: $(FLOW_DIR)/reports/placed.png $(FLOW_DIR)/reports/routed.png $(FLOW_DIR)/reports/placed_units.png

@@ -1,0 +1,144 @@
+#!/usr/bin/env python3
+"""Picture of a placed DEF with the memories and the registers of each unit in their own colour."""
+import argparse
+import re
+import sys
+
+import klayout.db as db
+import klayout.lay as lay
+
+# register groups by instance name, first match wins
+GROUPS = [
+    ("lane 0", r"u_cluster\.g_lane\\?\[0\\?\]", 0xd62728),
+    ("lane 1", r"u_cluster\.g_lane\\?\[1\\?\]", 0x2ca02c),
+    ("lane 2", r"u_cluster\.g_lane\\?\[2\\?\]", 0x1f77b4),
+    ("issue and assignment", r"u_cluster\.", 0xff7f0e),
+    ("pulse list", r"u_pulse_list\.", 0x9467bd),
+    ("front end", r"u_(sample_ingest|envelope|signature|event)\.", 0x8c564b),
+    ("back end", r"u_", 0x17becf),
+]
+OTHER_COLOUR = 0xc8c8c8
+MEMORY_COLOUR = 0x404040
+
+
+def read_sizes(lef_paths):
+    sizes = {}
+    for path in lef_paths:
+        macro = None
+        with open(path) as lef:
+            for line in lef:
+                words = line.split()
+                if not words:
+                    continue
+                if words[0] == "MACRO":
+                    macro = words[1]
+                elif words[0] == "SIZE" and macro:
+                    sizes[macro] = (float(words[1]), float(words[3]))
+                elif words[0] == "END" and len(words) > 1 and words[1] == macro:
+                    macro = None
+    return sizes
+
+
+def read_components(def_path):
+    units = 1000
+    die = None
+    components = []
+    placed = re.compile(r"^\s*-\s+(\S+)\s+(\S+)\s+.*\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)")
+    inside = False
+    with open(def_path) as def_file:
+        for line in def_file:
+            if line.startswith("UNITS DISTANCE MICRONS"):
+                units = int(line.split()[3])
+            elif line.startswith("DIEAREA"):
+                numbers = [int(n) for n in re.findall(r"-?\d+", line)]
+                die = numbers[:4]
+            elif line.startswith("COMPONENTS"):
+                inside = True
+            elif line.startswith("END COMPONENTS"):
+                break
+            elif inside:
+                match = placed.match(line)
+                if match:
+                    name, master, x, y, orient = match.groups()
+                    components.append((name, master, int(x), int(y), orient))
+    if die is None:
+        sys.exit("no DIEAREA in " + def_path)
+    return units, die, components
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("def_path")
+    parser.add_argument("png")
+    parser.add_argument("--lef", action="append", required=True)
+    parser.add_argument("--memory", action="append", default=[], help="master name of a memory")
+    parser.add_argument("--width", type=int, default=1600)
+    args = parser.parse_args()
+
+    sizes = read_sizes(args.lef)
+    units, die, components = read_components(args.def_path)
+
+    layout = db.Layout()
+    layout.dbu = 1.0 / units
+    top = layout.create_cell("placement")
+    layers = {}
+    for index, (label, _, _) in enumerate(GROUPS):
+        layers[label] = layout.layer(index + 10, 0)
+    layers["other"] = layout.layer(1, 0)
+    layers["memory"] = layout.layer(2, 0)
+    layers["die"] = layout.layer(3, 0)
+    patterns = [(label, re.compile(pattern)) for label, pattern, _ in GROUPS]
+
+    counts = {}
+    missing = set()
+    for name, master, x, y, orient in components:
+        if master not in sizes:
+            missing.add(master)
+            continue
+        width, height = sizes[master]
+        width, height = int(round(width * units)), int(round(height * units))
+        if orient in ("E", "W", "FE", "FW"):
+            width, height = height, width
+        if master in args.memory:
+            group = "memory"
+        elif name.startswith("_") or master.startswith(("sg13g2_fill", "sg13g2_decap", "sg13g2_antenna")):
+            group = "other"
+        else:
+            group = next((label for label, pattern in patterns if pattern.match(name)), "other")
+        top.shapes(layers[group]).insert(db.Box(x, y, x + width, y + height))
+        counts[group] = counts.get(group, 0) + 1
+    if missing:
+        sys.exit("no LEF size for " + ", ".join(sorted(missing)))
+    top.shapes(layers["die"]).insert(db.Box(*die))
+
+    view = lay.LayoutView()
+    view.set_config("background-color", "#ffffff")
+    view.set_config("grid-visible", "false")
+    view.set_config("text-visible", "false")
+    view.show_layout(layout, False)
+    view.clear_layers()
+
+    def add_layer(layer_index, colour, dither, frame=None):
+        properties = lay.LayerPropertiesNode()
+        info = layout.get_info(layer_index)
+        properties.source = "%d/%d@1" % (info.layer, info.datatype)
+        properties.fill_color = colour
+        properties.frame_color = colour if frame is None else frame
+        properties.dither_pattern = dither
+        view.insert_layer(view.end_layers(), properties)
+
+    add_layer(layers["die"], 0xffffff, 1, 0x000000)
+    add_layer(layers["other"], OTHER_COLOUR, 0)
+    add_layer(layers["memory"], MEMORY_COLOUR, 0)
+    for label, _, colour in GROUPS:
+        add_layer(layers[label], colour, 0)
+    view.max_hier()
+    view.zoom_fit()
+    height = int(args.width * (die[3] - die[1]) / (die[2] - die[0]))
+    view.save_image(args.png, args.width, height)
+    for group in sorted(counts):
+        print("%-22s %7d" % (group, counts[group]))
+
+
+if __name__ == "__main__":
+    main()
