@@ -46,6 +46,12 @@ stage_balance: detail_place
 	STAGE_DB=detail_place STAGE_PARASITICS=placement $(LAYOUT) flow/stages.tcl > $(FLOW_DIR)/logs/stages.log 2>&1
 	python3 scripts/check_stage_balance.py $(FLOW_DIR)/reports/detail_place_stages.rpt
 
+# worst slack of each lane stage once the clock tree is built, on the placer's wire estimate
+.PHONY: stage_balance_tree
+stage_balance_tree: cts
+	STAGE_DB=cts STAGE_PARASITICS=placement $(LAYOUT) flow/stages.tcl > $(FLOW_DIR)/logs/stages_tree.log 2>&1
+	python3 scripts/check_stage_balance.py $(FLOW_DIR)/reports/cts_stages.rpt
+
 # the routed database against its targets, less the misses that signoff/pending lists
 check_flow: finish
 	python3 scripts/check_flow.py $(FLOW_DIR)
@@ -80,5 +86,5 @@ own_checks: finish
 	scripts/run_own_checks.sh $(FLOW_DIR)
 
 # layout to GDS, the whole sign-off run and the own checks
-signoff: gds pictures power_sources_current own_checks stage_balance_routed check_flow handoff handoff_current
+signoff: gds pictures power_sources_current own_checks stage_balance stage_balance_tree stage_balance_routed check_flow handoff handoff_current
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/garble_resolver
