@@ -90,3 +90,33 @@ pin_order: $(HANDOFF_DIR)/pin_order.csv
 handoff_current: $(HANDOFF_DIR)/pin_order.csv
 	cmp -s $< doc/pin_order.csv \
 		|| { echo "doc/pin_order.csv differs from the pin order just built: run make pin_order"; exit 1; }
+
+# The views read back as the chip team reads them: the abstract against the pin order, and at each
+# corner a top with the block's LEF and Liberty against flat timing of the routed block. The check
+# writes to build/handoff even where HANDOFF_DIR names views built elsewhere.
+HANDOFF_CHECK_DIR = build/handoff/check
+HANDOFF_CHECK_LOGS = build/handoff/logs
+export HANDOFF_CHECK_DIR
+
+.PHONY: handoff_check
+
+$(HANDOFF_CHECK_DIR)/abstract.rpt: flow/handoff_check.tcl $(HANDOFF_DIR)/$(DESIGN).lef $(HANDOFF_DIR)/pin_order.csv FORCE
+	@mkdir -p $(HANDOFF_CHECK_DIR) $(HANDOFF_CHECK_LOGS)
+	rm -f $@
+	HANDOFF_CHECK=abstract $(LAYOUT) flow/handoff_check.tcl > $(HANDOFF_CHECK_LOGS)/check_abstract.log 2>&1
+
+$(HANDOFF_CORNERS:%=$(HANDOFF_CHECK_DIR)/flat_%.rpt): $(HANDOFF_CHECK_DIR)/flat_%.rpt: flow/handoff_check.tcl $(HANDOFF_DIR)/$(DESIGN)_%.spef $(HANDOFF_DIR)/func.sdc FORCE | $(FLOW_DIR)/final.odb
+	@mkdir -p $(HANDOFF_CHECK_DIR) $(HANDOFF_CHECK_LOGS)
+	rm -f $@
+	HANDOFF_CHECK=flat HANDOFF_CORNER=$* $(LAYOUT) flow/handoff_check.tcl > $(HANDOFF_CHECK_LOGS)/check_flat_$*.log 2>&1
+
+$(HANDOFF_CORNERS:%=$(HANDOFF_CHECK_DIR)/compare_%.rpt): $(HANDOFF_CHECK_DIR)/compare_%.rpt: $(HANDOFF_CHECK_DIR)/flat_%.rpt flow/handoff_check.tcl $(HANDOFF_DIR)/func.sdc $(HANDOFF_DIR)/$(DESIGN)_%.lib $(HANDOFF_DIR)/$(DESIGN).lef
+	rm -f $@
+	HANDOFF_CHECK=top HANDOFF_CORNER=$* $(LAYOUT) flow/handoff_check.tcl > $(HANDOFF_CHECK_LOGS)/check_top_$*.log 2>&1
+
+handoff_check: $(HANDOFF_CHECK_DIR)/abstract.rpt $(HANDOFF_CORNERS:%=$(HANDOFF_CHECK_DIR)/compare_%.rpt)
+	cat $^ > $(HANDOFF_CHECK_DIR)/summary.rpt
+	@for corner in slow typical fast; do \
+		test -s $(HANDOFF_CHECK_DIR)/compare_$$corner.rpt || { echo "handoff check: no $$corner corner"; exit 1; }; \
+	done
+	@cat $(HANDOFF_CHECK_DIR)/summary.rpt

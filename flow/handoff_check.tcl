@@ -1,0 +1,336 @@
+source flow/settings.tcl
+set handoff_dir $::env(HANDOFF_DIR)
+set check_dir $::env(HANDOFF_CHECK_DIR)
+set step $::env(HANDOFF_CHECK)
+file mkdir $check_dir
+
+set cell_corners {slow slow_1p08V_125C typical typ_1p20V_25C fast fast_1p32V_m40C}
+set memory_corners {slow slow_1p08V_125C typical typ_1p20V_25C fast fast_1p32V_m55C}
+set instance u_resolver
+
+# port groups, as the hand-off SDC budgets them
+set port_groups {
+    {samples in} input {sample_valid sample_first sample_data[*]}
+    event_in input {event_in[*]}
+    reply_tready input {reply_tready}
+    {APB in} input {apb_paddr[*] apb_psel apb_penable apb_pwrite apb_pwdata[*]}
+    resets input {rst_n presetn}
+    event_out output {event_out[*]}
+    {reply outputs} output {reply_tvalid reply_tdata[*]}
+    {APB outputs} output {apb_prdata[*] apb_pready apb_pslverr}
+}
+
+proc write_report {path lines} {
+    set channel [open $path w]
+    puts $channel [join $lines "\n"]
+    close $channel
+    puts [join $lines "\n"]
+}
+
+# Worst setup and hold slack from or to the group's ports. A group with no port or no timed path
+# fails, because a budget that is lost on the way to a view must not read as met.
+proc group_slacks {groups} {
+    set slacks {}
+    foreach {group direction patterns} $groups {
+        set ports [get_ports -quiet $patterns]
+        if {[llength $ports] == 0} {
+            error "port group $group: no port matches $patterns"
+        }
+        set side [expr {$direction eq "input" ? "-from" : "-to"}]
+        foreach {check delay} {setup max hold min} {
+            set worst {}
+            foreach path [find_timing_paths -path_delay $delay $side $ports -group_path_count 1] {
+                set slack [get_property $path slack]
+                if {$worst eq "" || $slack < $worst} {
+                    set worst $slack
+                }
+            }
+            if {$worst eq "" || abs($worst) > 1e6} {
+                error "port group $group: no timed $check path"
+            }
+            dict set slacks $group $check $worst
+        }
+    }
+    return $slacks
+}
+
+# abstract as read back, and its pins against the pin order
+if {$step eq "abstract"} {
+    read_lef $platform/lef/sg13g2_tech.lef
+    read_lef $handoff_dir/$design.lef
+    set master [[ord::get_db] findMaster $design]
+    if {$master eq "NULL"} {
+        error "$handoff_dir/$design.lef holds no macro $design"
+    }
+    set units [expr {double([[ord::get_db_tech] getDbUnitsPerMicron])}]
+    set width [$master getWidth]
+    set height [$master getHeight]
+
+    set lines [list "abstract $handoff_dir/$design.lef"]
+    lappend lines [format "size %.3f x %.3f um, class %s" [expr {$width / $units}] [expr {$height / $units}] [$master getType]]
+
+    set obstructions {}
+    foreach box [$master getObstructions] {
+        dict incr obstructions [[$box getTechLayer] getName]
+    }
+    lappend lines "obstructions [join [lmap {layer count} $obstructions {format "%s (%d)" $layer $count}] {, }]"
+
+    # signal pins one shape each, supply pins by strap as the pin order lists them
+    set pins {}
+    set faults {}
+    set directions {}
+    set supplies {}
+    foreach mterm [$master getMTerms] {
+        set name [$mterm getName]
+        set direction [string tolower [$mterm getIoType]]
+        set shapes {}
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                lappend shapes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+        if {[$mterm getSigType] in {POWER GROUND}} {
+            set layers [lsort -unique [lmap shape $shapes {lindex $shape 0}]]
+            lappend supplies [format "%s %s, %s, %d shapes" $name [string tolower [$mterm getSigType]] [join $layers {, }] [llength $shapes]]
+            set straps {}
+            foreach shape $shapes {
+                lassign $shape layer x0 y0 x1 y1
+                dict lappend straps [list $layer $x0 $x1] [expr {$y1 - $y0}]
+            }
+            dict for {strap heights} $straps {
+                lassign $strap layer x0 x1
+                if {[tcl::mathfunc::max {*}$heights] <= $x1 - $x0} {
+                    lappend faults "$name: shapes at x [expr {$x0 / $units}] um are no vertical strap"
+                    continue
+                }
+                lappend pins [list $name $direction strap [format %.3f [expr {($x0 + $x1) / 2 / $units}]] $layer [format %.3f [expr {($x1 - $x0) / $units}]]]
+            }
+            continue
+        }
+        dict incr directions $direction
+        if {[llength $shapes] != 1} {
+            lappend faults "$name: [llength $shapes] shapes on a signal pin"
+            continue
+        }
+        lassign [lindex $shapes 0] layer x0 y0 x1 y1
+        set edges {}
+        foreach {edge touches} [list west [expr {$x0 == 0}] east [expr {$x1 == $width}] south [expr {$y0 == 0}] north [expr {$y1 == $height}]] {
+            if {$touches} {
+                lappend edges $edge
+            }
+        }
+        if {[llength $edges] != 1} {
+            lappend faults "$name: shape touches [llength $edges] edges of the abstract, not one"
+            continue
+        }
+        if {$edges in {west east}} {
+            set offset [expr {($y0 + $y1) / 2 / $units}]
+            set across [expr {($y1 - $y0) / $units}]
+        } else {
+            set offset [expr {($x0 + $x1) / 2 / $units}]
+            set across [expr {($x1 - $x0) / $units}]
+        }
+        lappend pins [list $name $direction $edges [format %.3f $offset] $layer [format %.3f $across]]
+    }
+    set signal_count [tcl::mathop::+ {*}[dict values $directions]]
+    lappend lines "pins [llength [$master getMTerms]], $signal_count signal ([join [lmap {direction count} $directions {format "%d %s" $count $direction}] {, }])"
+    foreach supply $supplies {
+        lappend lines "supply $supply"
+    }
+    set edge_counts {}
+    foreach pin $pins {
+        dict incr edge_counts [lindex $pin 2]
+    }
+    lappend lines "pin edges [join [lmap {edge count} $edge_counts {format "%d %s" $count $edge}] {, }]"
+
+    # The pin order rounds offsets to a nanometre, which is the database unit of the abstract.
+    set rows {}
+    set channel [open $handoff_dir/pin_order.csv]
+    foreach line [split [read $channel] "\n"] {
+        if {$line eq "" || [string index $line 0] eq "#" || [string match port,* $line]} continue
+        lappend rows [split $line ,]
+    }
+    close $channel
+    set abstract_rows [lsort [lmap pin $pins {join $pin ,}]]
+    set order_rows [lsort [lmap row $rows {join $row ,}]]
+    foreach row $abstract_rows {
+        if {$row ni $order_rows} {
+            lappend faults "abstract pin $row is not in the pin order"
+        }
+    }
+    foreach row $order_rows {
+        if {$row ni $abstract_rows} {
+            lappend faults "pin order row $row is not in the abstract"
+        }
+    }
+    lappend lines "pin order: [llength $order_rows] rows, abstract: [llength $abstract_rows] pins and straps"
+    foreach fault $faults {
+        lappend lines "fault: $fault"
+    }
+    if {[llength $faults]} {
+        lappend lines "abstract FAIL: [llength $faults] faults"
+    } else {
+        lappend lines "abstract PASS: every pin at its pin order edge and offset"
+    }
+    write_report $check_dir/abstract.rpt $lines
+    exit [expr {[llength $faults] > 0}]
+}
+
+set corner $::env(HANDOFF_CORNER)
+
+# flat timing of the routed block with its own wires
+# The reference register of each clock is taken before the wires are read, as the SDC takes it,
+# and its arrivals with the wires are what the top adds to its budgets.
+if {$step eq "flat"} {
+    read_lef $platform/lef/sg13g2_tech.lef
+    read_lef $platform/lef/sg13g2_stdcell.lef
+    foreach master $memory_masters {
+        read_lef $platform/lef/$master.lef
+    }
+    read_liberty $platform/lib/sg13g2_stdcell_[dict get $cell_corners $corner].lib
+    foreach master $memory_masters {
+        read_liberty $kit/sg13g2_sram/lib/${master}_[dict get $memory_corners $corner].lib
+    }
+    read_db $::env(FLOW_BUILD)/final.odb
+    read_sdc $handoff_dir/func.sdc
+    set references {}
+    foreach clock [all_clocks] {
+        set words [at_mean_arrival [get_name $clock]]
+        if {[llength $words] != 4} {
+            error "no reference register for clock [get_name $clock]"
+        }
+        dict set references [get_name $clock] [lindex $words 3]
+    }
+    set_propagated_clock [all_clocks]
+    read_spef $handoff_dir/${design}_$corner.spef
+
+    set lines [list "# flat timing of $design, $corner corner, with $handoff_dir/${design}_$corner.spef"]
+    dict for {clock pin} $references {
+        lappend lines [list reference $clock [get_full_name $pin] \
+            [format %.6f [get_property $pin arrival_max_rise]] [format %.6f [get_property $pin arrival_min_rise]]]
+    }
+    dict for {group slacks} [group_slacks $port_groups] {
+        lappend lines [list group $group [format %.4f [dict get $slacks setup]] [format %.4f [dict get $slacks hold]]]
+    }
+    report_worst_slack -max -digits 3
+    report_worst_slack -min -digits 3
+    write_report $check_dir/flat_$corner.rpt $lines
+    exit
+}
+
+if {$step ne "top"} {
+    error "unknown check step $step"
+}
+
+# tiny top with the block as its only instance
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $handoff_dir/$design.lef
+read_liberty $handoff_dir/${design}_$corner.lib
+# cells of the input drivers that the budgets name
+read_liberty $platform/lib/sg13g2_stdcell_[dict get $cell_corners $corner].lib
+
+set master [[ord::get_db] findMaster $design]
+if {$master eq "NULL"} {
+    error "$handoff_dir/$design.lef holds no macro $design"
+}
+set buses {}
+set directions {}
+set lef_pins 0
+foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} continue
+    incr lef_pins
+    set name [$mterm getName]
+    set bit {}
+    regexp {^(.*)\[(\d+)\]$} $name -> name bit
+    dict lappend buses $name {*}$bit
+    dict set directions $name [string tolower [$mterm getIoType]]
+}
+set top_verilog $check_dir/chip_top.v
+set channel [open $top_verilog w]
+puts $channel "module chip_top ([join [dict keys $buses] {, }]);"
+dict for {name bits} $buses {
+    set range [expr {[llength $bits] ? "\[[tcl::mathfunc::max {*}$bits]:[tcl::mathfunc::min {*}$bits]\] " : ""}]
+    puts $channel "  [dict get $directions $name] $range$name;"
+}
+puts $channel "  $design $instance ([join [lmap name [dict keys $buses] {format {.%s(%s)} $name $name}] {, }]);"
+puts $channel "endmodule"
+close $channel
+read_verilog $top_verilog
+link_design chip_top
+
+set liberty_pins [llength [get_lib_pins ${design}_$corner/$design/*]]
+if {$liberty_pins != $lef_pins || [llength [get_ports *]] != $lef_pins} {
+    error "$lef_pins signal pins in the abstract, $liberty_pins in the $corner Liberty, [llength [get_ports *]] top ports"
+}
+
+# block budgets at the top
+# A port delay of the block counts from the clock arrival at its reference register. At the top it
+# counts from the block's clock pin, so the arrival that flat timing takes is added: late for input
+# setup and output hold, early for input hold and output setup.
+set flat_report $check_dir/flat_$corner.rpt
+set references {}
+set flat {}
+set channel [open $flat_report]
+foreach line [split [read $channel] "\n"] {
+    switch -- [lindex $line 0] {
+        reference {dict set references [lindex $line 1] [lrange $line 3 4]}
+        group {dict set flat [lindex $line 1] [lrange $line 2 3]}
+    }
+}
+close $channel
+
+set top_sdc $check_dir/top_$corner.sdc
+set output [list "# $handoff_dir/func.sdc moved to the clock pins of $instance, $corner corner"]
+set clock_of {}
+set channel [open $handoff_dir/func.sdc]
+foreach line [split [read $channel] "\n"] {
+    if {[regexp {^source .*sdc\.tcl$} $line]} continue
+    if {[regexp {^set (\w+) \[at_mean_arrival (\w+)\]$} $line -> variable clock]} {
+        if {![dict exists $references $clock]} {
+            error "$flat_report gives no reference arrival for $clock"
+        }
+        dict set clock_of $variable $clock
+        continue
+    }
+    if {[regexp {^set_(input|output)_delay \{\*\}\$(\w+) -(max|min) (\S+) (.+)$} $line -> direction variable delay value ports]} {
+        set clock [dict get $clock_of $variable]
+        lassign [dict get $references $clock] late early
+        set late_side [dict get {input,max 1 input,min 0 output,max 0 output,min 1} $direction,$delay]
+        set arrival [expr {$late_side ? $late : $early}]
+        set value [expr {$direction eq "input" ? $value + $arrival : $value - $arrival}]
+        lappend output [format "set_%s_delay -clock %s -%s %.4f %s" $direction $clock $delay $value $ports]
+        continue
+    }
+    if {[regexp {at_mean_arrival|\{\*\}} $line]} {
+        error "$handoff_dir/func.sdc: budget line of an unknown form: $line"
+    }
+    # The view's checks carry the derates but its delay arcs do not, so the cell derates go on the
+    # instance.
+    if {[regexp {^set_timing_derate .*-cell_delay$} $line]} {
+        append line " \[get_cells $instance\]"
+    }
+    lappend output $line
+}
+close $channel
+set channel [open $top_sdc w]
+puts $channel [join $output "\n"]
+close $channel
+
+read_sdc $top_sdc
+set_propagated_clock [all_clocks]
+report_clock_latency -digits 3
+
+# top against flat, per port group
+set lines [list [format "%-16s %9s %9s %7s %9s %9s %7s" $corner top_setup flat_setup diff top_hold flat_hold diff]]
+dict for {group slacks} [group_slacks $port_groups] {
+    if {![dict exists $flat $group]} {
+        error "$flat_report has no port group $group"
+    }
+    set row [format "%-16s" $group]
+    foreach check {setup hold} flat_slack [dict get $flat $group] {
+        set top_slack [dict get $slacks $check]
+        append row [format " %+9.3f %+9.3f %+7.3f" $top_slack $flat_slack [expr {$top_slack - $flat_slack}]]
+    }
+    lappend lines $row
+}
+write_report $check_dir/compare_$corner.rpt $lines
