@@ -86,5 +86,5 @@ own_checks: finish
 	scripts/run_own_checks.sh $(FLOW_DIR)
 
 # layout to GDS, the whole sign-off run and the own checks
-signoff: gds pictures power_sources_current own_checks stage_balance stage_balance_tree stage_balance_routed check_flow handoff handoff_current
+signoff: gds pictures power_sources_current own_checks stage_balance stage_balance_tree stage_balance_routed check_flow handoff handoff_check handoff_current
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/garble_resolver
