@@ -84,9 +84,9 @@ set route_time_limit 2700
 # Rounds of repair on extracted wires, each with incremental routing, within one time bound.
 set eco_rounds 8
 # The repair's own extraction has no corner scale, while sign-off times the slow corner with 12% more
-# wire capacitance; on run closure_c2 the repair's last round read 0.15 ns more slack than the finish
-# stage's scaled wires and 0.06 ns more than sign-off.
-set eco_setup_margin 0.1
+# wire capacitance. On run closure_r2 the repair's last round read +0.116 ns where the finish stage's
+# scaled wires read -0.091 ns, and on closure_r1 sign-off read -0.051 ns against the repair's +0.109.
+set eco_setup_margin 0.3
 set eco_route_time_limit 2400
 
 # finish
