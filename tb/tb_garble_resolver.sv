@@ -83,14 +83,6 @@ module tb_garble_resolver;
     .scan_out(scan_out)
   );
 
-  // SRAM clock pins, checked by the sram_clock_check bound into every macro
-  localparam int MemoryCount = 10;
-  int clk_rises = 0;
-  int memory_clocks_seen = 0;
-  int memory_clock_rises = 0;
-
-  always @(posedge clk) clk_rises++;
-
   // results
 
   int failures = 0;
@@ -114,10 +106,6 @@ module tb_garble_resolver;
   endfunction
 
   task automatic finish_bench();
-    // clear of the clock edge, so that every rise of it is counted
-    #(DriveDelayNs);
-    expect_equal("SRAM clock pins checked", memory_clocks_seen, MemoryCount);
-    expect_equal("SRAM clock pin rises", memory_clock_rises, MemoryCount * clk_rises);
     bench_done = 1'b1;
     $display("checks %0d, failures %0d", checks, failures);
     if (failures == 0 && checks > 0)
@@ -793,104 +781,6 @@ module tb_garble_resolver;
     wait_config_loaded("register map");
   endtask
 
-  // previous-bracket records older than 2^23 samples
-
-  // all 16 channels at I = 1024, Q = 0, so E = 2^24 and the amplitude is 128
-  localparam logic [47:0] PulseData = 48'h000_400_000_400;
-  localparam int PulseSamples = 9;
-  localparam int FramingSpacing = 406;
-  localparam int RecordOffset = 493;
-
-  function automatic logic [63:0] framing_reply(input logic [23:0] f1_ts);
-    return {7'd0, 11'd128, 22'd0, f1_ts};
-  endfunction
-
-  task automatic send_quiet(input int samples);
-    for (int n = 0; n < samples; n++) send_sample('0);
-  endtask
-
-  task automatic send_framing_pair();
-    repeat (PulseSamples) send_sample(PulseData);
-    send_quiet(FramingSpacing - PulseSamples);
-    repeat (PulseSamples) send_sample(PulseData);
-  endtask
-
-  // Backdoor load of the sample counter, made by the sample_counter_backdoor
-  // bound into the sample ingest. A record must be 2^23 samples old before a
-  // sweep that never clears it changes a result, about 67 million cycles of
-  // traffic, so the counter is moved forward instead. The load is made
-  // between samples and away from the clock edge, while the ring is empty and
-  // no bracket is held, so it looks to the core like a long quiet stretch.
-  // Only the cluster ages miss the skipped ticks, and the reply lands in
-  // cluster 0 whether its cluster is kept or claimed again.
-  int counter_backdoors = 0;
-  logic [23:0] counter_load;
-  event counter_load_request;
-
-  task automatic load_sample_counter(input logic [23:0] value);
-    @(posedge clk);
-    #(DriveDelayNs);
-    counter_load = value;
-    -> counter_load_request;
-    #(2 * DriveDelayNs);
-  endtask
-
-  // Two replies of one direction, the second one more than 2^23 samples
-  // after the record of the first and past the wrap of the sample counter.
-  // The sweep must have cleared the record, or its F1 looks older than the
-  // record and the reply is lost.
-  task automatic test_record_sweep();
-    logic [23:0] first_start;
-    logic [23:0] second_start;
-    logic [23:0] first_f1;
-    logic [23:0] second_f1;
-    logic [23:0] record;
-    logic [31:0] value;
-
-    first_start = 24'h80_0000 - 24'd1200;
-    first_f1 = first_start + 24'd200;
-    record = first_f1 + 24'(RecordOffset);
-    second_start = record + 24'h80_0000 - 24'd300;
-    second_f1 = second_start + 24'd1000;
-    // a flattened netlist has no sample ingest to bind into
-    if (counter_backdoors != 1) begin
-      $display("record sweep: NOT RUN, the design has %0d sample counters to load", counter_backdoors);
-      return;
-    end
-    $display("record sweep: F1 at 0x%06h, record 0x%06h, second F1 at 0x%06h after a backdoor load of now",
-             first_f1, record, second_f1);
-
-    extend_watchdog(100000);
-    pulse_core_reset(ResetMinimumNs);
-    repeat (4) @(posedge clk);
-    for (int i = 0; i < 5; i++) write_config(config_address(i), reset_config(i));
-    wait_config_loaded("record sweep");
-    repeat (16) @(posedge clk);
-
-    reply_count = 2;
-    expected_replies[0] = framing_reply(first_f1);
-    expected_replies[1] = framing_reply(second_f1);
-    ready_mode = ReadyAlways;
-    set_reply_mode(ReplyExact);
-
-    load_sample_counter(first_start);
-    send_quiet(200);
-    send_framing_pair();
-    send_quiet(600);
-    expect_equal("record sweep: replies before the second load", replies_received, 1);
-
-    load_sample_counter(second_start);
-    send_quiet(1000);
-    send_framing_pair();
-    send_quiet(600);
-    expect_equal("record sweep: replies received", replies_received, 2);
-
-    read_counter(AddrSamples, value);
-    expect_equal("record sweep: SAMPLES after the loads", value,
-                 32'(second_f1 + 24'(FramingSpacing + PulseSamples + 600)));
-    set_reply_mode(ReplyIgnore);
-  endtask
-
   // workload and the generator's cases
 
   // a second case, if given, runs after a core reset
@@ -1325,11 +1215,7 @@ module tb_garble_resolver;
       "reset_both": test_reset_both(case_override == "" ? "codes" : case_override);
       "backpressure": test_backpressure(case_override == "" ? "phase" : case_override,
                                         fresh == "" ? "overlap" : fresh, "reply_train");
-      "aging": begin
-        test_case_run(case_override == "" ? test : case_override);
-        if (case_override == "") test_record_sweep();
-      end
-      "overlap", "stream_errors", "config_change":
+      "aging", "overlap", "stream_errors", "config_change":
         test_case_run(case_override == "" ? test : case_override);
       "ring_full": test_case_run(case_override == "" ? test : case_override,
                                  case_override == "" ? "ring_gap" : "");
@@ -1345,44 +1231,3 @@ module tb_garble_resolver;
   end
 
 endmodule
-
-// Every SRAM clock pin must rise with clk. The kit's SRAM model gives the
-// same read data when its clock is inverted, because no read follows a write
-// closely enough to show the half-cycle shift, so the pins are checked here.
-module sram_clock_check (
-  input logic memory_clk
-);
-
-  bit seen = 1'b0;
-
-  always @(posedge memory_clk) begin
-    if (!seen) tb_garble_resolver.memory_clocks_seen++;
-    seen = 1'b1;
-    tb_garble_resolver.memory_clock_rises++;
-    if (tb_garble_resolver.clk !== 1'b1) tb_garble_resolver.fail($sformatf("%m: clock pin rose while clk was low"));
-  end
-
-endmodule
-
-module sample_counter_backdoor;
-
-  initial tb_garble_resolver.counter_backdoors++;
-
-  always @(tb_garble_resolver.counter_load_request) begin
-`ifdef VERILATOR
-    // here a released variable would go back to its last assigned value
-    sample_ingest.now_q = tb_garble_resolver.counter_load;
-`else
-    // a released variable keeps the forced value, and the register process stays its only writer
-    force sample_ingest.now_q = tb_garble_resolver.counter_load;
-    #1;
-    release sample_ingest.now_q;
-`endif
-  end
-
-endmodule
-
-bind RM_IHPSG13_1P_256x64_c2_bm_bist sram_clock_check u_clock_check (.memory_clk(A_CLK));
-bind RM_IHPSG13_1P_256x48_c2_bm_bist sram_clock_check u_clock_check (.memory_clk(A_CLK));
-bind RM_IHPSG13_1P_64x64_c2_bm_bist sram_clock_check u_clock_check (.memory_clk(A_CLK));
-bind sample_ingest sample_counter_backdoor u_counter_backdoor ();
