@@ -1,13 +1,14 @@
 #!/usr/bin/env bash
 # usage: tests/unit/run_rest_units.sh [BUILD_DIR]
-# Runs the front-end, bracket decoder, APB and top-level smoke testbenches in Verilator
-# and in the four-state simulator. UNITS, SEEDS and TOLERANCES narrow the set.
+# Runs the front-end, pulse list, bracket decoder, record sweep, APB and top-level smoke
+# testbenches in Verilator and in the four-state simulator. UNITS, SEEDS and TOLERANCES
+# narrow the set.
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 build=${1:-${BUILD_DIR:-/var/cache/grs/unit/rest}}
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-units=${UNITS:-"front_end bracket_decoder apb_registers garble_resolver_smoke"}
+units=${UNITS:-"front_end pulse_list bracket_decoder bracket_decoder_sweep apb_registers garble_resolver_smoke"}
 seeds=${SEEDS:-"1 2 3"}
 tolerances=${TOLERANCES:-"0 1 2 3"}
 mkdir -p "$build"
@@ -17,7 +18,10 @@ files() {
     front_end)
       echo "$root/tb/models/sg13g2_slgcp_1.v $root/rtl/clock_gate.sv $root/rtl/sample_ingest.sv"
       echo "$root/rtl/envelope_detector.sv $root/rtl/signature_builder.sv" ;;
-    bracket_decoder)
+    pulse_list)
+      echo "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v $sram/RM_IHPSG13_1P_256x64_c2_bm_bist.v"
+      echo "$root/tb/models/sg13g2_slgcp_1.v $root/rtl/clock_gate.sv $root/rtl/sram_256x64.sv $root/rtl/pulse_list.sv" ;;
+    bracket_decoder|bracket_decoder_sweep)
       echo "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v $sram/RM_IHPSG13_1P_256x48_c2_bm_bist.v"
       echo "$root/rtl/sram_256x48.sv $root/rtl/attribute_store.sv $root/rtl/bracket_decoder.sv" ;;
     apb_registers)
@@ -43,6 +47,8 @@ runs() {
           done
         done
       done ;;
+    bracket_decoder_sweep)
+      echo "directed - - 1" ;;
     *)
       for seed in $seeds; do
         echo "seed${seed} - - $seed"
