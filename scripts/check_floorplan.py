@@ -35,7 +35,7 @@ def read_lef(paths):
             words = line.split()
             if not words:
                 continue
-            if words[0] == "MACRO":
+            if words[0] in ("MACRO", "SITE") and len(words) == 2:
                 macro = words[1]
                 pins[macro] = []
             elif words[0] == "SIZE" and macro:
@@ -50,15 +50,19 @@ def read_lef(paths):
     return sizes, pins
 
 
-def read_def(path):
+def read_def(path, sizes):
     design = {"components": {}, "pins": {}, "nets": {}, "rows": []}
     text = open(path).read()
     design["units"] = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
     die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
     design["die"] = [int(value) for value in die.groups()]
-    for match in re.finditer(r"^ROW \S+ \S+ (-?\d+) (-?\d+) \S+ DO (\d+) BY (\d+) STEP (\d+) (\d+)", text, re.M):
-        x, y, count, rows, step_x, step_y = map(int, match.groups())
-        design["rows"].append((x, y, x + count * step_x, y + rows * max(step_y, 1)))
+
+    # a row is one site high, and its STEP in y is 0 when it holds one row
+    for match in re.finditer(r"^ROW \S+ (\S+) (-?\d+) (-?\d+) \S+ DO (\d+) BY (\d+) STEP (\d+) (\d+)", text, re.M):
+        site = match.group(1)
+        x, y, count, rows, step_x, step_y = map(int, match.groups()[1:])
+        site_height = round(sizes[site][1] * design["units"])
+        design["rows"].append((x, y, x + count * step_x, y + (rows - 1) * step_y + site_height))
     section = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.M | re.S).group(1)
     for entry in section.split(";"):
         match = re.search(r"-\s+(\S+)\s+(\S+).*?\+\s+(PLACED|FIXED|FIRM|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", entry, re.S)
@@ -112,7 +116,7 @@ def main():
     views = os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2", "lef")
     lefs = [os.path.join(views, name + ".lef") for name in ["sg13g2_stdcell"] + settings["memory_masters"].split()]
     sizes, macro_pins = read_lef(lefs)
-    design = read_def(args.def_file)
+    design = read_def(args.def_file, sizes)
     units = design["units"]
     failures = []
 
