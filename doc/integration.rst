@@ -4,9 +4,11 @@ Cotabato-GRS integration
 ``garble_resolver`` is delivered as one hard block in IHP SG13G2, 2,659.20 x
 1,670.76 um, with its ten SRAMs, clock trees, scan chains and power grid up to
 TopMetal1 inside. It runs on ``clk`` at 160 MHz and ``pclk`` at 50 MHz, fed
-from a single 1.2 V supply. The block is not signed off, because its setup
-misses at the slow corner (see Open items). The figures below come from the
-routed database of run ``final_signoff`` unless another run is named.
+from a single 1.2 V supply. The layout meets timing, drop, DRC and LVS at
+sign-off, but the block is not signed off (see Open items). The figures below
+come from run ``closure_r3`` unless another run is named. Timing, clock,
+drop and power figures are those of its sign-off, and the others those of its
+routed database and hand-off views.
 
 Views
 -----
@@ -37,7 +39,7 @@ built, and ``make pin_order`` copies the new one in.
 
 The stream's cell ``garble_resolver`` is the block. The stream also holds 110
 unreferenced top cells of the kit's SRAM and cell layouts, which the chip can
-drop. Both netlists hold the 151,385 fill cells.
+drop. Both netlists hold the 152,787 fill cells.
 
 Placement and orientation
 -------------------------
@@ -65,52 +67,66 @@ are from the die's south-west corner.
 =====================================================  =====  ==================================
 Ports                                                  Edge   Offset (um)
 =====================================================  =====  ==================================
-``sample_data``, ``sample_first``, ``sample_valid``    west   y 859.74 to 1,134.42
-``event_in[127:0]``                                    west   y 1,479.24 to 1,639.26
-``reply_tdata[63:0]``                                  east   y 1,123.50 to 1,379.70
-``reply_tvalid``, ``reply_tready``                     east   y 1,399.86 and 1,428.42
-``event_out[127:0]``                                   east   y 1,479.24 to 1,639.26
-``scan_in``, ``scan_en``, ``scan_out``, ``test_mode``  north  x 20.64 to 1,368.48
-``clk``                                                north  x 1,417.44
-``rst_n``, ``presetn``, ``pclk``                       north  x 2,190.24, 2,273.76 and 2,339.04
-APB ports                                              north  x 2,053.92 to 2,503.20
+``sample_data``, ``sample_first``, ``sample_valid``    west   y 816.06 to 892.50
+``event_in[127:0]``                                    west   y 1,391.46 to 1,551.48
+``reply_tdata[63:0]``                                  east   y 627.90 to 704.34
+``reply_tready``, ``reply_tvalid``                     east   y 655.62 and 656.46
+``event_out[127:0]``                                   east   y 1,391.46 to 1,551.48
+``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``  north  x 819.36 to 854.88
+``clk``, ``rst_n``                                     north  x 1,693.92 and 1,699.68
+APB ports, ``pclk``, ``presetn``                       north  x 2,484.96 to 2,638.56
 =====================================================  =====  ==================================
+
+The ports of a row are interleaved within its range. ``reply_tready`` and
+``reply_tvalid`` lie among the ``reply_tdata`` bits, and ``pclk`` (x
+2,556.96) and ``presetn`` (x 2,557.92) among the APB ports.
+
+The lane SRAMs lie along the north edge, so the north pins sit where the row
+leaves room: the scan and test ports over the 60 um gap between the lane 0
+and lane 1 SRAMs (x 794.56 to 854.88), ``clk`` and ``rst_n`` over the gap
+between the lane 1 and lane 2 SRAMs (x 1,639.36 to 1,699.68), and the APB
+ports, ``pclk`` and ``presetn`` east of the row, which ends at x 2,484.16.
 
 Bit i of ``event_in`` and bit i of ``event_out`` sit at the same height, bit
 0 southmost, at a pitch of 1.26 um, so the bus passes straight through the
 block between its west and east neighbours in their bit order. It runs in
-the northern 200 um of the core, which no SRAM enters. ``scripts/pin_order.py``
-writes the pin order from the routed DEF and fails when any event bit is at
-two heights.
+the 200 um band under the lane SRAM row, which no SRAM enters.
+``scripts/pin_order.py`` writes the pin order from the routed DEF and fails
+when any event bit is at two heights.
 
 Power
 -----
 
-The block's supply pins are its TopMetal1 straps, 2.2 um wide, running the
-full height from north to south:
+The block's supply pins are its TopMetal1 straps, 2.2 um wide, running from
+north to south, all but three of them the full height:
 
 ======  =====  ======================================================
 Net     Count  Centre line (um from the west edge)
 ======  =====  ======================================================
 VDD     53     x = 38.37 + 50 k, k = 0 to 52
 VSS     52     x = 63.37 + 50 k, k = 0 to 51
-VSS     1      x = 1,376.30, from y 10.71 to 820.89 only
+VDD     2      x = 822.26 and 1,670.42, from y 1,564.29 to 1,659.64 only
+VSS     1      x = 826.82, from y 1,564.70 to 1,660.05 only
 ======  =====  ======================================================
+
+The three short straps lie over the gaps of the lane SRAM row.
 
 Metal1 rails are fed from these straps at every crossing, and each SRAM
 through Metal5 straps or directly. The supply analysis assumed the chip's
 TopMetal2 straps run east to west at a 200 um pitch, VDD at y = 50 + 200 k
-and VSS at y = 150 + 200 k above the block's south edge, and fed the block
-at their 477 VDD and 420 VSS crossings with the TopMetal1 straps (the
-specification, Power grid). The chip must place its TopMetal2 grid so, or
-analyse the drop again with its own crossings. A trial grid at a small top
-joined TopMetal2 straps at that pitch to the abstract's pins with 844 vias
-(run ``handoff``).
+and VSS at y = 150 + 200 k above the block's south edge (the specification,
+Power grid), and fed the block at their 479 VDD and 416 VSS crossings with
+the TopMetal1 straps. Two of the VDD points are on the short VDD straps at y
+= 1,650, and the short VSS strap meets no VSS strap of the chip. The chip
+must place its TopMetal2 grid so, or analyse the drop again with its own
+crossings.
 
 The specification allows 3% static drop on each rail across the hierarchy,
-36 mV at 1.2 V. The block measured 0.21% (2.48 mV) at 81.3 mW of workload
-power, so 2.79% (33.5 mV) is left for the chip between its supply and the
-feed points.
+36 mV at 1.2 V. The block measured 0.24% (2.93 mV) on VSS and 0.09% (1.13 mV)
+on VDD at 92.4 mW of workload power (run ``closure_r3`` sign-off), so 2.76%
+(33.1 mV) is left for the chip between its supply and the feed points. The
+flow's own analysis, at 196.7 mW with a data activity of 0.10, measured
+0.55% (6.66 mV) on VDD and 0.44% (5.25 mV) on VSS.
 
 Clocks
 ------
@@ -123,20 +139,21 @@ neighbours' registers to that arrival, not to the clock pin:
 ================================  ============  ============  ============
 Figure (ns)                       slow          typical       fast
 ================================  ============  ============  ============
-mean ``clk`` register arrival     2.12          1.38          0.84
-mean ``pclk`` register arrival    0.43          0.29          0.18
-SRAM clock lead                   1.00 to 1.10  0.59 to 0.69  0.35 to 0.40
+mean ``clk`` register arrival     2.20          1.41          0.97
+mean ``pclk`` register arrival    0.61          0.41          0.30
+SRAM clock lead                   1.12 to 1.18  0.71 to 0.74  0.43 to 0.45
 ================================  ============  ============  ============
 
-The slow ``clk`` arrival and the slow and fast SRAM lead are from run
-``final_signoff``. The other figures are from the timing views (run
-``handoff``, late arrivals at slow and typical, early ones at fast). The
-registers on port paths lay within 0.343 ns of the mean arrival at sign-off
-(run ``final_signoff``). The SRAM clock pins are clocked ahead of the
-register tree by design (the specification, Memories), and the views carry
-that lead as built. Clock pin slew is 156.5 ps at the typical corner on 11
-registers next to the pulse-list channels, against a limit of 150 ps (see
-Open items).
+The arrivals are those of sign-off (run ``closure_r3`` sign-off), which
+places the port budgets at them. The timing views put the mean ``clk``
+arrival at 2.26, 1.45 and 0.90 ns. The SRAM clock lead is counted from the
+mean register arrival of the flow's timer at slow and fast (run
+``closure_r3``) and of the timing view at typical. The registers on port
+paths lay within 0.112 ns of the mean arrival in function and 0.290 ns in
+shift (run ``closure_r3`` sign-off). The SRAM clock pins are clocked ahead
+of the register tree by design (the specification, Memories), and the views
+carry that lead as built. Clock pin slew is at most 83.5 ps at the typical
+corner, against a limit of 150 ps.
 
 Resets
 ------
@@ -164,11 +181,12 @@ synchronizers and must be 0 in function.
 Scan
 ----
 
-The block has eight scan chains of 1,704 flops each, stitched by location in
-the layout. Chain 7 ends with the ``pclk`` flops behind a lockup latch
-(sg13g2_dllrq_1), and no chain ends on a synchronizer's first stage. Each
-chain reaches its ``scan_out`` pin through an AND gate with ``scan_en``
-(sg13g2_and2_1), so ``scan_out`` is 0 whenever ``scan_en`` is 0.
+The block has eight scan chains, stitched by location in the layout. Chains
+0 to 6 hold 1,710 flops each. Chain 7 holds 1,504 ``clk`` flops and ends
+with the 199 ``pclk`` flops behind a lockup latch (sg13g2_dllrq_1), 1,703 in
+all. No chain ends on a synchronizer's first stage. Each chain reaches its
+``scan_out`` pin through an AND gate with ``scan_en`` (sg13g2_and2_1) and a
+buffer, so ``scan_out`` is 0 whenever ``scan_en`` is 0.
 
 In shift, ``scan_en`` and ``test_mode`` are 1 and the tester drives ``clk``
 and ``pclk`` in phase at 40 ns. Every data port then has a budget of 10 ns,
@@ -205,9 +223,10 @@ APB outputs                                          pclk   9.0 out      0.0 out
 
 The block was closed with an sg13g2_buf_4 driving each input and 20 fF on
 each output. Every port path met its budget at sign-off in both modes and at
-every corner. The narrowest were setup at ``reply_tdata[17]`` (+0.057 ns) and
-``reply_tready`` (+0.064 ns) at the slow corner, and removal at ``presetn``
-(+0.147 ns) and hold at ``scan_in[1]`` (+0.181 ns) at the fast corner.
+every corner (run ``closure_r3`` sign-off). The narrowest were setup at
+``reply_tdata[54]`` (+0.396 ns) and ``event_in[28]`` (+0.557 ns) at the slow
+corner, and hold at ``scan_in[2]`` (+0.134 ns) and removal at ``rst_n``
+(+0.396 ns in shift, +0.411 ns in function) at the fast corner.
 
 Constraints
 -----------
@@ -254,13 +273,17 @@ them:
   delays as clock tree path arcs.
 * Derate the block instance's cell delays by 5%, early and late, as the
   block itself was timed. The input checks of a view already include the
-  derates, but its output arcs do not. So derated, a small top matched flat
-  timing of the block within 2 ps on every port group but the APB outputs
-  (run ``handoff``).
-* The APB outputs read up to 1.26 ns later than flat timing, because the
-  views also hold the path from the APB reset synchronizer through the
-  registers' asynchronous clear. At the slow corner they still show 7.27 ns
-  of slack.
+  derates, but its output arcs do not. So derated, a small top matched the
+  setup slack of flat timing within 3 ps on every input group at every
+  corner (run ``closure_r3``).
+* A view gives the wire of an input as one lumped pin capacitance, so its
+  hold slack is 18 to 26 ps optimistic on ``event_in`` and 14 ps on the APB
+  inputs at the fast corner.
+* Outputs read 0.036 to 0.089 ns less slack at the top than flat timing on
+  ``clk`` and 0.017 to 0.040 ns less on ``pclk``, because flat timing credits
+  the clock path that the launching register shares with the reference
+  register. At the slow corner the top still shows +0.173 ns of setup slack
+  on the reply outputs and +7.148 ns on the APB outputs.
 * The ``area`` attribute of the views is not the footprint. The abstract
   gives the footprint.
 
@@ -268,8 +291,8 @@ The typical parasitics are extracted with the platform's rules, as in the
 flow, and with the technology LEF's via resistances. The slow and fast files
 are the typical one with its capacitance scaled by 1.12 and 0.88, max RC at
 slow and min at fast, as sign-off scales its own. Their total wire
-capacitance is 1.4% above sign-off's at each corner, and the total
-resistance is within 1% (run ``handoff``).
+capacitance is 1.2% above sign-off's at each corner, and the total
+resistance is 0.7% below it (run ``closure_r3`` sign-off).
 
 What the block expects of its neighbours
 ----------------------------------------
@@ -279,21 +302,36 @@ What the block expects of its neighbours
   reply sink takes the AXI4-Stream on the east. APB, clocks, resets and test
   come from the north.
 * Inputs are driven no weaker than sg13g2_buf_4, and outputs see no more
-  than 20 fF. Outputs are driven from the block's logic, not from port
-  buffers.
+  than 20 fF. Every output is driven by a buffer at its pin (sg13g2_buf_1 or
+  sg13g2_buf_2).
 * The neighbours' registers are clocked at the block's mean register
   arrival, within the budgets above.
 * ``scan_en`` and ``test_mode`` are 0 in function, and each reset is held
   for at least 80 ns.
 * The chip's TopMetal2 straps cross the block as assumed under Power, and
-  the chip's own drop stays within 2.79%.
+  the chip's own drop stays within 2.76%.
 
 Open items
 ----------
 
-At sign-off (run ``final_signoff``) the block missed setup by 1.694 ns at the
-slow corner (564 endpoints, inside the block), recovery by 1.046 ns at one
-register, slew on 75 pins and capacitance on 13, clock pin slew on 11
-registers and Metal1 spacing at 8 places next to signature SRAM 0. It also
-listed the 41 output ports that have no buffer. Each miss stands in
-``signoff/pending`` with its figure.
+At sign-off (run ``closure_r3`` sign-off) the layout met setup, hold,
+recovery and removal in both modes at every corner (setup +0.078 ns at the
+slow corner, hold +0.100 ns at the fast corner), with no slew, capacitance,
+fanout or clock slew miss and a buffer at every port. The drop, power,
+routing, LVS and DRC checks passed, and DRC found no Metal1 spacing (M1.e)
+marker next to signature SRAM 0, so that row of ``signoff/pending`` is now
+void. The block is still not signed off, for these misses:
+
+* The formal comparison with the RTL did not prove the next state of 427 of
+  the 13,673 registers, 396 in the bracket decoder and 31 in the core
+  counters. Every output, clock, reset and SRAM input was proved equal to
+  the RTL, and the gate-level simulation passed.
+* The testbench binds into the SRAM models and ``sample_ingest`` at four
+  places, which sign-off does not accept. This concerns the testbench, not
+  the block.
+* The recorded figures of the project (power, setup slack and wire length)
+  are those of run ``final_signoff`` and differ from this run's.
+
+Global routing at the flow's capacity cuts of 0.15 overflows by 1,509
+tracks (run ``closure_r3``). This is a flow figure, not a sign-off item, and
+detailed routing closes with no marker.

@@ -1,8 +1,11 @@
 Hand-off views of the routed block
 ==================================
 
-The hand-off views of run ``closure_r1`` were built by ``make handoff`` from
-that run's routed database and read back by ``make handoff_check``. The check
+The hand-off views were built by ``make handoff`` from the routed database of
+run ``closure_r1`` and read back by ``make handoff_check``, and both were
+repeated on run ``closure_r3``, whose pins, SRAMs and supply straps are those
+of ``closure_r1``. The figures are those of ``closure_r3`` unless
+``closure_r1`` is named. The check
 reads the abstract and the Liberty views as the chip team reads them, in a top
 that holds nothing of the block but those two files, and compares that top
 with flat timing of the routed block at every corner.
@@ -11,18 +14,18 @@ Views
 -----
 
 The views were built one target at a time on cores 0-7 with 8 threads, in
-71 s from the first stamp to the last view. Times are those of the session
+80 s from the first stamp to the last view. Times are those of the session
 logs, or of the file times where a step writes no log.
 
 ============================  ================  ==============================================
 View                          Time (s)          Made by
 ============================  ================  ==============================================
-GDS                           0.1               copy of the merged stream
-SDC, both modes               0.02              ``flow/handoff.tcl``, constraints step
-LEF, netlists, typical SPEF   9.0               ``flow/handoff.tcl``, one session
-slow and fast SPEF            14.0, 13.7        scaled from the typical SPEF
-Liberty slow, typical, fast   11.7, 9.6, 12.3   ``flow/handoff_liberty.tcl``, a session each
-pin order                     0.5               ``scripts/pin_order.py``
+GDS                           0.2               copy of the merged stream
+SDC, both modes               0.01              ``flow/handoff.tcl``, constraints step
+LEF, netlists, typical SPEF   9.5               ``flow/handoff.tcl``, one session
+slow and fast SPEF            14.6, 17.6        scaled from the typical SPEF
+Liberty slow, typical, fast   13.3, 10.4, 14.0  ``flow/handoff_liberty.tcl``, a session each
+pin order                     0.6               ``scripts/pin_order.py``
 ============================  ================  ==============================================
 
 The typical wires are extracted with the platform's rules after the
@@ -71,8 +74,10 @@ stamps live in those folders and make would otherwise rewrite them::
        CPUS=12-14 THREADS=3 -o <view> ...
 
 The target took 48.4 s and 63.3 s in two runs on cores 12-14 with 3
-threads. Each flat session took 15 to 16 s at a peak of up to 1.6 GB, and
-the abstract and top sessions 0.1 s or less.
+threads, and each flat session 15 to 16 s. For run ``closure_r3`` it ran in
+the build right after ``make handoff``, on cores 0-7 with 8 threads, and
+took 20 s. Each flat session took 5.1 to 7.7 s at a peak of up to 1.6 GB,
+and the abstract and top sessions 0.1 s or less.
 
 Abstract
 --------
@@ -100,41 +105,42 @@ Worst slack in ns, top with the view against flat timing of the routed block:
 ================  ===============  ===============  ===============
 Setup             slow             typical          fast
 ================  ===============  ===============  ===============
-samples in        +0.553 / +0.550  +1.692 / +1.689  +2.377 / +2.376
-``event_in``      +0.517 / +0.513  +1.656 / +1.653  +2.324 / +2.322
-``reply_tready``  +0.623 / +0.620  +1.528 / +1.526  +2.072 / +2.070
-APB in            +5.463 / +5.461  +7.613 / +7.612  +8.813 / +8.813
-resets            +1.761 / +1.761  +2.448 / +2.448  +2.871 / +2.870
-``event_out``     +0.807 / +0.897  +1.839 / +1.897  +2.373 / +2.414
-reply outputs     -0.007 / +0.083  +1.183 / +1.241  +1.813 / +1.871
-APB outputs       +7.138 / +7.178  +8.626 / +8.652  +9.467 / +9.486
+samples in        +0.549 / +0.546  +1.691 / +1.688  +2.377 / +2.375
+``event_in``      +0.528 / +0.525  +1.664 / +1.661  +2.328 / +2.326
+``reply_tready``  +0.624 / +0.621  +1.530 / +1.527  +2.071 / +2.069
+APB in            +5.459 / +5.458  +7.611 / +7.610  +8.812 / +8.811
+resets            +1.763 / +1.762  +2.450 / +2.450  +2.871 / +2.870
+``event_out``     +0.839 / +0.928  +1.849 / +1.907  +2.380 / +2.421
+reply outputs     +0.173 / +0.263  +1.304 / +1.362  +1.869 / +1.927
+APB outputs       +7.148 / +7.188  +8.632 / +8.658  +9.470 / +9.490
 ================  ===============  ===============  ===============
 
 ================  ===============  ===============  ===============
 Hold              slow             typical          fast
 ================  ===============  ===============  ===============
-samples in        +0.532 / +0.536  +0.311 / +0.315  +0.145 / +0.147
-``event_in``      +0.756 / +0.731  +0.432 / +0.410  +0.210 / +0.193
-``reply_tready``  +0.469 / +0.473  +0.282 / +0.285  +0.128 / +0.130
-APB in            +1.041 / +1.043  +0.628 / +0.629  +0.401 / +0.386
-resets            +1.134 / +1.135  +0.670 / +0.671  +0.380 / +0.381
-``event_out``     +0.518 / +0.599  +0.281 / +0.332  +0.198 / +0.234
-reply outputs     +0.463 / +0.546  +0.252 / +0.305  +0.185 / +0.239
-APB outputs       +1.413 / +1.448  +0.841 / +0.865  +0.535 / +0.553
+samples in        +0.532 / +0.536  +0.310 / +0.314  +0.145 / +0.147
+``event_in``      +0.756 / +0.731  +0.431 / +0.409  +0.210 / +0.193
+``reply_tready``  +0.471 / +0.475  +0.282 / +0.285  +0.129 / +0.131
+APB in            +1.036 / +1.038  +0.625 / +0.626  +0.400 / +0.386
+resets            +1.131 / +1.133  +0.667 / +0.669  +0.379 / +0.380
+``event_out``     +0.512 / +0.594  +0.279 / +0.330  +0.196 / +0.232
+reply outputs     +0.463 / +0.546  +0.253 / +0.306  +0.185 / +0.239
+APB outputs       +1.404 / +1.439  +0.835 / +0.859  +0.532 / +0.549
 ================  ===============  ===============  ===============
 
 Resets are ``rst_n`` and ``presetn``. Inputs agree within 4 ps, except hold
-on long input nets. ``event_in[60]`` carries 0.169 pF of wire, which the view
+on long input nets, where the view reads 18 to 26 ps optimistic on
+``event_in`` and 14 ps on the APB inputs at the fast corner. In run
+``closure_r1``, ``event_in[60]`` carried 0.169 pF of wire, which the view
 gives as the pin's capacitance. The input driver sees that as one lump at the
-top, where flat timing sees the routed wire, so its delay is 0.166 ns against
-0.138 and the view reads hold 17 to 26 ps optimistic on ``event_in``. The
-same holds for ``apb_pwdata[14]`` at the fast corner (0.045 ns against
-0.029, 15 ps).
+top, where flat timing sees the routed wire, so its delay was 0.166 ns against
+0.138. The same held for ``apb_pwdata[14]`` at the fast corner (0.045 ns
+against 0.029).
 
 Every output reads less slack at the top, by 0.036 to 0.089 ns on ``clk`` and
-0.018 to 0.040 ns on ``pclk``. Flat timing credits the clock path that the
+0.017 to 0.040 ns on ``pclk``. Flat timing credits the clock path that the
 launching register shares with the reference register, which the view cannot
-know::
+know (run ``closure_r1``)::
 
    Startpoint: u_event.event_stage2_q[0]$_DFF_P_
    Endpoint: event_out[0] (output port clocked by clk)
@@ -142,15 +148,16 @@ know::
       0.897   slack (MET)
 
 The view is therefore pessimistic on outputs by that credit. The reply
-outputs miss setup by 7 ps at the slow corner at the top and meet by 83 ps
-in flat timing. On the router's timer, flat worst slack is -0.088 ns setup at
-the slow corner, inside the block, and +0.104 ns hold at the fast corner.
+outputs meet setup at the slow corner by 0.173 ns at the top and by 0.263 ns
+in flat timing. In run ``closure_r1`` they missed by 7 ps at the top. On the
+router's timer, flat worst slack is +0.007 ns setup at the slow corner,
+inside the block, and +0.103 ns hold at the fast corner.
 
 Failures on bad input
 ---------------------
 
-The target was run three times on a copy of the views with one fault each,
-and it failed every time:
+The target was run three times on a copy of the views of run ``closure_r1``
+with one fault each, and it failed every time:
 
 =========================================  ===================================================
 Fault                                      Result
