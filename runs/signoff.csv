@@ -5,11 +5,11 @@ garble_resolver,core_area_um2,4.34935e+06
 garble_resolver,die_area_um2,4.44288e+06
 garble_resolver,excepted_endpoints,284
 garble_resolver,exceptions,6
-garble_resolver,hold_slack_ns,0.073281
+garble_resolver,hold_slack_ns,0.100063
 garble_resolver,max_delays_ns,6.25
 garble_resolver,period_ns,6.25
-garble_resolver,power_mw,81.2983
-garble_resolver,setup_slack_ns,-1.69433
+garble_resolver,power_mw,92.4087
+garble_resolver,setup_slack_ns,0.077992
 garble_resolver,synth_cells,112794
 garble_resolver,timed_endpoints,59410
-garble_resolver,wire_length_um,1.44627e+07
+garble_resolver,wire_length_um,1.29978e+07
