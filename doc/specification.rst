@@ -523,11 +523,11 @@ feed it directly. The block's supply pins are its TopMetal1 straps.
 TopMetal2 belongs to the chip. Its straps are assumed to run east to west at
 a 200 um pitch, with VDD and VSS alternating at half that pitch and the first
 VDD strap 50 um above the die's south edge. The block is fed where they cross
-its TopMetal1 straps (477 VDD and 420 VSS points on the frozen outline). The
+its TopMetal1 straps (479 VDD and 416 VSS points on the frozen outline). The
 IR stage writes these points, and sign-off reads them as its power sources
 (``signoff/power_sources.toml``). Static drop is at most 3% of the supply on
-each rail. Sign-off measured 0.21% (2.48 mV) at 81.3 mW of workload power
-(run ``final_signoff``).
+each rail. Sign-off measured 0.244% (2.93 mV) on VSS and 0.094% on VDD at
+92.4 mW of workload power (run ``closure_r3``).
 
 Timing plan
 -----------

@@ -119,3 +119,30 @@ router; a dash means the run did not reach that stage.
      - 0
      - 2,003,974
      - ``final_signoff.rst``
+   * - closure trials, lane SRAM row (``closure_t2`` to ``closure_c4``)
+     - global route to finish
+     - -0.085 to -0.286 (routed)
+     - -0.37 to -27.3
+     - +0.103 (``closure_c4``)
+     - 3,291 to 34,988
+     - 0 to 9
+     - \-
+     - ``closure_floorplan.rst``
+   * - clean rebuild (``closure_r1``), sign-off of slack, electrical, clocks
+     - sign-off, three groups
+     - -0.051
+     - -0.051
+     - +0.100
+     - 1,509
+     - 0
+     - 1,997,758
+     - ``closure_classes.rst``
+   * - routed repair at 0.3 ns (``closure_r3``), full sign-off
+     - sign-off
+     - +0.078
+     - 0.000
+     - +0.100
+     - 1,509
+     - 0
+     - 1,998,899
+     - ``closure_classes.rst``

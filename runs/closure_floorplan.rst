@@ -70,6 +70,14 @@ sign-off's
 ``closure_c2``: as c1, repair policy   6,167       +0.087     +0.128     -0.104     -0.37       9
 ``closure_c3``: as c2, memory views    \-          -0.163     -0.205     -0.089     -1.36       0
 from the kit, ECO margin
+``closure_c4``: memory ties, Metal1    3,291       +0.185     +0.039     -0.085     -0.557      0
+strips, port buffers
+``closure_r1``: clean rebuild, leaf    1,509       +0.248     +0.065     -0.088     -0.281      0
+buffers at their sinks
+``closure_r2``: ring mending, exact    1,509       +0.248     +0.065     -0.091     -0.252      0
+extraction in the routed repair
+``closure_r3``: routed repair aims     1,509       +0.248     +0.065     +0.007     0.000       0
+at 0.3 ns
 =====================================  ==========  =========  =========  =========  ==========  =======
 
 ``closure_t2`` was stopped in detailed routing once ``closure_v2a`` had
@@ -79,13 +87,50 @@ only at a fixed thread count. Sign-off on ``closure_c2`` (``--only
 slack,electrical,clocks``) read setup -0.013 ns at one endpoint, recovery
 met, every output buffered, and one slew and one load pin over.
 
+From ``closure_r1`` on, WNS after the tree is the worst setup check. The
+tree stage's own report reads -1.044 ns there, on recovery into the
+pulse-list command registers, because the repair of slew after the tree
+strings buffers on that reset net; repair at global route takes it back to
++0.36 ns. ``closure_r1`` and ``closure_r2`` are the same to global routing,
+since the flow is repeatable at a fixed thread count.
+
+The routed repair closed setup in its own view and stopped, but its
+extraction has no corner scale, and on ``closure_r2`` its last round read
++0.116 ns where the finish stage's slow wires (capacitance x1.12, as
+sign-off) read -0.091 ns. Sign-off on ``closure_r1`` read -0.051 ns at one
+endpoint against the repair's +0.109 ns. Extracting every net exactly
+(``closure_r2``) made no difference, so the repair now aims at 0.3 ns of
+setup slack, which covers that gap; ``closure_r3`` then read +0.007 ns at the
+finish stage.
+
+Routed WNS lay within 0.241 ns of the figure after the tree on
+``closure_r3`` (+0.248 against +0.007), inside the 0.3 ns that the finding
+asked for. The lane stage spread, measured by ``make stage_balance``,
+``stage_balance_tree`` and ``stage_balance_routed``:
+
+=====================  ==========  ===============  ==========
+Run                    Placed      After the tree   Routed
+=====================  ==========  ===============  ==========
+``final_signoff``      0.297       \-               0.881
+``closure_c4``         0.179       0.329            0.484
+``closure_r3``         0.179       0.247            0.219
+=====================  ==========  ===============  ==========
+
+The routed spread is on the slow wires of the finish stage. The limit is
+0.6 ns.
+
 Global route at the cuts that shorten detailed routing on this kit (0.65 on
 Metal2, 0.5 on Metal3, 0.15 above) still overflows: by about 270,000 tracks
-on the old floorplan and 148,564 on ``closure_v2a``. The routes close at cuts
-of 0.15 with few markers, which the ECO stage's routing clears. Reaching no
-overflow at those cuts would need about 40% less demand on the vertical
-layers (Metal2 62%, Metal4 73% used), which this outline does not give; the
-finding stays open with these figures.
+on the old floorplan, 148,564 on ``closure_v2a`` and 130,313 on the
+placement of ``closure_r2`` (a global route alone, ``closure_r2_cuts``). At
+those cuts Metal2 is asked for 118% of what is left of it, and the two
+vertical layers together for 91%, while the horizontal Metal3 and Metal5
+stand at 64% and 36%. The vertical demand is 1.45 times the horizontal. The
+routes close at cuts of 0.15 (1,509 tracks over on ``closure_r3``) with no
+marker after the router's own passes. No overflow at the heavier cuts would
+need the vertical demand cut or moved to horizontal layers by more than this
+outline and its pin sides allow; the finding stays open with these figures,
+as the pending row ``flow_route_overflow``.
 
 Router markers
 --------------

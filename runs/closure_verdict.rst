@@ -22,5 +22,18 @@ item as ``report.json`` names it (for example
 ``setup/func/slow_1p08V_125C`` of check ``slack``).
 
 From now on a row is written when the miss is first seen, ahead of the next
-full run, and a row under which nothing fails is removed before it. The first
-run after this change that had only listed misses is given below.
+full run, and a row under which nothing fails is removed before it.
+
+The full run on ``closure_r3`` started with the rows written beforehand. It
+printed SIGNOFF FAIL for two kinds of cause. The design, rtl and record
+checks failed on items that no row named, and the drc check failed on the
+M1.e row itself, since no marker was left under it::
+
+   fail pending/rule/M1.e: nothing fails under the pending row
+        garble_resolver:drc:rule/M1.e: remove the row
+
+A listed miss that has been mended therefore fails the run as surely as an
+unlisted one. The row was removed, the three other checks were dealt with at
+their causes (``runs/closure_classes.rst``), and the release run started with
+``signoff/pending`` holding only the project's own row
+``flow_route_overflow``, which no check of the command reads.
