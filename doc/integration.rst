@@ -4,11 +4,12 @@ Cotabato-GRS integration
 ``garble_resolver`` is delivered as one hard block in IHP SG13G2, 2,659.20 x
 1,670.76 um, with its ten SRAMs, clock trees, scan chains and power grid up to
 TopMetal1 inside. It runs on ``clk`` at 160 MHz and ``pclk`` at 50 MHz, fed
-from a single 1.2 V supply. The layout meets timing, drop, DRC and LVS at
-sign-off, but the block is not signed off (see Open items). The figures below
-come from run ``closure_r3`` unless another run is named. Timing, clock,
-drop and power figures are those of its sign-off, and the others those of its
-routed database and hand-off views.
+from a single 1.2 V supply. The block is signed off: release 1.0 rebuilt it
+from a clean checkout and sign-off printed SIGNOFF PASS (``doc/release.rst``).
+The release run's routed DEF is byte for byte that of run ``closure_r3``, and
+the figures below come from ``closure_r3`` unless another run is named.
+Timing, clock, drop and power figures are those of its sign-off, and the
+others those of its routed database and hand-off views.
 
 Views
 -----
@@ -314,24 +315,10 @@ What the block expects of its neighbours
 Open items
 ----------
 
-At sign-off (run ``closure_r3`` sign-off) the layout met setup, hold,
-recovery and removal in both modes at every corner (setup +0.078 ns at the
-slow corner, hold +0.100 ns at the fast corner), with no slew, capacitance,
-fanout or clock slew miss and a buffer at every port. The drop, power,
-routing, LVS and DRC checks passed, and DRC found no Metal1 spacing (M1.e)
-marker next to signature SRAM 0, so that row of ``signoff/pending`` is now
-void. The block is still not signed off, for these misses:
-
-* The formal comparison with the RTL did not prove the next state of 427 of
-  the 13,673 registers, 396 in the bracket decoder and 31 in the core
-  counters. Every output, clock, reset and SRAM input was proved equal to
-  the RTL, and the gate-level simulation passed.
-* The testbench binds into the SRAM models and ``sample_ingest`` at four
-  places, which sign-off does not accept. This concerns the testbench, not
-  the block.
-* The recorded figures of the project (power, setup slack and wire length)
-  are those of run ``final_signoff`` and differ from this run's.
-
-Global routing at the flow's capacity cuts of 0.15 overflows by 1,509
-tracks (run ``closure_r3``). This is a flow figure, not a sign-off item, and
-detailed routing closes with no marker.
+Sign-off passed every check, so nothing that the chip team receives is
+waived. Global routing at the flow's capacity cuts of 0.15 overflows by
+1,509 tracks (run ``closure_r3``). This is a flow figure, not a sign-off
+item, and detailed routing closes with no marker. The views read hold on
+long input nets up to 26 ps optimistic against flat timing of the block
+(see Timing views), so a chip that closes hold at those inputs by less than
+that should time the block flat with its netlist and SPEF.

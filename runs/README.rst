@@ -146,3 +146,12 @@ router; a dash means the run did not reach that stage.
      - 0
      - 1,998,899
      - ``closure_classes.rst``
+   * - release 1.0 (commit ``a1b65bb``), ``make signoff`` on a clean checkout
+     - SIGNOFF PASS
+     - +0.078
+     - 0.000
+     - +0.100
+     - 1,509
+     - 0
+     - 1,998,899
+     - ``doc/release.rst``

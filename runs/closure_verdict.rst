@@ -37,3 +37,6 @@ unlisted one. The row was removed, the three other checks were dealt with at
 their causes (``runs/closure_classes.rst``), and the release run started with
 ``signoff/pending`` holding only the project's own row
 ``flow_route_overflow``, which no check of the command reads.
+
+The release run (``doc/release.rst``) started so and printed SIGNOFF PASS,
+with no row of the command's keys left in the list.
