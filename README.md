@@ -28,7 +28,7 @@ edge. The routed layout is `doc/layout_routed.png`.*
 ## Targets and results
 
 Each figure names the run that measured it; the runs are listed in
-`runs/README.rst`. Run `closure_r3` is the layout that the release run rebuilt from a clean checkout; its figures are the release's (`doc/release.rst`).
+`runs/README.rst`. Run `closure_r3` was built at commit `fb70dac`, and release 1.0 (commit `a1b65bb`) rebuilt the same routed DEF byte for byte from a clean checkout, so every `closure_r3` figure is also the release's (`doc/release.rst`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
