@@ -36,7 +36,13 @@ coverage                          99.4% lines, 98.5% branches
 mutants                           29 of 30, 19 of 20 control
 ================================  ==============================================
 
-RELEASE_BARS
+The release bars were then run once on the same build, with nothing open::
+
+   signoff run signoff/garble_resolver.toml --release --out build/signoff/release
+   SIGNOFF PASS garble_resolver: 31 passed; not applicable: frozen, levels, faults
+
+That run took 36 min 17 s and noted, as the first, that the kit's extra DRC
+rules are not run for a release of over 10,000 cells.
 
 Steps of ``make signoff`` before the sign-off command:
 
