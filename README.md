@@ -10,8 +10,8 @@ a 64-bit AXI4-Stream word. The block is one flat hard macro in IHP SG13G2,
 
 The design is **signed off**. Release 1.0 (commit `a1b65bb`) was rebuilt by
 one `make signoff` on a clean checkout, and the sign-off command printed
-SIGNOFF PASS with 31 checks passed and the own checks passing
-(`doc/release.rst`). Setup is met by +0.078 ns at the slow corner and hold by
+SIGNOFF PASS with 31 checks passed and the own checks passing; the release
+bars (`signoff run --release`) passed on the same build (`doc/release.rst`). Setup is met by +0.078 ns at the slow corner and hold by
 +0.100 ns at the fast corner. What is still open lies outside the command's
 checks and is listed under Closed and open.
 
