@@ -74,6 +74,10 @@ arrive are an in-order subsequence of those expected, and the count of lost
 ones is REPLIES_LOST. ``reply_tvalid`` is 0 while ``rst_n`` is active and in
 the first cycle after its synchronized release.
 
+Release 1.1 adds bit 57, amp_mismatch, to the reply word. Release 1.0 sends 0
+there, and every other bit and every other output of the two releases is
+equal, cycle for cycle.
+
 APB
 ---
 

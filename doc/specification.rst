@@ -279,6 +279,15 @@ that wait for the FIFO count as held. The decoder takes a decided pulse within
 32 cycles of its decision; the exact cycle changes nothing but the moment an
 entry retires, which matters only to a pulse that meets a full ring.
 
+Amplitude check. Two aircraft on one bearing can fall into one cluster, and
+an F1 of one with a pulse of the other 20.3 us later then forms a phantom
+bracket. The pulses of one reply have nearly equal amplitudes, so the
+amp_mismatch flag is set when the larger of a1 and a2 is more than twice the
+smaller, where a1 and a2 are the amp fields of the attribute words of F1 and
+F2. In integers the flag is a1 > 2 a2 or a2 > 2 a1. A ratio of exactly 2 leaves
+it clear, as do two zero amplitudes, and one zero amplitude with the other
+above zero sets it. The flag changes nothing else of the reply.
+
 A bracket also waits until the decoder has taken every entry with ts up to
 t1 + 493 + tol, which delays settling by the decoder's lag only. The F2
 pulse's own ``gap`` flag sets the incomplete flag, and X counts as a code
@@ -289,20 +298,21 @@ older ones have settled and the reply FIFO (8 words) has room.
 
 Reply word:
 
-=========  ==========  ====================================================
-Bits       Field       Meaning
-=========  ==========  ====================================================
-23:0       f1_ts       time stamp of F1
-35:24      code        A4 A2 A1 B4 B2 B1 C4 C2 C1 D4 D2 D1, bit 35 first
-36         spi         SPI present
-37         x           X position present
-42:38      cluster     cluster k
-43         frame_ovl   F1 or F2 overlapped
-44         code_ovl    a code or SPI pulse overlapped
-45         incomplete  a gap or unassigned pulse lies inside the bracket
-56:46      f1_amp      amplitude of F1
-63:57      zero
-=========  ==========  ====================================================
+=========  ============  ====================================================
+Bits       Field         Meaning
+=========  ============  ====================================================
+23:0       f1_ts         time stamp of F1
+35:24      code          A4 A2 A1 B4 B2 B1 C4 C2 C1 D4 D2 D1, bit 35 first
+36         spi           SPI present
+37         x             X position present
+42:38      cluster       cluster k
+43         frame_ovl     F1 or F2 overlapped
+44         code_ovl      a code or SPI pulse overlapped
+45         incomplete    a gap or unassigned pulse lies inside the bracket
+56:46      f1_amp        amplitude of F1
+57         amp_mismatch  amplitudes of F1 and F2 differ by more than 2:1
+63:58      zero
+=========  ============  ====================================================
 
 Retiring entries. The oldest entry is retired when the decoder has passed it,
 no unsettled bracket has its F2 at or before it, and its age against the
