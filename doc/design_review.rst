@@ -277,3 +277,71 @@ word-0 read from cycle 50, and the core reset's repeater registers.
      - \-
      - None needed; checked and holds.
      - bench runs ``reset_core``, ``reset_apb``, ``reset_both``
+
+Release 1.1: the amplitude-consistency flag
+-------------------------------------------
+
+The change of function of release 1.1 was reviewed before it was built by a
+reviewer who had only the requirements, the specification with the change,
+and the change itself (specification, interface notes and the RTL of the
+bracket decoder). The comparison was simulated for all 2048 x 2048 pairs of
+amp fields against the specification's integer form, with no mismatch.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The change edited the frozen RTL in place, so make would no longer
+       rebuild the release 1.0 database that the ECO starts from.
+     - high
+     - ``rtl/`` stays as released; the change is a patch in ``eco/`` that
+       make applies to a copy, with a sign-off configuration of its own.
+     - ``make eco_source``; the rebuilt release 1.0 DEF is compared byte for
+       byte before the ECO
+   * - E2
+     - a1 = 300, a2 = 100 sets bit 57, and the model and bench of release
+       1.0 expect 0 there. At the ports an amp field cannot pass 1,024
+       (E <= 2^27), so 1,025 to 2,047 are reachable only at unit level.
+     - medium
+     - Model, cases and bench gain the flag and the boundary pairs; the
+       unit bench of the decoder drives the full 11-bit range.
+     - bench case ``amplitude``; ``tests/unit/bracket_decoder_tb.sv``
+   * - E3
+     - Bits 57 of the eight reply FIFO words might be absent from the
+       routed netlist, and the new registers must join the scan chains.
+     - medium
+     - None needed for the FIFO: the routed netlist keeps all eight bit-57
+       registers (registers are kept by name), and only their inputs
+       change. The 15 new registers are scan flops stitched into chain 7.
+     - ``build/eco/patch.rpt``; scan shift simulation of the routed netlist
+   * - E4
+     - "Every other output equal, cycle for cycle" fails in shift mode,
+       because the new scan flops lengthen one chain.
+     - medium
+     - The interface notes limit the statement to functional operation.
+     - text
+   * - E5
+     - A reader could skip the record update for a flagged bracket and then
+       accept an F1 that the RTL rejects.
+     - low
+     - The specification states that nothing else of the decoder depends
+       on the flag.
+     - bench case ``amplitude`` (flagged and clear brackets in one cluster)
+   * - E6
+     - The new paragraph split the text on settling.
+     - low
+     - Moved after the code-overlap paragraph.
+     - text
+   * - E7
+     - A clear bit 57 from release 1.0 means "not checked", from 1.1 "within
+       2:1", and the ID register does not tell them apart.
+     - low
+     - None possible without changing another output; the interface notes
+       say that the host must know the release.
+     - text

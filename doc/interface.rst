@@ -75,8 +75,10 @@ ones is REPLIES_LOST. ``reply_tvalid`` is 0 while ``rst_n`` is active and in
 the first cycle after its synchronized release.
 
 Release 1.1 adds bit 57, amp_mismatch, to the reply word. Release 1.0 sends 0
-there, and every other bit and every other output of the two releases is
-equal, cycle for cycle.
+there. In functional operation (``scan_en`` and ``test_mode`` low) every other
+bit and every other output of the two releases is equal, cycle for cycle. The
+ID register is the same in both, so the host must know which release it reads
+to tell a clear flag from an unchecked one.
 
 APB
 ---

@@ -279,6 +279,11 @@ that wait for the FIFO count as held. The decoder takes a decided pulse within
 32 cycles of its decision; the exact cycle changes nothing but the moment an
 entry retires, which matters only to a pulse that meets a full ring.
 
+A bracket also waits until the decoder has taken every entry with ts up to
+t1 + 493 + tol, which delays settling by the decoder's lag only. The F2
+pulse's own ``gap`` flag sets the incomplete flag, and X counts as a code
+position for the code-overlap flag.
+
 Amplitude check. Two aircraft on one bearing can fall into one cluster, and
 an F1 of one with a pulse of the other 20.3 us later then forms a phantom
 bracket. The pulses of one reply have nearly equal amplitudes, so the
@@ -286,12 +291,9 @@ amp_mismatch flag is set when the larger of a1 and a2 is more than twice the
 smaller, where a1 and a2 are the amp fields of the attribute words of F1 and
 F2. In integers the flag is a1 > 2 a2 or a2 > 2 a1. A ratio of exactly 2 leaves
 it clear, as do two zero amplitudes, and one zero amplitude with the other
-above zero sets it. The flag changes nothing else of the reply.
-
-A bracket also waits until the decoder has taken every entry with ts up to
-t1 + 493 + tol, which delays settling by the decoder's lag only. The F2
-pulse's own ``gap`` flag sets the incomplete flag, and X counts as a code
-position for the code-overlap flag.
+above zero sets it. Nothing else of the decoder depends on the flag: the
+record, REPLIES_LOST, settling, retiring and the order of the replies are as
+without it.
 
 Brackets leave in the order in which they opened, each as soon as it and all
 older ones have settled and the reply FIFO (8 words) has room.
