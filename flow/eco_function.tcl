@@ -24,20 +24,37 @@ foreach {layer adjustment} $layer_adjustments {
 set_routing_layers -signal $signal_layers -clock $clock_layers
 global_route -start_incremental
 
-# function patch, then spare cells
-set touched {}
-foreach patch $::env(ECO_PATCHES) {
-    set touched [concat $touched [apply_patch $patch]]
-    puts "eco: applied $patch"
-}
-set touched [lsort -unique $touched]
-global_connect
-
-# new cells go to free sites next to their first places
+# function patch
+# Its cells are legalized before the spare cells arrive, so that they take the free sites
+# nearest their logic.
 foreach inst $released_cells {
     $inst setPlacementStatus LOCKED
 }
+set touched [lsort -unique [apply_patch $::env(ECO_FUNCTION_PATCH)]]
+global_connect
 detailed_placement
+
+# spare cells, placed once and left alone with their inputs tied
+set function_cells {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        lappend function_cells $inst
+        $inst setPlacementStatus LOCKED
+    }
+}
+apply_patch $::env(ECO_SPARE_PATCH)
+global_connect
+# A site on each side keeps two pins of one tie net from abutting, which closes a ring of wire.
+set spare_cells [get_cells spare_*]
+set_placement_padding -instances $spare_cells -left 1 -right 1
+detailed_placement
+set_placement_padding -instances $spare_cells -left 0 -right 0
+set_dont_touch $spare_cells
+set_dont_touch [get_nets spare_*]
+foreach inst $function_cells {
+    $inst setPlacementStatus PLACED
+}
+puts "eco: [llength $function_cells] cells of the function patch, [llength $spare_cells] spare cells"
 
 # timing of the new logic
 # Every cell and net of the released layout is held, so the repairs size and buffer only the new

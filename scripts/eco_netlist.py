@@ -216,3 +216,24 @@ def read_lef_outputs(path):
         elif words[0] == "END" and len(words) > 1 and words[1] == pin:
             pin = None
     return outputs
+
+
+def read_def_group_members(path):
+    """Instances that belong to a placement group of the DEF."""
+    members = set()
+    in_groups = False
+    for line in open(path):
+        if line.startswith("GROUPS"):
+            in_groups = True
+            continue
+        if line.startswith("END GROUPS"):
+            break
+        if in_groups:
+            words = line.split()
+            if words and words[0] == "-":
+                words = words[2:]
+            for word in words:
+                if word.startswith("+") or word == ";":
+                    break
+                members.add(word.replace("\\", ""))
+    return members

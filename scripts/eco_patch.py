@@ -335,6 +335,38 @@ def main():
     used_nets = {net for cell in cells.values() for net in cell["pins"].values()} | {net for _, _, net in connections}
     nets = [net for net in nets if net in used_nets]
 
+    # places: each new cell at the middle of what it connects to, settled over a few rounds
+    position = {}
+    net_points = defaultdict(list)
+    for name, cell in cells.items():
+        for pin, net in cell["pins"].items():
+            net_points[net].append(name)
+    for net in net_points:
+        for instance, pin in released.loads.get(net, []) + ([released.driver[net]] if net in released.driver else []):
+            if location(instance) is not None:
+                net_points[net].append(location(instance))
+    for name, pin, net in connections:
+        if location(name) is not None:
+            net_points[net].append(location(name))
+    for name in cells:
+        position[name] = anchor_of(cells[name]["original"]) if cells[name]["original"] in added else None
+    for _ in range(20):
+        for name, cell in cells.items():
+            points = []
+            for pin, net in cell["pins"].items():
+                if pin in ("CLK", "SCD", "SCE"):
+                    continue
+                for point in net_points[net]:
+                    if isinstance(point, tuple):
+                        points.append(point)
+                    elif point != name and position.get(point) is not None:
+                        points.append(position[point])
+            if points:
+                position[name] = (sum(x for x, _ in points) // len(points), sum(y for _, y in points) // len(points))
+    for name in cells:
+        if position.get(name) is None:
+            sys.exit(f"eco_patch: no place found for {name}")
+
     # clock: the nearest leaf of the clock tree with room for another sink
     clock_leaves = defaultdict(list)
     for instance, (master, pins) in released.netlist.cells.items():
@@ -345,7 +377,7 @@ def main():
     for name in added:
         master, pins = new.netlist.cells[name]
         domain = pins["CLK"]
-        anchor = anchor_of(name)
+        anchor = position[name]
         best = None
         for net, sinks in clock_leaves.items():
             driver = released.driver.get(net)
@@ -404,7 +436,7 @@ def main():
         domain_of_added = {new.netlist.cells[name][1]["CLK"] for name in added}
         if domain_of_added != {"clk"}:
             sys.exit(f"eco_patch: new registers on {domain_of_added}; only clk registers are stitched here")
-        anchor = anchor_of(added[0])
+        anchor = position[added[0]]
         candidates = [index for index, instance in enumerate(chain[:-1])
                       if released.netlist.cells[instance][1].get("CLK", "").endswith("_clk")
                       and released.netlist.cells[chain[index + 1]][1].get("CLK", "").endswith("_clk")
@@ -416,7 +448,7 @@ def main():
         before = chain[index]
         after = chain[index + 1]
         enable = released.netlist.cells[before][1]["SCE"]
-        order = sorted(added, key=lambda name: (anchor_of(name)[0], anchor_of(name)[1], name))
+        order = sorted(added, key=lambda name: (position[name][0], position[name][1], name))
         previous = released.netlist.cells[before][1]["Q"]
         for name in order:
             cells[name]["pins"]["SCD"] = previous
@@ -426,38 +458,6 @@ def main():
         disconnections.append((after, "SCD", released.netlist.cells[after][1]["SCD"]))
         report.append(f"scan: {len(order)} registers into the chain of {port} between {before} and {after}, "
                       f"{len(chain)} to {len(chain) + len(order)} flops")
-
-    # places: each new cell at the middle of what it connects to, settled over a few rounds
-    position = {}
-    net_points = defaultdict(list)
-    for name, cell in cells.items():
-        for pin, net in cell["pins"].items():
-            net_points[net].append(name)
-    for net in net_points:
-        for instance, pin in released.loads.get(net, []) + ([released.driver[net]] if net in released.driver else []):
-            if location(instance) is not None:
-                net_points[net].append(location(instance))
-    for name, pin, net in connections:
-        if location(name) is not None:
-            net_points[net].append(location(name))
-    for name in cells:
-        position[name] = anchor_of(cells[name]["original"]) if cells[name]["original"] in added else None
-    for _ in range(20):
-        for name, cell in cells.items():
-            points = []
-            for pin, net in cell["pins"].items():
-                if pin == "CLK" or net.startswith("clknet") or net == cell["pins"].get("SCE"):
-                    continue
-                for point in net_points[net]:
-                    if isinstance(point, tuple):
-                        points.append(point)
-                    elif point != name and position.get(point) is not None:
-                        points.append(position[point])
-            if points:
-                position[name] = (sum(x for x, _ in points) // len(points), sum(y for _, y in points) // len(points))
-    for name in cells:
-        if position.get(name) is None:
-            sys.exit(f"eco_patch: no place found for {name}")
 
     # the patch, for the layout stage
     with open(args.patch, "w") as stream:
