@@ -21,3 +21,6 @@ export ROUTED_REPAIR_HOOK = tools/routed_repair.tcl
 
 # repair policy of every layout stage: the router's own settings of its timing repair
 export REPAIR_POLICY_HOOK = tools/repair_policy.tcl
+
+# routing procedures of the function ECO: the router's routed repair, marker mending and rerouting
+export ECO_ROUTE_HOOK = tools/eco_route.tcl
