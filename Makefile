@@ -9,8 +9,11 @@ include tools/tools.mk
 include flow/flow.mk
 include tools/equivalence.mk
 include flow/handoff.mk
+include flow/eco.mk
 
+# release 1.1, the ECO, is the released design; release 1.0 is the frozen layout it starts from
 SIGNOFF_CONFIG = signoff/garble_resolver.toml
+FROZEN_CONFIG = signoff/release_1_0.toml
 MODEL_PYTHON = python3
 
 .PHONY: all ci test model-test cases bench units function early signoff check_flow check_flow_test
@@ -33,12 +36,12 @@ units:
 	tests/unit/run_rest_units.sh
 
 # sign-off groups that need only the sources
-function:
+function: eco_source
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 # constraints and placement legality of the placed design
 early: detail_place
-	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/placed.def --out build/signoff/early
+	signoff run $(FROZEN_CONFIG) --early $(FLOW_DIR)/placed.def --out build/signoff/early
 
 # worst slack of each lane stage at placement, within the specification's band
 .PHONY: stage_balance
@@ -60,7 +63,7 @@ check_flow_test:
 	tests/check_flow/run.sh
 
 # everything that continuous integration holds a landing to
-ci: model-test function place check_floorplan check_floorplan_test stage_balance early check_flow_test check_flow own_checks stage_balance_routed equivalence pin_order_test handoff_current
+ci: model-test eco_model_test function place check_floorplan check_floorplan_test stage_balance early check_flow_test check_flow release_check eco_check_flow eco_own_checks eco_equivalence eco_handoff_current
 test: ci
 
 # worst slack of each lane stage on the routed, extracted database
@@ -86,5 +89,6 @@ own_checks: finish
 	scripts/run_own_checks.sh $(FLOW_DIR)
 
 # layout to GDS, the whole sign-off run and the own checks
-signoff: gds pictures power_sources_current own_checks stage_balance stage_balance_tree stage_balance_routed check_flow handoff handoff_check handoff_current
+signoff: pictures stage_balance stage_balance_tree stage_balance_routed check_flow release_check \
+		eco_gds eco_pictures eco_check_flow eco_own_checks eco_equivalence power_sources_current eco_handoff eco_handoff_check eco_handoff_current
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/garble_resolver

@@ -24,6 +24,8 @@ MINIMUM_ONES = 48
 SCAN_FLOP = "sg13g2_sdfrbpq_1"
 SCAN_FLOP_OF = {"sg13g2_dfrbpq_1": "sg13g2_sdfrbpq_1", "sg13g2_dfrbpq_2": "sg13g2_sdfrbpq_2"}
 CLOCK_FANOUT_LIMIT = 6
+FANOUT_LIMIT = 8
+FANOUT_BUFFER = "sg13g2_buf_2"
 CLOCK_NEW_SINKS = 2
 
 
@@ -310,6 +312,24 @@ def main():
     for port in outputs_changed:
         sys.exit(f"eco_patch: output {port} changed; outputs are driven through registers here")
 
+    # A routed net that the patch loads past the fanout limit hands its new loads to a buffer.
+    new_loads = defaultdict(list)
+    for name, cell in cells.items():
+        for pin, net in cell["pins"].items():
+            if pin in library[cell["master"]]["inputs"] and net not in nets:
+                new_loads[net].append((name, pin))
+    for net, loads in sorted(new_loads.items()):
+        kept = [load for load in released.loads.get(net, []) if load not in {(name, pin) for name, pin, _ in disconnections}]
+        if len(kept) + len(loads) <= FANOUT_LIMIT:
+            continue
+        buffer = new_cell(FANOUT_BUFFER, None)
+        output = new_net()
+        cells[buffer]["pins"]["A"] = net
+        cells[buffer]["pins"]["X"] = output
+        for name, pin in loads:
+            cells[name]["pins"][pin] = output
+        report.append(f"fanout: {net} keeps {len(kept)} loads, {len(loads)} new ones move behind {buffer}")
+
     # constants: one tie cell for each pin, as the layout has them
     for name in list(cells):
         for pin, net in list(cells[name]["pins"].items()):
@@ -447,11 +467,21 @@ def main():
                                                    + abs(location(chain[index])[1] - anchor[1]), index))
         before = chain[index]
         after = chain[index + 1]
-        enable = released.netlist.cells[before][1]["SCE"]
         order = sorted(added, key=lambda name: (position[name][0], position[name][1], name))
         previous = released.netlist.cells[before][1]["Q"]
+        enables = defaultdict(int)
+        enable_places = {}
+        for instance, (master, pins) in released.netlist.cells.items():
+            if master.startswith("sg13g2_sdf") and location(instance) is not None:
+                enables[pins["SCE"]] += 1
+                enable_places.setdefault(pins["SCE"], []).append(location(instance))
         for name in order:
             cells[name]["pins"]["SCD"] = previous
+            # scan enable from the nearest register whose enable net has room
+            enable = min((net for net in enable_places if enables[net] < FANOUT_LIMIT),
+                         key=lambda net: (min(abs(x - position[name][0]) + abs(y - position[name][1])
+                                              for x, y in enable_places[net]), net))
+            enables[enable] += 1
             cells[name]["pins"]["SCE"] = enable
             previous = cells[name]["pins"]["Q"]
         connections.append((after, "SCD", previous))

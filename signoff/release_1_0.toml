@@ -1,4 +1,5 @@
 include = ["signoff/garble_resolver.limits.toml", "signoff/power_sources.toml"]
+name = "garble_resolver"
 design = "design.json"
 patience = 4
 
