@@ -1,25 +1,15 @@
 source flow/open.tcl
+source flow/plan.tcl
 
-# core from the cell and macro areas
-set macro_area 0.0
-foreach inst [[ord::get_db_block] getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock]} {
-        set macro_area [expr {$macro_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+# die and core from the plan
+foreach record [read_plan floorplan] {
+    switch [lindex $record 0] {
+        die { set die_box [lrange $record 1 end] }
+        core { set core_box [lrange $record 1 end] }
     }
 }
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set sites [expr {int(round(sqrt($core_area * $aspect) / $site_width))}]
-set rows [expr {int(round(sqrt($core_area / $aspect) / $row_height))}]
-puts "floorplan: cells [format %.0f $cell_area] um2, macros [format %.0f $macro_area] um2, core [format %.0f $core_area] um2, $sites sites by $rows rows"
-
-set margin_x [expr {ceil($core_margin / $site_width) * $site_width}]
-set margin_y [expr {ceil($core_margin / $row_height) * $row_height}]
-set core_width [expr {$sites * $site_width}]
-set core_height [expr {$rows * $row_height}]
-initialize_floorplan -site $site \
-    -die_area [list 0 0 [expr {$core_width + 2 * $margin_x}] [expr {$core_height + 2 * $margin_y}]] \
-    -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
+puts "floorplan: die $die_box, core $core_box"
+initialize_floorplan -site $site -die_area $die_box -core_area $core_box
 
 # tracks on the cell grid
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {

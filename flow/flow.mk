@@ -8,7 +8,7 @@ FLOW_STAGES = floorplan macros pins scan pdn global_place repair detail_place
 export FLOW_BUILD = $(FLOW_DIR)
 export NETLIST
 
-.PHONY: synth place $(FLOW_STAGES) check_floorplan check_floorplan_test FORCE
+.PHONY: synth plan place $(FLOW_STAGES) check_floorplan check_floorplan_test FORCE
 FORCE:
 
 # Stamps hold a hash of their inputs' contents and are rewritten only when that hash changes,
@@ -29,14 +29,29 @@ $(NETLIST): $(SYNTH_DIR)/synth.sum
 
 synth: $(NETLIST)
 
+# floorplan plan: outline, memory places, channels, pin places and region boxes, one file a stage,
+# each record a line of tab-separated fields with its kind first
+PLAN_DIR = $(FLOW_DIR)/plan
+PLAN_FILES = $(PLAN_DIR)/floorplan.tsv $(PLAN_DIR)/macros.tsv $(PLAN_DIR)/pins.tsv $(PLAN_DIR)/regions.tsv
+
+$(FLOW_DIR)/plan.sum: scripts/floorplan_plan.py flow/settings.tcl $(SYNTH_DIR)/synth.sum FORCE
+	$(content_stamp)
+
+$(PLAN_FILES) &: $(FLOW_DIR)/plan.sum | $(NETLIST)
+	@mkdir -p $(FLOW_DIR)/logs
+	$(RUN_TIMED) python3 scripts/floorplan_plan.py --netlist $(NETLIST) --settings flow/settings.tcl --out $(PLAN_DIR) \
+		> $(FLOW_DIR)/logs/plan.log 2>&1
+
+plan: $(PLAN_FILES)
+
 # layout stages, each from the database of the one before
 FLOW_COMMON = flow/open.tcl flow/settings.tcl constraints/func.sdc tools/tools.mk
 
-$(FLOW_DIR)/floorplan.sum: flow/floorplan.tcl $(FLOW_COMMON) $(SYNTH_DIR)/synth.sum FORCE
+$(FLOW_DIR)/floorplan.sum: flow/floorplan.tcl flow/plan.tcl $(PLAN_DIR)/floorplan.tsv $(FLOW_COMMON) $(SYNTH_DIR)/synth.sum FORCE
 	$(content_stamp)
-$(FLOW_DIR)/macros.sum: flow/macros.tcl $(FLOW_COMMON) $(FLOW_DIR)/floorplan.sum FORCE
+$(FLOW_DIR)/macros.sum: flow/macros.tcl flow/plan.tcl $(PLAN_DIR)/macros.tsv $(FLOW_COMMON) $(FLOW_DIR)/floorplan.sum FORCE
 	$(content_stamp)
-$(FLOW_DIR)/pins.sum: flow/pins.tcl $(FLOW_COMMON) $(FLOW_DIR)/macros.sum FORCE
+$(FLOW_DIR)/pins.sum: flow/pins.tcl flow/plan.tcl $(PLAN_DIR)/pins.tsv $(FLOW_COMMON) $(FLOW_DIR)/macros.sum FORCE
 	$(content_stamp)
 $(FLOW_DIR)/scan.sum: flow/scan_swap.tcl $(FLOW_COMMON) $(FLOW_DIR)/pins.sum FORCE
 	$(content_stamp)
@@ -46,7 +61,7 @@ $(FLOW_DIR)/global_place.sum: flow/global_place.tcl flow/scan_stitch.tcl flow/ch
 	$(content_stamp)
 $(FLOW_DIR)/repair.sum: flow/repair.tcl flow/channel_cells.tcl flow/memory_ties.tcl $(FLOW_COMMON) $(FLOW_DIR)/global_place.sum FORCE
 	$(content_stamp)
-$(FLOW_DIR)/detail_place.sum: flow/detail_place.tcl flow/regions.tcl flow/channel_cells.tcl $(FLOW_COMMON) $(FLOW_DIR)/repair.sum FORCE
+$(FLOW_DIR)/detail_place.sum: flow/detail_place.tcl flow/regions.tcl flow/plan.tcl $(PLAN_DIR)/regions.tsv flow/channel_cells.tcl $(FLOW_COMMON) $(FLOW_DIR)/repair.sum FORCE
 	$(content_stamp)
 
 $(FLOW_DIR)/floorplan.odb: $(FLOW_DIR)/floorplan.sum | $(NETLIST)

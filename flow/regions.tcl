@@ -1,26 +1,11 @@
+source flow/plan.tcl
 set block [ord::get_db_block]
-set core [$block getCoreArea]
-set core_lx [ord::dbu_to_microns [$core xMin]]
-set core_ly [ord::dbu_to_microns [$core yMin]]
-set core_ux [ord::dbu_to_microns [$core xMax]]
-set core_uy [ord::dbu_to_microns [$core yMax]]
-set core_width [expr {$core_ux - $core_lx}]
 
-# plan regions as boxes: the three columns, and under each lane memory the lane's own column
+# plan boxes: the three columns, and under each lane memory the lane's own column
 set regions {}
-set x $core_lx
-foreach name $region_names share $region_shares {
-    set width [expr {$share * $core_width}]
-    dict set regions $name [list $x $core_ly [expr {$x + $width}] $core_uy]
-    set x [expr {$x + $width}]
-}
-set lane 0
-foreach inst [lsort -dictionary [lmap inst [$block getInsts] {
-        expr {[[$inst getMaster] getName] eq "RM_IHPSG13_1P_64x64_c2_bm_bist" ? [$inst getName] : [continue]}}]] {
-    set box [[$block findInst $inst] getBBox]
-    dict set regions "lane $lane" [list [ord::dbu_to_microns [$box xMin]] $core_ly \
-        [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMin]]]
-    incr lane
+foreach record [read_plan regions] {
+    lassign $record kind name x_low y_low x_high y_high
+    dict set regions $name [list $x_low $y_low $x_high $y_high]
 }
 
 # free row area and cell area by region, cells counted at their centre
