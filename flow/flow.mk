@@ -170,3 +170,31 @@ $(FLOW_DIR)/reports/placed_units.png: $(FLOW_DIR)/units_picture.sum | $(FLOW_DIR
 		> $(FLOW_DIR)/logs/units_picture.log 2>&1
 
 pictures: $(FLOW_DIR)/reports/placed.png $(FLOW_DIR)/reports/routed.png $(FLOW_DIR)/reports/placed_units.png
+
+# Stage databases of this build against another build's (REFERENCE, a build folder), as DEF byte
+# for byte. Only this build's stages are made; the reference is read and never written.
+COMPARE_STAGES ?= floorplan macros pins
+COMPARE_DIR = $(FLOW_DIR)/compare
+.PHONY: compare_stages
+compare_stages: $(COMPARE_STAGES)
+	@test -n "$(REFERENCE)" || { echo "compare_stages needs REFERENCE, the build folder to compare with"; exit 1; }
+	@mkdir -p $(COMPARE_DIR) $(FLOW_DIR)/logs
+	@for stage in $(COMPARE_STAGES); do \
+		test -f $(REFERENCE)/flow/$$stage.odb || { echo "no $$stage.odb in $(REFERENCE)/flow"; exit 1; }; \
+		STAGE_ODB=$(FLOW_DIR)/$$stage.odb STAGE_DEF=$(COMPARE_DIR)/$$stage.def \
+			$(LAYOUT) flow/stage_def.tcl > $(FLOW_DIR)/logs/compare_$$stage.log 2>&1 || exit 1; \
+		STAGE_ODB=$(REFERENCE)/flow/$$stage.odb STAGE_DEF=$(COMPARE_DIR)/$${stage}_reference.def \
+			$(LAYOUT) flow/stage_def.tcl > $(FLOW_DIR)/logs/compare_$${stage}_reference.log 2>&1 || exit 1; \
+	done
+	@status=0; for stage in $(COMPARE_STAGES); do \
+		if cmp -s $(COMPARE_DIR)/$$stage.def $(COMPARE_DIR)/$${stage}_reference.def; then \
+			echo "same     $$stage $$(sha256sum < $(COMPARE_DIR)/$$stage.def | cut -c1-16)"; \
+		else \
+			echo "differs  $$stage: $$(cmp $(COMPARE_DIR)/$$stage.def $(COMPARE_DIR)/$${stage}_reference.def | head -1)"; status=1; \
+		fi; \
+	done; exit $$status
+
+# the comparison refuses a floorplan database against a macro database
+.PHONY: compare_stages_test
+compare_stages_test: macros
+	sh tests/compare_stages/run.sh
