@@ -142,6 +142,12 @@ stage, the flow check, the hand-off views and their check, and the full
 The release run took 55 minutes on a clean checkout, 39 of them in the sign-off command. `make` alone rebuilds the model tests, the testbench runs and
 the placed layout.
 
+    make compare_stages REFERENCE=FOLDER
+
+writes the floorplan, macro and pin databases of this build and of the build
+in FOLDER as DEF and compares them byte for byte (`COMPARE_STAGES` names other
+stages). `make compare_stages_test` shows it failing on a wrong database.
+
 The project's own checks stand where the sign-off command has no check of
 its own; each is shown failing once on a bad input:
 
@@ -172,7 +178,7 @@ versions, hooks and the synthesis script (`tools/README.rst`).
 | `tests/` | generated cases, unit testbenches, tests of the own checks |
 | `constraints/` | SDC for the functional and scan shift modes |
 | `flow/` | layout stages (Tcl), their settings and the hand-off views |
-| `scripts/` | own checks, pin order, placement picture |
+| `scripts/` | floorplan plan, own checks, pin order, placement picture |
 | `signoff/` | sign-off configuration, locked limits, power feed points, pending items |
 | `runs/` | runs table and records |
 | `tools/` | synthesis script, hooks, tool command lines and versions |
