@@ -155,3 +155,12 @@ router; a dash means the run did not reach that stage.
      - 0
      - 1,998,899
      - ``doc/release.rst``
+   * - floorplan plan in Python, release 1.0 netlist (``final.def`` equal to the release's)
+     - finish
+     - +0.007 (flow)
+     - 0.000
+     - +0.103 (flow)
+     - 1,509
+     - 0
+     - 1,998,900
+     - ``floorplan_python.rst``
