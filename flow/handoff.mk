@@ -10,6 +10,7 @@ CAPACITANCE_SCALE_fast = 0.88
 
 HANDOFF_VIEWS = $(HANDOFF_DIR)/$(DESIGN).gds $(HANDOFF_DIR)/$(DESIGN).lef \
 	$(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/$(DESIGN)_%.lib) \
+	$(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/$(DESIGN)_shift_%.lib) \
 	$(HANDOFF_DIR)/$(DESIGN).v $(HANDOFF_DIR)/$(DESIGN)_supplies.v \
 	$(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/$(DESIGN)_%.spef) \
 	$(HANDOFF_DIR)/func.sdc $(HANDOFF_DIR)/shift.sdc $(HANDOFF_DIR)/pin_order.csv
@@ -30,9 +31,12 @@ $(HANDOFF_DIR)/$(DESIGN).gds: $(HANDOFF_DIR)/gds.sum | $(FLOW_DIR)/final.gds
 $(HANDOFF_DIR)/constraints.sum: flow/handoff.tcl constraints/func.sdc constraints/shift.sdc FORCE
 	$(content_stamp)
 
-$(HANDOFF_DIR)/func.sdc $(HANDOFF_DIR)/shift.sdc $(HANDOFF_DIR)/func_model.sdc &: $(HANDOFF_DIR)/constraints.sum
+HANDOFF_CONSTRAINTS = $(HANDOFF_DIR)/func.sdc $(HANDOFF_DIR)/shift.sdc \
+	$(HANDOFF_DIR)/func_model.sdc $(HANDOFF_DIR)/shift_model.sdc
+
+$(HANDOFF_CONSTRAINTS) &: $(HANDOFF_DIR)/constraints.sum
 	@mkdir -p $(HANDOFF_DIR)/logs
-	rm -f $(HANDOFF_DIR)/func.sdc $(HANDOFF_DIR)/shift.sdc $(HANDOFF_DIR)/func_model.sdc
+	rm -f $(HANDOFF_CONSTRAINTS)
 	HANDOFF_VIEW=constraints $(LAYOUT) flow/handoff.tcl > $(HANDOFF_DIR)/logs/constraints.log 2>&1
 
 # abstract, netlists and typical wires from the routed database
@@ -61,14 +65,25 @@ $(SCALED_CORNERS:%=$(HANDOFF_DIR)/$(DESIGN)_%.spef): $(HANDOFF_DIR)/$(DESIGN)_%.
 		{print}' $(HANDOFF_DIR)/$(DESIGN)_typical.spef > $@.new
 	mv $@.new $@
 
-# timing views, one corner a session
-$(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/timing_%.sum): $(HANDOFF_DIR)/timing_%.sum: flow/handoff_liberty.tcl flow/clock_lead.tcl flow/settings.tcl flow/handoff.mk $(HANDOFF_DIR)/constraints.sum $(HANDOFF_DIR)/layout.sum FORCE
+# timing views, one corner and mode a session
+TIMING_INPUTS = flow/handoff_liberty.tcl flow/clock_lead.tcl flow/settings.tcl flow/handoff.mk \
+	$(HANDOFF_DIR)/constraints.sum $(HANDOFF_DIR)/layout.sum
+
+$(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/timing_%.sum): $(HANDOFF_DIR)/timing_%.sum: $(TIMING_INPUTS) FORCE
 	$(content_stamp)
 
 $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/$(DESIGN)_%.lib): $(HANDOFF_DIR)/$(DESIGN)_%.lib: $(HANDOFF_DIR)/timing_%.sum | $(HANDOFF_DIR)/$(DESIGN)_%.spef $(HANDOFF_DIR)/func_model.sdc
 	@mkdir -p $(HANDOFF_DIR)/logs
 	rm -f $@
-	HANDOFF_CORNER=$* $(LAYOUT) flow/handoff_liberty.tcl > $(HANDOFF_DIR)/logs/liberty_$*.log 2>&1
+	HANDOFF_MODE=func HANDOFF_CORNER=$* $(LAYOUT) flow/handoff_liberty.tcl > $(HANDOFF_DIR)/logs/liberty_$*.log 2>&1
+
+$(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/timing_shift_%.sum): $(HANDOFF_DIR)/timing_shift_%.sum: $(TIMING_INPUTS) FORCE
+	$(content_stamp)
+
+$(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/$(DESIGN)_shift_%.lib): $(HANDOFF_DIR)/$(DESIGN)_shift_%.lib: $(HANDOFF_DIR)/timing_shift_%.sum | $(HANDOFF_DIR)/$(DESIGN)_%.spef $(HANDOFF_DIR)/shift_model.sdc
+	@mkdir -p $(HANDOFF_DIR)/logs
+	rm -f $@
+	HANDOFF_MODE=shift HANDOFF_CORNER=$* $(LAYOUT) flow/handoff_liberty.tcl > $(HANDOFF_DIR)/logs/liberty_shift_$*.log 2>&1
 
 # pin order, with the event bus held to one height a bit
 $(HANDOFF_DIR)/pin_order.sum: scripts/pin_order.py $(FLOW_DIR)/final.sum FORCE
@@ -92,31 +107,45 @@ handoff_current: $(HANDOFF_DIR)/pin_order.csv
 		|| { echo "doc/pin_order.csv differs from the pin order just built: run make pin_order"; exit 1; }
 
 # The views read back as the chip team reads them: the abstract against the pin order, and at each
-# corner a top with the block's LEF and Liberty against flat timing of the routed block. The check
-# writes to build/handoff even where HANDOFF_DIR names views built elsewhere.
+# corner and in each mode a top with the block's LEF and Liberty against flat timing of the routed
+# block. The check writes to build/handoff even where HANDOFF_DIR names views built elsewhere.
+# It reads the views in HANDOFF_DIR and the database in FLOW_DIR, and builds the views first unless
+# HANDOFF_CHECK_BUILD is set empty, which takes views and a database made elsewhere as they stand.
 HANDOFF_CHECK_DIR = build/handoff/check
 HANDOFF_CHECK_LOGS = build/handoff/logs
+HANDOFF_CHECK_BUILD = handoff
 export HANDOFF_CHECK_DIR
 
 .PHONY: handoff_check
 
-$(HANDOFF_CHECK_DIR)/abstract.rpt: flow/handoff_check.tcl $(HANDOFF_DIR)/$(DESIGN).lef $(HANDOFF_DIR)/pin_order.csv FORCE
+$(HANDOFF_CHECK_DIR)/abstract.rpt: flow/handoff_check.tcl FORCE | $(HANDOFF_CHECK_BUILD)
 	@mkdir -p $(HANDOFF_CHECK_DIR) $(HANDOFF_CHECK_LOGS)
 	rm -f $@
 	HANDOFF_CHECK=abstract $(LAYOUT) flow/handoff_check.tcl > $(HANDOFF_CHECK_LOGS)/check_abstract.log 2>&1
 
-$(HANDOFF_CORNERS:%=$(HANDOFF_CHECK_DIR)/flat_%.rpt): $(HANDOFF_CHECK_DIR)/flat_%.rpt: flow/handoff_check.tcl $(HANDOFF_DIR)/$(DESIGN)_%.spef $(HANDOFF_DIR)/func.sdc FORCE | $(FLOW_DIR)/final.odb
+$(HANDOFF_CORNERS:%=$(HANDOFF_CHECK_DIR)/flat_%.rpt): $(HANDOFF_CHECK_DIR)/flat_%.rpt: flow/handoff_check.tcl FORCE | $(HANDOFF_CHECK_BUILD)
 	@mkdir -p $(HANDOFF_CHECK_DIR) $(HANDOFF_CHECK_LOGS)
 	rm -f $@
-	HANDOFF_CHECK=flat HANDOFF_CORNER=$* $(LAYOUT) flow/handoff_check.tcl > $(HANDOFF_CHECK_LOGS)/check_flat_$*.log 2>&1
+	HANDOFF_CHECK=flat HANDOFF_MODE=func HANDOFF_CORNER=$* $(LAYOUT) flow/handoff_check.tcl > $(HANDOFF_CHECK_LOGS)/check_flat_$*.log 2>&1
 
-$(HANDOFF_CORNERS:%=$(HANDOFF_CHECK_DIR)/compare_%.rpt): $(HANDOFF_CHECK_DIR)/compare_%.rpt: $(HANDOFF_CHECK_DIR)/flat_%.rpt flow/handoff_check.tcl $(HANDOFF_DIR)/func.sdc $(HANDOFF_DIR)/$(DESIGN)_%.lib $(HANDOFF_DIR)/$(DESIGN).lef
+$(HANDOFF_CORNERS:%=$(HANDOFF_CHECK_DIR)/compare_%.rpt): $(HANDOFF_CHECK_DIR)/compare_%.rpt: $(HANDOFF_CHECK_DIR)/flat_%.rpt
 	rm -f $@
-	HANDOFF_CHECK=top HANDOFF_CORNER=$* $(LAYOUT) flow/handoff_check.tcl > $(HANDOFF_CHECK_LOGS)/check_top_$*.log 2>&1
+	HANDOFF_CHECK=top HANDOFF_MODE=func HANDOFF_CORNER=$* $(LAYOUT) flow/handoff_check.tcl > $(HANDOFF_CHECK_LOGS)/check_top_$*.log 2>&1
 
-handoff_check: $(HANDOFF_CHECK_DIR)/abstract.rpt $(HANDOFF_CORNERS:%=$(HANDOFF_CHECK_DIR)/compare_%.rpt)
+$(HANDOFF_CORNERS:%=$(HANDOFF_CHECK_DIR)/flat_shift_%.rpt): $(HANDOFF_CHECK_DIR)/flat_shift_%.rpt: flow/handoff_check.tcl FORCE | $(HANDOFF_CHECK_BUILD)
+	@mkdir -p $(HANDOFF_CHECK_DIR) $(HANDOFF_CHECK_LOGS)
+	rm -f $@
+	HANDOFF_CHECK=flat HANDOFF_MODE=shift HANDOFF_CORNER=$* $(LAYOUT) flow/handoff_check.tcl > $(HANDOFF_CHECK_LOGS)/check_flat_shift_$*.log 2>&1
+
+$(HANDOFF_CORNERS:%=$(HANDOFF_CHECK_DIR)/compare_shift_%.rpt): $(HANDOFF_CHECK_DIR)/compare_shift_%.rpt: $(HANDOFF_CHECK_DIR)/flat_shift_%.rpt
+	rm -f $@
+	HANDOFF_CHECK=top HANDOFF_MODE=shift HANDOFF_CORNER=$* $(LAYOUT) flow/handoff_check.tcl > $(HANDOFF_CHECK_LOGS)/check_top_shift_$*.log 2>&1
+
+HANDOFF_CHECK_TAGS = $(HANDOFF_CORNERS) $(HANDOFF_CORNERS:%=shift_%)
+
+handoff_check: $(HANDOFF_CHECK_DIR)/abstract.rpt $(HANDOFF_CHECK_TAGS:%=$(HANDOFF_CHECK_DIR)/compare_%.rpt)
 	cat $^ > $(HANDOFF_CHECK_DIR)/summary.rpt
-	@for corner in slow typical fast; do \
-		test -s $(HANDOFF_CHECK_DIR)/compare_$$corner.rpt || { echo "handoff check: no $$corner corner"; exit 1; }; \
+	@for tag in slow typical fast shift_slow shift_typical shift_fast; do \
+		test -s $(HANDOFF_CHECK_DIR)/compare_$$tag.rpt || { echo "handoff check: no $$tag report"; exit 1; }; \
 	done
 	@cat $(HANDOFF_CHECK_DIR)/summary.rpt

@@ -9,15 +9,24 @@ set memory_corners {slow slow_1p08V_125C typical typ_1p20V_25C fast fast_1p32V_m
 set instance u_resolver
 
 # port groups, as the hand-off SDC budgets them
+# Shift mode also times the functional ports, because the scan flops keep the checks of their data
+# pins with scan_en at 1, and function times scan_in. The test controls are held by case analysis
+# in both modes, and scan_out is held at 0 in function through its gate with scan_en.
 set port_groups {
     {samples in} input {sample_valid sample_first sample_data[*]}
     event_in input {event_in[*]}
     reply_tready input {reply_tready}
     {APB in} input {apb_paddr[*] apb_psel apb_penable apb_pwrite apb_pwdata[*]}
     resets input {rst_n presetn}
+    scan_in input {scan_in[*]}
+    {test controls} held {scan_en test_mode}
     event_out output {event_out[*]}
     {reply outputs} output {reply_tvalid reply_tdata[*]}
     {APB outputs} output {apb_prdata[*] apb_pready apb_pslverr}
+}
+set mode_groups {
+    func {scan_out held {scan_out[*]}}
+    shift {scan_out output {scan_out[*]}}
 }
 
 proc write_report {path lines} {
@@ -28,7 +37,8 @@ proc write_report {path lines} {
 }
 
 # Worst setup and hold slack from or to the group's ports. A group with no port or no timed path
-# fails, because a budget that is lost on the way to a view must not read as met.
+# fails, because a budget that is lost on the way to a view must not read as met. A held group
+# fails on any timed path, which would need a budget of its own.
 proc group_slacks {groups} {
     set slacks {}
     foreach {group direction patterns} $groups {
@@ -36,7 +46,7 @@ proc group_slacks {groups} {
         if {[llength $ports] == 0} {
             error "port group $group: no port matches $patterns"
         }
-        set side [expr {$direction eq "input" ? "-from" : "-to"}]
+        set side [expr {$direction eq "output" ? "-to" : "-from"}]
         foreach {check delay} {setup max hold min} {
             set worst {}
             foreach path [find_timing_paths -path_delay $delay $side $ports -group_path_count 1] {
@@ -45,6 +55,13 @@ proc group_slacks {groups} {
                     set worst $slack
                 }
             }
+            if {$direction eq "held"} {
+                if {$worst ne "" && abs($worst) < 1e6} {
+                    error "port group $group: held, but a $check path is timed"
+                }
+                dict set slacks $group $check held
+                continue
+            }
             if {$worst eq "" || abs($worst) > 1e6} {
                 error "port group $group: no timed $check path"
             }
@@ -52,6 +69,10 @@ proc group_slacks {groups} {
         }
     }
     return $slacks
+}
+
+proc slack_text {slack} {
+    expr {$slack eq "held" ? $slack : [format %.4f $slack]}
 }
 
 # abstract as read back, and its pins against the pin order
@@ -177,6 +198,10 @@ if {$step eq "abstract"} {
 }
 
 set corner $::env(HANDOFF_CORNER)
+set mode $::env(HANDOFF_MODE)
+set tag [expr {$mode eq "func" ? $corner : "${mode}_$corner"}]
+set view ${design}_$tag
+lappend port_groups {*}[dict get $mode_groups $mode]
 
 # flat timing of the routed block with its own wires
 # The reference register of each clock is taken before the wires are read, as the SDC takes it,
@@ -192,7 +217,7 @@ if {$step eq "flat"} {
         read_liberty $kit/sg13g2_sram/lib/${master}_[dict get $memory_corners $corner].lib
     }
     read_db $::env(FLOW_BUILD)/final.odb
-    read_sdc $handoff_dir/func.sdc
+    read_sdc $handoff_dir/$mode.sdc
     set references {}
     foreach clock [all_clocks] {
         set words [at_mean_arrival [get_name $clock]]
@@ -204,17 +229,17 @@ if {$step eq "flat"} {
     set_propagated_clock [all_clocks]
     read_spef $handoff_dir/${design}_$corner.spef
 
-    set lines [list "# flat timing of $design, $corner corner, with $handoff_dir/${design}_$corner.spef"]
+    set lines [list "# flat timing of $design, $mode mode, $corner corner, with $handoff_dir/${design}_$corner.spef"]
     dict for {clock pin} $references {
         lappend lines [list reference $clock [get_full_name $pin] \
             [format %.6f [get_property $pin arrival_max_rise]] [format %.6f [get_property $pin arrival_min_rise]]]
     }
     dict for {group slacks} [group_slacks $port_groups] {
-        lappend lines [list group $group [format %.4f [dict get $slacks setup]] [format %.4f [dict get $slacks hold]]]
+        lappend lines [list group $group [slack_text [dict get $slacks setup]] [slack_text [dict get $slacks hold]]]
     }
     report_worst_slack -max -digits 3
     report_worst_slack -min -digits 3
-    write_report $check_dir/flat_$corner.rpt $lines
+    write_report $check_dir/flat_$tag.rpt $lines
     exit
 }
 
@@ -225,7 +250,7 @@ if {$step ne "top"} {
 # tiny top with the block as its only instance
 read_lef $platform/lef/sg13g2_tech.lef
 read_lef $handoff_dir/$design.lef
-read_liberty $handoff_dir/${design}_$corner.lib
+read_liberty $handoff_dir/$view.lib
 # cells of the input drivers that the budgets name
 read_liberty $platform/lib/sg13g2_stdcell_[dict get $cell_corners $corner].lib
 
@@ -245,7 +270,7 @@ foreach mterm [$master getMTerms] {
     dict lappend buses $name {*}$bit
     dict set directions $name [string tolower [$mterm getIoType]]
 }
-set top_verilog $check_dir/chip_top.v
+set top_verilog $check_dir/chip_top_$tag.v
 set channel [open $top_verilog w]
 puts $channel "module chip_top ([join [dict keys $buses] {, }]);"
 dict for {name bits} $buses {
@@ -258,7 +283,7 @@ close $channel
 read_verilog $top_verilog
 link_design chip_top
 
-set liberty_pins [llength [get_lib_pins ${design}_$corner/$design/*]]
+set liberty_pins [llength [get_lib_pins $view/$design/*]]
 if {$liberty_pins != $lef_pins || [llength [get_ports *]] != $lef_pins} {
     error "$lef_pins signal pins in the abstract, $liberty_pins in the $corner Liberty, [llength [get_ports *]] top ports"
 }
@@ -267,7 +292,7 @@ if {$liberty_pins != $lef_pins || [llength [get_ports *]] != $lef_pins} {
 # A port delay of the block counts from the clock arrival at its reference register. At the top it
 # counts from the block's clock pin, so the arrival that flat timing takes is added: late for input
 # setup and output hold, early for input hold and output setup.
-set flat_report $check_dir/flat_$corner.rpt
+set flat_report $check_dir/flat_$tag.rpt
 set references {}
 set flat {}
 set channel [open $flat_report]
@@ -279,10 +304,10 @@ foreach line [split [read $channel] "\n"] {
 }
 close $channel
 
-set top_sdc $check_dir/top_$corner.sdc
-set output [list "# $handoff_dir/func.sdc moved to the clock pins of $instance, $corner corner"]
+set top_sdc $check_dir/top_$tag.sdc
+set output [list "# $handoff_dir/$mode.sdc moved to the clock pins of $instance, $corner corner"]
 set clock_of {}
-set channel [open $handoff_dir/func.sdc]
+set channel [open $handoff_dir/$mode.sdc]
 foreach line [split [read $channel] "\n"] {
     if {[regexp {^source .*sdc\.tcl$} $line]} continue
     if {[regexp {^set (\w+) \[at_mean_arrival (\w+)\]$} $line -> variable clock]} {
@@ -302,7 +327,7 @@ foreach line [split [read $channel] "\n"] {
         continue
     }
     if {[regexp {at_mean_arrival|\{\*\}} $line]} {
-        error "$handoff_dir/func.sdc: budget line of an unknown form: $line"
+        error "$handoff_dir/$mode.sdc: budget line of an unknown form: $line"
     }
     # The view's checks carry the derates but its delay arcs do not, so the cell derates go on the
     # instance.
@@ -321,7 +346,7 @@ set_propagated_clock [all_clocks]
 report_clock_latency -digits 3
 
 # top against flat, per port group
-set lines [list [format "%-16s %9s %9s %7s %9s %9s %7s" $corner top_setup flat_setup diff top_hold flat_hold diff]]
+set lines [list [format "%-16s %9s %9s %7s %9s %9s %7s" $tag top_setup flat_setup diff top_hold flat_hold diff]]
 dict for {group slacks} [group_slacks $port_groups] {
     if {![dict exists $flat $group]} {
         error "$flat_report has no port group $group"
@@ -329,8 +354,15 @@ dict for {group slacks} [group_slacks $port_groups] {
     set row [format "%-16s" $group]
     foreach check {setup hold} flat_slack [dict get $flat $group] {
         set top_slack [dict get $slacks $check]
+        if {$top_slack eq "held" || $flat_slack eq "held"} {
+            if {$top_slack ne $flat_slack} {
+                error "port group $group: $check is $top_slack at the top and $flat_slack in flat timing"
+            }
+            append row [format " %9s %9s %7s" held held {}]
+            continue
+        }
         append row [format " %+9.3f %+9.3f %+7.3f" $top_slack $flat_slack [expr {$top_slack - $flat_slack}]]
     }
     lappend lines $row
 }
-write_report $check_dir/compare_$corner.rpt $lines
+write_report $check_dir/compare_$tag.rpt $lines

@@ -1,6 +1,8 @@
 source flow/settings.tcl
 set handoff_dir $::env(HANDOFF_DIR)
 set corner $::env(HANDOFF_CORNER)
+set mode $::env(HANDOFF_MODE)
+set view ${design}_[expr {$mode eq "func" ? $corner : "${mode}_$corner"}]
 
 # One corner is loaded a session, because with several a view takes its clock-to-output and tree
 # delays from the slowest of them.
@@ -22,7 +24,7 @@ foreach master $memory_masters {
 read_db $::env(FLOW_BUILD)/final.odb
 
 # timing as built: the tree propagated and the routed wires of this corner
-read_sdc $handoff_dir/func_model.sdc
+read_sdc $handoff_dir/${mode}_model.sdc
 set_propagated_clock [all_clocks]
 read_spef $handoff_dir/${design}_$corner.spef
 
@@ -42,4 +44,4 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
 # view
-write_timing_model -library_name ${design}_$corner -cell_name $design $handoff_dir/${design}_$corner.lib
+write_timing_model -library_name $view -cell_name $design $handoff_dir/$view.lib
