@@ -106,6 +106,14 @@ handoff_current: $(HANDOFF_DIR)/pin_order.csv
 	cmp -s $< doc/pin_order.csv \
 		|| { echo "doc/pin_order.csv differs from the pin order just built: run make pin_order"; exit 1; }
 
+# wire and first cells behind every input port, on the routed database and its typical wires
+.PHONY: input_wires
+input_wires: $(HANDOFF_DIR)/$(DESIGN)_typical.spef
+	@mkdir -p $(HANDOFF_DIR)/logs
+	rm -f $(HANDOFF_DIR)/input_wires.csv
+	$(LAYOUT) flow/input_wires.tcl > $(HANDOFF_DIR)/logs/input_wires.log 2>&1
+	@sed -n '/^port /,$$p' $(HANDOFF_DIR)/logs/input_wires.log
+
 # The views read back as the chip team reads them: the abstract against the pin order, and at each
 # corner and in each mode a top with the block's LEF and Liberty against flat timing of the routed
 # block. The check writes to build/handoff even where HANDOFF_DIR names views built elsewhere.
