@@ -27,6 +27,9 @@ File                                           Content
 ``garble_resolver_slow.lib``                   timing view, slow_1p08V_125C (SRAMs the same)
 ``garble_resolver_typical.lib``                timing view, typ_1p20V_25C
 ``garble_resolver_fast.lib``                   timing view, fast_1p32V_m40C (SRAMs m55C)
+``garble_resolver_shift_slow.lib``             timing view of shift mode, slow_1p08V_125C
+``garble_resolver_shift_typical.lib``          timing view of shift mode, typ_1p20V_25C
+``garble_resolver_shift_fast.lib``             timing view of shift mode, fast_1p32V_m40C
 ``garble_resolver.v``                          routed netlist
 ``garble_resolver_supplies.v``                 routed netlist with VDD and VSS
 ``garble_resolver_{slow,typical,fast}.spef``   routed parasitics of each corner
@@ -263,12 +266,15 @@ The exceptions, each with its reason:
 Timing views
 ------------
 
-Each view was written with one corner loaded, from the functional
-constraints without the driving cell, on propagated clocks and that corner's
-routed parasitics. The cells and SRAMs are timed with the platform's copies
-of the kit's Liberty (revision 0.1.3), which sign-off reads too. ``scan_en``, ``test_mode`` and ``scan_out`` carry no
-arcs, since ``scan_en`` is held at 0, and the shift mode has no view. To use
-them:
+Each view was written with one corner loaded, from its mode's constraints
+without the driving cell, on propagated clocks and that corner's routed
+parasitics. The cells and SRAMs are timed with the platform's copies of the
+kit's Liberty (revision 0.1.3), which sign-off reads too. ``scan_en`` and
+``test_mode`` carry no arcs in either mode, since each mode holds them. The
+functional views give ``scan_out`` no arcs either, because it is 0 while
+``scan_en`` is 0. The shift views time every data port at the 40 ns shift
+period with ``clk`` and ``pclk`` in phase, ``scan_in`` and ``scan_out``
+among them. To use them:
 
 * Propagate the clocks at the top. The views carry the block's clock tree
   delays as clock tree path arcs.
@@ -276,10 +282,11 @@ them:
   block itself was timed. The input checks of a view already include the
   derates, but its output arcs do not. So derated, a small top matched the
   setup slack of flat timing within 3 ps on every input group at every
-  corner (run ``closure_r3``).
+  corner (run ``closure_r3``). In shift the APB inputs read up to 12 ps less
+  setup slack at the top than flat timing (release 1.0).
 * A view gives the wire of an input as one lumped pin capacitance, so its
   hold slack is 18 to 26 ps optimistic on ``event_in`` and 14 ps on the APB
-  inputs at the fast corner.
+  inputs at the fast corner, in both modes.
 * Outputs read 0.036 to 0.089 ns less slack at the top than flat timing on
   ``clk`` and 0.017 to 0.040 ns less on ``pclk``, because flat timing credits
   the clock path that the launching register shares with the reference
