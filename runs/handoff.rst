@@ -165,7 +165,8 @@ on long input nets, where the view reads 18 to 26 ps optimistic on
 gives as the pin's capacitance. The input driver sees that as one lump at the
 top, where flat timing sees the routed wire, so its delay was 0.166 ns against
 0.138. The same held for ``apb_pwdata[14]`` at the fast corner (0.045 ns
-against 0.029).
+against 0.029). The cause of those long nets, and buffers at the pins that
+take them off the ports, are recorded in Long wires behind the input pins.
 
 Every output reads less slack at the top, by 0.036 to 0.089 ns on ``clk`` and
 0.017 to 0.040 ns on ``pclk``. Flat timing credits the clock path that the
