@@ -90,5 +90,5 @@ own_checks: finish
 
 # layout to GDS, the whole sign-off run and the own checks
 signoff: pictures stage_balance stage_balance_tree stage_balance_routed check_flow release_check \
-		eco_gds eco_pictures eco_check_flow eco_own_checks eco_equivalence power_sources_current eco_handoff eco_handoff_check eco_handoff_current
+		eco_gds eco_pictures eco_check_flow eco_own_checks eco_mutants eco_units eco_equivalence power_sources_current eco_handoff eco_handoff_check eco_handoff_current
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/garble_resolver

@@ -11,7 +11,7 @@ ECO_MACRO_LEFS = $(MEMORY_MASTERS:%=--macro-lef $(PLATFORM_LEF)/%.lef)
 ECO_LIBERTY = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 ECO_FLOW_ENV = FLOW_BUILD=$(ECO_FLOW) ECO_FUNCTION_PATCH=$(ECO_DIR)/patch.txt ECO_SPARE_PATCH=$(ECO_DIR)/spares.txt
 
-.PHONY: eco_source eco_model_test eco_synth release_check eco eco_finish eco_gds eco_pictures \
+.PHONY: eco_mutants eco_units eco_source eco_model_test eco_synth release_check eco eco_finish eco_gds eco_pictures \
 	eco_check_flow eco_own_checks eco_equivalence eco_handoff eco_handoff_check eco_handoff_current
 
 # the tree as committed, with the change applied and its cases generated again
@@ -73,7 +73,7 @@ $(ECO_DIR)/spares.txt: $(ECO_DIR)/spares.sum | $(ECO_DIR)/release.ok
 		--patch $@ --report $(ECO_DIR)/spares.rpt
 
 # the ECO stage on the routed release, then the finish stage as the flow runs it
-$(ECO_FLOW)/eco.sum: flow/eco_function.tcl flow/eco_patch.tcl flow/eco_settings.tcl tools/eco_route.tcl \
+$(ECO_FLOW)/eco.sum: flow/eco_function.tcl flow/eco_patch.tcl flow/eco_settings.tcl flow/input_buffers.tcl tools/eco_route.tcl \
 		$(FLOW_COMMON) $(TREE_COMMON) $(ECO_DIR)/patch.sum $(ECO_DIR)/spares.sum FORCE
 	$(content_stamp)
 
@@ -138,3 +138,10 @@ eco_handoff_check: eco_handoff
 
 eco_handoff_current: $(ECO_FLOW)/final.odb
 	$(ECO_HANDOFF) handoff_current
+
+# mutants of the new logic against the changed benches, and the decoder's unit benches
+eco_mutants: $(ECO_DIR)/design.json
+	cd $(ECO_SOURCE) && tests/eco_mutants/run.sh . $(abspath $(ECO_DIR)/mutants)
+
+eco_units: $(ECO_DIR)/design.json
+	cd $(ECO_SOURCE) && UNITS="bracket_decoder bracket_decoder_sweep" tests/unit/run_rest_units.sh $(abspath $(ECO_DIR)/units)

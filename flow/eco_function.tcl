@@ -30,7 +30,15 @@ global_route -start_incremental
 foreach inst $released_cells {
     $inst setPlacementStatus LOCKED
 }
-set touched [lsort -unique [apply_patch $::env(ECO_FUNCTION_PATCH)]]
+set touched [apply_patch $::env(ECO_FUNCTION_PATCH)]
+
+# buffers at the inputs whose first cell stands far in, so that a timing view of the block reads
+# only a short wire at those pins
+source flow/input_buffers.tcl
+foreach entry $input_buffers {
+    lappend touched [[[$block findBTerm [lindex $entry 0]] getNet] getName]
+}
+set touched [lsort -unique $touched]
 global_connect
 detailed_placement
 

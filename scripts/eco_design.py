@@ -18,6 +18,7 @@ bench = design["bench"]
 bench["files"] = [moved(path) for path in bench["files"]]
 bench["inc"] = [moved(path) for path in bench["inc"]]
 bench["data"] = [moved(path) for path in bench["data"]]
+bench["plusargs"] = [f"{arguments} +case_root={copy_root}/tests/cases" for arguments in bench["plusargs"]]
 design["model"] = moved(design["model"])
 json.dump(design, open(output, "w"), indent=1)
 print(f"eco_design: {output}, {len(design['files'])} RTL files from {copy_root}")
