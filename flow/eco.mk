@@ -32,7 +32,7 @@ eco_model_test: $(ECO_DIR)/design.json
 	cd $(ECO_SOURCE)/model && $(MODEL_PYTHON) -m pytest -q
 
 # synthesis of the changed RTL: the reference of the patch and of equivalence
-$(ECO_SYNTH)/synth.sum: $(ECO_DIR)/source.sum tools/synth.tcl tools/tools.mk FORCE
+$(ECO_SYNTH)/synth.sum: design.json $(RTL_FILES) $(ECO_CHANGE) tools/synth.tcl tools/tools.mk constraints/func.sdc FORCE
 	$(content_stamp)
 
 $(ECO_SYNTH)/$(DESIGN).v: $(ECO_SYNTH)/synth.sum | $(ECO_DIR)/design.json
@@ -118,7 +118,10 @@ eco_pictures: $(ECO_FLOW)/reports/routed.png
 eco_check_flow: $(ECO_FLOW)/final.odb
 	python3 scripts/check_flow.py $(ECO_FLOW)
 
+# The self-tests of the own checks read the routed build of the tree they run in.
 eco_own_checks: $(ECO_FLOW)/final.odb $(ECO_DIR)/design.json
+	mkdir -p $(ECO_SOURCE)/build
+	ln -sfn $(abspath $(ECO_FLOW)) $(ECO_SOURCE)/build/flow
 	cd $(ECO_SOURCE) && scripts/run_own_checks.sh $(abspath $(ECO_FLOW))
 
 eco_equivalence: $(ECO_FLOW)/final.odb $(ECO_SYNTH)/$(DESIGN).v
