@@ -1,92 +1,3 @@
---- a/rtl/bracket_decoder.sv
-+++ b/rtl/bracket_decoder.sv
-@@ -60,6 +60,7 @@
-   logic          pulse_overlap_q;
-   logic          pulse_gap_q;
-   logic [4:0]    pulse_cluster_q [2];
-+  logic [10:0]   pulse_amplitude_q;
- 
-   // framing search
-   ts_t           window_low_q;
-@@ -99,6 +100,7 @@
-   logic          build_code_overlap_q;
-   logic [13:1]   build_position_q;
-   logic          build_incomplete_q;
-+  logic          build_mismatch_q;
-   logic [8:0]    scan_pointer_q;
-   logic [7:0]    scan_outstanding_q;
-   logic          scan_data_valid_q;
-@@ -124,6 +126,7 @@
-   logic [12:0]   slot_position_q [4];
-   logic          slot_spi_q [4];
-   logic          slot_incomplete_q [4];
-+  logic          slot_mismatch_q [4];
-   logic [1:0]    slot_head_q;
-   logic [1:0]    slot_tail_q;
-   logic [2:0]    slot_count_q;
-@@ -165,6 +168,7 @@
-   logic          sweep_expired;
-   logic          record_update;
-   logic [CLUSTER_BITS-1:0] record_index;
-+  logic          amplitude_mismatch;
- 
-   // attribute word fields
-   assign data_ts = read_data[TS_WIDTH-1:0];
-@@ -356,6 +360,7 @@
-       pulse_gap_q <= data_gap;
-       pulse_cluster_q[0] <= data_cluster0;
-       pulse_cluster_q[1] <= data_cluster1;
-+      pulse_amplitude_q <= data_amplitude;
-     end
-   end
- 
-@@ -481,6 +486,16 @@
-     end
-   end
- 
-+  // amplitudes of F1 and F2 more than 2:1 apart
-+  // Both amplitudes hold from the opening cycle to the slot write, and a scan cycle always lies
-+  // between them, so the flag is registered a cycle early to give the comparison a whole cycle.
-+  assign amplitude_mismatch = ({1'b0, build_amplitude_q} > {pulse_amplitude_q, 1'b0})
-+                            | ({1'b0, pulse_amplitude_q} > {build_amplitude_q, 1'b0});
-+
-+  always_ff @(posedge clk) begin
-+    build_mismatch_q <= amplitude_mismatch;
-+  end
-+
-   // held brackets
-   assign slot_write = (state_q == FINALIZE);
-   assign reply_take = reply_valid & reply_ready;
-@@ -545,6 +560,7 @@
-         slot_position_q[b] <= build_position_q;
-         slot_spi_q[b] <= 1'b0;
-         slot_incomplete_q[b] <= build_incomplete_q;
-+        slot_mismatch_q[b] <= build_mismatch_q;
-       end else if (state_q == CHECK_APPLY && slot_valid_q[b] && check_offset_q[b][TS_WIDTH-1:10] == '0) begin
-         // entries after F2: SPI and the incomplete flag
-         if (check_offset_q[b][9:0] != 10'd0
-@@ -620,6 +636,7 @@
-     reply_data[44] = slot_code_overlap_q[slot_head_q];
-     reply_data[45] = slot_incomplete_q[slot_head_q];
-     reply_data[56:46] = slot_amplitude_q[slot_head_q];
-+    reply_data[57] = slot_mismatch_q[slot_head_q];
-   end
- 
-   assign reply_valid = slot_valid_q[slot_head_q] & slot_settled_q[slot_head_q];
-diff --git a/design.json b/design.json
-index e0c06dd..a96a673 100644
---- a/design.json
-+++ b/design.json
-@@ -73,7 +73,8 @@
-    "+test=stream_errors",
-    "+test=config_change",
-    "+test=codes",
--   "+test=corner_values"
-+   "+test=corner_values",
-+   "+test=amp_check"
-   ]
-  },
-  "spec": "doc/specification.rst",
 diff --git a/model/gen_cases.py b/model/gen_cases.py
 index afddd0f..033aa1f 100644
 --- a/model/gen_cases.py
@@ -427,6 +338,83 @@ index 87865b6..7ce83a5 100644
 +    result, _ = replies(build, 1200)
 +    assert amps(result)[100] == 1024 and amps(result)[506] == 512
 +    assert fields(result.replies[0])["amp_mismatch"] == 0
+diff --git a/rtl/bracket_decoder.sv b/rtl/bracket_decoder.sv
+index 6b4d377..ffaa01f 100644
+--- a/rtl/bracket_decoder.sv
++++ b/rtl/bracket_decoder.sv
+@@ -60,6 +60,7 @@ module bracket_decoder #(
+   logic          pulse_overlap_q;
+   logic          pulse_gap_q;
+   logic [4:0]    pulse_cluster_q [2];
++  logic [10:0]   pulse_amplitude_q;
+ 
+   // framing search
+   ts_t           window_low_q;
+@@ -99,6 +100,7 @@ module bracket_decoder #(
+   logic          build_code_overlap_q;
+   logic [13:1]   build_position_q;
+   logic          build_incomplete_q;
++  logic          build_mismatch_q;
+   logic [8:0]    scan_pointer_q;
+   logic [7:0]    scan_outstanding_q;
+   logic          scan_data_valid_q;
+@@ -124,6 +126,7 @@ module bracket_decoder #(
+   logic [12:0]   slot_position_q [4];
+   logic          slot_spi_q [4];
+   logic          slot_incomplete_q [4];
++  logic          slot_mismatch_q [4];
+   logic [1:0]    slot_head_q;
+   logic [1:0]    slot_tail_q;
+   logic [2:0]    slot_count_q;
+@@ -165,6 +168,7 @@ module bracket_decoder #(
+   logic          sweep_expired;
+   logic          record_update;
+   logic [CLUSTER_BITS-1:0] record_index;
++  logic          amplitude_mismatch;
+ 
+   // attribute word fields
+   assign data_ts = read_data[TS_WIDTH-1:0];
+@@ -356,6 +360,7 @@ module bracket_decoder #(
+       pulse_gap_q <= data_gap;
+       pulse_cluster_q[0] <= data_cluster0;
+       pulse_cluster_q[1] <= data_cluster1;
++      pulse_amplitude_q <= data_amplitude;
+     end
+   end
+ 
+@@ -481,6 +486,16 @@ module bracket_decoder #(
+     end
+   end
+ 
++  // amplitudes of F1 and F2 more than 2:1 apart
++  // Both amplitudes hold from the opening cycle to the slot write, and a scan cycle always lies
++  // between them, so the flag is registered a cycle early to give the comparison a whole cycle.
++  assign amplitude_mismatch = ({1'b0, build_amplitude_q} > {pulse_amplitude_q, 1'b0})
++                            | ({1'b0, pulse_amplitude_q} > {build_amplitude_q, 1'b0});
++
++  always_ff @(posedge clk) begin
++    build_mismatch_q <= amplitude_mismatch;
++  end
++
+   // held brackets
+   assign slot_write = (state_q == FINALIZE);
+   assign reply_take = reply_valid & reply_ready;
+@@ -545,6 +560,7 @@ module bracket_decoder #(
+         slot_position_q[b] <= build_position_q;
+         slot_spi_q[b] <= 1'b0;
+         slot_incomplete_q[b] <= build_incomplete_q;
++        slot_mismatch_q[b] <= build_mismatch_q;
+       end else if (state_q == CHECK_APPLY && slot_valid_q[b] && check_offset_q[b][TS_WIDTH-1:10] == '0) begin
+         // entries after F2: SPI and the incomplete flag
+         if (check_offset_q[b][9:0] != 10'd0
+@@ -620,6 +636,7 @@ module bracket_decoder #(
+     reply_data[44] = slot_code_overlap_q[slot_head_q];
+     reply_data[45] = slot_incomplete_q[slot_head_q];
+     reply_data[56:46] = slot_amplitude_q[slot_head_q];
++    reply_data[57] = slot_mismatch_q[slot_head_q];
+   end
+ 
+   assign reply_valid = slot_valid_q[slot_head_q] & slot_settled_q[slot_head_q];
 diff --git a/tb/run_bench.sh b/tb/run_bench.sh
 index 9d28730..7f42561 100755
 --- a/tb/run_bench.sh
@@ -491,7 +479,7 @@ index 9d28730..7f42561 100755
  
  echo "$passed passed, $failed failed"
 diff --git a/tb/tb_garble_resolver.sv b/tb/tb_garble_resolver.sv
-index d20e771..f960e7a 100644
+index d20e771..891cd07 100644
 --- a/tb/tb_garble_resolver.sv
 +++ b/tb/tb_garble_resolver.sv
 @@ -209,8 +209,8 @@ module tb_garble_resolver;
@@ -571,20 +559,32 @@ index d20e771..f960e7a 100644
 +                          reply_count), expected_flags > 0 && expected_flags < reply_count);
 +    run_case(name, ReadyAlways, 1'b0);
 +    expect_equal("replies received with amp_mismatch", last_run_mismatch_flags, expected_flags);
-+    $display("FIGURE amp_mismatch_replies %0d of %0d", last_run_mismatch_flags, reply_count);
++    $display("FIGURE amp_mismatch_replies %0d", last_run_mismatch_flags);
 +  endtask
 +
    task automatic test_workload(input string name);
      if (!load_case(name)) return;
      check_register_map();
-@@ -1215,6 +1243,7 @@ module tb_garble_resolver;
+@@ -1215,8 +1243,18 @@ module tb_garble_resolver;
        "reset_both": test_reset_both(case_override == "" ? "codes" : case_override);
        "backpressure": test_backpressure(case_override == "" ? "phase" : case_override,
                                          fresh == "" ? "overlap" : fresh, "reply_train");
+-      "aging", "overlap", "stream_errors", "config_change":
 +      "amp_check": test_amp_check(case_override == "" ? test : case_override);
-       "aging", "overlap", "stream_errors", "config_change":
++      "aging", "stream_errors", "config_change":
++        test_case_run(case_override == "" ? test : case_override);
++      // the amplitude case runs after the overlap case, behind a core reset
++      "overlap": begin
          test_case_run(case_override == "" ? test : case_override);
++        if (case_override == "") begin
++          pulse_core_reset(ResetMinimumNs);
++          repeat (4) @(posedge clk);
++          test_amp_check("amp_check");
++        end
++      end
        "ring_full": test_case_run(case_override == "" ? test : case_override,
+                                  case_override == "" ? "ring_gap" : "");
+       "codes": test_case_run(case_override == "" ? test : case_override,
 diff --git a/tests/cases/README.rst b/tests/cases/README.rst
 index c47bf5d..41cc6d3 100644
 --- a/tests/cases/README.rst
