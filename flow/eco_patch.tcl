@@ -21,6 +21,9 @@ proc apply_patch {path} {
             }
             cell {
                 lassign [lrange $line 1 end] name master_name x y
+                # The database keeps brackets of flattened names escaped, as the netlist reader
+                # stores them, so that the writers do not take them for bus bits.
+                set name [string map {[ \\[ ] \\]} $name]
                 set master [[ord::get_db] findMaster $master_name]
                 if {$master eq "NULL"} {
                     error "eco: no master $master_name"
