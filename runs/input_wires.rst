@@ -201,5 +201,27 @@ trial. Buffer sizes other than sg13g2_buf_4 were not tried. The first stage
 of the event pass-through was not moved to the west pins, which would shorten
 the wire instead of putting it behind a buffer, and the 37 ``event_in`` bits
 with a port buffer still drive 1.8 mm behind an sg13g2_buf_1 or
-sg13g2_buf_2. The top-against-flat comparison on the layout after the ECO is
-still to be run.
+sg13g2_buf_2. The top-against-flat comparison on the routed layout of the ECO is
+below.
+
+On the routed ECO
+-----------------
+
+The ECO stage of release 1.1 (``flow/eco_function.tcl``) sources the script
+on the routed release 1.0, with the same 109 buffers, and routes and extracts
+the new nets. ``make eco_handoff eco_handoff_check`` then built the views of
+run ``eco_r1`` and read them back. Top less flat, in ns:
+
+===================  ================  ================  ================
+Port group           slow setup/hold   typical           fast
+===================  ================  ================  ================
+``event_in``         +0.003 / -0.003   +0.003 / -0.003   +0.002 / -0.002
+APB in               +0.001 / -0.001   +0.001 / -0.001   +0.001 / -0.001
+samples in           +0.003 / -0.004   +0.002 / -0.003   +0.002 / -0.002
+===================  ================  ================  ================
+
+Hold at every input now reads pessimistic by 1 to 4 ps, in both modes. Setup
+at the inputs reads 1 to 3 ps optimistic at the top, on buffered and
+unbuffered ports alike, as it did in release 1.0 (+0.549 against +0.546 ns on
+the samples). That small setup difference was not traced and stays an open
+item of the views.
