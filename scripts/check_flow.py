@@ -43,6 +43,14 @@ def read_figures(flow):
         if tables:
             figures["global route overflow (tracks)"] = int(tables[-1])
 
+    # An ECO routes incrementally on the routed design; its figure is what that route leaves.
+    eco_log = flow / "logs" / "eco.log"
+    if not route_log.exists() and eco_log.exists():
+        edges = re.findall(r"GRT-9010\] \d+ gcell edges exceed the adjusted capacity by (\d+) tracks",
+                           eco_log.read_text(errors="replace"))
+        if edges:
+            figures["global route overflow (tracks)"] = int(edges[-1])
+
     drc = flow / "reports" / "final_drc.rpt"
     if drc.exists():
         figures["router DRC markers"] = drc.read_text(errors="replace").count("violation type:")
