@@ -148,3 +148,17 @@ eco_mutants: $(ECO_DIR)/design.json
 
 eco_units: $(ECO_DIR)/design.json
 	cd $(ECO_SOURCE) && UNITS="bracket_decoder bracket_decoder_sweep" tests/unit/run_rest_units.sh $(abspath $(ECO_DIR)/units)
+
+# placement of the ECO: its new cells and the spare cells over the units of release 1.0
+$(ECO_FLOW)/units_picture.sum: scripts/placement_picture.py $(ECO_FLOW)/final.sum FORCE
+	$(content_stamp)
+
+$(ECO_FLOW)/reports/placed_units.png: $(ECO_FLOW)/units_picture.sum | $(ECO_FLOW)/final.odb
+	$(PYTHON_EXE) scripts/placement_picture.py $(ECO_FLOW)/final.def $@ --width 1400 \
+		--lef $(PLATFORM_LEF)/sg13g2_stdcell.lef $(MEMORY_MASTERS:%=--lef $(PLATFORM_LEF)/%.lef) \
+		$(MEMORY_MASTERS:%=--memory %) \
+		--mark 'spare cells=spare_=000000' \
+		--mark 'ECO cells=(eco_cell|input_buffer_|u_bracket\.(pulse_amplitude|build_mismatch|slot_mismatch))=ff00ff' \
+		> $(ECO_FLOW)/logs/units_picture.log 2>&1
+
+eco_pictures: $(ECO_FLOW)/reports/placed_units.png

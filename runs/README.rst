@@ -164,3 +164,30 @@ router; a dash means the run did not reach that stage.
      - 0
      - 1,998,900
      - ``floorplan_python.rst``
+   * - ECO trial ``eco_t1``, the patch alone on the routed release 1.0
+     - finish
+     - -1.806 (flow)
+     - -11.117
+     - +0.005 (flow)
+     - \-
+     - 0
+     - \-
+     - ``eco_release_1_1.rst``
+   * - ECO trial ``eco_t4``, comparison registered a cycle early
+     - finish
+     - +0.007 (flow)
+     - 0.000
+     - +0.096 (flow)
+     - \-
+     - 0
+     - \-
+     - ``eco_release_1_1.rst``
+   * - ECO ``eco_r1``: patch, input buffers and spare cells by ``make eco_finish``
+     - finish
+     - +0.006 (flow)
+     - 0.000
+     - +0.104 (flow)
+     - 113 (incremental)
+     - 0
+     - 2,018,947
+     - ``eco_release_1_1.rst``

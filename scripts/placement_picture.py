@@ -73,7 +73,14 @@ def main():
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--memory", action="append", default=[], help="master name of a memory")
     parser.add_argument("--width", type=int, default=1600)
+    parser.add_argument("--mark", action="append", default=[], metavar="LABEL=PATTERN=COLOUR",
+                        help="cells of any kind whose names match, drawn ahead of the unit groups")
     args = parser.parse_args()
+    groups = []
+    for mark in args.mark:
+        label, pattern, colour = mark.rsplit("=", 2)
+        groups.append((label, pattern, int(colour, 16)))
+    groups += GROUPS
 
     sizes = read_sizes(args.lef)
     units, die, components = read_components(args.def_path)
@@ -82,12 +89,13 @@ def main():
     layout.dbu = 1.0 / units
     top = layout.create_cell("placement")
     layers = {}
-    for index, (label, _, _) in enumerate(GROUPS):
+    for index, (label, _, _) in enumerate(groups):
         layers[label] = layout.layer(index + 10, 0)
     layers["other"] = layout.layer(1, 0)
     layers["memory"] = layout.layer(2, 0)
     layers["die"] = layout.layer(3, 0)
-    patterns = [(label, re.compile(pattern)) for label, pattern, _ in GROUPS]
+    patterns = [(label, re.compile(pattern)) for label, pattern, _ in groups]
+    marked = [label for label, _, _ in groups[:len(args.mark)]]
 
     counts = {}
     missing = set()
@@ -101,6 +109,8 @@ def main():
             width, height = height, width
         if master in args.memory:
             group = "memory"
+        elif any(pattern.match(name) for label, pattern in patterns if label in marked):
+            group = next(label for label, pattern in patterns if label in marked and pattern.match(name))
         elif name.startswith("_") or master.startswith(("sg13g2_fill", "sg13g2_decap", "sg13g2_antenna")):
             group = "other"
         else:
@@ -130,7 +140,7 @@ def main():
     add_layer(layers["die"], 0xffffff, 1, 0x000000)
     add_layer(layers["other"], OTHER_COLOUR, 0)
     add_layer(layers["memory"], MEMORY_COLOUR, 0)
-    for label, _, colour in GROUPS:
+    for label, _, colour in reversed(groups):
         add_layer(layers[label], colour, 0)
     view.max_hier()
     view.zoom_fit()
