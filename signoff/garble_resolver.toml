@@ -1,6 +1,6 @@
 include = ["signoff/garble_resolver.limits.toml", "signoff/power_sources.toml"]
 name = "garble_resolver"
-design = "build/eco/src/design.json"
+design = "build/eco/design.json"
 patience = 4
 
 [decks]
