@@ -1,4 +1,5 @@
 name,figure,value
+garble_resolver,bench_amp_mismatch_replies,12
 garble_resolver,bench_cycles_per_pulse,50
 garble_resolver,cell_area_um2,2.00397e+06
 garble_resolver,core_area_um2,4.34935e+06
