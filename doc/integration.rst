@@ -4,12 +4,16 @@ Cotabato-GRS integration
 ``garble_resolver`` is delivered as one hard block in IHP SG13G2, 2,659.20 x
 1,670.76 um, with its ten SRAMs, clock trees, scan chains and power grid up to
 TopMetal1 inside. It runs on ``clk`` at 160 MHz and ``pclk`` at 50 MHz, fed
-from a single 1.2 V supply. The block is signed off: release 1.0 rebuilt it
-from a clean checkout and sign-off printed SIGNOFF PASS (``doc/release.rst``).
-The release run's routed DEF is byte for byte that of run ``closure_r3``, and
-the figures below come from ``closure_r3`` unless another run is named.
-Timing, clock, drop and power figures are those of its sign-off, and the
-others those of its routed database and hand-off views.
+from a single 1.2 V supply. Release 1.1 is the one to integrate. It is
+release 1.0 with reply bit 57 (amp_mismatch, ``doc/interface.rst``) added by
+a functional ECO that moved no cell, with buffers at the far inputs and
+spare cells for later metal-only fixes. Its outline, pins, pin order, SRAM
+places, supply grid and clock tree are release 1.0's, the tree with 16 more
+sinks on existing leaves (``doc/release.rst``).
+Figures below are those of release 1.0 (run ``closure_r3``) where the ECO
+does not change them, and of the release 1.1 run where it does; the views
+are to be built from release 1.1 with ``make eco_handoff``, into
+``build/eco/handoff/``.
 
 Views
 -----
@@ -186,9 +190,10 @@ Scan
 ----
 
 The block has eight scan chains, stitched by location in the layout. Chains
-0 to 6 hold 1,710 flops each. Chain 7 holds 1,504 ``clk`` flops and ends
-with the 199 ``pclk`` flops behind a lockup latch (sg13g2_dllrq_1), 1,703 in
-all. No chain ends on a synchronizer's first stage. Each chain reaches its
+0 to 6 hold 1,710 flops each. Chain 7 holds 1,520 ``clk`` flops and ends
+with the 199 ``pclk`` flops behind a lockup latch (sg13g2_dllrq_1), 1,719 in
+all; release 1.1 stitched its 16 new registers into it between two bracket
+decoder registers, and release 1.0's chain 7 held 1,703. No chain ends on a synchronizer's first stage. Each chain reaches its
 ``scan_out`` pin through an AND gate with ``scan_en`` (sg13g2_and2_1) and a
 buffer, so ``scan_out`` is 0 whenever ``scan_en`` is 0.
 
@@ -329,9 +334,12 @@ among them. To use them:
   setup slack of flat timing within 3 ps on every input group at every
   corner (run ``closure_r3``). In shift the APB inputs read up to 12 ps less
   setup slack at the top than flat timing (release 1.0).
-* A view gives the wire of an input as one lumped pin capacitance, so its
-  hold slack is 18 to 26 ps optimistic on ``event_in`` and 14 ps on the APB
-  inputs at the fast corner, in both modes.
+* A view gives the wire of an input as one lumped pin capacitance. In
+  release 1.0 that made hold 18 to 26 ps optimistic on ``event_in`` and 14 ps
+  on the APB inputs. Release 1.1 has a buffer (sg13g2_buf_4) at each of the
+  109 inputs whose first cell stood more than 100 um from the pin, and its
+  views read hold 1 to 4 ps pessimistic at every input and setup 1 to 3 ps
+  optimistic, in both modes (``runs/input_wires.rst``).
 * Outputs read 0.036 to 0.089 ns less slack at the top than flat timing on
   ``clk`` and 0.017 to 0.040 ns less on ``pclk``, because flat timing credits
   the clock path that the launching register shares with the reference
@@ -367,10 +375,12 @@ What the block expects of its neighbours
 Open items
 ----------
 
-Sign-off passed every check, so nothing that the chip team receives is
-waived. Global routing at the flow's capacity cuts of 0.15 overflows by
-1,509 tracks (run ``closure_r3``). This is a flow figure, not a sign-off
-item, and detailed routing closes with no marker. The views read hold on
-long input nets up to 26 ps optimistic against flat timing of the block
-(see Timing views), so a chip that closes hold at those inputs by less than
-that should time the block flat with its netlist and SPEF.
+Sign-off of release 1.1 passed every check (``doc/release.rst``), so nothing
+that the chip team receives is waived. Global routing at the flow's capacity
+cuts of 0.15 overflows by 1,509 tracks in release 1.0 (run ``closure_r3``),
+and the ECO's incremental route leaves 113 tracks over the adjusted capacity.
+These are flow figures, not sign-off items, and detailed routing closes with
+no marker. The views read hold at every input 1 to 4 ps pessimistic against
+flat timing of the block, but setup at the inputs 1 to 3 ps optimistic (see
+Timing views and ``runs/input_wires.rst``), so a chip that closes input setup
+by less than that should time the block flat with its netlist and SPEF.

@@ -1,17 +1,133 @@
+Releases
+========
+
+Release 1.1
+-----------
+
+Release 1.1 of ``garble_resolver`` is commit ``b80c0ee``. It is release 1.0
+with reply bit 57, amp_mismatch (``doc/specification.rst``, Bracket decoder),
+added as a functional ECO on release 1.0's routed database, with buffers at
+the inputs whose first cell stands far in and 1,387 spare cells. The frozen
+design's RTL, benches and flow are the tree's; the change is
+``eco/amp_mismatch.patch`` (``runs/eco_release_1_1.rst``).
+
+Release 1.1 was built by one ``make -j3 signoff`` on a clean checkout of
+``b80c0ee`` with an empty ``build/`` (run ``release_1_1``, cores 0-7 for the
+layout tools, 8 threads, started 21:05 UTC on 2026-12-23). The run rebuilt
+release 1.0 from the tree, held its routed DEF to ``eco/release_1_0.sha256``
+(``final.def: OK``), synthesized the changed copy, derived the patch and the
+spare cells, ran the ECO and finish stages, the own checks, the mutants of
+the new logic, the decoder's unit benches, the equivalence check, the
+hand-off views with their check, and then the whole sign-off command
+(``build/signoff/garble_resolver``). It took 1 h 9 min 43 s. The ECO's
+routed DEF has sha256 ``e1f8826e7f9b0de34a29fbdc8a46cb235d6c9ca2f8565612ceece7111118df8f``,
+the same as the build in which the ECO was developed.
+
+Verdict of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~
+
+::
+
+   SIGNOFF FAIL garble_resolver (not signed off): 31 passed; failed: record; not applicable: levels, faults
+   fail listed: 1 figures are not in runs/signoff.csv (--record writes them): bench_amp_mismatch_replies
+
+Every check that judges the design passed, ``frozen`` among them. The
+record check failed because ``runs/signoff.csv`` held release 1.0's figures
+and not the new bench figure of the amplitude case. The figure was written
+with ``signoff run signoff/garble_resolver.toml --only bench --record`` on
+the same build and committed. The sign-off command was then started once
+more on that build with the record in place (``build/signoff/confirm``);
+that run had not ended when this record was written.
+
+The frozen check compared the routed DEF with release 1.0's:
+
+================================  ==============================================
+Frozen figure                     Value
+================================  ==============================================
+ports, placement, pins,           0 changes each
+pin order, outline
+cells added                       1,659 (function patch and its repair, 109
+                                  input buffers, 1,387 spare cells)
+cells moved, removed, resized     0, 0, 0
+nets rerouted                     3,054
+================================  ==============================================
+
+Main figures of the run:
+
+================================  ==============================================
+Figure                            Value
+================================  ==============================================
+setup slack, slow corner          +0.077 ns (shift +17.348 ns)
+hold slack, fast corner           +0.100 ns (slow +0.174 ns)
+output setup, output hold         +0.389 ns (``reply_tdata[46]``), +0.252 ns
+port skew                         0.110 ns ``clk``, 0.009 ns ``pclk``
+clock pin slew                    123 ps at ``pulse_amplitude_q[9]`` (limit 150)
+power on the workload, typical    93.6 mW
+IR drop                           0.244% VSS (2.93 mV), 0.118% VDD
+wire                              13.04 m, 1,284,558 vias
+cells                             136,112 placed, 2,018,946 um2, 64.4%
+coverage                          99.3% lines, 98.3% branches
+mutants                           29 of 30, 19 of 20 control
+================================  ==============================================
+
+Steps of ``make signoff`` before the sign-off command:
+
+==============================  ======================================================
+Step                            Result
+==============================  ======================================================
+release 1.0 rebuilt             routed DEF equal to the release's (sha256)
+flow checks                     release 1.0: setup +0.007 ns, hold +0.103 ns; release
+                                1.1: setup +0.006 ns, hold +0.104 ns; 0 router
+                                markers, 0 wiring faults, 0 antenna nets; overflow
+                                open under its pending row
+own checks on release 1.1       OWN CHECKS PASS, 11 checks; chains of 1,710 to 1,719
+                                flops; 48 cycles for all 336 decisions
+mutants of the amplitude check  15 of 15 caught, in 891 s
+decoder unit benches            50 passed, 0 failed
+equivalence                     EQUIVALENT, routed netlist against the changed RTL
+stage balance (release 1.0)     0.179, 0.247 and 0.219 ns (limit 0.6 ns)
+hand-off views and check        functional and shift views at three corners; the
+                                abstract and pin order agree; hold at every input
+                                1 to 4 ps pessimistic against flat timing
+pin order, power feed points    equal to ``doc/pin_order.csv`` and
+                                ``signoff/power_sources.toml``
+==============================  ======================================================
+
+Open and pending in release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff/pending`` holds one row, the project's own ``flow_route_overflow``:
+1,509 tracks of global route overflow in release 1.0, and 113 over the
+adjusted capacity in the ECO's incremental route. The two surviving mutants
+and the ``[[retimed]]`` comparison of the bracket decoder are as in release
+1.0. The timing views read setup at the inputs 1 to 3 ps optimistic
+(``runs/input_wires.rst``). The release bars (``--release``) were not run on
+release 1.1.
+
+Not run or left out in release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The kit's extra DRC rules and the density rules, as in release 1.0.
+* No metal-only change was tried on the spare cells.
+* The lane stage balance was not measured on the ECO's routed database; the
+  ECO touches no lane.
+* Amplitudes above 1,024 are tested at the decoder's unit bench only.
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 of ``garble_resolver`` is commit ``a1b65bb``, built by one
 ``make signoff`` on a clean checkout with an empty ``build/`` (cores 0-7, 8
 threads, started 11:39 UTC on 2026-12-23). The run rebuilt synthesis, the
 layout to GDS, the own checks, the lane stage balance at each stage, the flow
 check, the hand-off views and their check, and then ran the whole sign-off
-command (``build/signoff/garble_resolver``). Its routed DEF is byte for byte
+command (``build/signoff/garble_resolver``), whose configuration is now
+``signoff/release_1_0.toml``. Its routed DEF is byte for byte
 the one of run ``closure_r3``, so the figures of ``closure_r3`` in the
 README and in ``runs/`` are the release's.
 
-Verdict
--------
+Verdict of release 1.0
+~~~~~~~~~~~~~~~~~~~~~~
 
 The whole run took 54 min 37 s of wall time and ended with exit 0. The
 sign-off command passed every check it ran::
@@ -61,8 +177,8 @@ pin order                       equal to ``doc/pin_order.csv``
 power feed points               equal to ``signoff/power_sources.toml``
 ==============================  ======================================================
 
-Open and pending
-----------------
+Open and pending in release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``signoff/pending`` holds one row, the project's own ``flow_route_overflow``,
 which no check of the sign-off command reads. Global routing overflows by
@@ -81,8 +197,8 @@ random runs, not register by register, as ``[[retimed]]`` in the sign-off
 configuration gives with its reason (``runs/closure_classes.rst``). The
 cause of the 427 differing next states was not found.
 
-Not run or left out
--------------------
+Not run or left out in release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 * The kit's extra DRC rules (``decks.extra_rules`` is false for a die over
   4 mm2) and the density rules, which the run notes as not checked.

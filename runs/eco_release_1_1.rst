@@ -9,7 +9,8 @@ tree in ``build/eco/src``. That copy is the reference of the ECO, and sign-off
 reads its RTL, benches and cases through ``build/eco/design.json``.
 
 The figures below are those of the build that ``make eco_finish`` made from
-commit ``06d72d9`` (run ``eco_r1``), unless a trial is named. The trials ran
+commit ``06d72d9`` (run ``eco_r1``), unless a trial or run ``release_1_1`` is
+named. The trials ran
 the same scripts by hand in a scratch folder as they were written.
 
 How the patch is found
@@ -58,6 +59,16 @@ nets that gained pins are sized or buffered. Global and detailed routing are
 incremental, and only the touched nets lose their wires. The stage took 2 min
 21 s on eight threads and the finish stage 24 s.
 
+Release 1.0 rebuilt
+-------------------
+
+``make release_check`` holds the routed DEF that the tree builds for release
+1.0 to the hash in ``eco/release_1_0.sha256``, that of the release's DEF. A
+copy with one coordinate of ``DIEAREA`` changed failed it::
+
+   final.def: FAILED
+   sha256sum: WARNING: 1 computed checksum did NOT match
+
 Trials
 ------
 
@@ -95,7 +106,29 @@ whole cycle, and nothing visible changes.
 Sign-off
 --------
 
-Filled in from the sign-off run of this build.
+Run ``release_1_1`` (``doc/release.rst``) built the same ECO DEF from a clean
+checkout and ran the whole sign-off command with ``[frozen]`` against release
+1.0's DEF. Every design check passed; the record check failed on the new
+bench figure, which was then recorded::
+
+   frozen       5 of 5 items passed
+   cells_added 1659, cells_moved 0, cells_removed 0, cells_resized 0, nets_rerouted 3054
+
+================================  ==========================  ==========================
+Figure                            release 1.0                 release 1.1
+================================  ==========================  ==========================
+setup, slow corner                +0.078 ns                   +0.077 ns
+hold, fast corner                 +0.100 ns                   +0.100 ns
+clock pin slew                    83.5 ps                     123 ps
+cells, area                       134,453, 1,998,899 um2      136,112, 2,018,946 um2
+utilization                       63.9%                       64.4%
+wire                              13.00 m                     13.04 m
+workload power                    92.4 mW                     93.6 mW
+================================  ==========================  ==========================
+
+The clock pin slew rose at ``pulse_amplitude_q[9]``, which legalization put
+far from the leaf buffer chosen at its first place; it stays under the limit
+of 150 ps.
 
 Not checked
 -----------

@@ -210,7 +210,8 @@ On the routed ECO
 The ECO stage of release 1.1 (``flow/eco_function.tcl``) sources the script
 on the routed release 1.0, with the same 109 buffers, and routes and extracts
 the new nets. ``make eco_handoff eco_handoff_check`` then built the views of
-run ``eco_r1`` and read them back. Top less flat, in ns:
+run ``eco_r1`` and read them back, and the release 1.1 run
+(``doc/release.rst``) printed the same table. Top less flat, in ns:
 
 ===================  ================  ================  ================
 Port group           slow setup/hold   typical           fast

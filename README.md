@@ -8,49 +8,66 @@ decodes Mode A/C replies from the pulses of one cluster. Each reply leaves as
 a 64-bit AXI4-Stream word. The block is one flat hard macro in IHP SG13G2,
 2,659.20 x 1,670.76 um, with ten SRAM macros, closed at 160 MHz.
 
-The design is **signed off**. Release 1.0 (commit `a1b65bb`) was rebuilt by
-one `make signoff` on a clean checkout, and the sign-off command printed
-SIGNOFF PASS with 31 checks passed and the own checks passing; the release
-bars (`signoff run --release`) passed on the same build (`doc/release.rst`). Setup is met by +0.078 ns at the slow corner and hold by
-+0.100 ns at the fast corner. What is still open lies outside the command's
-checks and is listed under Closed and open.
+Release 1.1 is the released design. It adds the amplitude-consistency flag,
+reply bit 57, as a functional ECO on the routed release 1.0: the change of
+RTL is a patch in `eco/`, and a scripted stage patches the routed database
+with 140 cells, 109 input buffers and 1,387 spare cells while no cell of
+release 1.0 moves. One `make -j3 signoff` on a clean checkout of commit `b80c0ee` (run
+`release_1_1`) rebuilt release 1.0 byte for byte, applied the ECO and ran
+sign-off: 31 checks passed, and the record check failed only because the
+sign-off record lacked the new bench figure, which was then recorded
+(`doc/release.rst`). A second run of the sign-off command on the same build
+was started to show SIGNOFF PASS with the record in place; its result is in
+`doc/release.rst` only if it finished. Setup is met by +0.077 ns at the slow
+corner and hold by +0.100 ns at the fast corner. What is still open is listed under Closed and
+open.
 
-![Placed layout](doc/layout_placed.png)
+![Placement of release 1.1](doc/layout_eco.png)
 
-*Placement of run `closure_r3` (`scripts/placement_picture.py`, `make
-pictures`): SRAMs dark grey, registers coloured by unit (lane 0 red, lane 1
-green, lane 2 blue, issue and assignment orange, pulse list violet, front end
-brown, back end cyan), other cells light grey. The lane SRAMs lie in a row
-along the north edge above their lanes, the six signature SRAMs stand in
-three facing pairs in the south-west, and the attribute SRAM is at the east
-edge. The routed layout is `doc/layout_routed.png`.*
+*Placement of release 1.1 (`scripts/placement_picture.py`, `make
+eco_pictures`): SRAMs dark grey, registers and named cells coloured by unit
+(lane 0 red, lane 1 green, lane 2 blue, issue and assignment orange, pulse
+list violet, front end brown, back end cyan), the ECO's new cells and input
+buffers magenta, the spare cells black, other cells light grey. The lane
+SRAMs lie in a row along the north edge above their lanes, the six signature
+SRAMs stand in three facing pairs in the south-west, and the attribute SRAM
+is at the east edge. Release 1.0's placement is `doc/layout_placed.png` and
+its routed layout `doc/layout_routed.png`.*
 
 ## Targets and results
 
 Each figure names the run that measured it; the runs are listed in
-`runs/README.rst`. Run `closure_r3` was built at commit `fb70dac`, and release 1.0 (commit `a1b65bb`) rebuilt the same routed DEF byte for byte from a clean checkout, so every `closure_r3` figure is also the release's (`doc/release.rst`).
+`runs/README.rst`. Run `release_1_1` is `make -j3 signoff` on a clean
+checkout of commit `b80c0ee`, with release 1.1's layout (routed DEF sha256
+`e1f8826e...`). Figures that the ECO cannot change come from run
+`closure_r3`, whose routed DEF release 1.0 (commit `a1b65bb`) and run
+`release_1_1` both rebuilt byte for byte.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner, 5% OCV | 160 MHz (6.25 ns), 190 ps setup uncertainty | +0.440 ns placed, +0.248 ns after the tree, +0.007 ns routed on the flow's slow wires, +0.078 ns at sign-off | `closure_r3` |
-| Hold, slow and fast corners | 50 ps uncertainty, slack >= 0 | +0.100 ns fast, +0.177 ns slow | `closure_r3` |
-| APB clock | 50 MHz, asynchronous | met within the slack figures above; 237 crossings between the clocks, each through a listed synchronizer or handshake | `closure_r3` |
-| Port budgets | samples 2.5 ns in, replies 3.1 ns out, APB 9 ns | narrowest output setup +0.396 ns (`reply_tdata[54]`), output hold +0.248 ns | `closure_r3` |
-| Event bus pass-through | two register stages, pins at matching offsets, 2.8 ns each edge | 128 bits, each at one height on the west and east edges | `closure_r3`, `make handoff` |
-| Scan | 8 chains within 10%, shift at 25 MHz | 8 chains of 1,703 to 1,710 flops, each shifted through in simulation of the routed netlist; shift setup +17.349 ns, hold +0.100 ns | `closure_r3` |
-| Outline | 1.6:1, 62% utilization at freeze, die 4,435,000 to 4,450,000 um2 | 1.601, 63.9% routed, 4,442,885 um2 | `closure_r3` |
-| Pin edges | west samples and bus in, east bus out and replies, north APB, clocks, scan | 178 west, 194 east, 103 north, 0 south | `closure_r3` |
-| Layers | Metal1 to Metal5 signals, Metal5 and TopMetal1 grid | no signal above Metal5, no supply above TopMetal1 | `closure_r3` |
-| Static IR drop | 3% per rail | 0.094% VDD, 0.244% VSS (2.93 mV) at 92.4 mW of workload power | `closure_r3` |
-| Decision latency | constant, at most 50 cycles | 48 cycles for all 336 decisions, RTL and routed netlist | `closure_r3`, `make own_checks` |
-| Throughput | one pulse per 50 cycles | 50 cycles a pulse on the workload run | `closure_r3` |
-| Lane stage balance | worst slacks within 0.6 ns | 0.179 ns placed, 0.247 ns after the tree, 0.219 ns routed | `closure_r3` |
-| Lane count | 2 to 5, nearest 105,000 instances | 3 (106,016 cells at the sizing run, 112,625 synthesized) | `first_synthesis`, `closure_r3` |
-| SRAM clock lead | 0.8 to 1.2 ns slow, at least 0.2 ns fast | 1.122 to 1.177 ns slow, 0.433 ns fast, routed | `closure_r3` |
-| Routing | no overflow, no DRC | 0 router markers, 0 DRC markers, 0 antenna nets, LVS clean; global route overflows by 1,509 tracks at capacity cuts of 0.15 | `closure_r3` |
-| Coverage | 90% lines and branches | 99.4% lines, 98.5% branches | `closure_r3` |
-| Mutants | 85% of all, 70% of control | 29 of 30 (96.7%), 19 of 20 control (95%); the two survivors are caught by unit testbenches | release 1.0 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks passed, frozen, levels and faults not applicable | release 1.0 |
+| Core clock, slow corner, 5% OCV | 160 MHz (6.25 ns), 190 ps setup uncertainty | +0.077 ns at sign-off, +0.006 ns on the flow's slow wires; release 1.0: +0.440 ns placed, +0.248 ns after the tree | `release_1_1`, `closure_r3` |
+| Hold, slow and fast corners | 50 ps uncertainty, slack >= 0 | +0.100 ns fast, +0.174 ns slow | `release_1_1` |
+| APB clock | 50 MHz, asynchronous | met within the slack figures above; 237 crossings between the clocks, each through a listed synchronizer or handshake | `release_1_1` |
+| Port budgets | samples 2.5 ns in, replies 3.1 ns out, APB 9 ns | narrowest output setup +0.389 ns (`reply_tdata[46]`), output hold +0.252 ns | `release_1_1` |
+| Port skew | 0.5 ns `clk`, 0.6 ns `pclk` | 0.110 ns `clk`, 0.009 ns `pclk` | `release_1_1` |
+| Clock pin slew | 150 ps | 123 ps (a new register of the ECO; 83.5 ps in release 1.0) | `release_1_1` |
+| Event bus pass-through | two register stages, pins at matching offsets, 2.8 ns each edge | 128 bits, each at one height on the west and east edges | `release_1_1`, `make eco_handoff` |
+| Scan | 8 chains within 10%, shift at 25 MHz | 8 chains of 1,710 to 1,719 flops, each shifted through in simulation of the routed netlist; shift setup +17.348 ns, hold +0.100 ns | `release_1_1` |
+| Outline | 1.6:1, 62% utilization at freeze, die 4,435,000 to 4,450,000 um2 | 1.601, 64.4% routed, 4,442,885 um2, unchanged from release 1.0 | `release_1_1` |
+| Pin edges | west samples and bus in, east bus out and replies, north APB, clocks, scan | 178 west, 194 east, 103 north, 0 south; pins and pin order unchanged | `release_1_1` |
+| Layers | Metal1 to Metal5 signals, Metal5 and TopMetal1 grid | no signal above Metal5, no supply above TopMetal1 | `release_1_1` |
+| Static IR drop | 3% per rail | 0.118% VDD, 0.244% VSS (2.93 mV) at 93.6 mW of workload power | `release_1_1` |
+| Decision latency | constant, at most 50 cycles | 48 cycles for all 336 decisions, RTL and routed netlist | `release_1_1`, `make eco_own_checks` |
+| Throughput | one pulse per 50 cycles | 50 cycles a pulse on the workload run | `release_1_1` |
+| Lane stage balance | worst slacks within 0.6 ns | 0.179 ns placed, 0.247 ns after the tree, 0.219 ns routed (the lanes are release 1.0's) | `release_1_1` on release 1.0 |
+| Lane count | 2 to 5, nearest 105,000 instances | 3 (106,016 cells at the sizing run, 112,783 synthesized for release 1.1) | `first_synthesis`, `release_1_1` |
+| SRAM clock lead | 0.8 to 1.2 ns slow, at least 0.2 ns fast | 1.120 to 1.177 ns slow, 0.434 ns fast, routed | `release_1_1` |
+| Routing | no overflow, no DRC | 0 router markers, 0 DRC markers, 0 antenna nets, LVS clean; global route of release 1.0 overflows by 1,509 tracks at capacity cuts of 0.15, the ECO's incremental route by 113 | `release_1_1` |
+| Coverage | 90% lines and branches | 99.3% lines, 98.3% branches | `release_1_1` |
+| Mutants | 85% of all, 70% of control | 29 of 30 (96.7%), 19 of 20 control (95%); the two survivors are caught by unit testbenches; 15 of 15 mutants of the amplitude check caught | `release_1_1` |
+| Frozen layout | no cell of release 1.0 moved or removed; ports, pins, pin order, outline kept | 1,659 cells added, 0 moved, 0 removed, 0 resized, 3,054 nets rerouted | `release_1_1` |
+| Spare cells | about 1% of the cells, near every unit | 1,387 (1.03%) in 73 groups over 13 units | `release_1_1` |
+| Sign-off | SIGNOFF PASS | 31 checks passed, record failed on one unrecorded figure, since recorded | `release_1_1` |
 
 ## Hand-off
 
@@ -62,54 +79,64 @@ instances of the plan (`runs/first_synthesis.rst`). They track 12 directions.
 |---|---|---|
 | die | 2,659.20 x 1,670.76 um (4,442,885 um2) | frozen outline |
 | core | 2,639.04 x 1,648.08 um (4,349,349 um2) | frozen outline |
-| standard cells | 1,998,899 um2, 134,453 cells without fill | `closure_r3`, routed |
+| standard cells | 2,018,946 um2, 136,112 cells without fill (release 1.0: 1,998,899 um2, 134,453 cells) | `release_1_1`, routed |
 | macros | 781,400 um2, ten SRAMs | |
-| utilization | 63.9% (62% at the freeze) | `closure_r3`, routed |
+| utilization | 64.4% (62% at the freeze) | `release_1_1`, routed |
 
 The lane stage balance is the spread of the worst slacks of lane stages 1
 to 10 at the slow corner, at most 0.6 ns: 0.179 ns placed, 0.247 ns after
 the clock tree and 0.219 ns routed on the extracted slow wires (run
 `closure_r3`, `make stage_balance stage_balance_tree stage_balance_routed`).
 
-`make handoff` builds the views into `build/handoff/`: the merged GDS, the
-LEF abstract, Liberty at the slow, typical and fast corners, the routed
-netlist with and without supplies, SPEF per corner, the SDC of each mode and
-the pin order. The pin order is committed as `doc/pin_order.csv`. `make
-handoff_check` reads the abstract and the Liberty back and times a small top
-against flat timing of the block. `doc/integration.rst` is the chip team's
+`make eco_handoff` builds the views of release 1.1 into
+`build/eco/handoff/` (`make handoff` those of release 1.0 into
+`build/handoff/`): the merged GDS, the LEF abstract, Liberty of the
+functional and the shift mode at the slow, typical and fast corners, the
+routed netlist with and without supplies, SPEF per corner, the SDC of each
+mode and the pin order. The pin order is committed as `doc/pin_order.csv`. `make
+eco_handoff_check` reads the abstract and the Liberty back and times a small
+top against flat timing of the block in both modes. `doc/integration.rst` is the chip team's
 reference, and `runs/handoff.rst` records the check.
 
 ## Closed and open
 
-Closed at sign-off (run `closure_r3`, and again by the release run): setup,
-hold, recovery and removal in both modes at every corner, slew, load,
-fanout and clock slew, port budgets and skew, output buffers, crossings,
-equivalence, gate-level simulation, routing, antennas, IR drop, DRC and
-LVS. The findings of the closure review are each answered in a run record:
-routing and setup in `runs/closure_floorplan.rst`, recovery, electrical,
-clock slew and Metal1 spacing in `runs/closure_classes.rst`, correlation of
-the flow with sign-off in `runs/correlation.rst`, the verdict of the pending
-rows in `runs/closure_verdict.rst` and the surviving mutants in
-`runs/closure_mutants.rst`.
+Closed at sign-off of release 1.1 (run `release_1_1`): setup, hold, recovery and
+removal in both modes at every corner, slew, load, fanout and clock slew,
+port budgets and skew, output buffers, crossings, equivalence with the
+changed RTL's netlist, the frozen placement, pins, pin order, outline and
+ports of release 1.0, gate-level simulation, routing, antennas, IR drop, DRC
+and LVS. The review findings of release 1.1 are answered in run records: the
+long input wires and the optimistic hold of the timing views (V1) in
+`runs/input_wires.rst`, the shift-mode views (V2) in `runs/handoff.rst`, and
+the floorplan computed in Python and shown equal to release 1.0's (V3) in
+`runs/floorplan_python.rst`. The ECO itself is recorded in
+`runs/eco_release_1_1.rst`, and the change of function was reviewed before
+it was built (`doc/design_review.rst`, rows E1 to E7).
 
 Still open, each with its record:
 
-- Global routing overflows by 1,509 tracks at the flow's capacity cuts of
-  0.15 and by 130,313 at the heavier cuts that shorten detailed routing on
-  this kit, because the vertical layers carry 1.45 to 1.6 times the
-  horizontal demand (`signoff/pending`, row `flow_route_overflow`).
-  Detailed routing closes with no marker.
+- Global routing of release 1.0 overflows by 1,509 tracks at the flow's
+  capacity cuts of 0.15 and by 130,313 at the heavier cuts that shorten
+  detailed routing on this kit, because the vertical layers carry 1.45 to
+  1.6 times the horizontal demand; the ECO's incremental route leaves 113
+  tracks over the adjusted capacity (`signoff/pending`, row
+  `flow_route_overflow`). Detailed routing closes with no marker.
 - Two mutants survive the top-level bench, which cannot see them at the
   ports: the inverted clock of signature SRAM 4 and the record sweep stuck
   at 0. Unit testbenches catch both.
 - The rtl check compares the bracket decoder and the reply-lost counter by
   random runs (`[[retimed]]`), since 427 of their next states differ from
-  the RTL in start states that reset does not reach; the cause was not
-  found.
+  the RTL of release 1.0 in start states that reset does not reach; the
+  cause was not found.
 - The pulse list's reset still reaches the command registers of signature
   SRAM pair 0 through 13 slew buffers, with recovery met.
-- The timing views read hold on long input nets up to 26 ps optimistic, and
-  outputs up to 89 ps pessimistic, against flat timing (`runs/handoff.rst`).
+- The timing views now read hold at every input 1 to 4 ps pessimistic, but
+  setup at the inputs 1 to 3 ps optimistic, as release 1.0's did; that
+  difference was not traced. Outputs read up to 89 ps pessimistic
+  (`runs/input_wires.rst`, `runs/handoff.rst`).
+- Amplitudes above 1,024 cannot reach the amplitude check from the ports, so
+  its boundary pairs up to 2,047 are tested by the decoder's unit bench only.
+- The spare cells have not been used in a trial of a metal-only change.
 
 ## Building and signing off
 
@@ -120,27 +147,47 @@ IHP SG13G2 kit in `$PDK_ROOT`, and the installed sign-off command `signoff`,
 whose verdict is the project's sign-off. Build results go to `build/`, which
 is best a link to a folder outside the checkout.
 
+Release 1.0 is the frozen design. Its RTL, benches, cases and flow are the
+tree's own (`rtl/`, `tb/`, `tests/`, `model/`, `flow/`), and `make` rebuilds
+its database from them; `make release_check` then holds the routed DEF to the
+release's hash in `eco/release_1_0.sha256`, byte for byte. Release 1.1 is built
+on top: `make eco_source` copies the tree to `build/eco/src` and applies
+`eco/amp_mismatch.patch` (RTL, model, case generator, bench and unit
+benches), synthesis of that copy is the ECO's reference, `scripts/eco_patch.py`
+and `scripts/eco_spares.py` write the patch and the spare cells, and
+`flow/eco_function.tcl` applies them to release 1.0's routed database
+(`build/eco/flow`). Everything is built from the checkout; no earlier commit
+is needed.
+
 The test command, which continuous integration runs, is
 
     make ci
 
-It runs the model's unit tests, `signoff run --only
-lock,design,bench,coverage,mutants`, synthesis and the layout flow through
-placement, the floorplan and stage balance checks with their failing cases,
-`signoff run --early` on the placed DEF, the clock tree, routing, ECO and
-finish stages with `scripts/check_flow.py` (which fails on any miss that
-`signoff/pending` does not list), the project's own checks (`make
-own_checks`), the stage balance on routed timing, the equivalence check of
-the routed netlist against the RTL, and the pin order against its committed
-copy. A dry run from a clean clone with an empty HOME took about 27 minutes on eight cores, in two parts around a fix of the floorplan check.
+It runs the model's unit tests for both releases, `signoff run --only
+lock,design,bench,coverage,mutants` on release 1.1, synthesis and the layout
+flow of release 1.0 through placement, the floorplan and stage balance checks
+with their failing cases, `signoff run --early` on the placed DEF, the clock
+tree, routing, ECO and finish stages with `scripts/check_flow.py` (which fails
+on any miss that `signoff/pending` does not list), the byte comparison with
+release 1.0, the function ECO with its flow check, the own checks on release
+1.1, the equivalence check of its routed netlist against the changed RTL, and
+the pin order against its committed copy. A dry run of `.ci/run` from a clean
+clone of commit `fa58834` with an empty HOME took 33 min 23 s on cores 8 to
+14 and passed; that commit still named the changed copy's own design file in
+the sign-off configuration, which `b80c0ee` corrected, so its function
+checks read release 1.0's bench.
 
     make signoff
 
-builds the layout to GDS, runs the own checks, the stage balance at each
-stage, the flow check, the hand-off views and their check, and the full
-`signoff run signoff/garble_resolver.toml` (both modes, every group).
-The release run took 55 minutes on a clean checkout, 39 of them in the sign-off command. `make` alone rebuilds the model tests, the testbench runs and
-the placed layout.
+builds both layouts to GDS, runs the own checks, the stage balance at each
+stage, both flow checks, the mutants of the new logic and the decoder's unit
+benches, the equivalence check, the hand-off views of release 1.1 and their
+check, and the full `signoff run signoff/garble_resolver.toml` (both modes,
+every group, with `[frozen]` against release 1.0). The run `release_1_1` took 1 h 9 min 43 s with `make -j3`, about 51
+minutes of it in the sign-off command. `make`
+alone rebuilds the model tests, the testbench runs and the placed layout of
+release 1.0. `signoff/release_1_0.toml` is the frozen design's own
+configuration.
 
     make compare_stages REFERENCE=FOLDER
 
@@ -162,6 +209,8 @@ its own; each is shown failing once on a bad input:
 | routed database against `signoff/pending` | `scripts/check_flow.py` | `tests/check_flow/run.sh` |
 | pin order, event bus bits at one height on both edges | `scripts/pin_order.py` | `tests/pin_order/run.sh` |
 | hand-off views read back | `flow/handoff_check.tcl` | a moved pin, a missing Liberty, a missing port group (`runs/handoff.rst`) |
+| mutants of the amplitude check caught by the benches | `tests/eco_mutants/run.sh` | a mutant that changes nothing, and release 1.0's RTL (`tests/eco_mutants/README.rst`) |
+| rebuilt release 1.0 equal to the released one | `make release_check` (sha256) | any other DEF |
 
 The block is one level, so flat timing across a hierarchy does not apply.
 The tools are named only in `tools/`, which holds their command lines,
@@ -178,7 +227,8 @@ versions, hooks and the synthesis script (`tools/README.rst`).
 | `tests/` | generated cases, unit testbenches, tests of the own checks |
 | `constraints/` | SDC for the functional and scan shift modes |
 | `flow/` | layout stages (Tcl), their settings and the hand-off views |
-| `scripts/` | floorplan plan, own checks, pin order, placement picture |
-| `signoff/` | sign-off configuration, locked limits, power feed points, pending items |
+| `scripts/` | floorplan plan, ECO patch and spare cells, own checks, pin order, placement picture |
+| `signoff/` | sign-off configurations of releases 1.1 and 1.0, locked limits, power feed points, pending items |
+| `eco/` | the change of release 1.1 as a patch, the hash of release 1.0's routed DEF |
 | `runs/` | runs table and records |
 | `tools/` | synthesis script, hooks, tool command lines and versions |
