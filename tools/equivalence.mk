@@ -1,7 +1,9 @@
 # equivalence of the flow's final netlist to the RTL, in functional mode
 # include after flow/flow.mk, which sets DESIGN, RTL_FILES, SYNTH_DIR and NETLIST
-EQCHECK_DIR = build/eqcheck
-EQCHECK_NETLIST ?= $(FLOW_DIR)/final.v
+EQUIVALENCE_DIR ?= build/eqcheck
+EQUIVALENCE_NETLIST ?= $(FLOW_DIR)/final.v
+EQCHECK_DIR = $(EQUIVALENCE_DIR)
+EQCHECK_NETLIST = $(EQUIVALENCE_NETLIST)
 EQCHECK_CPUS ?= 8-11
 EQCHECK_THREADS ?= 4
 EQCHECK_WALL ?= 3600
