@@ -125,8 +125,8 @@ eco_own_checks: $(ECO_FLOW)/final.odb $(ECO_DIR)/design.json
 	cd $(ECO_SOURCE) && scripts/run_own_checks.sh $(abspath $(ECO_FLOW))
 
 eco_equivalence: $(ECO_FLOW)/final.odb $(ECO_SYNTH)/$(DESIGN).v
-	$(MAKE) -C $(ECO_SOURCE) equivalence EQCHECK_NETLIST=$(abspath $(ECO_FLOW)/final.v) \
-		SYNTH_DIR=$(abspath $(ECO_SYNTH)) EQCHECK_DIR=$(abspath $(ECO_DIR)/eqcheck)
+	$(MAKE) -C $(ECO_SOURCE) equivalence EQUIVALENCE_NETLIST=$(abspath $(ECO_FLOW)/final.v) \
+		SYNTH_DIR=$(abspath $(ECO_SYNTH)) EQUIVALENCE_DIR=$(abspath $(ECO_DIR)/equivalence)
 
 # hand-off views of the ECO's layout; its database and stream are made above, not by the flow's rules
 ECO_HANDOFF = $(MAKE) FLOW_DIR=$(ECO_FLOW) HANDOFF_DIR=$(ECO_DIR)/handoff HANDOFF_CHECK_DIR=$(ECO_DIR)/handoff/check \

@@ -157,3 +157,8 @@ handoff_check: $(HANDOFF_CHECK_DIR)/abstract.rpt $(HANDOFF_CHECK_TAGS:%=$(HANDOF
 		test -s $(HANDOFF_CHECK_DIR)/compare_$$tag.rpt || { echo "handoff check: no $$tag report"; exit 1; }; \
 	done
 	@cat $(HANDOFF_CHECK_DIR)/summary.rpt
+
+# buffers at the far inputs tried on a copy of a routed block (runs/input_wires.rst)
+.PHONY: input_buffers_trial
+input_buffers_trial:
+	LAYOUT="$(LAYOUT)" tests/input_buffers/run.sh $(TRIAL_FLOW) $(TRIAL_HANDOFF) $(TRIAL_WORK)

@@ -124,7 +124,7 @@ settings    ``input_buffer_cell``, ``input_buffer_reach`` and
 Trial
 -----
 
-``tests/input_buffers/run.sh FLOW_DIR HANDOFF_DIR WORK_DIR`` tries the
+``make input_buffers_trial TRIAL_FLOW=... TRIAL_HANDOFF=... TRIAL_WORK=...`` tries the
 script on a copy of a routed block. It reads the database, removes the
 fillers, sources the script, locks the old cells, runs
 ``detailed_placement`` and ``check_placement``, and writes the database. On

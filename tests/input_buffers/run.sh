@@ -1,16 +1,15 @@
 #!/bin/sh
 # Input buffers tried on a copy of a routed block: legalized with the old cells locked, timed on the
 # block's own wires moved onto the buffers, and its views read back against flat timing.
-# Usage, from the repository: tests/input_buffers/run.sh FLOW_DIR HANDOFF_DIR WORK_DIR
+# Usage, from the repository: make input_buffers_trial TRIAL_FLOW=... TRIAL_HANDOFF=... TRIAL_WORK=...,
+# which gives the layout command of the make include as LAYOUT.
 set -eu
 flow_dir=$1
 handoff_dir=$2
 work=$3
-cpus=${CPUS:-12-14}
-threads=${THREADS:-3}
 here=tests/input_buffers
 design=garble_resolver
-layout="taskset -c $cpus laypnr -threads $threads -exit"
+layout=${LAYOUT:?the layout command, as make input_buffers_trial gives it}
 mkdir -p "$work/handoff/logs" "$work/logs"
 
 # buffers and legal places
