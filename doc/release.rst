@@ -21,7 +21,10 @@ the new logic, the decoder's unit benches, the equivalence check, the
 hand-off views with their check, and then the whole sign-off command
 (``build/signoff/garble_resolver``). It took 1 h 9 min 43 s. The ECO's
 routed DEF has sha256 ``e1f8826e7f9b0de34a29fbdc8a46cb235d6c9ca2f8565612ceece7111118df8f``,
-the same as the build in which the ECO was developed.
+the same as the build in which the ECO was developed. Commits after
+``b80c0ee`` add the documents, the renewed sign-off record and tool-neutral
+names in two make files; a dry run of the changed equivalence target gave
+EQUIVALENT again.
 
 Verdict of release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~
