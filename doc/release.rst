@@ -38,9 +38,13 @@ Every check that judges the design passed, ``frozen`` among them. The
 record check failed because ``runs/signoff.csv`` held release 1.0's figures
 and not the new bench figure of the amplitude case. The figure was written
 with ``signoff run signoff/garble_resolver.toml --only bench --record`` on
-the same build and committed. The sign-off command was then started once
-more on that build with the record in place (``build/signoff/confirm``);
-that run had not ended when this record was written.
+the same build and committed. The sign-off command was then run once more
+on that build, with the record in place and the release bars on::
+
+   signoff run signoff/garble_resolver.toml --release --out build/signoff/release
+   SIGNOFF PASS garble_resolver: 32 passed; not applicable: levels, faults
+
+That run's record check passed all 17 figures.
 
 The frozen check compared the routed DEF with release 1.0's:
 
@@ -104,8 +108,7 @@ Open and pending in release 1.1
 adjusted capacity in the ECO's incremental route. The two surviving mutants
 and the ``[[retimed]]`` comparison of the bracket decoder are as in release
 1.0. The timing views read setup at the inputs 1 to 3 ps optimistic
-(``runs/input_wires.rst``). The release bars (``--release``) were not run on
-release 1.1.
+(``runs/input_wires.rst``). The release bars passed on the release 1.1 build.
 
 Not run or left out in release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

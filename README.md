@@ -15,10 +15,9 @@ with 140 cells, 109 input buffers and 1,387 spare cells while no cell of
 release 1.0 moves. One `make -j3 signoff` on a clean checkout of commit `b80c0ee` (run
 `release_1_1`) rebuilt release 1.0 byte for byte, applied the ECO and ran
 sign-off: 31 checks passed, and the record check failed only because the
-sign-off record lacked the new bench figure, which was then recorded
-(`doc/release.rst`). A second run of the sign-off command on the same build
-was started to show SIGNOFF PASS with the record in place; its result is in
-`doc/release.rst` only if it finished. Setup is met by +0.077 ns at the slow
+sign-off record lacked the new bench figure. Once that figure was recorded,
+`signoff run --release` on the same build printed SIGNOFF PASS with 32
+checks passed (`doc/release.rst`). Setup is met by +0.077 ns at the slow
 corner and hold by +0.100 ns at the fast corner. What is still open is listed under Closed and
 open.
 
@@ -67,7 +66,7 @@ checkout of commit `b80c0ee`, with release 1.1's layout (routed DEF sha256
 | Mutants | 85% of all, 70% of control | 29 of 30 (96.7%), 19 of 20 control (95%); the two survivors are caught by unit testbenches; 15 of 15 mutants of the amplitude check caught | `release_1_1` |
 | Frozen layout | no cell of release 1.0 moved or removed; ports, pins, pin order, outline kept | 1,659 cells added, 0 moved, 0 removed, 0 resized, 3,054 nets rerouted | `release_1_1` |
 | Spare cells | about 1% of the cells, near every unit | 1,387 (1.03%) in 73 groups over 13 units | `release_1_1` |
-| Sign-off | SIGNOFF PASS | 31 checks passed, record failed on one unrecorded figure, since recorded | `release_1_1` |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release`, 32 checks passed, after the first run failed only on one unrecorded figure | `release_1_1` |
 
 ## Hand-off
 
@@ -172,10 +171,8 @@ on any miss that `signoff/pending` does not list), the byte comparison with
 release 1.0, the function ECO with its flow check, the own checks on release
 1.1, the equivalence check of its routed netlist against the changed RTL, and
 the pin order against its committed copy. A dry run of `.ci/run` from a clean
-clone of commit `fa58834` with an empty HOME took 33 min 23 s on cores 8 to
-14 and passed; that commit still named the changed copy's own design file in
-the sign-off configuration, which `b80c0ee` corrected, so its function
-checks read release 1.0's bench.
+clone of commit `ac7312d` with an empty HOME passed in 29 min 35 s on cores
+8 to 14.
 
     make signoff
 
