@@ -191,3 +191,12 @@ router; a dash means the run did not reach that stage.
      - 0
      - 2,018,947
      - ``eco_release_1_1.rst``
+   * - release 1.1 (run ``release_1_1``, commit ``b80c0ee``), ``make signoff`` on a clean checkout, then ``signoff --release``
+     - SIGNOFF PASS (32 checks, after the first run failed only on one unrecorded figure)
+     - +0.077
+     - 0.000
+     - +0.100
+     - 113 (incremental)
+     - 0
+     - 2,018,946
+     - ``doc/release.rst``
