@@ -345,3 +345,63 @@ amp fields against the specification's integer form, with no mismatch.
      - None possible without changing another output; the interface notes
        say that the host must know the release.
      - text
+
+Release 1.2: the release in the ID register
+-------------------------------------------
+
+The change of function of release 1.2 was reviewed before it was built by a
+reviewer who had only the requirements, the specification and interface
+document with the change, and the change itself (RTL, model, bench and unit
+tests). Its simulation of the new ID expression gave 0x4752_0212 to
+0x4752_0512 for two to five lanes, and the expression lints clean.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - The bench took the expected lane count from the ID word that it had
+       just read, so 0x4752_0412 would have passed.
+     - medium
+     - The bench compares the whole word with the model's, which the case
+       generator writes to ``identity.hex``.
+     - top-level bench; mutant of the lane field (Release 1.2 run record)
+   * - F2
+     - The interface document gave bits 7:0 as two BCD digits, which reads
+       release 1.0 and 1.1 (0x01) as "0.1".
+     - medium
+     - The table gives bits 7:0 of each release, and the text says that the
+       BCD coding starts at 1.2.
+     - text
+   * - F3
+     - "A host that reads 0x4752_0312 has release 1.2" ties the release to
+       the lane count.
+     - low
+     - The host decodes the release from bits 7:0 alone.
+     - text
+   * - F4
+     - "A reply with bit 57 set shows release 1.1" is false on release 1.2.
+     - low
+     - Limited to a block whose bits 7:0 read 0x01.
+     - text
+   * - F5
+     - "A clear bit 57 as a checked pair" was unclear.
+     - low
+     - Says that the F1 and F2 amplitudes are within 2:1.
+     - text
+   * - F6
+     - "Release 1.2 changes only the ID register" is broader than the change.
+     - low
+     - Says bits 7:0 of the ID register.
+     - text
+   * - F7
+     - The model's ID was read only by its own unit test, so RTL, bench and
+       model held three separate constants.
+     - low
+     - The bench reads the model's value (F1).
+     - ``test_committed_identity_is_current``

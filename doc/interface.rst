@@ -3,7 +3,7 @@ Cotabato-GRS interface
 
 This document gives what is seen at the ports and registers of
 ``garble_resolver``, fully enough to verify the block from. The function
-behind it is in the specification (``doc/specification.rst``).
+behind it is in the Cotabato-GRS specification.
 
 Ports
 -----
@@ -76,9 +76,9 @@ the first cycle after its synchronized release.
 
 Release 1.1 adds bit 57, amp_mismatch, to the reply word. Release 1.0 sends 0
 there. In functional operation (``scan_en`` and ``test_mode`` low) every other
-bit and every other output of the two releases is equal, cycle for cycle. The
-ID register is the same in both, so the host must know which release it reads
-to tell a clear flag from an unchecked one.
+bit and every other output of the two releases is equal, cycle for cycle.
+Release 1.2 changes only bits 7:0 of the ID register (see Release
+identification below).
 
 APB
 ---
@@ -92,7 +92,7 @@ byte addresses; bits 1:0 are ignored. Configuration registers complete with
 =======  ==================  ====  ===========  ========================================
 Offset   Name                Type  Reset        Function
 =======  ==================  ====  ===========  ========================================
-0x000    ID                  RO    see below    0x4752_0000 + 256 LANE_COUNT + 1
+0x000    ID                  RO    see below    0x4752, LANE_COUNT and the release
 0x004    DET_THRESHOLD       RW    0x0100000    bits 27:0, envelope threshold
 0x008    MATCH_FRACTION      RW    0xE666       bits 15:0, T in units of 2^-16
 0x00C    OVERLAP_FRACTION    RW    0x8000       bits 15:0, T_ov in units of 2^-16
@@ -123,6 +123,27 @@ Errors, each with ``apb_pslverr`` high in the completing cycle and no effect:
   unmapped address return 0);
 * a read of an RC register while the core is in reset, or when ``rst_n``
   asserts before the value arrives (``apb_prdata`` is then 0).
+
+Release identification
+----------------------
+
+The ID register reads 0x4752 in bits 31:16 and LANE_COUNT in bits 15:8
+(three in the block as built). Bits 7:0 give the release.
+
+=======  =========  ===========  ======================================
+Release  Bits 7:0   ID           Reply bit 57
+=======  =========  ===========  ======================================
+1.0      0x01       0x4752_0301  always 0
+1.1      0x01       0x4752_0301  amp_mismatch
+1.2      0x12       0x4752_0312  amp_mismatch
+=======  =========  ===========  ======================================
+
+From release 1.2 on, bits 7:0 hold the release as two BCD digits, and a
+host decodes the release from them alone. Releases 1.0 and 1.1 both put
+0x01 there. On a block that reads 0x01, a reply with bit 57 set shows
+release 1.1, but until one arrives a clear bit 57 must be taken as
+unchecked, because release 1.0 sends the same word. On release 1.2 a clear
+bit 57 means that the F1 and F2 amplitudes are within 2:1.
 
 Requests on one resource
 ------------------------

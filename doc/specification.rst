@@ -11,7 +11,7 @@ with ten SRAM macros (six for signatures, one for attributes and one for each
 of the three lanes), closed at 160 MHz.
 
 The ports, registers, resets and every ordering rule seen from outside are in
-the interface document (``doc/interface.rst``). This document defines the
+the Cotabato-GRS interface document. This document defines the
 function, bit for bit, and the timing of every event that decides a result.
 The reference model in ``model/`` implements it.
 
@@ -431,7 +431,8 @@ LANE_COUNT  Cells       Registers   Cell and macro area (um2)
 
 The block is built with three lanes: 12 tracked directions and ten SRAM
 macros (6 + 1 + 3). Cluster numbers run from 0 to 11, and the ID register
-reads 0x4752_0301.
+reads 0x4752_0312 in release 1.2 (the interface document, Release
+identification).
 
 Memories
 --------
