@@ -66,8 +66,8 @@ $(SCALED_CORNERS:%=$(HANDOFF_DIR)/$(DESIGN)_%.spef): $(HANDOFF_DIR)/$(DESIGN)_%.
 	mv $@.new $@
 
 # timing views, one corner and mode a session
-TIMING_INPUTS = flow/handoff_liberty.tcl flow/clock_lead.tcl flow/settings.tcl flow/handoff.mk \
-	$(HANDOFF_DIR)/constraints.sum $(HANDOFF_DIR)/layout.sum
+TIMING_INPUTS = flow/handoff_liberty.tcl flow/early_input_nets.awk flow/clock_lead.tcl flow/settings.tcl \
+	flow/handoff.mk $(HANDOFF_DIR)/constraints.sum $(HANDOFF_DIR)/layout.sum
 
 $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/timing_%.sum): $(HANDOFF_DIR)/timing_%.sum: $(TIMING_INPUTS) FORCE
 	$(content_stamp)

@@ -28,6 +28,17 @@ read_sdc $handoff_dir/${mode}_model.sdc
 set_propagated_clock [all_clocks]
 read_spef $handoff_dir/${design}_$corner.spef
 
+# early side of the input wires
+# A top drives each input pin as one lumped capacitance, and the view times the pin's net from an
+# ideal ramp. Both give a slower slew than flat timing, whose driver sees the routed net, so the
+# early clock of the input checks came late. Early arrivals therefore see no wire behind an input
+# pin, only its loads' pins, which also start the pin's capacitance range. Late arrivals keep the
+# routed wire.
+set early_wires $handoff_dir/${view}_early_inputs.spef
+exec awk -f flow/early_input_nets.awk $handoff_dir/${design}_$corner.spef > $early_wires
+read_spef -min $early_wires
+file delete $early_wires
+
 # clock arrivals that the view carries
 # Late arrivals are taken, and early ones at the fast corner, as in the flow's lead report.
 source flow/clock_lead.tcl
