@@ -116,9 +116,10 @@ input_wires: $(HANDOFF_DIR)/$(DESIGN)_typical.spef
 
 # The views read back as the chip team reads them: the abstract against the pin order, and at each
 # corner and in each mode a top with the block's LEF and Liberty against flat timing of the routed
-# block. The check writes to build/handoff even where HANDOFF_DIR names views built elsewhere.
-# It reads the views in HANDOFF_DIR and the database in FLOW_DIR, and builds the views first unless
-# HANDOFF_CHECK_BUILD is set empty, which takes views and a database made elsewhere as they stand.
+# block, which fails where an input port reads more setup or hold slack at the top. The check
+# writes to build/handoff even where HANDOFF_DIR names views built elsewhere. It reads the views in
+# HANDOFF_DIR and the database in FLOW_DIR, and builds the views first unless HANDOFF_CHECK_BUILD
+# is set empty, which takes views and a database made elsewhere as they stand.
 HANDOFF_CHECK_DIR = build/handoff/check
 HANDOFF_CHECK_LOGS = build/handoff/logs
 HANDOFF_CHECK_BUILD = handoff
