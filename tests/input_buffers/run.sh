@@ -50,7 +50,7 @@ for mode in func shift; do
     done
 done
 make -s handoff_check HANDOFF_DIR="$work/handoff" FLOW_DIR="$work/flow" HANDOFF_CHECK_BUILD= \
-    HANDOFF_CHECK_DIR="$work/check" HANDOFF_CHECK_LOGS="$work/logs" CPUS=$cpus THREADS=$threads > "$work/logs/check.log" 2>&1 \
+    HANDOFF_CHECK_DIR="$work/check" HANDOFF_CHECK_LOGS="$work/logs" > "$work/logs/check.log" 2>&1 \
     || { tail -3 "$work/logs/check.log"; echo "input buffers: hand-off check failed"; exit 1; }
 
 # A buffered port must drive little more than the buffer's pin and keep positive slack.
