@@ -318,7 +318,10 @@ Timing views
 
 Each view was written with one corner loaded, from its mode's constraints
 without the driving cell, on propagated clocks and that corner's routed
-parasitics. The cells and SRAMs are timed with the platform's copies of the
+parasitics. Early arrivals behind an input pin are timed without that pin's
+net, on the pins of its first cells alone, and late ones with the routed net,
+so each input pin's capacitance range runs from its first cells' pins to the
+whole net. The cells and SRAMs are timed with the platform's copies of the
 kit's Liberty (revision 0.1.3), which sign-off reads too. ``scan_en`` and
 ``test_mode`` carry no arcs in either mode, since each mode holds them. The
 functional views give ``scan_out`` no arcs either, because it is 0 while
@@ -328,6 +331,9 @@ among them. To use them:
 
 * Propagate the clocks at the top. The views carry the block's clock tree
   delays as clock tree path arcs.
+* Time early arrivals with the low end of each pin's capacitance range, as
+  the read-back check's top does. A timer that takes the whole net on both
+  sides reads APB input setup up to 0.8 ps optimistic.
 * Derate the block instance's cell delays by 5%, early and late, as the
   block itself was timed. The input checks of a view already include the
   derates, but its output arcs do not. So derated, a small top matched the
@@ -337,14 +343,19 @@ among them. To use them:
 * A view gives the wire of an input as one lumped pin capacitance. In
   release 1.0 that made hold 18 to 26 ps optimistic on ``event_in`` and 14 ps
   on the APB inputs. Release 1.1 has a buffer (sg13g2_buf_4) at each of the
-  109 inputs whose first cell stood more than 100 um from the pin, and its
-  views read hold 1 to 4 ps pessimistic at every input and setup 1 to 3 ps
-  optimistic, in both modes (``runs/input_wires.rst``).
-* Outputs read 0.036 to 0.089 ns less slack at the top than flat timing on
-  ``clk`` and 0.017 to 0.040 ns less on ``pclk``, because flat timing credits
-  the clock path that the launching register shares with the reference
-  register. At the slow corner the top still shows +0.173 ns of setup slack
-  on the reply outputs and +7.148 ns on the APB outputs.
+  109 inputs whose first cell stood more than 100 um from the pin. With the
+  early side above, its views read every input port 1.0 to 20.5 ps
+  pessimistic on setup and 1.8 to 52.8 ps on hold, in both modes and at
+  every corner, and the read-back check fails on any input that reads more
+  slack at the top than flat timing (run ``views_new``, the record Input
+  setup of the timing views).
+* Outputs read 0.041 to 0.103 ns less slack at the top than flat timing on
+  ``clk`` and 0.019 to 0.040 ns less on ``pclk`` in function (run
+  ``views_new``), because flat timing credits the clock path that the
+  launching register shares with the reference register, and the early
+  clock of the hold side starts without the clock pin's wire. At the slow
+  corner the top still shows +0.160 ns of setup slack on the reply outputs
+  and +7.148 ns on the APB outputs.
 * The ``area`` attribute of the views is not the footprint. The abstract
   gives the footprint.
 
@@ -380,7 +391,7 @@ that the chip team receives is waived. Global routing at the flow's capacity
 cuts of 0.15 overflows by 1,509 tracks in release 1.0 (run ``closure_r3``),
 and the ECO's incremental route leaves 113 tracks over the adjusted capacity.
 These are flow figures, not sign-off items, and detailed routing closes with
-no marker. The views read hold at every input 1 to 4 ps pessimistic against
-flat timing of the block, but setup at the inputs 1 to 3 ps optimistic (see
-Timing views and ``runs/input_wires.rst``), so a chip that closes input setup
-by less than that should time the block flat with its netlist and SPEF.
+no marker. The views read every input pessimistic against flat timing of the
+block (see Timing views), by up to 21 ps of setup on the ``clk`` inputs at
+the slow corner, so a chip that closes input setup by less than that can
+time the block flat with its netlist and SPEF.

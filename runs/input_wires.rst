@@ -221,8 +221,12 @@ APB in               +0.001 / -0.001   +0.001 / -0.001   +0.001 / -0.001
 samples in           +0.003 / -0.004   +0.002 / -0.003   +0.002 / -0.002
 ===================  ================  ================  ================
 
-Hold at every input now reads pessimistic by 1 to 4 ps, in both modes. Setup
-at the inputs reads 1 to 3 ps optimistic at the top, on buffered and
+Hold at every input group now reads pessimistic by 1 to 4 ps, in both modes.
+Setup at the inputs reads 1 to 3 ps optimistic at the top, on buffered and
 unbuffered ports alike, as it did in release 1.0 (+0.549 against +0.546 ns on
-the samples). That small setup difference was not traced and stays an open
-item of the views.
+the samples). The difference came from the clock pins, whose capture clock
+reached the registers 0.7 to 4.1 ps late through the view, and not from the input
+wires. A later comparison port by port also found ``presetn`` hold 0.4 to
+1.1 ps optimistic behind its group. The views are now written so that every
+input reads pessimistic at the top, and the check fails on any port that does
+not (the record Input setup of the timing views).
