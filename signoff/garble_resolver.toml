@@ -44,10 +44,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
 
-[[retimed]]
-registers = ["u_bracket.*", "u_counters.count_q*"]
-reason = "the register-by-register check reads 427 next states of the bracket decoder and of the reply-lost counter as different from the RTL, in start states that reset never reaches: the decoder's RTL is unchanged since the check last passed, and the difference came with the ten reset repeaters, which are equal registers from reset on; the flow's equivalence check proves the routed netlist equal to the RTL, and equiv proves it equal to the synthesized netlist"
-
 [[allow]]
 what = "latch"
 names = ["scan_lockup*"]
