@@ -106,8 +106,11 @@ Open and pending in release 1.1
 ``signoff/pending`` holds one row, the project's own ``flow_route_overflow``:
 1,509 tracks of global route overflow in release 1.0, and 113 over the
 adjusted capacity in the ECO's incremental route. The two surviving mutants
-and the ``[[retimed]]`` comparison of the bracket decoder are as in release
-1.0. The timing views read setup at the inputs 1 to 3 ps optimistic
+are as in release 1.0. The sign-off of release 1.1 ran with release 1.0's
+``[[retimed]]`` entry for the bracket decoder and the event counters. The
+entry was taken out afterwards, when the rtl and equiv checks alone passed
+without it on the release 1.1 build (``runs/retimed_bracket.rst``). The
+timing views read setup at the inputs 1 to 3 ps optimistic
 (``runs/input_wires.rst``). The release bars passed on the release 1.1 build.
 
 Not run or left out in release 1.1

@@ -123,10 +123,11 @@ Still open, each with its record:
 - Two mutants survive the top-level bench, which cannot see them at the
   ports: the inverted clock of signature SRAM 4 and the record sweep stuck
   at 0. Unit testbenches catch both.
-- The rtl check compares the bracket decoder and the reply-lost counter by
-  random runs (`[[retimed]]`), since 427 of their next states differ from
-  the RTL of release 1.0 in start states that reset does not reach; the
-  cause was not found.
+- On release 1.0's build the rtl check reads 427 next states of the bracket
+  decoder and the reply-lost counter as different from the RTL, so
+  `signoff/release_1_0.toml` still lists them under `[[retimed]]`; the cause
+  was not found. On release 1.1 the check proves them register by register,
+  and its configuration no longer lists them (`runs/retimed_bracket.rst`).
 - The pulse list's reset still reaches the command registers of signature
   SRAM pair 0 through 13 slew buffers, with recovery met.
 - The timing views now read hold at every input 1 to 4 ps pessimistic, but
