@@ -24,9 +24,9 @@ pins are reached only from its own bypass multiplexer, as
 
 ::
 
-   u_bracket_reset release_q \u_bracket_reset.release_q    2  u_bracket_reset/A0 1, u_pulse_list/SCD 1
-   u_bracket_reset bypass    _021162_                     321  remap27193/B 1, remap27232/B 1, u_bracket/RESET_B 319
-   u_counters_reset bypass   _020581_                     256  u_counters/RESET_B 256
+   u_bracket_reset release_q \u_bracket_reset.release_q            2  u_bracket_reset/A0 1, u_pulse_list/SCD 1
+   u_bracket_reset bypass    _021162_                            321  remap27193/B 1, remap27232/B 1, u_bracket/RESET_B 319
+   u_counters_reset bypass    _020581_                            256  u_counters/RESET_B 256
 
 The second sink of a ``release_q`` is a scan data pin. The two gates behind
 the decoder's bypass hold ``f1_pointer_q``, ``f1_ts_q``, ``f1_amplitude_q``
