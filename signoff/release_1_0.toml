@@ -41,7 +41,7 @@ reason = "scan flops are swapped in after the floorplan and the chains are stitc
 
 [[retimed]]
 registers = ["u_bracket.*", "u_counters.count_q*"]
-reason = "the register-by-register check reads 427 next states of the bracket decoder and of the reply-lost counter as different from the RTL, in start states that reset never reaches: the decoder's RTL is unchanged since the check last passed, and the difference came with the ten reset repeaters, which are equal registers from reset on; the flow's equivalence check proves the routed netlist equal to the RTL, and equiv proves it equal to the synthesized netlist"
+reason = "on this build the register-by-register check reads 427 next states of the bracket decoder and of the reply-lost counter as different from the RTL; no register of the decoder is joined or moved, the same logic is proved register by register on release 1.1, and the cause is not known (runs/retimed_bracket.rst); the flow's equivalence check proves the routed netlist equal to the RTL, and equiv proves it equal to the synthesized netlist"
 
 [[allow]]
 what = "latch"
