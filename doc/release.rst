@@ -4,14 +4,20 @@ Releases
 Release 1.1
 -----------
 
-Release 1.1 of ``garble_resolver`` is commit ``b80c0ee``. It is release 1.0
-with reply bit 57, amp_mismatch (``doc/specification.rst``, Bracket decoder),
+Release 1.1 of ``garble_resolver`` is commit ``5f2e265``, whose clean-checkout
+``make -j3 signoff`` (run ``relcheck_1_1``, 2026-12-24, 37 minutes) printed
+SIGNOFF PASS with 32 checks passed and OWN CHECKS PASS, rebuilt release 1.0's
+routed DEF to its hash (``final.def: OK``) and gave the figures below (setup
++0.0767 ns, hold +0.0996 ns, 93.612 mW). It is release 1.0
+with reply bit 57, amp_mismatch (the specification, Bracket decoder),
 added as a functional ECO on release 1.0's routed database, with buffers at
 the inputs whose first cell stands far in and 1,387 spare cells. The frozen
 design's RTL, benches and flow are the tree's; the change is
 ``eco/amp_mismatch.patch`` (``runs/eco_release_1_1.rst``).
 
-Release 1.1 was built by one ``make -j3 signoff`` on a clean checkout of
+Commit ``b80c0ee`` was named as the release at first, and its record is kept
+here, although its clean-checkout ``make signoff`` failed the record check.
+It was built by one ``make -j3 signoff`` on a clean checkout of
 ``b80c0ee`` with an empty ``build/`` (run ``release_1_1``, cores 0-7 for the
 layout tools, 8 threads, started 21:05 UTC on 2026-12-23). The run rebuilt
 release 1.0 from the tree, held its routed DEF to ``eco/release_1_0.sha256``
@@ -26,7 +32,7 @@ the same as the build in which the ECO was developed. Commits after
 names in two make files; a dry run of the changed equivalence target gave
 EQUIVALENT again.
 
-Verdict of release 1.1
+Verdict of ``b80c0ee``
 ~~~~~~~~~~~~~~~~~~~~~~
 
 ::
@@ -44,7 +50,13 @@ on that build, with the record in place and the release bars on::
    signoff run signoff/garble_resolver.toml --release --out build/signoff/release
    SIGNOFF PASS garble_resolver: 32 passed; not applicable: levels, faults
 
-That run's record check passed all 17 figures.
+That run's record check passed all 17 figures. A release is a commit whose
+clean-checkout ``make signoff`` prints SIGNOFF PASS, so release 1.1 is
+``5f2e265``, which holds the renewed record. The same sign-off of the
+release 1.1 configuration, run again at the end of a ``make -j3 signoff`` of
+``5f2e265`` in the build folder where release 1.2 was developed (run
+``rebuild_1_1``, 2026-12-24), also printed SIGNOFF PASS with 32 checks
+passed, and the routed DEFs of release 1.0 and 1.1 equalled their hashes.
 
 The frozen check compared the routed DEF with release 1.0's:
 
