@@ -10,8 +10,11 @@ include flow/flow.mk
 include tools/equivalence.mk
 include flow/handoff.mk
 include flow/eco.mk
+include tools/metal.mk
+include flow/metal.mk
 
-# release 1.1, the ECO, is the released design; release 1.0 is the frozen layout it starts from
+# Release 1.2, the metal-only ECO, is the released design. Release 1.1, the functional ECO, is the
+# layout it starts from, and release 1.0 the one that release 1.1 starts from.
 SIGNOFF_CONFIG = signoff/garble_resolver.toml
 FROZEN_CONFIG = signoff/release_1_0.toml
 MODEL_PYTHON = python3
@@ -36,7 +39,7 @@ units:
 	tests/unit/run_rest_units.sh
 
 # sign-off groups that need only the sources
-function: eco_source
+function: metal_source
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 # constraints and placement legality of the placed design
@@ -63,7 +66,9 @@ check_flow_test:
 	tests/check_flow/run.sh
 
 # everything that continuous integration holds a landing to
-ci: model-test eco_model_test function place check_floorplan check_floorplan_test stage_balance early check_flow_test check_flow release_check eco_check_flow eco_own_checks eco_equivalence eco_handoff_current
+ci: model-test metal_model_test function place check_floorplan check_floorplan_test stage_balance early check_flow_test \
+	check_flow release_check eco_check_flow release_1_1_check metal_check_flow metal_masks metal_own_checks \
+	metal_equivalence metal_handoff_current
 test: ci
 
 # worst slack of each lane stage on the routed, extracted database
@@ -89,6 +94,7 @@ own_checks: finish
 	scripts/run_own_checks.sh $(FLOW_DIR)
 
 # layout to GDS, the whole sign-off run and the own checks
-signoff: pictures stage_balance stage_balance_tree stage_balance_routed check_flow release_check \
-		eco_gds eco_pictures eco_check_flow eco_own_checks eco_mutants eco_units eco_equivalence power_sources_current eco_handoff eco_handoff_check eco_handoff_current
+signoff: pictures stage_balance stage_balance_tree stage_balance_routed check_flow release_check release_1_1_check \
+		metal_gds metal_masks metal_pictures metal_check_flow metal_clock_sinks metal_own_checks metal_mutants metal_units \
+		metal_equivalence power_sources_current metal_handoff metal_handoff_check metal_handoff_current
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/garble_resolver
