@@ -15,7 +15,7 @@ read_def $build_dir/held.def
 # besides. The layers are near full where the changed nets run, so the global route may end with
 # overflow and leave the detailed router to settle it.
 set_routing_layers -signal $metal_layers -clock $metal_layers
-global_route -allow_congestion -congestion_report_file $build_dir/reports/congestion_metal.rpt
+global_route -allow_congestion -verbose -congestion_report_file $build_dir/reports/congestion_metal.rpt
 source $::env(METAL_ROUTE_HOOK)
 metal_detailed_route $build_dir/reports
 

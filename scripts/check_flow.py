@@ -51,6 +51,15 @@ def read_figures(flow):
         if edges:
             figures["global route overflow (tracks)"] = int(edges[-1])
 
+    # A metal-only ECO routes its changed nets alone, over the held wires, in rounds; its figure is
+    # the overflow of the last round's global route.
+    rounds = sorted(flow.glob("logs/metal_route_*.log"), key=lambda path: int(re.findall(r"\d+", path.name)[-1]))
+    if not route_log.exists() and not eco_log.exists() and rounds:
+        tables = re.findall(r"^Total\s+\d+\s+\d+\s+\S+%\s+\d+ /\s+\d+ /\s+(\d+)\s*$",
+                            rounds[-1].read_text(errors="replace"), re.M)
+        if tables:
+            figures["global route overflow (tracks)"] = int(tables[-1])
+
     drc = flow / "reports" / "final_drc.rpt"
     if drc.exists():
         figures["router DRC markers"] = drc.read_text(errors="replace").count("violation type:")
