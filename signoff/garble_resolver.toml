@@ -1,6 +1,6 @@
 include = ["signoff/garble_resolver.limits.toml", "signoff/power_sources.toml"]
 name = "garble_resolver"
-design = "build/eco/design.json"
+design = "build/metal/design.json"
 patience = 4
 
 [decks]
@@ -8,18 +8,20 @@ patience = 4
 extra_rules = false
 
 [files]
-synth = "build/eco/synth/garble_resolver.v"
-def = "build/eco/flow/final.def"
-gds = "build/eco/flow/final.gds"
+synth = "build/metal/synth/garble_resolver.v"
+def = "build/metal/flow/final.def"
+gds = "build/metal/flow/final.gds"
 
-# release 1.1: the amplitude flag as a functional ECO on the routed release 1.0
+# release 1.2: the release in the ID register, as a metal-only ECO on release 1.1's spare cells
 [frozen]
-start = "build/flow/final.def"
-keep = ["ports", "placement", "pins", "pin_order", "outline"]
+start = "build/eco/flow/final.def"
+keep = ["ports", "base_layers", "pins", "pin_order", "outline"]
+layers = ["TopMetal1", "TopVia1", "TopMetal2", "TopVia2"]
+reason = "metal-only change: the patch rewires spare cells and moves five clock pins on Metal1 to Metal5 and Via1 to Via4; the top metals carry only the supply grid"
 
 [[rebuilt]]
 committed = "doc/pin_order.csv"
-built = "build/eco/handoff/pin_order.csv"
+built = "build/metal/handoff/pin_order.csv"
 
 [[mode]]
 name = "func"
