@@ -169,3 +169,16 @@ index 938e526..0ffe0e4 100644
  
      // shadow loads, applied at a sample boundary with no window open
      wait_loaded();
+diff --git a/tests/unit/garble_resolver_smoke_tb.sv b/tests/unit/garble_resolver_smoke_tb.sv
+index 2e10aaa..2ef243e 100644
+--- a/tests/unit/garble_resolver_smoke_tb.sv
++++ b/tests/unit/garble_resolver_smoke_tb.sv
+@@ -138,7 +138,7 @@ module garble_resolver_smoke_tb;
+     presetn = 1'b1;
+     repeat (3) @(posedge pclk);
+     apb_read(12'h000, value, error);
+-    if (value != 32'h4752_0301 || error) begin
++    if (value != 32'h4752_0312 || error) begin
+       $error("ID reads %08x", value);
+       errors++;
+     end
