@@ -4,16 +4,18 @@ Cotabato-GRS integration
 ``garble_resolver`` is delivered as one hard block in IHP SG13G2, 2,659.20 x
 1,670.76 um, with its ten SRAMs, clock trees, scan chains and power grid up to
 TopMetal1 inside. It runs on ``clk`` at 160 MHz and ``pclk`` at 50 MHz, fed
-from a single 1.2 V supply. Release 1.1 is the one to integrate. It is
-release 1.0 with reply bit 57 (amp_mismatch, ``doc/interface.rst``) added by
-a functional ECO that moved no cell, with buffers at the far inputs and
-spare cells for later metal-only fixes. Its outline, pins, pin order, SRAM
-places, supply grid and clock tree are release 1.0's, the tree with 16 more
-sinks on existing leaves (``doc/release.rst``).
-Figures below are those of release 1.0 (run ``closure_r3``) where the ECO
-does not change them, and of the release 1.1 run where it does; the views
-are to be built from release 1.1 with ``make eco_handoff``, into
-``build/eco/handoff/``.
+from a single 1.2 V supply. Release 1.2 is the one to integrate. It is
+release 1.1, which added reply bit 57 (amp_mismatch) to release 1.0 by a
+functional ECO that moved no cell, with the release number in bits 7:0 of
+the ID register (the interface document, Release identification). Release
+1.2 is a metal-only change: its cells, their places and the fill are release
+1.1's, nine spare cells are rewired, and five clock pins of release 1.1 hang
+on nearer leaves of the same tree. Its outline, pins, pin order, SRAM
+places, supply grid and base layers are release 1.1's (the release record).
+Figures below are those of release 1.0 (run ``closure_r3``) where neither
+ECO changes them, and of the release runs where they do; the views are to
+be built from release 1.2 with ``make metal_handoff``, into
+``build/metal/handoff/``.
 
 Views
 -----
@@ -252,6 +254,29 @@ with its clock low, and no spare is in a scan chain. The cells are named
 ``spare_<unit>_<group>_tie_<n>_low``, held with ``set_dont_touch``, so a
 repair leaves them alone. ``build/eco/spares.rpt`` lists each group's place.
 
+Release 1.2 uses nine of them for the ID register's read data. They no
+longer hold their tie connections on the inputs that the patch uses, and
+the rest of the table stays free:
+
+=================================  =====================  ========================================
+Cell                               Inputs used            Drives
+=================================  =====================  ========================================
+``spare_apb_1_inv_0``, ``_inv_1``  A                      the inputs of ``spare_apb_1_nand2_2``
+``spare_apb_1_nand2_2``            A, B                   ``metal_net_shared``, low on a read of
+                                                          offset 0x000
+``spare_apb_1_nand2_3``            A, B                   ``spare_apb_0_inv_0``
+``spare_apb_0_inv_0``              A                      D of ``u_apb.response_data_q[0]``
+``spare_apb_1_xor2_11``            A, B                   ``spare_apb_0_inv_1``
+``spare_apb_0_inv_1``              A                      D of ``u_apb.response_data_q[1]``
+``spare_apb_0_xor2_11``            A, B                   ``spare_counters_1_inv_0``
+``spare_counters_1_inv_0``         A                      D of ``u_apb.response_data_q[4]``
+=================================  =====================  ========================================
+
+Of the 1,095 spare gates, 471 have an input joined to another tied pin by
+their tie net's Metal1, so a metal fix that uses one of them must route its
+tie net again; ``build/metal/patch.rpt`` counts them, and the release 1.2
+run record tells how the patch chose its cells.
+
 Port budgets
 ------------
 
@@ -386,12 +411,13 @@ What the block expects of its neighbours
 Open items
 ----------
 
-Sign-off of release 1.1 passed every check (``doc/release.rst``), so nothing
+Sign-off of release 1.2 passed every check (the release record), so nothing
 that the chip team receives is waived. Global routing at the flow's capacity
 cuts of 0.15 overflows by 1,509 tracks in release 1.0 (run ``closure_r3``),
-and the ECO's incremental route leaves 113 tracks over the adjusted capacity.
-These are flow figures, not sign-off items, and detailed routing closes with
-no marker. The views read every input pessimistic against flat timing of the
-block (see Timing views), by up to 21 ps of setup on the ``clk`` inputs at
-the slow corner, so a chip that closes input setup by less than that can
-time the block flat with its netlist and SPEF.
+and release 1.1's incremental route leaves 113 tracks over the adjusted
+capacity; release 1.2's route has none. These are flow figures, not sign-off
+items, and detailed routing closes with no marker. The views read every
+input pessimistic against flat timing of the block (see Timing views), by up
+to 21 ps of setup on the ``clk`` inputs at the slow corner, so a chip that
+closes input setup by less than that can time the block flat with its
+netlist and SPEF.

@@ -1,6 +1,148 @@
 Releases
 ========
 
+Release 1.2
+-----------
+
+Release 1.2 of ``garble_resolver`` is commit ``04decb4``. It is release 1.1
+with bits 7:0 of the ID register set to 0x12 (the interface document,
+Release identification), built as a metal-only ECO on release 1.1's routed
+database: the change of RTL is ``eco/release_id.patch``, applied on top of
+``eco/amp_mismatch.patch``, and the layout stage rewires spare cells of
+release 1.1 and moves five clock pins (``runs/metal_release_1_2.rst``).
+
+Release 1.2 was built by one ``make -j3 signoff`` on a clean clone of
+``04decb4`` with an empty ``build/`` (run ``release_1_2``, cores 0-7 for the
+layout tools, 8 threads, started 07:44 UTC on 2026-12-24). The run rebuilt
+release 1.0 and held its routed DEF to ``eco/release_1_0.sha256``
+(``final.def: OK``), rebuilt release 1.1 and held its routed DEF to
+``eco/release_1_1.sha256`` (``final.def: OK``), synthesized the tree with
+both patches, ran the metal-only ECO in three rounds, the finish stage, the
+stream and the mask change list, the own checks, the ID mutants, the
+register file's unit benches, the equivalence check, the clock pin report,
+the hand-off views with their check, and then the whole sign-off command.
+It took 52 min 18 s, about 25 minutes of it in the sign-off command. Its routed DEF has sha256
+``0224cdb1e2f79eb2a3fb38999ffacc2659c182e1054fcf16fa38eec7ea7a4fcf``, the same
+as the build in which the ECO was developed.
+
+Verdict of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~
+
+::
+
+   SIGNOFF PASS garble_resolver: 31 passed; not applicable: lock, levels, faults
+
+The clean clone stood where no lock folder lies beside it, so the lock check
+had nothing to compare. The same sign-off with the release bars on was run
+on that build from a checkout of ``04decb4`` beside the lock
+(``signoff run signoff/garble_resolver.toml --release``, run
+``release_1_2_bars``): SIGNOFF PASS with 32 checks passed, the lock among them (not applicable:
+levels, faults). The record check passed all 17 figures
+of ``runs/signoff.csv``, which release 1.2 left within 2% of release 1.1's.
+The lines of the run are in ``runs/release_1_2_signoff.txt``.
+
+The rtl check proves the bracket decoder and the event counters register by
+register with no ``[[retimed]]`` entry (R1 of the review of release 1.1,
+``runs/retimed_bracket.rst``); 1,785 of 44,035 compare points, all in the
+lanes and the envelope detector, rest on its random runs.
+
+The frozen check compared the routed DEF with release 1.1's:
+
+================================  ==============================================
+Frozen figure                     Value
+================================  ==============================================
+ports, base layers, pins,         0 changes each
+pin order, outline
+held layers                       TopMetal1, TopVia1, TopMetal2, TopVia2: 0
+                                  changes each
+cells added, removed, moved,      0, 0, 0, 0
+resized
+nets rerouted                     67 (the sign-off's count; the stage routed 86,
+                                  74 of them freed nets that cross the patch's
+                                  spare cells)
+================================  ==============================================
+
+Spare cells used (``build/metal/patch.rpt``):
+
+================================  =====  ======================================
+Group                             Cells  Types
+================================  =====  ======================================
+``spare_apb_1``                   5      2 inv_2, 2 nand2_2, 1 xor2_1
+``spare_apb_0``                   3      2 inv_2, 1 xor2_1
+``spare_counters_1``              1      1 inv_2
+================================  =====  ======================================
+
+The mask change list (``build/metal/mask_changes.txt``, ``make
+metal_masks``) against release 1.1's stream: Metal1, Via1, Metal2, Via2,
+Metal3, Via3, Metal4, Via4 and Metal5 differ (266, 229, 4,092, 2,379, 2,241,
+466, 1,405, 284 and 402 polygons of difference); every base layer,
+TopVia1 and TopMetal1 are unchanged, and no cell instance differs
+(``runs/metal_release_1_2.rst``).
+
+Main figures of the run:
+
+================================  ==============================================
+Figure                            Value
+================================  ==============================================
+setup slack, slow corner          +0.077 ns (shift +17.353 ns)
+hold slack, fast corner           +0.097 ns (slow +0.174 ns)
+recovery                          +0.350 ns
+output setup, output hold         +0.384 ns (``reply_tdata[46]``), +0.254 ns
+port skew                         0.112 ns ``clk``, 0.008 ns ``pclk``
+clock pin slew                    102.8 ps at ``pulse_amplitude_q[5]`` (limit
+                                  150; 123 ps in release 1.1)
+power on the workload, typical    93.6 mW
+IR drop                           0.244% VSS (2.93 mV), 0.118% VDD
+wire                              13.05 m, 1,284,970 vias
+cells                             136,112 placed, 2,018,946 um2, 64.4%
+coverage                          99.3% lines, 98.3% branches
+mutants                           29 of 30, 19 of 20 control
+================================  ==============================================
+
+Steps of ``make signoff`` before the sign-off command:
+
+==============================  ======================================================
+Step                            Result
+==============================  ======================================================
+releases 1.0 and 1.1 rebuilt    routed DEFs equal to their hashes (``final.def: OK``)
+flow checks                     release 1.0: setup +0.007 ns, hold +0.103 ns; release
+                                1.2: setup +0.006 ns, hold +0.102 ns, 0 router
+                                markers, 0 wiring faults, 0 antenna nets, 0 overflow
+metal-only ECO                  3 rounds, 9 spare cells, 5 clock pins moved
+own checks on release 1.2       OWN CHECKS PASS, 11 checks
+ID mutants                      5 of 5 caught by the unit and top-level benches
+register file unit benches      12 passed, 0 failed
+equivalence                     EQUIVALENT, routed netlist against the RTL with both
+                                patches
+hand-off views and check        functional and shift views at three corners; no input
+                                reads more slack at the top than flat (setup 2.5 to
+                                20.5 ps, hold 4.9 to 52.8 ps pessimistic at slow)
+mask change list                Metal1 to Metal5 and Via1 to Via4 only
+pin order, power feed points    equal to ``doc/pin_order.csv`` and
+                                ``signoff/power_sources.toml``
+==============================  ======================================================
+
+Open and pending in release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff/pending`` holds one row, the project's own ``flow_route_overflow``:
+1,509 tracks of global route overflow in release 1.0, and 113 over the
+adjusted capacity in release 1.1's incremental route. The metal-only route
+of release 1.2 ends with no overflow. The two surviving mutants are as in
+release 1.0.
+
+Not run or left out in release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The kit's extra DRC rules and the density rules, as in release 1.0.
+* The mask change list was made from the streams of the flow's GDS merge;
+  no mask data preparation was run.
+* 74 nets that cross the spare cells of the patch were routed again with
+  the changed nets, so the metal change is wider than the patch itself.
+* The release 1.1 checks that only the release 1.1 build needs (its own
+  checks, equivalence, mutants of the amplitude check, views) were not run
+  again; its routed DEF is held to its hash.
+
 Release 1.1
 -----------
 

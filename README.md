@@ -8,65 +8,63 @@ decodes Mode A/C replies from the pulses of one cluster. Each reply leaves as
 a 64-bit AXI4-Stream word. The block is one flat hard macro in IHP SG13G2,
 2,659.20 x 1,670.76 um, with ten SRAM macros, closed at 160 MHz.
 
-Release 1.1 is the released design. It adds the amplitude-consistency flag,
-reply bit 57, as a functional ECO on the routed release 1.0: the change of
-RTL is a patch in `eco/`, and a scripted stage patches the routed database
-with 140 cells, 109 input buffers and 1,387 spare cells while no cell of
-release 1.0 moves. One `make -j3 signoff` on a clean checkout of commit `b80c0ee` (run
-`release_1_1`) rebuilt release 1.0 byte for byte, applied the ECO and ran
-sign-off: 31 checks passed, and the record check failed only because the
-sign-off record lacked the new bench figure. Once that figure was recorded,
-`signoff run --release` on the same build printed SIGNOFF PASS with 32
-checks passed (`doc/release.rst`). Setup is met by +0.077 ns at the slow
-corner and hold by +0.100 ns at the fast corner. What is still open is listed under Closed and
-open.
+Release 1.2 is the released design. It puts the release number in bits 7:0
+of the ID register (0x4752_0312) as a metal-only ECO on the routed release
+1.1: nine spare cells of release 1.1 are rewired, five clock pins that
+release 1.1 hung far from their leaves move to nearer leaves, and no cell is
+added, removed, moved or resized. Release 1.1 added the amplitude-consistency
+flag, reply bit 57, as a functional ECO on the routed release 1.0. Each
+change of RTL is a patch in `eco/`, and `make` rebuilds release 1.0, then 1.1,
+then 1.2, holding each earlier routed DEF to its hash. One `make -j3 signoff` on a clean clone of commit `04decb4` (run
+`release_1_2`) rebuilt releases 1.0 and 1.1 byte for byte, applied the
+metal-only ECO and printed SIGNOFF PASS with 31 checks passed and OWN CHECKS
+PASS (`doc/release.rst`). Setup is met by +0.077 ns at the slow corner and
+hold by +0.097 ns at the fast corner. What is
+still open is listed under Closed and open.
 
-![Placement of release 1.1](doc/layout_eco.png)
+![Register file of release 1.2](doc/layout_metal.png)
 
-*Placement of release 1.1 (`scripts/placement_picture.py`, `make
-eco_pictures`): SRAMs dark grey, registers and named cells coloured by unit
-(lane 0 red, lane 1 green, lane 2 blue, issue and assignment orange, pulse
-list violet, front end brown, back end cyan), the ECO's new cells and input
-buffers magenta, the spare cells black, other cells light grey. The lane
-SRAMs lie in a row along the north edge above their lanes, the six signature
-SRAMs stand in three facing pairs in the south-west, and the attribute SRAM
-is at the east edge. Release 1.0's placement is `doc/layout_placed.png` and
+*The register file and its spare groups in release 1.2's routed layout
+(`flow/picture_area.tcl`, `make metal_pictures`, x 2,020 to 2,300 um, y 580
+to 780 um), where the changed nets run. Release 1.1's placement is
+`doc/layout_eco.png`, release 1.0's placement `doc/layout_placed.png` and
 its routed layout `doc/layout_routed.png`.*
 
 ## Targets and results
 
 Each figure names the run that measured it; the runs are listed in
-`runs/README.rst`. Run `release_1_1` is `make -j3 signoff` on a clean
-checkout of commit `b80c0ee`, with release 1.1's layout (routed DEF sha256
-`e1f8826e...`). Figures that the ECO cannot change come from run
-`closure_r3`, whose routed DEF release 1.0 (commit `a1b65bb`) and run
-`release_1_1` both rebuilt byte for byte.
+`runs/README.rst`. Run `release_1_2` is `make -j3 signoff` on a clean clone
+of commit `04decb4`, with release 1.2's layout (routed DEF sha256
+`0224cdb1...`). Figures that neither ECO changes come from run
+`closure_r3`, whose routed DEF release 1.0 (commit `a1b65bb`) and every
+later release run rebuilt byte for byte.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner, 5% OCV | 160 MHz (6.25 ns), 190 ps setup uncertainty | +0.077 ns at sign-off, +0.006 ns on the flow's slow wires; release 1.0: +0.440 ns placed, +0.248 ns after the tree | `release_1_1`, `closure_r3` |
-| Hold, slow and fast corners | 50 ps uncertainty, slack >= 0 | +0.100 ns fast, +0.174 ns slow | `release_1_1` |
-| APB clock | 50 MHz, asynchronous | met within the slack figures above; 237 crossings between the clocks, each through a listed synchronizer or handshake | `release_1_1` |
-| Port budgets | samples 2.5 ns in, replies 3.1 ns out, APB 9 ns | narrowest output setup +0.389 ns (`reply_tdata[46]`), output hold +0.252 ns | `release_1_1` |
-| Port skew | 0.5 ns `clk`, 0.6 ns `pclk` | 0.110 ns `clk`, 0.009 ns `pclk` | `release_1_1` |
-| Clock pin slew | 150 ps | 123 ps (a new register of the ECO; 83.5 ps in release 1.0) | `release_1_1` |
-| Event bus pass-through | two register stages, pins at matching offsets, 2.8 ns each edge | 128 bits, each at one height on the west and east edges | `release_1_1`, `make eco_handoff` |
-| Scan | 8 chains within 10%, shift at 25 MHz | 8 chains of 1,710 to 1,719 flops, each shifted through in simulation of the routed netlist; shift setup +17.348 ns, hold +0.100 ns | `release_1_1` |
-| Outline | 1.6:1, 62% utilization at freeze, die 4,435,000 to 4,450,000 um2 | 1.601, 64.4% routed, 4,442,885 um2, unchanged from release 1.0 | `release_1_1` |
-| Pin edges | west samples and bus in, east bus out and replies, north APB, clocks, scan | 178 west, 194 east, 103 north, 0 south; pins and pin order unchanged | `release_1_1` |
-| Layers | Metal1 to Metal5 signals, Metal5 and TopMetal1 grid | no signal above Metal5, no supply above TopMetal1 | `release_1_1` |
-| Static IR drop | 3% per rail | 0.118% VDD, 0.244% VSS (2.93 mV) at 93.6 mW of workload power | `release_1_1` |
-| Decision latency | constant, at most 50 cycles | 48 cycles for all 336 decisions, RTL and routed netlist | `release_1_1`, `make eco_own_checks` |
-| Throughput | one pulse per 50 cycles | 50 cycles a pulse on the workload run | `release_1_1` |
-| Lane stage balance | worst slacks within 0.6 ns | 0.179 ns placed, 0.247 ns after the tree, 0.219 ns routed (the lanes are release 1.0's) | `release_1_1` on release 1.0 |
-| Lane count | 2 to 5, nearest 105,000 instances | 3 (106,016 cells at the sizing run, 112,783 synthesized for release 1.1) | `first_synthesis`, `release_1_1` |
-| SRAM clock lead | 0.8 to 1.2 ns slow, at least 0.2 ns fast | 1.120 to 1.177 ns slow, 0.434 ns fast, routed | `release_1_1` |
-| Routing | no overflow, no DRC | 0 router markers, 0 DRC markers, 0 antenna nets, LVS clean; global route of release 1.0 overflows by 1,509 tracks at capacity cuts of 0.15, the ECO's incremental route by 113 | `release_1_1` |
-| Coverage | 90% lines and branches | 99.3% lines, 98.3% branches | `release_1_1` |
-| Mutants | 85% of all, 70% of control | 29 of 30 (96.7%), 19 of 20 control (95%); the two survivors are caught by unit testbenches; 15 of 15 mutants of the amplitude check caught | `release_1_1` |
-| Frozen layout | no cell of release 1.0 moved or removed; ports, pins, pin order, outline kept | 1,659 cells added, 0 moved, 0 removed, 0 resized, 3,054 nets rerouted | `release_1_1` |
-| Spare cells | about 1% of the cells, near every unit | 1,387 (1.03%) in 73 groups over 13 units | `release_1_1` |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release`, 32 checks passed, after the first run failed only on one unrecorded figure | `release_1_1` |
+| Core clock, slow corner, 5% OCV | 160 MHz (6.25 ns), 190 ps setup uncertainty | +0.077 ns at sign-off, +0.006 ns on the flow's slow wires; release 1.0: +0.440 ns placed, +0.248 ns after the tree | `release_1_2`, `closure_r3` |
+| Hold, slow and fast corners | 50 ps uncertainty, slack >= 0 | +0.097 ns fast, +0.174 ns slow | `release_1_2` |
+| APB clock | 50 MHz, asynchronous | met within the slack figures above; 237 crossings between the clocks, each through a listed synchronizer or handshake | `release_1_2` |
+| Port budgets | samples 2.5 ns in, replies 3.1 ns out, APB 9 ns | narrowest output setup +0.384 ns (`reply_tdata[46]`), output hold +0.254 ns | `release_1_2` |
+| Port skew | 0.5 ns `clk`, 0.6 ns `pclk` | 0.112 ns `clk`, 0.008 ns `pclk` | `release_1_2` |
+| Clock pin slew | 150 ps | 102.8 ps (123 ps in release 1.1, 83.5 ps in release 1.0); five clock pins of release 1.1 moved to nearer leaves | `release_1_2` |
+| Event bus pass-through | two register stages, pins at matching offsets, 2.8 ns each edge | 128 bits, each at one height on the west and east edges | `release_1_2`, `make metal_handoff` |
+| Scan | 8 chains within 10%, shift at 25 MHz | 8 chains of 1,710 to 1,719 flops, each shifted through in simulation of the routed netlist; shift setup +17.353 ns, hold +0.097 ns | `release_1_2` |
+| Outline | 1.6:1, 62% utilization at freeze, die 4,435,000 to 4,450,000 um2 | 1.601, 64.4% routed, 4,442,885 um2, unchanged from release 1.0 | `release_1_2` |
+| Pin edges | west samples and bus in, east bus out and replies, north APB, clocks, scan | 178 west, 194 east, 103 north, 0 south; pins and pin order unchanged | `release_1_2` |
+| Layers | Metal1 to Metal5 signals, Metal5 and TopMetal1 grid | no signal above Metal5, no supply above TopMetal1 | `release_1_2` |
+| Static IR drop | 3% per rail | 0.118% VDD, 0.244% VSS (2.93 mV) at 93.6 mW of workload power | `release_1_2` |
+| Decision latency | constant, at most 50 cycles | 48 cycles for all 336 decisions, RTL and routed netlist | `release_1_2`, `make metal_own_checks` |
+| Throughput | one pulse per 50 cycles | 50 cycles a pulse on the workload run | `release_1_2` |
+| Lane stage balance | worst slacks within 0.6 ns | 0.179 ns placed, 0.247 ns after the tree, 0.219 ns routed (the lanes are release 1.0's) | `release_1_2` on release 1.0 |
+| Lane count | 2 to 5, nearest 105,000 instances | 3 (106,016 cells at the sizing run, 112,964 synthesized for release 1.2) | `first_synthesis`, `release_1_2` |
+| SRAM clock lead | 0.8 to 1.2 ns slow, at least 0.2 ns fast | 1.122 to 1.180 ns slow, 0.434 ns fast, routed (flow extraction) | `release_1_2` |
+| Routing | no overflow, no DRC | 0 router markers, 0 DRC markers, 0 antenna nets, LVS clean; the metal-only route ends with no overflow, release 1.0's global route overflows by 1,509 tracks at capacity cuts of 0.15 and release 1.1's incremental route by 113 | `release_1_2` |
+| Coverage | 90% lines and branches | 99.3% lines, 98.3% branches | `release_1_2` |
+| Mutants | 85% of all, 70% of control | 29 of 30 (96.7%), 19 of 20 control (95%); the two survivors are caught by unit testbenches; 5 of 5 ID mutants caught | `release_1_2` |
+| Frozen layout | metal only: no cell added, removed, moved or resized, fill included; ports, pins, pin order, outline kept | 0 added, 0 removed, 0 moved, 0 resized; base layers, TopMetal1, TopVia1, TopMetal2 and TopVia2 unchanged; 67 nets rerouted | `release_1_2` |
+| Masks | only named metal and via layers change | Metal1 to Metal5 and Via1 to Via4 differ, no base layer and no top metal | `release_1_2` (`make metal_masks`) |
+| Spare cells | about 1% of the cells, near every unit | 1,387 (1.03%) in 73 groups over 13 units; 9 used by release 1.2 (5 inv_2, 2 nand2_2, 2 xor2_1 in the APB and counter groups) | `release_1_2` |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks passed (lock not applicable in the clean clone) | `release_1_2` |
 
 ## Hand-off
 
@@ -78,65 +76,76 @@ instances of the plan (`runs/first_synthesis.rst`). They track 12 directions.
 |---|---|---|
 | die | 2,659.20 x 1,670.76 um (4,442,885 um2) | frozen outline |
 | core | 2,639.04 x 1,648.08 um (4,349,349 um2) | frozen outline |
-| standard cells | 2,018,946 um2, 136,112 cells without fill (release 1.0: 1,998,899 um2, 134,453 cells) | `release_1_1`, routed |
+| standard cells | 2,018,946 um2, 136,112 cells without fill, the same cells as release 1.1 (release 1.0: 1,998,899 um2, 134,453 cells) | `release_1_2`, routed |
 | macros | 781,400 um2, ten SRAMs | |
-| utilization | 64.4% (62% at the freeze) | `release_1_1`, routed |
+| utilization | 64.4% (62% at the freeze) | `release_1_2`, routed |
 
 The lane stage balance is the spread of the worst slacks of lane stages 1
 to 10 at the slow corner, at most 0.6 ns: 0.179 ns placed, 0.247 ns after
 the clock tree and 0.219 ns routed on the extracted slow wires (run
 `closure_r3`, `make stage_balance stage_balance_tree stage_balance_routed`).
 
-`make eco_handoff` builds the views of release 1.1 into
-`build/eco/handoff/` (`make handoff` those of release 1.0 into
-`build/handoff/`): the merged GDS, the LEF abstract, Liberty of the
-functional and the shift mode at the slow, typical and fast corners, the
+`make metal_handoff` builds the views of release 1.2 into
+`build/metal/handoff/` (`make eco_handoff` those of release 1.1 and `make
+handoff` those of release 1.0): the merged GDS, the LEF abstract, Liberty of
+the functional and the shift mode at the slow, typical and fast corners, the
 routed netlist with and without supplies, SPEF per corner, the SDC of each
-mode and the pin order. The pin order is committed as `doc/pin_order.csv`. `make
-eco_handoff_check` reads the abstract and the Liberty back and times a small
-top against flat timing of the block in both modes. `doc/integration.rst` is the chip team's
-reference, and `runs/handoff.rst` records the check.
+mode and the pin order. The pin order is committed as `doc/pin_order.csv`.
+`make metal_handoff_check` reads the abstract and the Liberty back and times
+a small top against flat timing of the block in both modes, and fails if any
+input reads more slack at the top than flat. `doc/integration.rst` is the
+chip team's reference, and `runs/handoff.rst` and
+`runs/view_input_setup.rst` record the check.
 
 ## Closed and open
 
-Closed at sign-off of release 1.1 (run `release_1_1`): setup, hold, recovery and
-removal in both modes at every corner, slew, load, fanout and clock slew,
-port budgets and skew, output buffers, crossings, equivalence with the
-changed RTL's netlist, the frozen placement, pins, pin order, outline and
-ports of release 1.0, gate-level simulation, routing, antennas, IR drop, DRC
-and LVS. The review findings of release 1.1 are answered in run records: the
-long input wires and the optimistic hold of the timing views (V1) in
-`runs/input_wires.rst`, the shift-mode views (V2) in `runs/handoff.rst`, and
-the floorplan computed in Python and shown equal to release 1.0's (V3) in
-`runs/floorplan_python.rst`. The ECO itself is recorded in
-`runs/eco_release_1_1.rst`, and the change of function was reviewed before
-it was built (`doc/design_review.rst`, rows E1 to E7).
+Closed at sign-off of release 1.2 (run `release_1_2`): setup, hold, recovery
+and removal in both modes at every corner, slew, load, fanout and clock
+slew, port budgets and skew, output buffers, crossings, equivalence with the
+netlist of the RTL with both patches, the rtl check with no `[[retimed]]`
+entry, the frozen base layers, top metals, pins, pin order, outline and
+ports of release 1.1, gate-level simulation, routing, antennas, IR drop, DRC
+and LVS. The metal-only ECO is recorded in `runs/metal_release_1_2.rst`, and
+its change of function was reviewed before it was built
+(`doc/design_review.rst`, rows F1 to F7). The review findings of release 1.1
+are answered in run records: the `[[retimed]]` entry (R1) in
+`runs/retimed_bracket.rst`, the optimistic input setup of the timing views
+(R2) in `runs/view_input_setup.rst`, and the commit of release 1.1 (R3) in
+`doc/release.rst`, which names `5f2e265` and keeps the failed run of
+`b80c0ee`.
 
 Still open, each with its record:
 
 - Global routing of release 1.0 overflows by 1,509 tracks at the flow's
   capacity cuts of 0.15 and by 130,313 at the heavier cuts that shorten
   detailed routing on this kit, because the vertical layers carry 1.45 to
-  1.6 times the horizontal demand; the ECO's incremental route leaves 113
+  1.6 times the horizontal demand; release 1.1's incremental route leaves 113
   tracks over the adjusted capacity (`signoff/pending`, row
-  `flow_route_overflow`). Detailed routing closes with no marker.
+  `flow_route_overflow`). Detailed routing closes with no marker, and the
+  metal-only route of release 1.2 has no overflow.
+- The metal-only change reaches past its own nets: 74 unchanged nets that
+  cross the spare cells of the patch were routed again, because the held
+  wires left some spare pins no access point, and 471 of 1,095 spare cells
+  cannot leave their tie net without it being routed again
+  (`runs/metal_release_1_2.rst`).
 - Two mutants survive the top-level bench, which cannot see them at the
   ports: the inverted clock of signature SRAM 4 and the record sweep stuck
   at 0. Unit testbenches catch both.
 - On release 1.0's build the rtl check reads 427 next states of the bracket
   decoder and the reply-lost counter as different from the RTL, so
   `signoff/release_1_0.toml` still lists them under `[[retimed]]`; the cause
-  was not found. On release 1.1 the check proves them register by register,
-  and its configuration no longer lists them (`runs/retimed_bracket.rst`).
+  was not found. Releases 1.1 and 1.2 need no such entry.
 - The pulse list's reset still reaches the command registers of signature
   SRAM pair 0 through 13 slew buffers, with recovery met.
-- The timing views now read hold at every input 1 to 4 ps pessimistic, but
-  setup at the inputs 1 to 3 ps optimistic, as release 1.0's did; that
-  difference was not traced. Outputs read up to 89 ps pessimistic
-  (`runs/input_wires.rst`, `runs/handoff.rst`).
+- The timing views read every input pessimistic against flat timing, by up
+  to 21 ps of setup on the `clk` inputs at the slow corner, and rely on the
+  top reading the low end of each input pin's capacitance range
+  (`runs/view_input_setup.rst`).
 - Amplitudes above 1,024 cannot reach the amplitude check from the ports, so
   its boundary pairs up to 2,047 are tested by the decoder's unit bench only.
-- The spare cells have not been used in a trial of a metal-only change.
+- The clean clone of the release run had no lock folder beside it, so its
+  lock check was not applicable; the release-bars run from a checkout beside
+  the lock is in `doc/release.rst`.
 
 ## Building and signing off
 
@@ -152,40 +161,45 @@ tree's own (`rtl/`, `tb/`, `tests/`, `model/`, `flow/`), and `make` rebuilds
 its database from them; `make release_check` then holds the routed DEF to the
 release's hash in `eco/release_1_0.sha256`, byte for byte. Release 1.1 is built
 on top: `make eco_source` copies the tree to `build/eco/src` and applies
-`eco/amp_mismatch.patch` (RTL, model, case generator, bench and unit
-benches), synthesis of that copy is the ECO's reference, `scripts/eco_patch.py`
-and `scripts/eco_spares.py` write the patch and the spare cells, and
-`flow/eco_function.tcl` applies them to release 1.0's routed database
-(`build/eco/flow`). Everything is built from the checkout; no earlier commit
-is needed.
+`eco/amp_mismatch.patch`, synthesis of that copy is the ECO's reference,
+`scripts/eco_patch.py` and `scripts/eco_spares.py` write the patch and the
+spare cells, and `flow/eco_function.tcl` applies them to release 1.0's
+routed database (`build/eco/flow`); `make release_1_1_check` holds its
+routed DEF to `eco/release_1_1.sha256`. Release 1.2 applies
+`eco/release_id.patch` on top of the amplitude patch in `build/metal/src`,
+and `make metal` runs the metal-only ECO on release 1.1's database
+(`build/metal/flow`, `runs/metal_release_1_2.rst`). Everything is built from
+the checkout; no earlier commit is needed.
 
 The test command, which continuous integration runs, is
 
     make ci
 
-It runs the model's unit tests for both releases, `signoff run --only
-lock,design,bench,coverage,mutants` on release 1.1, synthesis and the layout
-flow of release 1.0 through placement, the floorplan and stage balance checks
-with their failing cases, `signoff run --early` on the placed DEF, the clock
-tree, routing, ECO and finish stages with `scripts/check_flow.py` (which fails
-on any miss that `signoff/pending` does not list), the byte comparison with
-release 1.0, the function ECO with its flow check, the own checks on release
-1.1, the equivalence check of its routed netlist against the changed RTL, and
-the pin order against its committed copy. A dry run of `.ci/run` from a clean
-clone of commit `ac7312d` with an empty HOME passed in 29 min 35 s on cores
-8 to 14.
+It runs the model's unit tests for the frozen tree and for release 1.2,
+`signoff run --only lock,design,bench,coverage,mutants` on release 1.2,
+synthesis and the layout flow of release 1.0 through placement, the
+floorplan and stage balance checks with their failing cases, `signoff run
+--early` on the placed DEF, the clock tree, routing, ECO and finish stages
+with `scripts/check_flow.py` (which fails on any miss that `signoff/pending`
+does not list), the byte comparisons with releases 1.0 and 1.1, the flow
+checks of releases 1.1 and 1.2, the metal-only ECO, the own checks on
+release 1.2, the equivalence check of its routed netlist against its RTL,
+and the pin order against its committed copy. A dry run of `.ci/run` from a clean clone is recorded under
+runs (`runs/README.rst`).
 
     make signoff
 
-builds both layouts to GDS, runs the own checks, the stage balance at each
-stage, both flow checks, the mutants of the new logic and the decoder's unit
-benches, the equivalence check, the hand-off views of release 1.1 and their
-check, and the full `signoff run signoff/garble_resolver.toml` (both modes,
-every group, with `[frozen]` against release 1.0). The run `release_1_1` took 1 h 9 min 43 s with `make -j3`, about 51
-minutes of it in the sign-off command. `make`
-alone rebuilds the model tests, the testbench runs and the placed layout of
-release 1.0. `signoff/release_1_0.toml` is the frozen design's own
-configuration.
+rebuilds releases 1.0 and 1.1 with their hash checks, builds release 1.2 to
+GDS, writes its mask change list against release 1.1, runs the own checks,
+the stage balance at each stage of release 1.0, the flow checks, the ID
+mutants, the register file's unit benches, the equivalence check, the clock
+pin report, the hand-off views of release 1.2 and their check, and the full
+`signoff run signoff/garble_resolver.toml` (both modes, every group, with
+`[frozen]` against release 1.1). The run `release_1_2` took 52 min 18 s with `make -j3`, about 25 minutes of
+it in the sign-off command. `make` alone rebuilds the model
+tests, the testbench runs and the placed layout of release 1.0.
+`signoff/release_1_1.toml` and `signoff/release_1_0.toml` are the earlier
+releases' own configurations.
 
     make compare_stages REFERENCE=FOLDER
 
@@ -209,6 +223,9 @@ its own; each is shown failing once on a bad input:
 | hand-off views read back | `flow/handoff_check.tcl` | a moved pin, a missing Liberty, a missing port group (`runs/handoff.rst`) |
 | mutants of the amplitude check caught by the benches | `tests/eco_mutants/run.sh` | a mutant that changes nothing, and release 1.0's RTL (`tests/eco_mutants/README.rst`) |
 | rebuilt release 1.0 equal to the released one | `make release_check` (sha256) | any other DEF |
+| rebuilt release 1.1 equal to the released one | `make release_1_1_check` (sha256) | any other DEF |
+| ID mutants caught by the unit and top-level benches | `tests/id_mutants/run.sh` | a mutant that changes nothing (`runs/metal_release_1_2.rst`) |
+| mask change list: only Metal1 to Metal5 and their vias differ, no cell instance | `scripts/mask_changes.py` | release 1.0's stream against 1.1's (`runs/metal_release_1_2.rst`) |
 
 The block is one level, so flat timing across a hierarchy does not apply.
 The tools are named only in `tools/`, which holds their command lines,
@@ -225,8 +242,8 @@ versions, hooks and the synthesis script (`tools/README.rst`).
 | `tests/` | generated cases, unit testbenches, tests of the own checks |
 | `constraints/` | SDC for the functional and scan shift modes |
 | `flow/` | layout stages (Tcl), their settings and the hand-off views |
-| `scripts/` | floorplan plan, ECO patch and spare cells, own checks, pin order, placement picture |
-| `signoff/` | sign-off configurations of releases 1.1 and 1.0, locked limits, power feed points, pending items |
-| `eco/` | the change of release 1.1 as a patch, the hash of release 1.0's routed DEF |
+| `scripts/` | floorplan plan, ECO patches, spare cells, DEF steps of the metal-only ECO, mask list, own checks, pin order, placement picture |
+| `signoff/` | sign-off configurations of releases 1.2, 1.1 and 1.0, locked limits, power feed points, pending items |
+| `eco/` | the changes of releases 1.1 and 1.2 as patches, the hashes of release 1.0's and 1.1's routed DEFs |
 | `runs/` | runs table and records |
 | `tools/` | synthesis script, hooks, tool command lines and versions |
