@@ -200,3 +200,48 @@ router; a dash means the run did not reach that stage.
      - 0
      - 2,018,946
      - ``doc/release.rst``
+   * - rtl check without ``[[retimed]]`` on release 1.1 (runs ``retimed_r1`` to ``retimed_r4``)
+     - rtl and equiv checks only
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``retimed_bracket.rst``
+   * - timing views with early input wires removed (runs ``views_old``, ``views_new``)
+     - hand-off views of release 1.1
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``view_input_setup.rst``
+   * - release 1.1 again (run ``rebuild_1_1``), ``make -j3 signoff`` of ``5f2e265`` in the development build
+     - SIGNOFF PASS (32 checks)
+     - +0.077
+     - 0.000
+     - +0.100
+     - 113 (incremental)
+     - 0
+     - 2,018,946
+     - ``doc/release.rst``
+   * - metal-only ECO trials ``metal_t1`` to ``metal_t7`` on release 1.1
+     - route of the changed nets
+     - \-
+     - \-
+     - \-
+     - \-
+     - 306 to 3
+     - 2,018,946
+     - ``metal_release_1_2.rst``
+   * - release 1.2 (run ``release_1_2``, commit ``04decb4``), ``make -j3 signoff`` on a clean clone; ``signoff --release`` on its build (``release_1_2_bars``)
+     - SIGNOFF PASS (31 checks, lock not applicable in the clone; 32 with the release bars)
+     - +0.077
+     - 0.000
+     - +0.097
+     - 0 (metal route)
+     - 0
+     - 2,018,946
+     - ``doc/release.rst``, ``metal_release_1_2.rst``
