@@ -8,6 +8,21 @@ cell added, removed, moved or resized: the new logic is made of spare cells
 of release 1.1, rewired in metal. The same change moves five clock pins that
 release 1.1 hung far from their leaves.
 
+The change and its tests
+------------------------
+
+The bench compares the whole ID word with the model's, which the case
+generator writes to ``identity.hex`` (review row F1). With the lane field
+of the RTL raised by one, the bench failed as it should::
+
+   [349000] FAIL ID against the model: got 0x47520412, expected 0x47520312
+
+``tests/id_mutants/run.sh`` (``make metal_mutants``) applies five wrong ID
+words to a copy of the changed tree and runs the register file's unit bench
+and the top-level test ``corner_values`` on each. All five were caught by
+both benches in run ``release_1_2``. A list with one mutant that changes
+nothing made the script fail (``no_change SURVIVED``, ``id mutants: FAIL``).
+
 The patch
 ---------
 
@@ -82,9 +97,9 @@ held to ``eco/release_1_1.sha256``:
    and checks that each kept pin is still reached. It writes every net that
    is neither changed nor freed as special wiring with the same shapes, so
    that the router takes it as fixed. A net that only lost pins is held as
-   it was cut. A KLayout comparison of release 1.1's DEF with all its nets so
-   converted gave no difference on any metal layer and the same 1,376,988
-   vias (trial ``metal_hold``).
+   it was cut. A one-off KLayout comparison (its script is not kept in the tree) of
+   release 1.1's DEF with all its nets so converted gave no difference on
+   any metal layer and the same 1,376,988 vias (trial ``metal_hold``).
 3. ``flow/metal_route.tcl`` reads that DEF, routes the open nets globally and
    in detail on Metal1 to Metal5 without timing, curing antennas with metal
    bridges only, and checks the result. ``scripts/eco_metal_markers.py``
