@@ -12,6 +12,7 @@ include flow/handoff.mk
 include flow/eco.mk
 include tools/metal.mk
 include flow/metal.mk
+include flow/derivative.mk
 
 # Release 1.2, the metal-only ECO, is the released design. Release 1.1, the functional ECO, is the
 # layout it starts from, and release 1.0 the one that release 1.1 starts from.

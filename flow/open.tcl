@@ -1,4 +1,9 @@
-source flow/settings.tcl
+# settings of the block being built, those of the three-lane block unless the make include names others
+if {[info exists ::env(FLOW_SETTINGS)]} {
+    source $::env(FLOW_SETTINGS)
+} else {
+    source flow/settings.tcl
+}
 
 # libraries
 # The platform's LEF views are the ones that sign-off reads the layout with.
