@@ -55,13 +55,13 @@ lane4_synth: $(LANE4_NETLIST)
 LANE4_PLAN = $(LANE4_FLOW)/plan
 LANE4_PLAN_FILES = $(LANE4_PLAN)/floorplan.tsv $(LANE4_PLAN)/macros.tsv $(LANE4_PLAN)/pins.tsv $(LANE4_PLAN)/regions.tsv
 
-$(LANE4_FLOW)/plan.sum: scripts/floorplan_plan.py scripts/floorplan_plan_4lane.py flow/settings.tcl $(LANE4_SETTINGS) \
+$(LANE4_FLOW)/plan.sum: scripts/floorplan_plan.py $(LANE4_SETTINGS) \
 		$(LANE4_SYNTH)/synth.sum FORCE
 	$(content_stamp)
 
 $(LANE4_PLAN_FILES) &: $(LANE4_FLOW)/plan.sum | $(LANE4_NETLIST)
 	@mkdir -p $(LANE4_FLOW)/logs
-	$(RUN_TIMED) python3 scripts/floorplan_plan_4lane.py --netlist $(LANE4_NETLIST) --settings $(LANE4_SETTINGS) \
+	$(RUN_TIMED) python3 scripts/floorplan_plan.py --netlist $(LANE4_NETLIST) --settings $(LANE4_SETTINGS) \
 		--out $(LANE4_PLAN) > $(LANE4_FLOW)/logs/plan.log 2>&1
 
 lane4_plan: $(LANE4_PLAN_FILES)

@@ -153,6 +153,8 @@ def transform(box, orient, location, size):
         corners = [(height - y_low, x_low), (height - y_high, x_high)]
     elif orient == "R270":
         corners = [(y_low, width - x_low), (y_high, width - x_high)]
+    elif orient == "MX":
+        corners = [(x_low, height - y_low), (x_high, height - y_high)]
     else:
         raise ValueError(f"orientation {orient} is not planned for")
     xs = [location[0] + x for x, _ in corners]
@@ -305,13 +307,30 @@ class Plan:
             records.append(self.put(name, x, core_ly, "R270"))
 
         # lanes: the lane memories lie flat in a row along the north edge, pins south into the
-        # lanes, with gaps for the north pins between them and the APB pins east of the row
+        # lanes, with gaps for the north pins between them and the APB pins east of the row. A lane
+        # memory that leaves no such gap lies flat on the south edge instead, pins north, centred
+        # between the pulse list and the attribute memory.
         x = core_lx
+        south = []
         for name in self.by_master(LANE_MASTER):
             width, height = (to_microns(value) for value in self.size(name))
+            if x + width > core_ux - self.value("lane_memory_gap"):
+                south.append(name)
+                continue
             y = core_ly + math.floor((core_height - height) / row_height) * row_height
             records.append(self.put(name, x, y, "R0"))
             x = to_microns(self.bbox(name)[2]) + self.value("lane_memory_gap")
+        if south:
+            west = max(to_microns(self.bbox(name)[2]) for name in pulse_list) + 2 * halo
+            east = min(to_microns(self.bbox(name)[0]) for name in self.by_master(ATTRIBUTE_MASTER)) - 2 * halo
+            widths = [to_microns(self.size(name)[0]) for name in south]
+            spare = east - west - sum(widths)
+            if spare < 0:
+                raise SystemExit(f"no room on the south edge for {', '.join(south)}")
+            x = west + spare / (len(south) + 1)
+            for name, width in zip(south, widths):
+                records.append(self.put(name, x, core_ly, "MX"))
+                x = x + width + spare / (len(south) + 1)
 
         unplaced = [name for name in self.memories if name not in self.places]
         if unplaced:
@@ -432,6 +451,11 @@ class Plan:
             x = x + width
         for lane, name in enumerate(self.by_master(LANE_MASTER)):
             box = self.bbox(name)
+            if self.places[name][0] == "MX":
+                # a south memory's lane lies above it, up to the middle of the core
+                records.append(("region", f"lane {lane}", to_microns(box[0]), to_microns(box[3]),
+                                to_microns(box[2]), (core_ly + core_uy) / 2))
+                continue
             records.append(("region", f"lane {lane}", to_microns(box[0]), core_ly,
                             to_microns(box[2]), to_microns(box[1])))
         return records

@@ -1,0 +1,107 @@
+# design
+set design garble_resolver
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set memory_masters {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist}
+
+# floorplan
+# Standard cell area in um2 that sizes the core: the synthesized cell area of the four-lane netlist
+# (1,978,177 um2) times 1.186, the growth from synthesis to placement of the three-lane block
+# (scan flops and repair buffers), plus 34,000 um2 of spare cells and their ties. The outline is
+# frozen with it.
+set cell_area 2380000
+set utilization 0.62
+set aspect 1.6
+set core_margin 10.0
+set site CoreSite
+set site_width 0.48
+set row_height 3.78
+
+# regions, west to east, as shares of the core width
+set region_names {front_end lanes back_end}
+set region_shares {0.470 0.380 0.150}
+set event_band 200.0
+
+# macros
+set macro_halo 20.0
+set pair_channel 180.0
+set lane_memory_gap 60.0
+
+# pins
+set pin_layer_ns Metal2
+set pin_layer_ew Metal3
+set event_pitch 1.26
+
+# power grid
+set rail_width 0.44
+set strap_width_top 2.2
+set strap_pitch_top 50.0
+set strap_width_memory 2.2
+set strap_pitch_memory 20.0
+
+# routing
+set signal_layers Metal1-Metal5
+set clock_layers Metal3-Metal5
+
+# placement
+set placement_density 0.62
+
+# repair
+set slew_margin 20
+set memory_tie_group 1
+set cap_margin 20
+set setup_margin 0.0
+
+# clock tree
+# IHP's Liberty limits every pin to a fanout of 8, clock pins too.
+set clock_cluster_size 8
+# A leaf cluster stays narrower than a memory, so that no leaf net spans one.
+set clock_cluster_diameter 60
+set clock_max_skew 0.15
+set clock_sink_slew 0.15
+set memory_clock_buffer sg13g2_buf_8
+set memory_lead_aim 1.0
+set memory_lead_cell sg13g2_buf_8
+set memory_lead_step 0.15
+set memory_lead_steps 8
+# The memory tree's long branches get strong cells alone, for a sharp edge at the memory pins.
+set memory_clock_cells {sg13g2_buf_8 sg13g2_buf_16}
+set memory_lead_slow {0.8 1.2}
+set memory_lead_fast 0.2
+set hold_margin 0.1
+
+# global route
+# Capacity cuts by layer, kept low because the floorplan overflows at the heavier cuts that
+# shorten detailed routing on IHP.
+set layer_adjustments {Metal2 0.15 Metal3 0.15 Metal4 0.15 Metal5 0.15}
+set allow_congestion 1
+set antenna_cell sg13g2_antennanp
+set antenna_margin 30
+
+# detailed route
+# The router is stopped after a bound, and the ECO stage's routing mends what it left.
+set route_time_limit 2700
+
+# eco
+# Rounds of repair on extracted wires, each with incremental routing, within one time bound.
+set eco_rounds 8
+# The repair's own extraction has no corner scale, while sign-off times the slow corner with 12% more
+# wire capacitance. On run closure_r2 the repair's last round read +0.116 ns where the finish stage's
+# scaled wires read -0.091 ns, and on closure_r1 sign-off read -0.051 ns against the repair's +0.109.
+set eco_setup_margin 0.3
+set eco_route_time_limit 2400
+
+# finish
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+# Sign-off times one extraction with its capacitance scaled by corner, max RC at slow and min at fast.
+set capacitance_scale {slow 1.12 fast 0.88}
+
+# pictures
+set picture_width 1000
+
+# supply drop
+set supply_voltage 1.2
+set data_activity 0.1
+set chip_strap_pitch 200.0
+set chip_strap_offset 50.0
+set feed_size 2.0
