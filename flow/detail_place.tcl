@@ -1,6 +1,13 @@
 set previous_stage repair
 source flow/open.tcl
 
+# cells that the block's settings add ahead of the last legalization
+if {[info exists placement_additions]} {
+    foreach script $placement_additions {
+        source $script
+    }
+}
+
 # Repair buffers of the read paths go back to the data pins with their registers.
 source flow/channel_cells.tcl
 place_read_registers
