@@ -78,9 +78,16 @@ set total [expr {[llength $core_flops] + [llength $apb_flops]}]
 set length [expr {int(ceil(double($total) / $chains))}]
 puts "scan: [llength $core_flops] clk flops, [llength $apb_flops] pclk flops, chains of up to $length"
 
-# Chains are horizontal stripes of the core flops, south to north, each read as a serpentine
-# of row bands. The pclk flops close the northern chain, which is shortened to match.
-set ordered [lsort -integer -index 1 [lmap inst $core_flops { list $inst {*}[centre $inst] }]]
+# Chains are stripes of the core flops along the stripe axis, each cut into bands read as a
+# serpentine along the band axis. The pclk flops close the last chain, which is shortened to match.
+# The three-lane block's frozen layout orders both by x, so that its stripes run north to south
+# and each band is read west to east at random heights, which leaves most scan links running
+# the height of the core on the vertical layers. A block's settings can give y and x instead:
+# horizontal stripes, south to north, each a serpentine of row bands.
+set axis_index {x 1 y 2}
+set stripe_index [dict get $axis_index [expr {[info exists scan_stripe_axis] ? $scan_stripe_axis : "x"}]]
+set band_index [dict get $axis_index [expr {[info exists scan_band_axis] ? $scan_band_axis : "x"}]]
+set ordered [lsort -integer -index $stripe_index [lmap inst $core_flops { list $inst {*}[centre $inst] }]]
 set members {}
 set start 0
 for {set chain 0} {$chain < $chains} {incr chain} {
@@ -92,7 +99,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set path {}
     for {set band 0} {$band < $bands} {incr band} {
         set part [lrange $stripe [expr {$band * $per_band}] [expr {($band + 1) * $per_band - 1}]]
-        set part [lsort -integer -index 1 $part]
+        set part [lsort -integer -index $band_index $part]
         if {$band % 2} { set part [lreverse $part] }
         lappend path {*}[lmap entry $part { lindex $entry 0 }]
     }

@@ -32,6 +32,11 @@ set pin_layer_ns Metal2
 set pin_layer_ew Metal3
 set event_pitch 1.26
 
+# scan
+# Chains are horizontal stripes, south to north, each a serpentine of row bands read west to east.
+set scan_stripe_axis y
+set scan_band_axis x
+
 # power grid
 set rail_width 0.44
 set strap_width_top 2.2
@@ -45,6 +50,7 @@ set clock_layers Metal3-Metal5
 
 # placement
 set placement_density 0.62
+set placement_additions {flow/reset_repeaters.tcl}
 
 # repair
 set slew_margin 20

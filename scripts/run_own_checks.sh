@@ -2,6 +2,7 @@
 # the project's own checks on a routed build folder; every check runs, and any failure fails the set
 set -u
 flow=${1:-build/flow}
+settings=${OWN_CHECK_SETTINGS:-flow/settings.tcl}
 cd "$(dirname "$0")/.."
 log_dir=build/own_checks
 mkdir -p "$log_dir"
@@ -15,8 +16,8 @@ checks=(
     "latency_self_test|scripts/check_latency.sh self-test"
     "scan_shift|scripts/check_scan_shift.sh $flow/final.v"
     "scan_shift_self_test|tests/scan_shift/run.sh"
-    "outline_placed|python3 scripts/check_outline.py $flow/placed.def"
-    "outline_routed|python3 scripts/check_outline.py $flow/final.def --report $flow/reports/clock_lead_final.rpt"
+    "outline_placed|python3 scripts/check_outline.py $flow/placed.def --settings $settings"
+    "outline_routed|python3 scripts/check_outline.py $flow/final.def --settings $settings --report $flow/reports/clock_lead_final.rpt"
     "outline_self_test|tests/check_outline/run.sh"
 )
 
