@@ -136,16 +136,23 @@ $(METAL_FLOW)/routed_picture.sum: flow/picture.tcl flow/settings.tcl $(METAL_FLO
 $(METAL_FLOW)/reports/routed.png: $(METAL_FLOW)/routed_picture.sum | $(METAL_FLOW)/final.odb
 	PICTURE_DEF=$(METAL_FLOW)/final.def PICTURE_PNG=$@ $(PICTURE) flow/picture.tcl > $(METAL_FLOW)/logs/routed_picture.log 2>&1
 
-# the register file and its spare groups, where the changed nets run, in release 1.1 and 1.2
-METAL_PICTURE_AREA = 2020 580 2300 780
+# the register file and its spare groups in release 1.2 and 1.1, the changed nets bright
+# The area reaches x 1980 um to take in the two spare cells of the patch at x 1990 um. The moved
+# clock pins lie outside it, at x 2310 to 2510 um and y 240 to 370 um.
+METAL_PICTURE_AREA = 1980 600 2300 780
+METAL_PICTURE = $(GDS_MERGE) scripts/changed_nets_picture.py --area $(METAL_PICTURE_AREA) --width 1000 \
+	--lef $(TECH_LEF) --lef $(PLATFORM_LEF)/sg13g2_stdcell.lef $(MEMORY_MASTERS:%=--lef $(PLATFORM_LEF)/%.lef) \
+	--changed $(METAL_FLOW)/metal_nets.txt --moved $(METAL_DIR)/freed.txt --moved $(METAL_DIR)/free_more.txt \
+	--held $(METAL_DIR)/hold_more.txt --patch $(METAL_DIR)/patch.txt
 
-$(METAL_FLOW)/reports/patch_area.png: $(METAL_FLOW)/routed_picture.sum flow/picture_area.tcl | $(METAL_FLOW)/final.odb
-	PICTURE_DEF=$(METAL_FLOW)/final.def PICTURE_PNG=$@ PICTURE_AREA="$(METAL_PICTURE_AREA)" \
-		$(PICTURE) flow/picture_area.tcl > $(METAL_FLOW)/logs/patch_area_picture.log 2>&1
+$(METAL_FLOW)/patch_picture.sum: scripts/changed_nets_picture.py scripts/placement_picture.py $(METAL_FLOW)/final.sum FORCE
+	$(content_stamp)
 
-$(METAL_FLOW)/reports/patch_area_before.png: $(METAL_FLOW)/routed_picture.sum flow/picture_area.tcl | $(METAL_FLOW)/final.odb
-	PICTURE_DEF=$(ECO_FLOW)/final.def PICTURE_PNG=$@ PICTURE_AREA="$(METAL_PICTURE_AREA)" \
-		$(PICTURE) flow/picture_area.tcl > $(METAL_FLOW)/logs/patch_area_before_picture.log 2>&1
+$(METAL_FLOW)/reports/patch_area.png: $(METAL_FLOW)/patch_picture.sum | $(METAL_FLOW)/final.odb
+	$(METAL_PICTURE) --title "Release 1.2" $(METAL_FLOW)/final.def $@ > $(METAL_FLOW)/logs/patch_area_picture.log 2>&1
+
+$(METAL_FLOW)/reports/patch_area_before.png: $(METAL_FLOW)/patch_picture.sum | $(METAL_FLOW)/final.odb
+	$(METAL_PICTURE) --title "Release 1.1" $(ECO_FLOW)/final.def $@ > $(METAL_FLOW)/logs/patch_area_before_picture.log 2>&1
 
 metal_pictures: $(METAL_FLOW)/reports/routed.png $(METAL_FLOW)/reports/patch_area.png $(METAL_FLOW)/reports/patch_area_before.png
 

@@ -138,6 +138,20 @@ The finish stage then placed no filler (``Placed 0 filler instances``) and
 found 0 antenna nets and 0 router markers, with setup +0.006 ns and hold
 +0.102 ns on the flow's extraction (release 1.1: +0.006 and +0.104 ns).
 
+``make metal_pictures`` draws the area of the patch in both releases,
+x 1,980 to 2,300 um and y 600 to 780 um (``scripts/changed_nets_picture.py``,
+``reports/patch_area.png`` and ``reports/patch_area_before.png``). The
+changed nets are drawn bright red, the unchanged nets that the router routed
+again blue, and every other wire is dimmed to pale grey, with the nine spare
+cells of the patch outlined in yellow. Release 1.2's picture, from this
+run's DEF, is the one in the README. The area starts at x 1,980 um so that
+the two inverters of ``spare_apb_0`` at x 1,990 um are in it. Of the 31
+changed nets, 21 have wires in the area, and the ten clock leaf nets lie
+outside it, at x 2,310 to 2,510 um and y 240 to 370 um::
+
+   changed nets with wires in the area: 21 of 31
+   unchanged nets routed again with wires in the area: 67 of 67
+
 Layers
 ------
 

@@ -24,11 +24,16 @@ still open is listed under Closed and open.
 
 ![Register file of release 1.2](doc/layout_metal.png)
 
-*The register file and its spare groups in release 1.2's routed layout
-(`flow/picture_area.tcl`, `make metal_pictures`, x 2,020 to 2,300 um, y 580
-to 780 um), where the changed nets run. Release 1.1's placement is
-`doc/layout_eco.png`, release 1.0's placement `doc/layout_placed.png` and
-its routed layout `doc/layout_routed.png`.*
+*The register file and its spare groups in release 1.2's routed layout, x
+1,980 to 2,300 um and y 600 to 780 um (`make metal_pictures`,
+`scripts/changed_nets_picture.py`, from the routed DEF of run `release_1_2`).
+The nets that the metal-only ECO changed are drawn bright red, the 67
+unchanged nets that its router routed again blue, and every other wire is
+dimmed to pale grey. The nine spare cells of the patch are outlined in yellow,
+and vias are not drawn. The five moved clock pins and their leaf nets lie
+outside the picture, at x 2,310 to 2,510 um and y 240 to 370 um. Release
+1.1's placement is `doc/layout_eco.png`, release 1.0's placement
+`doc/layout_placed.png` and its routed layout `doc/layout_routed.png`.*
 
 ## Targets and results
 
@@ -242,7 +247,7 @@ versions, hooks and the synthesis script (`tools/README.rst`).
 | `tests/` | generated cases, unit testbenches, tests of the own checks |
 | `constraints/` | SDC for the functional and scan shift modes |
 | `flow/` | layout stages (Tcl), their settings and the hand-off views |
-| `scripts/` | floorplan plan, ECO patches, spare cells, DEF steps of the metal-only ECO, mask list, own checks, pin order, placement picture |
+| `scripts/` | floorplan plan, ECO patches, spare cells, DEF steps of the metal-only ECO, mask list, own checks, pin order, placement picture, picture of the metal change |
 | `signoff/` | sign-off configurations of releases 1.2, 1.1 and 1.0, locked limits, power feed points, pending items |
 | `eco/` | the changes of releases 1.1 and 1.2 as patches, the hashes of release 1.0's and 1.1's routed DEFs |
 | `runs/` | runs table and records |
