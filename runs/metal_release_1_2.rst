@@ -147,7 +147,10 @@ cells of the patch outlined in yellow. Release 1.2's picture, from this
 run's DEF, is the one in the README. The area starts at x 1,980 um so that
 the two inverters of ``spare_apb_0`` at x 1,990 um are in it. Of the 31
 changed nets, 21 have wires in the area, and the ten clock leaf nets lie
-outside it, at x 2,310 to 2,510 um and y 240 to 370 um::
+outside it, at x 2,310 to 2,510 um and y 240 to 370 um. Seven of the 74
+freed nets are tie nets of the patch, and so changed nets drawn red. With
+``net2638`` freed and one lane net held again in round 2, 67 are drawn
+blue::
 
    changed nets with wires in the area: 21 of 31
    unchanged nets routed again with wires in the area: 67 of 67

@@ -27,7 +27,7 @@ still open is listed under Closed and open.
 *The register file and its spare groups in release 1.2's routed layout, x
 1,980 to 2,300 um and y 600 to 780 um (`make metal_pictures`,
 `scripts/changed_nets_picture.py`, from the routed DEF of run `release_1_2`).
-The nets that the metal-only ECO changed are drawn bright red, the 67
+The nets that the metal-only ECO changed are drawn bright red, the
 unchanged nets that its router routed again blue, and every other wire is
 dimmed to pale grey. The nine spare cells of the patch are outlined in yellow,
 and vias are not drawn. The five moved clock pins and their leaf nets lie
