@@ -405,3 +405,80 @@ tests). Its simulation of the new ID expression gave 0x4752_0212 to
      - low
      - The bench reads the model's value (F1).
      - ``test_committed_identity_is_current``
+
+Review of the four-lane floorplan
+---------------------------------
+
+The floorplan of the four-lane derivative (``doc/derivative.rst``) was
+reviewed from the requirements and the plan alone before its first recorded
+placement.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - The plan keeps the three-lane arrangement, whose global route carried
+       1.60 times the horizontal demand on the vertical layers (Metal4 71.8%
+       and Metal2 60.3% used, Metal3 and Metal5 about 33%) and overflowed by
+       1,509 tracks; it sets no figure to pass.
+     - high
+     - The pass figure is no overflow on any layer at cuts of 0.15. The cause
+       of the vertical demand was found in the scan stitch, which ordered
+       stripes and bands by x alone, so that the links of each band ran the
+       height of the core: on release 1.0's placement the scan links are
+       5.31 m of the 8.33 m of vertical net length. The derivative stitches
+       horizontal stripes of row bands read west to east.
+     - run ``lane4_scan``: overflow 5,657 to 36 tracks, vertical to
+       horizontal demand 1.73 to 0.90
+   * - D2
+     - TopMetal1 straps every 25 um take a via stack to the rails at every
+       row, about 5 tracks a strap on Metal2 and Metal4, some 10% of the
+       vertical tracks; the drop (0.244%) leaves room for a wider pitch.
+     - medium
+     - A 100 um pitch was tried and failed the grid's connectivity check:
+       the VDDARRAY! bars of the turned signature SRAMs lose their strap,
+       with straps of their own, with Metal5 straps added and with a ring.
+       The pitch stays at 50 um; after the scan fix the vertical layers are
+       26% and 34% used.
+     - run ``lane4_scan`` (per-layer demand); grid stage logs of the trials
+   * - D3
+     - Channels of 180 um are sized from one layer (291 tracks against about
+       270 signals); over both layers a channel needs about 110 um, and its
+       rows are 15% used.
+     - medium
+     - The remaining overflow after the scan fix lies at the mouths of
+       channels 0 and 1, not inside them, so the width stays. Rows 40 um
+       deep north of each channel are kept free in global placement, so that
+       the pair's wires fan out over them.
+     - run ``lane4_mouth``
+   * - D4
+     - Lanes 0 and 1 cannot fit under their SRAMs: the rows above the pairs
+       hold about 769,000 um2 at the mean density, against about 913,000 um2
+       of lane 0, two thirds of lane 1 and the front end; lanes 2 and 3 share
+       one column.
+     - medium
+     - No fence, as in the three-lane block, where fencing the lanes made
+       the route worse. The spread of each lane is measured after placement.
+     - placement record of run ``lane4_mouth``
+   * - D5
+     - The spare budget of 34,000 um2 buys 0.84% of the cells with a tie cell
+       for each input (431.8 um2 a group of 15); the channel fences admit
+       only cells wired to a pair's pins, so they shut spares out.
+     - low
+     - The spare groups of each channel join the channel's group. The outline
+       stays: the measured spare area moves utilization by about 0.2 points,
+       inside the outline check's band.
+     - ``scripts/check_spares.py`` on the routed DEF, outline check
+   * - D6
+     - The reset figure has no pass bound; the pulse-list repeater drives 139
+       reset pins, so with a fanout of 8 any tree has two levels.
+     - low
+     - The figure passes at most as many buffers in series as a tree of
+       fanout 8 needs for the repeater's pins.
+     - ``make lane4_reset_trees``

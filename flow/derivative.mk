@@ -220,3 +220,8 @@ lane4_signoff: $(LANE4_FLOW)/final.gds lane4_power_sources_current
 .PHONY: lane4_pin_order
 lane4_pin_order: $(LANE4_FLOW)/final.odb
 	python3 scripts/pin_order.py $(LANE4_FLOW)/final.def -o $(LANE4_DIR)/pin_order.csv
+
+# constraints and placement legality of the placed derivative
+.PHONY: lane4_early
+lane4_early: $(LANE4_FLOW)/detail_place.odb
+	signoff run $(LANE4_CONFIG) --early $(LANE4_FLOW)/placed.def --out build/signoff/lane4_early

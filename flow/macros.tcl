@@ -32,6 +32,11 @@ foreach record [read_plan macros] {
             odb::dbBox_create $inst $halo $halo $halo $halo
             $inst setPlacementStatus FIRM
         }
+        mouth {
+            lassign $fields x_low y_low x_high y_high
+            set blockage [odb::dbBlockage_create $block $x_low $y_low $x_high $y_high]
+            $blockage setSoft
+        }
         blockage {
             lassign $fields layer x_low y_low x_high y_high
             odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] $x_low $y_low $x_high $y_high

@@ -4,7 +4,7 @@ proc reset_repeaters {} {
     set repeaters {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
-        if {![regexp {^(u_\w+_reset)\.u_bypass$} $name -> unit]} continue
+        if {![regexp {^(\S*u_\w+_reset)\.u_bypass$} $name -> unit]} continue
         set register ""
         foreach iterm [[[$inst findITerm A0] getNet] getITerms] {
             if {[$iterm isOutputSignal]} { set register [$iterm getInst] }

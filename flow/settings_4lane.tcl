@@ -24,7 +24,11 @@ set event_band 200.0
 
 # macros
 set macro_halo 20.0
-set pair_channel 180.0
+# The channels between the signature pairs are wider than the three-lane block's: at 180 um the
+# global route overflowed at the north end of channels 0 and 1, where all of a pair's wires
+# leave, and at 220 um it did not. Their mouths are kept free of cells in global placement.
+set pair_channel 220.0
+set channel_mouth_depth 40.0
 set lane_memory_gap 60.0
 
 # pins
@@ -50,6 +54,7 @@ set clock_layers Metal3-Metal5
 
 # placement
 set placement_density 0.62
+set placement_reset_free 1
 set placement_additions {flow/reset_repeaters.tcl}
 
 # repair

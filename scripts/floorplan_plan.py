@@ -300,6 +300,14 @@ class Plan:
                         members += 1
         print(f"channels: {members} cells at the pulse list pins")
 
+        # Where the settings give a depth, the rows just north of each channel are kept free of
+        # cells in global placement, so that the pair's wires fan out of the channel over them.
+        if "channel_mouth_depth" in self.settings:
+            depth = to_dbu(self.value("channel_mouth_depth"))
+            for west, east in pairs:
+                low, high = self.bbox(west), self.bbox(east)
+                records.append(("mouth", low[2], low[3], high[0], low[3] + depth))
+
         # back end: attributes on the east edge, turned so that the pins face west
         for name in self.by_master(ATTRIBUTE_MASTER):
             width = to_microns(self.size(name)[1])
