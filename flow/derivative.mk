@@ -84,7 +84,7 @@ $(LANE4_FLOW)/global_place.sum: flow/global_place.tcl flow/scan_stitch.tcl flow/
 $(LANE4_FLOW)/repair.sum: flow/repair.tcl flow/channel_cells.tcl flow/memory_ties.tcl $(LANE4_COMMON) $(LANE4_FLOW)/global_place.sum FORCE
 	$(content_stamp)
 $(LANE4_FLOW)/detail_place.sum: flow/detail_place.tcl flow/regions.tcl flow/plan.tcl $(LANE4_PLAN)/regions.tsv flow/channel_cells.tcl \
-		$(LANE4_COMMON) $(LANE4_FLOW)/repair.sum FORCE
+		flow/spare_cells.tcl $(LANE4_COMMON) $(LANE4_FLOW)/repair.sum FORCE
 	$(content_stamp)
 
 $(LANE4_FLOW)/floorplan.odb: $(LANE4_FLOW)/floorplan.sum | $(LANE4_NETLIST)

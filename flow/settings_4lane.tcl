@@ -45,6 +45,22 @@ set clock_layers Metal3-Metal5
 
 # placement
 set placement_density 0.62
+set placement_additions {flow/spare_cells.tcl}
+
+# spare cells
+# Each unit gets the share of its cells in whole groups of the mix below, and one group at least.
+# Every input gets a tie cell and net of its own.
+set spare_share 0.01
+set spare_groups_least 1
+set spare_group {
+    inv sg13g2_inv_2 inv sg13g2_inv_2
+    nand2 sg13g2_nand2_2 nand2 sg13g2_nand2_2
+    nor2 sg13g2_nor2_2 nor2 sg13g2_nor2_2
+    nand3 sg13g2_nand3_1 aoi21 sg13g2_a21oi_1 oai21 sg13g2_o21ai_1
+    and2 sg13g2_and2_1 or2 sg13g2_or2_1 xor2 sg13g2_xor2_1
+    mux2 sg13g2_mux2_1 buf sg13g2_buf_4 flop sg13g2_dfrbpq_1
+}
+set spare_tie sg13g2_tielo
 
 # repair
 set slew_margin 20
