@@ -14,7 +14,7 @@ LANE4_PDN = flow/pdn.tcl
 LANE4_ENV = FLOW_BUILD=$(LANE4_FLOW) NETLIST=$(LANE4_NETLIST) FLOW_SETTINGS=$(LANE4_SETTINGS)
 
 .PHONY: lane4_source lane4_model_test lane4_bench lane4_units lane4_synth lane4_plan lane4_place lane4_check_floorplan \
-	lane4_route lane4_finish lane4_gds lane4_function
+	lane4_check_spares lane4_check_spares_test lane4_route lane4_finish lane4_gds lane4_function
 
 # source copy, with the model's cases generated again at four lanes
 $(LANE4_DIR)/source.sum: $(ECO_TREE_FILES) $(LANE4_CHANGES) scripts/eco_design.py flow/derivative.mk FORCE
@@ -108,6 +108,13 @@ lane4_place: $(LANE4_FLOW)/detail_place.odb
 
 lane4_check_floorplan: lane4_place
 	python3 scripts/check_floorplan.py $(LANE4_FLOW)/placed.def --settings $(LANE4_SETTINGS)
+
+# spare cells that a metal-only change can free one input at a time, and the check's own test
+lane4_check_spares: lane4_place
+	python3 scripts/check_spares.py $(LANE4_FLOW)/placed.def
+
+lane4_check_spares_test: lane4_place
+	tests/spares/run.sh $(LANE4_FLOW)/placed.def
 
 # clock tree, routing and the final database
 $(LANE4_FLOW)/cts.sum: flow/cts.tcl flow/channel_cells.tcl $(TREE_COMMON) $(LANE4_COMMON) $(LANE4_FLOW)/detail_place.sum FORCE
