@@ -3,6 +3,12 @@ source flow/open.tcl
 
 set block [ord::get_db_block]
 
+# Spare cells keep the site of padding on either side that they were placed with.
+set spare_cells [get_cells -quiet spare_*]
+if {[llength $spare_cells]} {
+    set_placement_padding -instances $spare_cells -left 1 -right 1
+}
+
 # channel cells
 # From here on the channels between facing memories take other cells too, so that tree and repair
 # buffers of channel nets are legalized in their channel and not across a memory.

@@ -2,6 +2,12 @@ set previous_stage cts
 source flow/open.tcl
 source flow/tree_constraints.tcl
 
+# Spare cells keep the site of padding on either side that they were placed with.
+set spare_cells [get_cells -quiet spare_*]
+if {[llength $spare_cells]} {
+    set_placement_padding -instances $spare_cells -left 1 -right 1
+}
+
 set reports $build_dir/reports
 file mkdir $reports
 
