@@ -245,3 +245,12 @@ router; a dash means the run did not reach that stage.
      - 0
      - 2,018,946
      - ``doc/release.rst``, ``metal_release_1_2.rst``
+   * - spare cells, four lanes (``spares_r1``; ``spares_base`` is the same stage without them)
+     - detailed placement
+     - +0.312
+     - 0.000
+     - +0.087
+     - \-
+     - \-
+     - 2,394,251
+     - ``lane4_spares.rst``
