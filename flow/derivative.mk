@@ -132,6 +132,9 @@ $(LANE4_FLOW)/final.sum: flow/finish.tcl tools/route_check.tcl $(TREE_COMMON) $(
 
 $(LANE4_FLOW)/cts.odb: $(LANE4_FLOW)/cts.sum | $(LANE4_FLOW)/detail_place.odb
 $(LANE4_FLOW)/global_route.odb: $(LANE4_FLOW)/global_route.sum | $(LANE4_FLOW)/cts.odb
+	@mkdir -p $(LANE4_FLOW)/logs $(LANE4_FLOW)/reports
+	rm -f $@ $(LANE4_FLOW)/reports/congestion.rpt
+	$(LANE4_ENV) $(LAYOUT) flow/global_route.tcl > $(LANE4_FLOW)/logs/global_route.log 2>&1
 $(LANE4_FLOW)/detail_route.odb: $(LANE4_FLOW)/detail_route.sum | $(LANE4_FLOW)/global_route.odb
 $(LANE4_FLOW)/eco.odb: $(LANE4_FLOW)/eco.sum | $(LANE4_FLOW)/detail_route.odb
 $(LANE4_FLOW)/final.odb: $(LANE4_FLOW)/final.sum | $(LANE4_FLOW)/eco.odb
@@ -202,11 +205,12 @@ $(LANE4_FLOW)/reports/placed_units.png: $(LANE4_FLOW)/detail_place.odb scripts/p
 	$(PYTHON_EXE) scripts/placement_picture.py $(LANE4_FLOW)/placed.def $@ --width 1400 \
 		--lef $(PLATFORM_LEF)/sg13g2_stdcell.lef \
 		$(foreach master,$(MEMORY_MASTERS),--lef $(PLATFORM_LEF)/$(master).lef --memory $(master)) \
+		--mark 'spare cells=^spare_=000000' --mark 'lane 3=u_cluster\.g_lane\\?\[3\\?\]=e377c2' \
 		> $(LANE4_FLOW)/logs/units_picture.log 2>&1
 
 $(LANE4_FLOW)/reports/congestion.png: $(LANE4_FLOW)/global_route.odb scripts/congestion_map.py
 	python3 scripts/congestion_map.py $(LANE4_FLOW)/reports/congestion.rpt $(LANE4_FLOW)/placed.def $@ \
-		$(LANE4_MEMORY_LEFS) > $(LANE4_FLOW)/logs/congestion_picture.log 2>&1
+		--route-log $(LANE4_FLOW)/logs/global_route.log $(LANE4_MEMORY_LEFS) > $(LANE4_FLOW)/logs/congestion_picture.log 2>&1
 
 $(LANE4_FLOW)/reports/routed.png: $(LANE4_FLOW)/final.odb flow/picture.tcl
 	PICTURE_DEF=$(LANE4_FLOW)/final.def PICTURE_PNG=$@ FLOW_SETTINGS=$(LANE4_SETTINGS) $(PICTURE) flow/picture.tcl \

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Picture of the global route's overflowing cells over the die, vertical and horizontal apart."""
 import argparse
+import os
 import re
 import struct
 import sys
@@ -91,11 +92,24 @@ def main():
     parser.add_argument("png")
     parser.add_argument("--lef", action="append", default=[], help="LEF of the memories")
     parser.add_argument("--width", type=int, default=1000)
+    parser.add_argument("--route-log", required=True,
+                        help="log of the global route stage, whose congestion table says whether a report is due")
     args = parser.parse_args()
 
     die, memories = read_def(args.def_file)
     sizes = read_lef_sizes(args.lef)
-    cells = read_congestion(args.congestion)
+
+    # The router writes the report only when the route overflows; the stage removes an older one first.
+    tables = re.findall(r"^Total\s+\d+\s+\d+\s+\S+%\s+\d+ /\s+\d+ /\s+(\d+)\s*$", open(args.route_log).read(), re.M)
+    if not tables:
+        raise SystemExit(f"{args.route_log}: no congestion table")
+    overflow = int(tables[-1])
+    if overflow == 0:
+        cells = []
+    elif os.path.exists(args.congestion):
+        cells = read_congestion(args.congestion)
+    else:
+        raise SystemExit(f"the route overflows by {overflow} tracks and {args.congestion} is missing")
     scale = args.width / (die[2] - die[0])
     width = args.width
     height = int(round((die[3] - die[1]) * scale))
@@ -132,8 +146,8 @@ def main():
         pixels[y * width] = OUTLINE
         pixels[y * width + width - 1] = OUTLINE
     write_png(args.png, width, height, pixels)
-    print(f"congestion map: {len(cells)} overflowing cells, vertical {totals['Vertical']}, "
-          f"horizontal {totals['Horizontal']}, {args.png}")
+    print(f"congestion map: overflow {overflow} tracks in the route log, {len(cells)} overflowing cells, "
+          f"vertical {totals['Vertical']}, horizontal {totals['Horizontal']}, {args.png}")
     return 0
 
 
