@@ -26,9 +26,15 @@ foreach repeater [reset_repeaters] {
     set ys [lsort -integer $ys]
     set x [expr {([lindex $xs 0] + [lindex $xs end]) / 2}]
     set y [expr {([lindex $ys 0] + [lindex $ys end]) / 2}]
+    # A repeater whose reset pins all stand in one fenced channel joins that channel's group, or
+    # legalizing would put it outside, across a memory from its pins.
+    set groups [lsort -unique [lmap iterm $sinks { [$iterm getInst] getGroup }]]
     foreach inst [list $register $bypass] {
         $inst setLocation $x $y
         $inst setPlacementStatus PLACED
+        if {[llength $groups] == 1 && [lindex $groups 0] ne "NULL" && [$inst getGroup] eq "NULL"} {
+            [lindex $groups 0] addInst $inst
+        }
     }
     foreach buffer $buffers {
         lappend removed [$buffer getName]
