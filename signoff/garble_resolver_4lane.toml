@@ -1,4 +1,4 @@
-include = ["signoff/garble_resolver_4lane.limits.toml"]
+include = ["signoff/garble_resolver_4lane.limits.toml", "signoff/power_sources_4lane.toml"]
 name = "garble_resolver_4lane"
 design = "build/lane4/design.json"
 patience = 4
