@@ -5,15 +5,28 @@ proc reset_repeaters {} {
     foreach inst [$block getInsts] {
         set name [$inst getName]
         if {![regexp {^(\S*u_\w+_reset)\.u_bypass$} $name -> unit]} continue
+        # the register behind the bypass input, through any buffers that repair put between
         set register ""
-        foreach iterm [[[$inst findITerm A0] getNet] getITerms] {
-            if {[$iterm isOutputSignal]} { set register [$iterm getInst] }
+        set net [[$inst findITerm A0] getNet]
+        for {set step 0} {$step < 16 && $net ne "NULL"} {incr step} {
+            set driver ""
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+            }
+            if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+                set register $driver
+                break
+            }
+            set net [[$driver findITerm A] getNet]
         }
         if {$register eq ""} {
             error "reset repeater $unit has no register on its bypass input"
         }
         # the synchronizers have the same bypass, behind their second stage
-        if {![string match *.release_q* [$register getName]]} continue
+        if {[string match *.stage2_q* [$register getName]]} continue
+        if {![string match *.release_q* [$register getName]]} {
+            error "bypass of $unit is driven by [$register getName], neither a repeater nor a synchronizer"
+        }
         lappend repeaters [list $unit $register $inst]
     }
     return [lsort -index 0 $repeaters]

@@ -19,7 +19,7 @@ set row_height 3.78
 
 # regions, west to east, as shares of the core width
 set region_names {front_end lanes back_end}
-set region_shares {0.470 0.380 0.150}
+set region_shares {0.515 0.335 0.150}
 set event_band 200.0
 
 # macros
