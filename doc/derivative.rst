@@ -12,17 +12,32 @@ modes, port budgets, pin edges and limits are those of the three-lane block
 name ``garble_resolver``, so the derivative's views carry the same cell name
 as the three-lane block's and a chip takes one or the other.
 
+The RTL and the outline below are frozen after the first full pass (run
+``lane4_r1``). Its closure and release follow.
+
 Source
 ------
 
 The derivative is built from a copy of the tree in ``build/lane4/src``, with
 four patches applied in order: ``eco/amp_mismatch.patch`` and
 ``eco/release_id.patch`` (the function of releases 1.1 and 1.2),
-``derivative/lanes.patch`` (``LANE_COUNT`` 4 and release byte 0x20) and
+``derivative/lanes.patch`` (the derivative's RTL) and
 ``derivative/bench.patch`` (model, generated cases and testbenches at four
 lanes). The model's cases are generated again in the copy. The tree itself
 stays the three-lane release 1.0, so releases 1.0 to 1.2 rebuild byte for
 byte.
+
+``derivative/lanes.patch`` sets ``LANE_COUNT`` to 4 and the release byte to
+0x20, and gives some register groups a reset repeater of their own
+(``rtl/reset_repeater.sv``), released in the same cycle as every other:
+
+=====================================  ====================================================
+Repeater                               Registers
+=====================================  ====================================================
+``g_command_reset[0..2]``              the SRAM command registers of signature pair 0 to 2,
+                                       which stand in that pair's channel
+``g_lane_reset[0..3]``                 the reset registers of lane 0 to 3
+=====================================  ====================================================
 
 ==========================  =====================================================
 Target                      What it builds
@@ -31,85 +46,101 @@ Target                      What it builds
 ``lane4_model_test``        the model's tests at four lanes
 ``lane4_bench``             the top-level testbench runs
 ``lane4_units``             the unit testbenches
+``lane4_latency_rtl``       the decision latency on the RTL
 ``lane4_function``          ``signoff run --only lock,design,bench,coverage,mutants``
 ``lane4_synth``             synthesis of the copy
 ``lane4_place``             floorplan to detailed placement, ``build/lane4/flow``
 ``lane4_check_floorplan``   the floorplan and scan targets of the placed design
+``lane4_check_spares``      the spare cells of the placed design
+``lane4_early``             ``signoff run --early`` on the placed DEF
 ``lane4_finish``            clock tree, routing and the final database
 ``lane4_gds``               the merged GDS
+``lane4_stage_balance*``    the lane stage balance placed, after the tree and routed
+``lane4_reset_trees``       the buffers between each reset repeater and its pins
+``lane4_pin_order``         the pin order, with the event bus held to one height
+``lane4_own_checks``        reset, latency, scan shift and outline on the routed netlist
+``lane4_pictures``          placement by unit, the route's overflow map and the layout
 ``lane4_signoff``           the whole sign-off run of the derivative
 ==========================  =====================================================
 
 Size
 ----
 
-Synthesis of the copy gives 140,767 cells, 16,007 registers and
-1,978,177 um2 of standard cells. The plan estimated 105,000 instances with
-four lanes, and the first synthesis of the whole block gave 134,622
-(``runs/first_synthesis.rst``). Against the first synthesis the count is
-4.6% higher, from registers that synthesis now keeps by name (16,007 against
-15,153), the SRAM commands registered beside each pair, the retire pointer's
-copy in the pulse list and the lane stage cuts that the stage balance set.
-Against the plan the difference is the lanes: release 1.2 synthesizes to
-112,974 cells with three lanes, so one lane is 27,793 cells against the
-17,500 of the plan.
+Synthesis of the copy gives 141,193 cells, 16,014 registers and
+1,975,941 um2 of standard cells (run ``lane4_r1``). The plan estimated
+105,000 instances with four lanes, and the first synthesis of the whole block
+gave 134,622 (``runs/first_synthesis.rst``). Against the first synthesis the
+count is 4.9% higher, from registers that synthesis now keeps by name (16,014
+against 15,153), the SRAM commands registered beside each pair, the retire
+pointer's copy in the pulse list and the lane stage cuts that the stage
+balance set. Against the plan the difference is the lanes: release 1.2
+synthesizes to 112,974 cells with three lanes, so one lane is about 28,000
+cells against the 17,500 of the plan.
 
 Floorplan
 ---------
 
 The outline is a rectangle of 1.6:1, east to west, at 62% utilization.
 Utilization is the standard cell area plus the SRAM area over the core area,
-the definition that ``scripts/check_outline.py`` holds a layout to
-(62% plus or minus 3 points; the core's aspect within 1%). The standard cell
-area that sizes the core is the synthesized area times 1.186, the growth
-from synthesis to placement of the three-lane block, plus 34,000 um2 for the
-spare cells and their ties:
+the definition that ``scripts/check_outline.py`` holds a layout to (62% plus
+or minus 3 points; the core's aspect within 1%). The standard cell area that
+sizes the core is the synthesized area of the first four-lane netlist
+(1,978,177 um2) times 1.186, the growth from synthesis to placement of the
+three-lane block, plus 34,000 um2 for the spare cells and their ties:
 
     cell area = 1,978,177 x 1.186 + 34,000 = 2,380,000 um2
     core area = (2,380,000 + 831,890) / 0.62 = 5,180,467 um2
     width = sqrt(1.6 x 5,180,467) = 2,879 um, height = 1,799 um
 
 On the site and row grid the core is 2,879.04 x 1,799.28 um (5,998 sites by
-476 rows), and the die adds a margin of 10.08 um east and west and 11.34 um
-north and south: 2,899.20 x 1,821.96 um (5,282,227 um2).
+476 rows, aspect 1.600), and the die adds a margin of 10.08 um east and west
+and 11.34 um north and south: 2,899.20 x 1,821.96 um (5,282,227 um2). The
+placed design of run ``lane4_r1`` has 2,311,371 um2 of cells, 61.8% with the
+SRAMs.
 
 SRAMs block Metal1 to Metal4, and only Metal5 crosses them, horizontally.
 An SRAM whose long side lies east to west inside the core is therefore a
 wall for the vertical layers. Every SRAM stands at a core edge or upright:
 
-=====================  ======  ===========================  =========  ============================
-SRAM                   Master  Place (um, lower left)       Facing     Pins face
-=====================  ======  ===========================  =========  ============================
-signature 0, 2, 4      256x64  10.08, 468.00, 925.92; 11.34  R90        east, into the pair's channel
-signature 1, 3, 5      256x64  309.12, 767.04, 1,224.96;     R270       west, into the pair's channel
-                               11.34
-attribute              256x48  2,770.08, 11.34              R270       west
-lane 0, 1, 2           64x64   10.08, 854.88, 1,699.68;      R0         south
-                               1,742.58
-lane 3                 64x64   1,665.12, 11.34              MX         north
-=====================  ======  ===========================  =========  ============================
+=====================  ======  ===========================  =======  ==============================
+SRAM                   Master  Lower left (um)              Facing   Pins face
+=====================  ======  ===========================  =======  ==============================
+signature 0, 2, 4      256x64  x 10.08, 507.84, 1,005.60;   R90      east, into the pair's channel
+                               y 11.34
+signature 1, 3, 5      256x64  x 348.96, 846.72, 1,344.48;  R270     west, into the pair's channel
+                               y 11.34
+attribute              256x48  2,770.08, 11.34              R270     west
+lane 0, 1, 2           64x64   x 10.08, 854.88, 1,699.68;   R0       south
+                               y 1,742.58
+lane 3                 64x64   1,724.64, 11.34              MX       north
+=====================  ======  ===========================  =======  ==============================
 
 The signature SRAMs stand upright in three facing pairs from the west edge
-along the south edge, each pair sharing a 180 um channel between its pin
-edges. A channel carries the pair's read registers and the last gates before
-its inputs, about 270 signals a pair, which leave north through its mouth;
-140 um of rows between the halos give 291 tracks on each vertical layer. The
-attribute SRAM stands upright on the east edge, pins west. Lanes 0 to 2 have
-their SRAMs flat in a row along the north edge, as in the three-lane block,
-with 60 um gaps for the north pins. A fourth SRAM leaves no room in that row
-for the APB pins east of it, so lane 3's SRAM lies flat on the south edge,
-pins north, centred between the pulse list and the attribute SRAM. Nothing
-lies beyond an edge SRAM, so none of them is a wall. Each lane gathers under
-(lanes 0 to 2) or above (lane 3) its own SRAM without a fence, pulled there by
-the SRAM's 64 data outputs and the lane's read register.
+along the south edge, each pair sharing a 220 um channel between its pin
+edges. A channel holds only the pair's read registers, the last gates before
+its inputs, the pair's command registers and their reset repeater, and a
+spare group; every wire of the pair leaves north through the channel's
+mouth. At 180 um, the three-lane width, the global route overflowed at the
+north end of channels 0 and 1; at 220 um it did not (run ``lane4_channel``).
+The rows 40 um deep north of each channel are kept free of cells in global
+placement, so that the pair's wires fan out over them.
+
+The attribute SRAM stands upright on the east edge, pins west. Lanes 0 to 2
+have their SRAMs flat in a row along the north edge, as in the three-lane
+block, with 60 um gaps for the north pins. A fourth SRAM leaves no room in
+that row for the APB pins east of it, so lane 3's SRAM lies flat on the
+south edge, pins north, centred between the pulse list and the attribute
+SRAM. Nothing lies beyond an edge SRAM, so none of them is a wall. Each lane
+gathers under (lanes 0 to 2) or above (lane 3) its own SRAM without a fence,
+pulled there by the SRAM's 64 data outputs and the lane's read register.
 
 ==========  ==========  ===============================================
 Region      Width       Content
 ==========  ==========  ===============================================
-front end   47.0%       the signature pairs in the south; ingest,
+front end   51.5%       the signature pairs in the south; ingest,
                         envelope, signature builder, pulse list and issue
                         unit above them
-lanes       38.0%       lane 3 above its SRAM in the south, the lower
+lanes       33.5%       lane 3 above its SRAM in the south, the lower
                         parts of lanes 1 and 2 in the north
 back end    15.0%       assignment, attribute SRAM, bracket decoder,
                         reply FIFO, counters and APB
@@ -121,6 +152,14 @@ bus at matching heights on both edges in a 200 um band under the north row,
 scan in the first gap of the north row, ``clk`` and ``rst_n`` in the second
 and APB east of the row.
 
+Scan chains are horizontal stripes of the core flops, south to north, each a
+serpentine of row bands read west to east (``scan_stripe_axis`` and
+``scan_band_axis`` in ``flow/settings_4lane.tcl``). The three-lane block's
+frozen stitch orders both by x, so its stripes run north to south and each
+band is read west to east at random heights; on release 1.0's placement its
+scan links make 5.31 m of the 8.33 m of vertical net length, and they are
+the cause of its vertical routing demand.
+
 Power grid
 ----------
 
@@ -130,31 +169,50 @@ to TopMetal1 at every crossing; Metal5 straps 2.2 um wide at a 20 um pitch
 over each flat SRAM; the TopMetal1 straps cross the supply bars of the
 turned SRAMs. Metal5 carries no core strap, so that it stays free for the
 horizontal signal routes that cross the SRAMs. The block's supply pins are
-its TopMetal1 straps, and TopMetal2 belongs to the chip.
-
-Weaknesses of the three-lane layout
------------------------------------
-
-Routing demand
-    Release 1.0's global route overflows by 1,509 tracks at the flow's
-    capacity cuts of 0.15, because the vertical layers carry 1.45 to 1.6
-    times the horizontal demand. The derivative keeps every SRAM at an edge
-    or upright, and the demand of each layer is recorded at global route.
+its TopMetal1 straps, and TopMetal2 belongs to the chip. A pitch of 100 um
+failed the grid stage's connectivity check: the VDDARRAY! bars of the turned
+signature SRAMs then lack a strap, also with TopMetal1 straps of their own,
+with Metal5 straps added and with a ring (runs ``lane4_t4``).
 
 Spare cells
-    About 1% of the cells in every unit, the signature channels and every
-    lane band included, with each spare input tied by a tie cell and net of
-    its own, so that a later metal-only change rewires a spare with its own
-    nets alone (``flow/spare_cells.tcl``, ``scripts/check_spares.py``).
+-----------
 
-Pulse-list reset
-    Each unit's reset repeater is moved to the median of the reset pins that
-    it drives, its buffer tree is taken out, and the placement's repair
-    builds a new tree from there (``flow/reset_repeaters.tcl``). The figure
-    is the longest string of buffers between a repeater and a reset pin
-    (``flow/reset_trees.tcl``).
+Each unit of 100 cells or more gets about 1% of its cells as spare groups of
+15 (two inverters, two NAND2, two NOR2, NAND3, AOI21, OAI21, AND2, OR2, XOR2,
+MUX2, BUF4 and a flop), and each signature channel one group of its own
+inside the channel (``flow/spare_cells.tcl``). Every spare input has a tie
+cell and a net of its own, placed beside it, so that a later metal-only
+change rewires a spare with its own nets alone. The spare cells are placed
+before the last legalization and held fixed with a site of padding.
 
-SRAM clock lead
-    The memory tree of the three-lane block serves all eleven SRAMs: 0.8 to
-    1.2 ns ahead of the register tree at the slow corner and at least 0.2 ns
-    at the fast corner, each SRAM reported.
+Resets
+------
+
+Each repeater moves to the middle of the box of the reset pins that it
+drives before the last legalization, its buffer tree is taken out and the
+placement's repair builds a new one (``flow/reset_repeaters.tcl``). A
+repeater whose pins stand in one channel joins that channel's group. The
+reset pins are off their nets during global placement, so that a reset net
+of hundreds of pins does not pull its registers towards the synchronizer.
+
+Results of the first pass
+-------------------------
+
+Figures of run ``lane4_r1`` (``runs/lane4_first_pass.rst``):
+
+====================================  ============================  =============================================
+Figure                                Target                        Measured
+====================================  ============================  =============================================
+global route overflow, cuts of 0.15   none                          0 tracks; Metal2 25.7%, Metal3 23.6%,
+                                                                    Metal4 34.6%, Metal5 25.5% used; vertical to
+                                                                    horizontal demand 0.91
+setup, slow corner, placed            within 5% of the period       +0.420 ns
+lane stage balance                    within 0.6 ns                 0.228 ns placed, 0.456 ns after the tree,
+                                                                    0.392 ns routed
+spare cells that cannot be freed      0                             0 of 1,590 (3,392 inputs, one tie each)
+one input at a time
+SRAM clock lead                       0.8 to 1.2 ns slow,           0.953 to 1.073 ns slow, 0.364 to 0.422 ns
+                                      at least 0.2 ns fast          fast, routed, all eleven
+buffers in series, pulse-list reset   no string of slew buffers     7 from the pulse list's repeater and 1 from
+                                      (13 in the three-lane block)  each channel's, routed
+====================================  ============================  =============================================

@@ -192,11 +192,17 @@ lane4_stage_balance_routed: $(LANE4_FLOW)/final.odb
 	STAGE_DB=final STAGE_PARASITICS=$(LANE4_FLOW)/final_slow.spef $(LANE4_ENV) $(LAYOUT) flow/stages.tcl > $(LANE4_FLOW)/logs/stages_final.log 2>&1
 	python3 scripts/check_stage_balance.py $(LANE4_FLOW)/reports/final_stages.rpt --pending signoff/pending --key garble_resolver_4lane:stage_balance_routed
 
-# longest string of buffers between a unit's reset repeater and a reset pin, routed
+# longest string of buffers between a unit's reset repeater and a reset pin, routed, against the
+# levels that a tree of fanout 8 needs for the repeater's pins, plus one
 .PHONY: lane4_reset_trees
 lane4_reset_trees: $(LANE4_FLOW)/final.odb
 	REPORT_DB=final $(LANE4_ENV) $(LAYOUT) flow/reset_report.tcl > $(LANE4_FLOW)/logs/reset_trees.log 2>&1
-	cat $(LANE4_FLOW)/reports/reset_trees_final.rpt
+	python3 scripts/check_reset_trees.py $(LANE4_FLOW)/reports/reset_trees_final.rpt --pending signoff/pending
+
+# the check refuses a deep tree, an unread line and an empty report
+.PHONY: lane4_reset_trees_test
+lane4_reset_trees_test:
+	tests/reset_trees/run.sh
 
 # pictures: placement by unit, the global route's overflow, and the routed layout
 .PHONY: lane4_pictures

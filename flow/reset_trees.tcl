@@ -8,7 +8,7 @@ proc reset_repeaters {} {
         # the register behind the bypass input, through any buffers that repair put between
         set register ""
         set net [[$inst findITerm A0] getNet]
-        for {set step 0} {$step < 16 && $net ne "NULL"} {incr step} {
+        for {set step 0} {$step < 64 && $net ne "NULL"} {incr step} {
             set driver ""
             foreach iterm [$net getITerms] {
                 if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
