@@ -13,7 +13,7 @@ LANE4_NETLIST = $(LANE4_SYNTH)/$(DESIGN).v
 LANE4_PDN = flow/pdn.tcl
 LANE4_ENV = FLOW_BUILD=$(LANE4_FLOW) NETLIST=$(LANE4_NETLIST) FLOW_SETTINGS=$(LANE4_SETTINGS)
 
-.PHONY: lane4_source lane4_model_test lane4_bench lane4_units lane4_synth lane4_plan lane4_place lane4_check_floorplan \
+.PHONY: lane4_source lane4_model_test lane4_bench lane4_units lane4_latency_rtl lane4_synth lane4_plan lane4_place lane4_check_floorplan \
 	lane4_route lane4_finish lane4_gds lane4_function
 
 # source copy, with the model's cases generated again at four lanes
@@ -38,6 +38,10 @@ lane4_bench: $(LANE4_DIR)/design.json
 
 lane4_units: $(LANE4_DIR)/design.json
 	cd $(LANE4_SOURCE) && tests/unit/run_cluster_engine.sh && tests/unit/run_rest_units.sh
+
+# decision latency on the copy's RTL and workload, and a bound below it that must fail
+lane4_latency_rtl: $(LANE4_DIR)/design.json
+	cd $(LANE4_SOURCE) && scripts/check_latency.sh rtl && scripts/check_latency.sh self-test
 
 # synthesis of the copy
 $(LANE4_SYNTH)/synth.sum: design.json $(RTL_FILES) $(LANE4_RTL_CHANGES) tools/synth.tcl tools/tools.mk constraints/func.sdc FORCE
