@@ -452,11 +452,12 @@ placement.
        270 signals); over both layers a channel needs about 110 um, and its
        rows are 15% used.
      - medium
-     - The remaining overflow after the scan fix lies at the mouths of
-       channels 0 and 1, not inside them, so the width stays. Rows 40 um
-       deep north of each channel are kept free in global placement, so that
-       the pair's wires fan out over them.
-     - run ``lane4_mouth``
+     - Not taken. After the scan change the overflow left lay inside the top
+       30 um of channels 0 and 1, where every wire of a pair leaves, at 117%
+       of what detailed routing can fill. Rows 40 um deep north of each
+       channel are kept free in global placement, which left 3 tracks, and
+       channels of 220 um left none.
+     - runs ``lane4_mouth`` and ``lane4_channel``
    * - D4
      - Lanes 0 and 1 cannot fit under their SRAMs: the rows above the pairs
        hold about 769,000 um2 at the mean density, against about 913,000 um2
@@ -464,21 +465,27 @@ placement.
        one column.
      - medium
      - No fence, as in the three-lane block, where fencing the lanes made
-       the route worse. The spread of each lane is measured after placement.
-     - placement record of run ``lane4_mouth``
+       the route worse. Each lane gathers by its own SRAM
+       (``doc/lane4_placed.png``); the lane regions read 49.3% to 64.5%
+       density, and the route has no overflow.
+     - run ``lane4_r1``, region report and placement picture
    * - D5
      - The spare budget of 34,000 um2 buys 0.84% of the cells with a tie cell
        for each input (431.8 um2 a group of 15); the channel fences admit
        only cells wired to a pair's pins, so they shut spares out.
      - low
-     - The spare groups of each channel join the channel's group. The outline
-       stays: the measured spare area moves utilization by about 0.2 points,
-       inside the outline check's band.
-     - ``scripts/check_spares.py`` on the routed DEF, outline check
+     - Each channel's group joins the channel's group. The spare cells take
+       more area than the sizing allowed, and the placed design stays at
+       61.8%, inside the outline check's band, so the outline stays.
+     - run ``lane4_r1``: 1,590 spare cells, 3,392 ties, 0 inputs that
+       cannot be freed alone (``scripts/check_spares.py``); outline check
    * - D6
      - The reset figure has no pass bound; the pulse-list repeater drives 139
        reset pins, so with a fanout of 8 any tree has two levels.
      - low
-     - The figure passes at most as many buffers in series as a tree of
-       fanout 8 needs for the repeater's pins.
-     - ``make lane4_reset_trees``
+     - The bound is the levels that a tree of fanout 8 needs for the
+       repeater's pins, plus one (``scripts/check_reset_trees.py``). The
+       channels' command registers have repeaters of their own (1 buffer
+       each); the pulse list's own tree is 6 deep against a bound of 4, and
+       12 of 17 repeaters miss, the ingest's by 19 against 3.
+     - ``make lane4_reset_trees``; open, ``signoff/pending``

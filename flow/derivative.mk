@@ -231,6 +231,8 @@ lane4_pictures: $(LANE4_FLOW)/reports/placed_units.png $(LANE4_FLOW)/reports/con
 # the project's own checks, run in the source copy on the routed derivative
 .PHONY: lane4_own_checks lane4_signoff
 lane4_own_checks: $(LANE4_FLOW)/final.odb $(LANE4_DIR)/design.json
+	mkdir -p $(LANE4_SOURCE)/build
+	ln -sfn $(abspath $(LANE4_FLOW)) $(LANE4_SOURCE)/build/flow
 	cd $(LANE4_SOURCE) && OWN_CHECK_SETTINGS=flow/settings_4lane.tcl scripts/run_own_checks.sh $(abspath $(LANE4_FLOW))
 
 # the whole sign-off run of the derivative, both modes

@@ -144,3 +144,16 @@ Not checked
   and takes its tie cells from the LEF, as the cells with no input and one
   output. A spare input that a later change wires into the logic also counts
   as one that cannot be freed.
+
+In the flow
+-----------
+
+After these runs, units of under 100 cells (the reset synchronizers and
+repeaters) get no group, since one group is many times their size. In run
+``lane4_r1`` (``runs/lane4_first_pass.rst``) the stage added 1,590 spare
+cells in 106 groups (1.03% of 154,289 cells) and 3,392 ties, and the spare
+cells went through the tree, routing, finish and sign-off stages. On the
+placed DEF of that run ``check_spares.py`` counts 0 inputs that cannot be
+freed alone, every tie 0.96 um from its input at the median and 3.84 um at
+most. ``make lane4_check_spares`` and ``lane4_check_spares_test`` are part
+of ``make ci``. No metal-only change has been tried on them.

@@ -18,7 +18,7 @@ checks=(
     "scan_shift_self_test|tests/scan_shift/run.sh"
     "outline_placed|python3 scripts/check_outline.py $flow/placed.def --settings $settings"
     "outline_routed|python3 scripts/check_outline.py $flow/final.def --settings $settings --report $flow/reports/clock_lead_final.rpt"
-    "outline_self_test|tests/check_outline/run.sh"
+    "outline_self_test|CHECK_OUTLINE_SETTINGS=$settings tests/check_outline/run.sh"
 )
 
 failed=0

@@ -8,6 +8,7 @@ cd "$root"
 def=${1:-build/flow/placed.def}
 report=${2:-build/flow/reports/clock_lead_final.rpt}
 build=${CHECK_OUTLINE_BUILD:-build/check_outline}
+settings=${CHECK_OUTLINE_SETTINGS:-flow/settings.tcl}
 mkdir -p "$build" || { echo "cannot make $build"; exit 1; }
 for file in "$def" "$report"; do
     [ -f "$file" ] || { echo "missing file: $file"; exit 1; }
@@ -15,7 +16,7 @@ done
 failed=0
 
 # real DEF
-python3 scripts/check_outline.py "$def" --report "$report" > "$build/real.log" 2>&1
+python3 scripts/check_outline.py "$def" --settings "$settings" --report "$report" > "$build/real.log" 2>&1
 status=$?
 tail -1 "$build/real.log"
 if [ "$status" -eq 0 ] && grep -qx "OUTLINE PASS" "$build/real.log"; then
@@ -33,7 +34,7 @@ awk '
 { print }
 ' "$def" > "$wide"
 grep -m1 '^DIEAREA' "$wide"
-python3 scripts/check_outline.py "$wide" > "$build/wide_die.log" 2>&1
+python3 scripts/check_outline.py "$wide" --settings "$settings" > "$build/wide_die.log" 2>&1
 status=$?
 grep 'east margin' "$build/wide_die.log"
 if [ "$status" -eq 1 ] && grep -q '^east margin .* FAIL' "$build/wide_die.log"; then
@@ -46,7 +47,7 @@ fi
 # cut report
 cut=$build/cut_clock_lead.rpt
 head -1 "$report" > "$cut"
-python3 scripts/check_outline.py "$def" --report "$cut" > "$build/cut_report.log" 2>&1
+python3 scripts/check_outline.py "$def" --settings "$settings" --report "$cut" > "$build/cut_report.log" 2>&1
 status=$?
 tail -1 "$build/cut_report.log"
 if [ "$status" -eq 2 ]; then
