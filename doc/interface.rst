@@ -128,7 +128,8 @@ Release identification
 ----------------------
 
 The ID register reads 0x4752 in bits 31:16 and LANE_COUNT in bits 15:8
-(three in the block as built). Bits 7:0 give the release.
+(three in releases 1.x, four in the four-lane derivative). Bits 7:0 give the
+release.
 
 =======  =========  ===========  ======================================
 Release  Bits 7:0   ID           Reply bit 57
@@ -136,6 +137,7 @@ Release  Bits 7:0   ID           Reply bit 57
 1.0      0x01       0x4752_0301  always 0
 1.1      0x01       0x4752_0301  amp_mismatch
 1.2      0x12       0x4752_0312  amp_mismatch
+2.0      0x20       0x4752_0420  amp_mismatch (four lanes)
 =======  =========  ===========  ======================================
 
 From release 1.2 on, bits 7:0 hold the release as two BCD digits, and a

@@ -57,9 +57,9 @@ held layers                       TopMetal1, TopVia1, TopMetal2, TopVia2: 0
                                   changes each
 cells added, removed, moved,      0, 0, 0, 0
 resized
-nets rerouted                     67 (the sign-off's count; the stage routed 86,
-                                  74 of them freed nets that cross the patch's
-                                  spare cells)
+nets rerouted                     67 (the sign-off's count; the stage routed 86:
+                                  19 changed nets and 67 unchanged nets that
+                                  cross the patch's spare cells)
 ================================  ==============================================
 
 Spare cells used (``build/metal/patch.rpt``):
@@ -137,8 +137,8 @@ Not run or left out in release 1.2
 * The kit's extra DRC rules and the density rules, as in release 1.0.
 * The mask change list was made from the streams of the flow's GDS merge;
   no mask data preparation was run.
-* 74 nets that cross the spare cells of the patch were routed again with
-  the changed nets, so the metal change is wider than the patch itself.
+* 67 unchanged nets that cross the spare cells of the patch were routed
+  again with the changed nets, so the metal change is wider than the patch itself.
 * The release 1.1 checks that only the release 1.1 build needs (its own
   checks, equivalence, mutants of the amplitude check, views) were not run
   again; its routed DEF is held to its hash.

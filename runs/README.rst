@@ -254,3 +254,21 @@ router; a dash means the run did not reach that stage.
      - \-
      - 2,394,251
      - ``lane4_spares.rst``
+   * - four-lane trials ``lane4_t1`` to ``lane4_channel`` (scan stripes, channel mouths and widths, reset repeaters, grid pitch, routability-driven placement)
+     - global route
+     - -0.281 to +0.011 (global route)
+     - \-
+     - \-
+     - 5,657 to 0
+     - \-
+     - 2,345,157 (``lane4_t1``, placed)
+     - ``lane4_first_pass.rst``
+   * - four-lane first pass (run ``lane4_r1``): flow to GDS, then ``signoff run signoff/garble_resolver_4lane.toml``
+     - LANE4_VERDICT
+     - +0.180 (flow), LANE4_WNS (sign-off)
+     - 0.000
+     - +0.095 (flow)
+     - 0
+     - 0
+     - 2,311,371 (placed)
+     - ``lane4_first_pass.rst``

@@ -126,7 +126,9 @@ Round  Markers and what the next round changed               Route     Result
 3      none                                                 0 min 25  86 nets routed, 0 overflow
 =====  ===================================================  ========  =======================
 
-Round 3 routed 12 changed nets that gained pins and 74 freed nets, 39.6 mm
+Round 3 routed 19 changed nets that gained pins and 67 unchanged freed nets
+(the record first counted 12 and 74: seven of the freed nets are tie nets of
+the patch's own spare cells, so changed nets), 39.6 mm
 of wire in all (most of it the freed nets' own), and held the 12 changed
 nets that only lost pins as they were cut back::
 
@@ -269,7 +271,7 @@ and 0.22 ns for hold.
 Not checked
 -----------
 
-* The change reaches further than the patch: 74 unchanged nets that cross
+* The change reaches further than the patch: 67 unchanged nets that cross
   the spare cells of the patch were routed again, because the held wires
   left some spare pins no access point. Their connectivity is unchanged,
   which the sign-off's LVS and equivalence checks judge.

@@ -6,7 +6,9 @@ detects pulses in the array samples, forms a spatial signature for each pulse,
 clusters the pulses by direction of arrival in three comparator lanes and
 decodes Mode A/C replies from the pulses of one cluster. Each reply leaves as
 a 64-bit AXI4-Stream word. The block is one flat hard macro in IHP SG13G2,
-2,659.20 x 1,670.76 um, with ten SRAM macros, closed at 160 MHz.
+2,659.20 x 1,670.76 um, with ten SRAM macros, closed at 160 MHz. Its
+four-lane derivative, `garble_resolver_4lane`, has passed its first full
+layout pass and is not signed off (Four-lane derivative, below).
 
 Release 1.2 is the released design. It puts the release number in bits 7:0
 of the ID register (0x4752_0312) as a metal-only ECO on the routed release
@@ -102,6 +104,45 @@ input reads more slack at the top than flat. `doc/integration.rst` is the
 chip team's reference, and `runs/handoff.rst` and
 `runs/view_input_setup.rst` record the check.
 
+## Four-lane derivative
+
+`garble_resolver_4lane` is the block at the plan's size: four lanes, sixteen
+tracked directions and eleven SRAMs, with release 1.2's function and the ID
+0x4752_0420 (release 2.0). Its plan, sources and make targets are in
+`doc/derivative.rst`; it is built in `build/lane4` from a copy of the tree
+with both ECO patches and the derivative's own patches in `derivative/`, so
+releases 1.0 to 1.2 rebuild as before. Its first full pass is run
+`lane4_r1` (`runs/lane4_first_pass.rst`), and its RTL and outline are frozen
+with it: die 2,899.20 x 1,821.96 um (5,282,227 um2), core 2,879.04 x
+1,799.28 um, sized from 2,380,000 um2 of cells at 62%.
+
+![Placement of the four-lane derivative](doc/lane4_placed.png)
+
+*Run `lane4_r1` placed (`make lane4_pictures`): lanes 0 to 3 in red,
+green, blue and pink by their SRAMs, issue and assignment orange, front end
+brown, pulse list purple, back end cyan, spare cells black, SRAMs dark grey.
+The global route's overflow map of the same run is `doc/lane4_congestion.png`
+(no overflowing cell); `doc/lane4_congestion_trial.png` is that of the first
+trial, run `lane4_t1`, with the three-lane scan stitch.*
+
+| Figure | Target | Measured (run `lane4_r1`) |
+|---|---|---|
+| Cells | plan 105,000; first synthesis 134,622 | 141,193 synthesized (16,014 registers), 1,975,941 um2; 154,289 placed with 1,590 spare cells and 3,392 ties |
+| Setup, placed, slow corner with scan, gates, OCV and uncertainty | within 5% of the period | +0.420 ns |
+| Setup and hold, routed (flow extraction) | not negative | +0.180 ns, +0.095 ns |
+| Lane stage balance | within 0.6 ns | 0.228 ns placed, 0.456 ns after the tree, 0.392 ns routed |
+| (a) Global route overflow at cuts of 0.15 | none | 0 tracks; Metal2 25.7%, Metal3 23.6%, Metal4 34.6%, Metal5 25.5% used, vertical to horizontal demand 0.91 (1.74 in trial `lane4_t1`) |
+| (b) Spare cells that cannot be freed one input at a time | 0 | 0 of 1,590 |
+| (c) Buffers in series behind the pulse-list reset | no string of slew buffers (13 in release 1.0) | 6 from the pulse list's repeater, 1 from each channel's; 12 of 17 repeaters over the bound of `scripts/check_reset_trees.py` |
+| (d) SRAM clock lead, routed | 0.8 to 1.2 ns slow, at least 0.2 ns fast | 0.953 to 1.073 ns slow, 0.364 to 0.422 ns fast, all eleven |
+| Decision latency | constant, at most 50 cycles | 48 cycles, RTL and routed netlist |
+| Throughput | at most 50 cycles a pulse | 50 |
+| Scan | 8 chains within 10% | 2,000 to 2,002 flops |
+| Static IR drop (flow, activity 0.1) | 3% | 0.58% VDD, 0.31% VSS at 207.2 mW |
+| Coverage, mutants | 90%; 85% and 70% | 99.3% lines, 98.3% branches; 29 of 30, 19 of 20 |
+
+LANE4_SIGNOFF_PARAGRAPH
+
 ## Closed and open
 
 Closed at sign-off of release 1.2 (run `release_1_2`): setup, hold, recovery
@@ -127,9 +168,14 @@ Still open, each with its record:
   1.6 times the horizontal demand; release 1.1's incremental route leaves 113
   tracks over the adjusted capacity (`signoff/pending`, row
   `flow_route_overflow`). Detailed routing closes with no marker, and the
-  metal-only route of release 1.2 has no overflow.
-- The metal-only change reaches past its own nets: 74 unchanged nets that
-  cross the spare cells of the patch were routed again, because the held
+  metal-only route of release 1.2 has no overflow. The cause, found on the
+  four-lane derivative, is the scan stitch, which orders its stripes and
+  bands by x alone: on release 1.0's placement the scan links make 5.31 m of
+  the 8.33 m of vertical net length (`runs/lane4_first_pass.rst`). The
+  frozen releases keep it.
+- The metal-only change reaches past its own nets: 67 unchanged nets that
+  cross the spare cells of the patch were routed again (74 freed nets, of
+  which 7 are tie nets of the patch's own spare cells), because the held
   wires left some spare pins no access point, and 471 of 1,095 spare cells
   cannot leave their tie net without it being routed again
   (`runs/metal_release_1_2.rst`).
