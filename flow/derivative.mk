@@ -85,12 +85,12 @@ $(LANE4_FLOW)/scan.sum: flow/scan_swap.tcl $(LANE4_COMMON) $(LANE4_FLOW)/pins.su
 	$(content_stamp)
 $(LANE4_FLOW)/pdn.sum: $(LANE4_PDN) $(LANE4_COMMON) $(LANE4_FLOW)/scan.sum FORCE
 	$(content_stamp)
-$(LANE4_FLOW)/global_place.sum: flow/global_place.tcl flow/scan_stitch.tcl flow/channel_cells.tcl $(LANE4_COMMON) $(LANE4_FLOW)/pdn.sum FORCE
+$(LANE4_FLOW)/global_place.sum: flow/global_place.tcl flow/scan_stitch.tcl flow/channel_cells.tcl flow/reset_trees.tcl $(LANE4_COMMON) $(LANE4_FLOW)/pdn.sum FORCE
 	$(content_stamp)
 $(LANE4_FLOW)/repair.sum: flow/repair.tcl flow/channel_cells.tcl flow/memory_ties.tcl $(LANE4_COMMON) $(LANE4_FLOW)/global_place.sum FORCE
 	$(content_stamp)
 $(LANE4_FLOW)/detail_place.sum: flow/detail_place.tcl flow/regions.tcl flow/plan.tcl $(LANE4_PLAN)/regions.tsv flow/channel_cells.tcl \
-		flow/spare_cells.tcl $(LANE4_COMMON) $(LANE4_FLOW)/repair.sum FORCE
+		flow/reset_repeaters.tcl flow/reset_trees.tcl flow/spare_cells.tcl $(LANE4_COMMON) $(LANE4_FLOW)/repair.sum FORCE
 	$(content_stamp)
 
 $(LANE4_FLOW)/floorplan.odb: $(LANE4_FLOW)/floorplan.sum | $(LANE4_NETLIST)
