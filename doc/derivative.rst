@@ -207,12 +207,15 @@ global route overflow, cuts of 0.15   none                          0 tracks; Me
                                                                     Metal4 34.6%, Metal5 25.5% used; vertical to
                                                                     horizontal demand 0.91
 setup, slow corner, placed            within 5% of the period       +0.420 ns
-lane stage balance                    within 0.6 ns                 0.228 ns placed, 0.456 ns after the tree,
-                                                                    0.392 ns routed
+lane stage balance                    within 0.6 ns                 0.221 ns placed, 0.552 ns after the tree,
+                                                                    0.477 ns routed
 spare cells that cannot be freed      0                             0 of 1,590 (3,392 inputs, one tie each)
 one input at a time
-SRAM clock lead                       0.8 to 1.2 ns slow,           0.953 to 1.073 ns slow, 0.364 to 0.422 ns
+SRAM clock lead                       0.8 to 1.2 ns slow,           0.928 to 1.135 ns slow, 0.369 to 0.467 ns
                                       at least 0.2 ns fast          fast, routed, all eleven
-buffers in series, pulse-list reset   no string of slew buffers     7 from the pulse list's repeater and 1 from
-                                      (13 in the three-lane block)  each channel's, routed
+buffers in series, pulse-list reset   no string of slew buffers     6 from the pulse list's repeater and 1 from
+                                      (13 in the three-lane block)  each channel's, routed; open (12 of 17
+                                                                    repeaters over their bound)
+sign-off                              SIGNOFF PASS                  SIGNOFF PASS, 29 checks, setup +0.255 ns,
+                                                                    hold +0.097 ns
 ====================================  ============================  =============================================

@@ -264,11 +264,11 @@ router; a dash means the run did not reach that stage.
      - 2,345,157 (``lane4_t1``, placed)
      - ``lane4_first_pass.rst``
    * - four-lane first pass (run ``lane4_r1``): flow to GDS, then ``signoff run signoff/garble_resolver_4lane.toml``
-     - LANE4_VERDICT
-     - +0.180 (flow), LANE4_WNS (sign-off)
+     - SIGNOFF PASS (29 checks; the first run failed gatesim on two runs that met a rewrite of the cases, and record with no row)
+     - +0.180 (flow), +0.255 (sign-off)
      - 0.000
-     - +0.095 (flow)
+     - +0.095 (flow), +0.097 (sign-off)
      - 0
      - 0
-     - 2,311,371 (placed)
+     - 2,311,371 (placed), 2,447,230 (sign-off)
      - ``lane4_first_pass.rst``

@@ -87,25 +87,26 @@ attribute SRAM in the east. One repeater cannot be near both, so each
 channel's command registers have their own (``derivative/lanes.patch``), and
 so has each lane. The repeaters move to the middle of their pins before the
 last legalization, and repair builds their trees again. Longest string of
-buffers from each repeater, routed (``make lane4_reset_trees``)::
+buffers from each repeater, routed (``make lane4_reset_trees`` on run
+``lane4_r1``), against the levels that a tree of fanout 8 needs for the
+pins, plus one (``scripts/check_reset_trees.py``)::
 
-   repeater                   pins  buffers  depth
-   g_command_reset\[0\].u_command_reset     10        1      1
-   g_lane_reset\[0\].u_lane_reset     11       23     12
-   u_cluster_reset             228       69     19
-   u_envelope_reset            138       67     17
-   u_ingest_reset               59       40     19
-   u_pulse_list_reset          109       33      7
+   miss  u_cluster_reset                            228 pins    69 buffers  depth  17  bound 4
+   miss  u_envelope_reset                           138 pins    63 buffers  depth  16  bound 4
+   miss  u_ingest_reset                              59 pins    40 buffers  depth  19  bound 3
+   miss  u_pulse_list_reset                         109 pins    30 buffers  depth   6  bound 4
+   pass  u_counters_reset                           256 pins    44 buffers  depth   4  bound 4
+   reset trees listed in pending: 12 of 17 over the bound
 
-(rows of ``lane4_r1``'s routed database before the last reset report change;
-the figures of the run of record are in the table below). After detailed
-placement the pulse list's tree was 4 deep and the longest 9. The routing
-stages string more slew buffers on the long branches: the units whose reset
-pins spread over the die (the ingest's 59 pins over 2 mm, the issue and
-assignment's 228) end at 15 to 19. A trial that held the trees with
-``dont_touch`` after placement kept them at 15 at most, but removed the
-channel repeaters' only buffer, which left a fanout of 10 on an
-unrepairable net, and was not kept.
+Each channel's repeater reaches its 10 pins through one buffer. After
+detailed placement the pulse list's own tree was 4 deep. The routing stages
+string slew buffers on the long branches, and the units whose reset pins
+spread over the die end deepest: the ingest's 59 pins over 2 mm, the issue
+and assignment's 228. A trial that held the trees with ``dont_touch`` after
+placement kept them at 15 at most, but the tree stage then took out the
+channel repeaters' only buffer, which left a fanout of 10 on a net that no
+repair could touch, and it was not kept. Recovery and removal are met at
+sign-off (+0.266 ns and +0.110 ns). The misses stand in ``signoff/pending``.
 
 Pass of record
 --------------
@@ -122,10 +123,10 @@ global route                                0 tracks over, setup -0.047 ns
 routed (flow, corner-scaled wires)          setup +0.180 ns, hold +0.095 ns,
                                             0 router markers, 0 antenna nets
 detailed route, ECO, finish                 35 s, 28 s, 14 s
-lane stage balance                          0.228 ns placed, 0.456 ns after the
-                                            tree, 0.392 ns routed
-SRAM clock lead, routed                     0.953 to 1.073 ns slow, 0.364 to
-                                            0.422 ns fast
+lane stage balance                          0.221 ns placed, 0.552 ns after the
+                                            tree, 0.477 ns routed
+SRAM clock lead, routed                     0.928 to 1.135 ns slow, 0.369 to
+                                            0.467 ns fast
 static drop (flow, activity 0.1)            0.58% VDD, 0.31% VSS at 207.2 mW
 spare cells                                 1,590 in 106 groups, 3,392 ties, 0
                                             that cannot be freed one input at a
@@ -137,3 +138,55 @@ The placed report's worst paths are the issue unit's norm
 (``window_cycle_q`` to ``norm_cross_q``, +0.420 ns). No path of the global
 selection or the broadcast comes near it, so the fourth lane needed no RTL
 change for timing.
+
+Sign-off
+--------
+
+The first ``signoff run signoff/garble_resolver_4lane.toml`` on this build
+passed 28 checks and failed two::
+
+   FAIL  gatesim      22 of 24 items passed, 1579 s
+         fail synth/test=codes,case_root=cases: fails from seed3: BENCH FAIL ...
+         fail synth/test=corner_values,case_root=cases: fails from ones: BENCH FAIL ...
+         error run: runs/signoff.csv has no row for garble_resolver_4lane: run once with --record, and commit it
+   SIGNOFF FAIL garble_resolver_4lane (not signed off): 28 passed; failed: gatesim, record
+
+The two simulations ended at 16:04:59 and 16:05:12, while ``make
+lane4_source`` wrote the copy's cases again (files dated 16:04:59 to
+16:05:00): ``corner_values`` did not find ``ranking_lanes``, and ``codes``
+read every expected reply with bit 45 set where the netlist gave it clear.
+The same runs on the routed netlist passed. The second run, with
+``--record`` and nothing else touching the build, passed all 24 simulations
+and wrote the derivative's row of ``runs/signoff.csv``
+(``runs/lane4_r1_signoff.txt``)::
+
+   PASS  gatesim      24 of 24 items passed, 1156 s
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS garble_resolver_4lane: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+============================================  ======================================
+Figure (second sign-off run)                  Measured
+============================================  ======================================
+setup, slow corner, func                      +0.255 ns (issue unit's norm)
+hold, fast corner                             +0.097 ns
+recovery, removal                             +0.266 ns, +0.110 ns
+output setup, output hold                     +0.493 ns, +0.222 ns
+shift mode setup, hold                        +17.357 ns, +0.097 ns
+clock pin slew                                86.3 ps (limit 150)
+port skew                                     0.126 ns ``clk``, 0.007 ns ``pclk``
+static drop                                   0.102% VDD, 0.115% VSS at 97.1 mW
+coverage                                      99.3% lines, 98.3% branches
+mutants                                       29 of 30, 19 of 20 control
+cells (sign-off's count)                      2,447,230 um2; 141,182 synthesized
+wire                                          8.74 m
+DRC, LVS, antennas, routing                   clean
+============================================  ======================================
+
+The two surviving mutants are those of the three-lane block: the inverted
+clock of signature SRAM 4 and the record sweep stuck at 0, which the unit
+benches of the pulse list and the bracket decoder catch. The derivative's
+own checks pass on the routed netlist (``make lane4_own_checks``: reset,
+latency 48 cycles on RTL and netlist, scan shift through all eight chains,
+outline), and so do the floorplan, spare cell, stage balance and pin order
+checks. The reset trees are open. Not run for the derivative: its hand-off
+views, a release run from a clean clone and ``signoff run --release``.

@@ -7,8 +7,9 @@ clusters the pulses by direction of arrival in three comparator lanes and
 decodes Mode A/C replies from the pulses of one cluster. Each reply leaves as
 a 64-bit AXI4-Stream word. The block is one flat hard macro in IHP SG13G2,
 2,659.20 x 1,670.76 um, with ten SRAM macros, closed at 160 MHz. Its
-four-lane derivative, `garble_resolver_4lane`, has passed its first full
-layout pass and is not signed off (Four-lane derivative, below).
+four-lane derivative, `garble_resolver_4lane`, printed SIGNOFF PASS on its
+first full pass, with one own check open and no release yet (Four-lane
+derivative, below).
 
 Release 1.2 is the released design. It puts the release number in bits 7:0
 of the ID register (0x4752_0312) as a metal-only ECO on the routed release
@@ -130,18 +131,32 @@ trial, run `lane4_t1`, with the three-lane scan stitch.*
 | Cells | plan 105,000; first synthesis 134,622 | 141,193 synthesized (16,014 registers), 1,975,941 um2; 154,289 placed with 1,590 spare cells and 3,392 ties |
 | Setup, placed, slow corner with scan, gates, OCV and uncertainty | within 5% of the period | +0.420 ns |
 | Setup and hold, routed (flow extraction) | not negative | +0.180 ns, +0.095 ns |
-| Lane stage balance | within 0.6 ns | 0.228 ns placed, 0.456 ns after the tree, 0.392 ns routed |
+| Lane stage balance | within 0.6 ns | 0.221 ns placed, 0.552 ns after the tree, 0.477 ns routed |
 | (a) Global route overflow at cuts of 0.15 | none | 0 tracks; Metal2 25.7%, Metal3 23.6%, Metal4 34.6%, Metal5 25.5% used, vertical to horizontal demand 0.91 (1.74 in trial `lane4_t1`) |
 | (b) Spare cells that cannot be freed one input at a time | 0 | 0 of 1,590 |
 | (c) Buffers in series behind the pulse-list reset | no string of slew buffers (13 in release 1.0) | 6 from the pulse list's repeater, 1 from each channel's; 12 of 17 repeaters over the bound of `scripts/check_reset_trees.py` |
-| (d) SRAM clock lead, routed | 0.8 to 1.2 ns slow, at least 0.2 ns fast | 0.953 to 1.073 ns slow, 0.364 to 0.422 ns fast, all eleven |
+| (d) SRAM clock lead, routed | 0.8 to 1.2 ns slow, at least 0.2 ns fast | 0.928 to 1.135 ns slow, 0.369 to 0.467 ns fast, all eleven |
 | Decision latency | constant, at most 50 cycles | 48 cycles, RTL and routed netlist |
 | Throughput | at most 50 cycles a pulse | 50 |
 | Scan | 8 chains within 10% | 2,000 to 2,002 flops |
 | Static IR drop (flow, activity 0.1) | 3% | 0.58% VDD, 0.31% VSS at 207.2 mW |
 | Coverage, mutants | 90%; 85% and 70% | 99.3% lines, 98.3% branches; 29 of 30, 19 of 20 |
 
-LANE4_SIGNOFF_PARAGRAPH
+`signoff run signoff/garble_resolver_4lane.toml --record` on the build of
+run `lane4_r1` printed SIGNOFF PASS with 29 checks passed, both modes at every
+corner (`runs/lane4_r1_signoff.txt`): setup +0.255 ns and hold +0.097 ns at
+sign-off, recovery +0.266 ns, output setup +0.493 ns, clock pin slew 86.3 ps,
+port skew 0.126 ns on `clk`, static drop 0.102% VDD and 0.115% VSS at
+97.1 mW of workload power, DRC and LVS clean, 8.74 m of wire (13.0 m in
+release 1.2). The derivative's own checks pass (`make lane4_own_checks`,
+`lane4_check_floorplan`, `lane4_check_spares`, the stage balance and the pin
+order), except the reset trees, which stay open in `signoff/pending` (row
+`garble_resolver_4lane_reset_trees`). The first sign-off run of the same
+build failed gatesim on two runs of the synthesized netlist, which ran while
+another make wrote the source copy's cases again; the second run, alone,
+passed all 24 (`runs/lane4_first_pass.rst`). Not yet built for the
+derivative: its hand-off views, a release run from a clean clone, and
+`signoff run --release`.
 
 ## Closed and open
 
@@ -235,8 +250,12 @@ with `scripts/check_flow.py` (which fails on any miss that `signoff/pending`
 does not list), the byte comparisons with releases 1.0 and 1.1, the flow
 checks of releases 1.1 and 1.2, the metal-only ECO, the own checks on
 release 1.2, the equivalence check of its routed netlist against its RTL,
-and the pin order against its committed copy. A dry run of `.ci/run` from a clean clone of commit `ef7f7cf` with an empty
-HOME passed in 38 min 36 s on cores 0 to 7 (exit 0).
+and the pin order against its committed copy. For the four-lane derivative
+it runs the model's tests, `signoff run --only
+lock,design,bench,coverage,mutants`, synthesis and the flow through
+placement with the floorplan and spare cell checks and their failing cases,
+the reset tree check's test, and `signoff run --early` on its placed DEF.
+CI_DRY_RUN_SENTENCE
 
     make signoff
 
@@ -251,6 +270,13 @@ it in the sign-off command. `make` alone rebuilds the model
 tests, the testbench runs and the placed layout of release 1.0.
 `signoff/release_1_1.toml` and `signoff/release_1_0.toml` are the earlier
 releases' own configurations.
+
+    make lane4_finish lane4_gds lane4_power_sources_current lane4_signoff
+    make lane4_stage_balance lane4_stage_balance_tree lane4_stage_balance_routed
+    make lane4_check_floorplan lane4_check_spares lane4_reset_trees lane4_pin_order lane4_own_checks
+
+build the four-lane derivative to GDS, run its whole sign-off and its own
+checks (`doc/derivative.rst`). `make signoff` does not build the derivative.
 
     make compare_stages REFERENCE=FOLDER
 
