@@ -114,6 +114,9 @@ Pass of record
 ==========================================  =====================================
 Figure                                      ``lane4_r1``
 ==========================================  =====================================
+outline, frozen with this pass              die 2,899.20 x 1,821.96 um
+                                            (5,282,227 um2), core 2,879.04 x
+                                            1,799.28 um, aspect 1.600
 synthesis                                   141,193 cells, 16,014 registers,
                                             1,975,941 um2
 placed                                      2,311,371 um2, 61.8%, setup +0.420 ns,
@@ -133,6 +136,11 @@ spare cells                                 1,590 in 106 groups, 3,392 ties, 0
                                             time
 scan                                        8 chains of 2,000 to 2,002 flops
 ==========================================  =====================================
+
+A rebuild from synthesis in an empty folder (``make LANE4_DIR=build/lane4_rb
+build/lane4_rb/flow/final.gds``, commit ``5dc365c``, 8 threads on cores 0-7)
+gave the same netlist and the same placed and routed DEF byte for byte
+(routed DEF sha256 ``e86876959c5b79d1...``).
 
 The placed report's worst paths are the issue unit's norm
 (``window_cycle_q`` to ``norm_cross_q``, +0.420 ns). No path of the global
