@@ -122,6 +122,28 @@ pin order, power feed points    equal to ``doc/pin_order.csv`` and
                                 ``signoff/power_sources.toml``
 ==============================  ======================================================
 
+Release 1.2 after the four-lane derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative changed layout scripts that release 1.0 also runs (the
+settings file read through ``FLOW_SETTINGS``, and options of the scan
+stitch, global and detailed placement, the macro plan, the tree and the
+global route that only the derivative's settings turn on). Run
+``release_1_2_r2`` built release 1.2 again on a clean clone of commit
+``733e9b3``, in two calls on cores 8 to 14 with 7 threads: ``make -j3`` of
+every prerequisite of ``signoff`` (39 min 17 s), then ``make -j3 signoff``
+(40 min 3 s, which runs the checks that are always made again and the
+sign-off command). Releases 1.0 and 1.1 rebuilt byte for byte
+(``final.def: OK``), release 1.2's routed DEF has the same sha256
+``0224cdb1...``, both runs of the own checks printed OWN CHECKS PASS, and the
+sign-off command printed::
+
+   SIGNOFF PASS garble_resolver: 31 passed; not applicable: lock, levels, faults
+
+with setup +0.077 ns, hold +0.097 ns and 93.6 mW, the figures of run
+``release_1_2``. Later commits change documents, the derivative's pending
+row and its make include, and no input of release 1.2.
+
 Open and pending in release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

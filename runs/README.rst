@@ -272,3 +272,12 @@ router; a dash means the run did not reach that stage.
      - 0
      - 2,311,371 (placed), 2,447,230 (sign-off)
      - ``lane4_first_pass.rst``
+   * - release 1.2 again (run ``release_1_2_r2``, commit ``733e9b3``), clean clone, ``make -j3`` of the prerequisites then ``make -j3 signoff``, cores 8-14
+     - SIGNOFF PASS (31 checks, lock not applicable in the clone)
+     - +0.077
+     - 0.000
+     - +0.097
+     - 0 (metal route)
+     - 0
+     - 2,018,946
+     - ``doc/release.rst``

@@ -21,7 +21,10 @@ change of RTL is a patch in `eco/`, and `make` rebuilds release 1.0, then 1.1,
 then 1.2, holding each earlier routed DEF to its hash. One `make -j3 signoff` on a clean clone of commit `04decb4` (run
 `release_1_2`) rebuilt releases 1.0 and 1.1 byte for byte, applied the
 metal-only ECO and printed SIGNOFF PASS with 31 checks passed and OWN CHECKS
-PASS (`doc/release.rst`). Setup is met by +0.077 ns at the slow corner and
+PASS (`doc/release.rst`); run `release_1_2_r2`, the same on a clean clone of
+`733e9b3` after the four-lane derivative's changes to the shared layout
+scripts, again rebuilt releases 1.0 and 1.1 byte for byte and printed SIGNOFF
+PASS with the same routed DEF. Setup is met by +0.077 ns at the slow corner and
 hold by +0.097 ns at the fast corner. What is
 still open is listed under Closed and open.
 
@@ -255,7 +258,8 @@ it runs the model's tests, `signoff run --only
 lock,design,bench,coverage,mutants`, synthesis and the flow through
 placement with the floorplan and spare cell checks and their failing cases,
 the reset tree check's test, and `signoff run --early` on its placed DEF.
-CI_DRY_RUN_SENTENCE
+A dry run of `.ci/run` from a clean clone of commit `dbac410` with an empty
+HOME passed in 50 min 33 s on cores 8 to 14 with 7 threads (exit 0).
 
     make signoff
 
