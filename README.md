@@ -316,15 +316,16 @@ versions, hooks and the synthesis script (`tools/README.rst`).
 
 | Folder | Content |
 |---|---|
-| `doc/` | specification, interface, integration notes, plan review, release record, pictures, pin order |
+| `doc/` | specification, interface, integration notes, plan review, release record, the four-lane derivative's plan, pictures, pin order |
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | self-checking top-level testbench |
 | `model/` | bit-exact Python reference model, its tests, the case generator |
 | `tests/` | generated cases, unit testbenches, tests of the own checks |
 | `constraints/` | SDC for the functional and scan shift modes |
-| `flow/` | layout stages (Tcl), their settings and the hand-off views |
-| `scripts/` | floorplan plan, ECO patches, spare cells, DEF steps of the metal-only ECO, mask list, own checks, pin order, placement picture, picture of the metal change |
-| `signoff/` | sign-off configurations of releases 1.2, 1.1 and 1.0, locked limits, power feed points, pending items |
+| `flow/` | layout stages (Tcl), their settings (`settings.tcl`, and `settings_4lane.tcl` for the derivative), the hand-off views, the derivative's make include |
+| `scripts/` | floorplan plan, ECO patches, spare cells, DEF steps of the metal-only ECO, mask list, own checks, pin order, placement picture, picture of the metal change, route overflow map, spare cell and reset tree checks |
+| `signoff/` | sign-off configurations of releases 1.2, 1.1 and 1.0 and of the four-lane derivative, locked limits, power feed points, pending items |
 | `eco/` | the changes of releases 1.1 and 1.2 as patches, the hashes of release 1.0's and 1.1's routed DEFs |
+| `derivative/` | the four-lane derivative's RTL and bench changes as patches |
 | `runs/` | runs table and records |
 | `tools/` | synthesis script, hooks, tool command lines and versions |
