@@ -87,3 +87,8 @@ load_ff = 20.0
 figure = "bench_cycles_per_pulse"
 max = 50
 
+# outline frozen with the four-lane RTL: 62% utilization at 1.6:1, die 2,899.20 x 1,821.96 um
+[[goal]]
+figure = "die_area_um2"
+min = 5275000
+max = 5290000
