@@ -22,13 +22,24 @@ LANE4_TREE_FILES := $(shell git ls-files rtl model tb tests tools scripts constr
 $(LANE4_DIR)/source.sum: $(LANE4_TREE_FILES) $(LANE4_CHANGES) scripts/eco_design.py FORCE
 	$(content_stamp)
 
+# The copy is made afresh beside the old one and then synchronized by content, so a file whose
+# content is unchanged is never rewritten, and a bench that reads the copy while make runs again
+# sees each file either old or new. Outputs that runs leave in the copy stay.
+LANE4_STAGING = $(LANE4_DIR)/src.new
 $(LANE4_DIR)/design.json: $(LANE4_DIR)/source.sum
-	rm -rf $(LANE4_SOURCE)
-	mkdir -p $(LANE4_SOURCE)
-	git ls-files | grep -v -e '^doc/' -e '^runs/' -e '^eco/' -e '^derivative/' | tar -c -T - | tar -x -C $(LANE4_SOURCE)
-	for change in $(LANE4_CHANGES); do patch -d $(LANE4_SOURCE) -p1 --no-backup-if-mismatch < $$change || exit 1; done
-	cd $(LANE4_SOURCE)/model && python3 gen_cases.py > ../../cases.log 2>&1
-	python3 scripts/eco_design.py $(LANE4_SOURCE)/design.json $(LANE4_SOURCE) $@
+	rm -rf $(LANE4_STAGING)
+	mkdir -p $(LANE4_STAGING) $(LANE4_SOURCE)
+	git ls-files | grep -v -e '^doc/' -e '^runs/' -e '^eco/' -e '^derivative/' | tar -c -T - | tar -x -C $(LANE4_STAGING)
+	for change in $(LANE4_CHANGES); do patch -d $(LANE4_STAGING) -p1 --no-backup-if-mismatch < $$change || exit 1; done
+	cd $(LANE4_STAGING)/model && python3 gen_cases.py > ../../cases.log 2>&1
+	python3 scripts/eco_design.py $(LANE4_STAGING)/design.json $(LANE4_SOURCE) $@.new
+	rm -rf $(LANE4_STAGING)/model/__pycache__
+	rsync --recursive --links --perms --checksum --delete --itemize-changes \
+		--exclude=/build/ --exclude=__pycache__ --exclude=.pytest_cache \
+		$(LANE4_STAGING)/ $(LANE4_SOURCE)/ > $(LANE4_DIR)/source_sync.log
+	rm -rf $(LANE4_STAGING)
+	if cmp -s $@.new $@; then rm $@.new; touch $@; else mv $@.new $@; fi
+	@echo "source copy: $$(grep -c '^>f' $(LANE4_DIR)/source_sync.log || true) files written, $$(grep -c '^\*deleting' $(LANE4_DIR)/source_sync.log || true) deleted"
 
 lane4_source: $(LANE4_DIR)/design.json
 

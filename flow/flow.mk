@@ -15,8 +15,8 @@ FORCE:
 # so a stage reruns on a changed input and never on a touched one.
 define content_stamp
 	@mkdir -p $(dir $@)
-	@sha256sum $(filter-out FORCE,$^) | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@stamp="$$(sha256sum $(filter-out FORCE,$^) | sha256sum)" && \
+		if [ "$$stamp" != "$$(cat $@ 2>/dev/null)" ]; then echo "$$stamp" > $@; fi
 endef
 
 # synthesis
