@@ -7,10 +7,13 @@ puts "route_finish: $left markers left"
 # both, and routing the net again draws the same ring. The second cell is moved one site clear,
 # with every other cell locked, and its nets are routed again.
 tee -quiet -variable wiring {check_wiring -verbose}
-set ring_nets [lsort -unique [regexp -all -inline -line {^Loop (\S+) } $wiring]]
+set ring_nets {}
+foreach {line name} [regexp -all -inline -line {^Loop (\S+) } $wiring] {
+    lappend ring_nets $name
+}
 set block [ord::get_db_block]
 set moved {}
-foreach {line name} $ring_nets {
+foreach name [lsort -unique $ring_nets] {
     set loads {}
     foreach iterm [[$block findNet $name] getITerms] {
         if {[$iterm isInputSignal]} {
