@@ -1,11 +1,12 @@
 # Strings of buffers that the placement's repairs laid round a memory, between two points of one
-# channel, are taken out: moved into the channel they would keep the detour's delay.
+# channel, are taken out: moved into the channel they would keep the detour's delay. Buffers held
+# with dont_touch, such as the reset trees', stay.
 proc remove_channel_detours {} {
     set block [ord::get_db_block]
     set channels [channel_memories]
     set removed {}
     foreach inst [$block getInsts] {
-        if {![string match sg13g2_buf_* [[$inst getMaster] getName]] || [dict exists $removed $inst]} continue
+        if {![string match sg13g2_buf_* [[$inst getMaster] getName]] || [dict exists $removed $inst] || [$inst isDoNotTouch]} continue
         set input [[$inst findITerm A] getNet]
         if {$input eq "NULL" || [llength [$input getBTerms]]} continue
         set start [common_channel [drivers_of $input] $channels]
@@ -19,7 +20,8 @@ proc remove_channel_detours {} {
             if {$net eq "NULL" || [llength [$net getBTerms]]} { set loads {}; break }
             set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]} }]
             set next [lindex $loads 0]
-            if {[llength $loads] != 1 || ![string match sg13g2_buf_* [[$next getMaster] getName]] || [$next getGroup] ne "NULL"} break
+            if {[llength $loads] != 1 || ![string match sg13g2_buf_* [[$next getMaster] getName]] || [$next getGroup] ne "NULL"
+                || [$next isDoNotTouch]} break
             lappend string $next
             set cell $next
         }

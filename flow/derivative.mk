@@ -208,13 +208,21 @@ lane4_stage_balance_routed: $(LANE4_FLOW)/final.odb
 	python3 scripts/check_stage_balance.py $(LANE4_FLOW)/reports/final_stages.rpt --pending signoff/pending --key garble_resolver_4lane:stage_balance_routed
 
 # longest string of buffers between a unit's reset repeater and a reset pin, routed, against the
-# levels that a tree of fanout 8 needs for the repeater's pins, plus one
-.PHONY: lane4_reset_trees
+# levels that a tree of fanout 8 needs for the repeater's pins, plus one, with every pin within
+# the repeater spacing that the specification derives (Resets of the four-lane derivative)
+.PHONY: lane4_reset_trees lane4_reset_spacing
+LANE4_RESET_SPACING = 2500
 lane4_reset_trees: $(LANE4_FLOW)/final.odb
 	REPORT_DB=final $(LANE4_ENV) $(LAYOUT) flow/reset_report.tcl > $(LANE4_FLOW)/logs/reset_trees.log 2>&1
-	python3 scripts/check_reset_trees.py $(LANE4_FLOW)/reports/reset_trees_final.rpt --pending signoff/pending
+	python3 scripts/check_reset_trees.py $(LANE4_FLOW)/reports/reset_trees_final.rpt --spacing $(LANE4_RESET_SPACING) \
+		--pending signoff/pending
 
-# the check refuses a deep tree, an unread line and an empty report
+# the longest wire that each tree buffer drives within the slow corner's slew limit
+lane4_reset_spacing: $(LANE4_FLOW)/detail_place.odb
+	$(LANE4_ENV) $(LAYOUT) flow/reset_spacing.tcl > $(LANE4_FLOW)/logs/reset_spacing.log 2>&1
+	cat $(LANE4_FLOW)/reports/reset_spacing.rpt
+
+# the check refuses a deep tree, a pin beyond one buffer's reach, an unread line and an empty report
 .PHONY: lane4_reset_trees_test
 lane4_reset_trees_test:
 	tests/reset_trees/run.sh

@@ -1,53 +1,179 @@
-# Each unit's reset leaves a repeater register and its test bypass multiplexer. The placer keeps
-# them beside the synchronizer, whose nets they share, and repair then strings slew buffers from
-# there to the unit. Here each repeater moves to the middle of the reset pins that it drives, its
-# buffer tree is taken out, and the repair of the detailed placement builds a new one from there.
+# Each unit's reset leaves a repeater register and its test bypass multiplexer. Here each repeater
+# moves to the middle of the reset pins that it drives, the buffers that repair strung behind it
+# are taken out, and a tree is built in their place: the pins are split by place into groups of
+# equal count, each group gets a buffer at its median, and so on up to one buffer beside the
+# multiplexer. A tree of fanout 8 so needs the fewest levels that its pin count allows, plus the
+# buffer at the root.
 source flow/reset_trees.tcl
 
 set block [ord::get_db_block]
+set db [ord::get_db]
+
+# pin or buffer places, as {x y object}
+proc reset_point {object} {
+    if {[string match *dbITerm* $object]} {
+        set box [[$object getInst] getBBox]
+    } else {
+        set box [$object getBBox]
+    }
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $object]
+}
+
+proc reset_median {points} {
+    set xs [lsort -integer [lmap point $points {lindex $point 0}]]
+    set ys [lsort -integer [lmap point $points {lindex $point 1}]]
+    set middle [expr {[llength $points] / 2}]
+    return [list [lindex $xs $middle] [lindex $ys $middle]]
+}
+
+# Halves across the longer side, at the widest gap that leaves each half within its share of
+# parts, until a part fits one buffer below: no more than limit pins, and no wider than span.
+proc reset_split {points parts limit span} {
+    set count [llength $points]
+    set xs [lmap point $points {lindex $point 0}]
+    set ys [lmap point $points {lindex $point 1}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$parts == 1 || ($count <= $limit && max($width, $height) <= $span)} {
+        return [list $points]
+    }
+    set axis [expr {$width >= $height ? 0 : 1}]
+    set sorted [lsort -integer -index $axis $points]
+    set parts_low [expr {$parts / 2}]
+    set parts_high [expr {$parts - $parts_low}]
+    set first [expr {max(1, $count - $parts_high * $limit)}]
+    set last [expr {min($count - 1, $parts_low * $limit)}]
+    set best $first
+    set best_gap -1
+    for {set index $first} {$index <= $last} {incr index} {
+        set gap [expr {[lindex $sorted $index $axis] - [lindex $sorted [expr {$index - 1}] $axis]}]
+        if {$gap > $best_gap} {
+            set best $index
+            set best_gap $gap
+        }
+    }
+    return [concat [reset_split [lrange $sorted 0 [expr {$best - 1}]] $parts_low $limit $span] \
+        [reset_split [lrange $sorted $best end] $parts_high $limit $span]]
+}
+
+# levels of fanout 8 that a count needs
+proc reset_levels {count} {
+    set levels 0
+    for {set reach 1} {$reach < $count} {set reach [expr {$reach * 8}]} {
+        incr levels
+    }
+    return $levels
+}
+
+# One buffer for a group of reset pins, at the given place, and the groups below it within the
+# levels left. It joins the fenced group of its loads where they share one, or legalizing would
+# put it outside.
+proc reset_node {name points parent_net x y levels} {
+    global block db reset_tree_cells reset_tree_spans reset_built reset_nets
+    set cell [lindex $reset_tree_cells [expr {min($levels, [llength $reset_tree_cells]) - 1}]]
+    set buffer [odb::dbInst_create $block [$db findMaster $cell] $name]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block ${name}_net]
+    [$buffer findITerm A] connect $parent_net
+    [$buffer findITerm X] connect $net
+    lappend reset_nets $net
+    incr reset_built
+
+    set loads {}
+    set span [lindex $reset_tree_spans [expr {min($levels, [llength $reset_tree_spans]) - 1}]]
+    set parts [reset_split $points 8 [expr {8 ** ($levels - 1)}] [ord::microns_to_dbu $span]]
+    if {$levels == 1 || [llength $parts] == 1 && [llength $points] <= 8} {
+        foreach point $points {
+            set iterm [lindex $point 2]
+            $iterm disconnect
+            $iterm connect $net
+            lappend loads [$iterm getInst]
+        }
+    } else {
+        set index 0
+        foreach part $parts {
+            lassign [reset_median $part] part_x part_y
+            lappend loads [reset_node ${name}_$index $part $net $part_x $part_y [expr {$levels - 1}]]
+            incr index
+        }
+    }
+    set groups [lsort -unique [lmap load $loads {$load getGroup}]]
+    if {[llength $groups] == 1 && [lindex $groups 0] ne "NULL"} {
+        [lindex $groups 0] addInst $buffer
+    }
+    return $buffer
+}
+
 set moved 0
 set removed {}
-foreach repeater [reset_repeaters] {
+set repeaters [reset_repeaters]
+foreach repeater $repeaters {
     lassign $repeater name register bypass
     lassign [reset_tree $bypass] sinks buffers depth
     if {![llength $sinks]} {
         error "reset repeater $name drives no reset pin"
     }
-
-    # middle of the box of the sink pins, which halves the longest wire
-    set xs {}
-    set ys {}
-    foreach iterm $sinks {
-        set box [[$iterm getInst] getBBox]
-        lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
-        lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
-    }
-    set xs [lsort -integer $xs]
-    set ys [lsort -integer $ys]
-    set x [expr {([lindex $xs 0] + [lindex $xs end]) / 2}]
-    set y [expr {([lindex $ys 0] + [lindex $ys end]) / 2}]
-    # A repeater whose reset pins all stand in one fenced channel joins that channel's group, or
-    # legalizing would put it outside, across a memory from its pins.
-    set groups [lsort -unique [lmap iterm $sinks { [$iterm getInst] getGroup }]]
-    foreach inst [list $register $bypass] {
-        $inst setLocation $x $y
-        $inst setPlacementStatus PLACED
-        if {[llength $groups] == 1 && [lindex $groups 0] ne "NULL" && [$inst getGroup] eq "NULL"} {
-            [lindex $groups 0] addInst $inst
-        }
-    }
     foreach buffer $buffers {
         lappend removed [$buffer getName]
     }
-    incr moved
-    puts [format "reset repeater %-24s %5d pins over (%.0f %.0f) to (%.0f %.0f), %3d buffers, depth %2d, moved to (%.1f, %.1f)" \
-        $name [llength $sinks] [ord::dbu_to_microns [lindex $xs 0]] [ord::dbu_to_microns [lindex $ys 0]] \
-        [ord::dbu_to_microns [lindex $xs end]] [ord::dbu_to_microns [lindex $ys end]] [llength $buffers] $depth \
-        [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
 }
 
 # remove_buffers with no names would strip every buffer, the clock tree too
 if {[llength $removed]} {
     remove_buffers {*}$removed
 }
-puts "reset repeaters: $moved moved, [llength $removed] buffers of their trees taken out"
+
+set reset_built 0
+set reset_nets {}
+foreach repeater $repeaters {
+    lassign $repeater name register bypass
+    set sinks [lindex [reset_tree $bypass] 0]
+    set points [lmap iterm $sinks {reset_point $iterm}]
+
+    # middle of the box of the pins, which halves the longest wire
+    set xs [lsort -integer [lmap point $points {lindex $point 0}]]
+    set ys [lsort -integer [lmap point $points {lindex $point 1}]]
+    set x [expr {([lindex $xs 0] + [lindex $xs end]) / 2}]
+    set y [expr {([lindex $ys 0] + [lindex $ys end]) / 2}]
+    foreach inst [list $register $bypass] {
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+    }
+
+    set unit [string map {. _ \\ {} [ {} ] {}} $name]
+    set levels [expr {[reset_levels [llength $points]] + 1}]
+    set root [reset_node reset_tree_$unit $points [[$bypass findITerm X] getNet] $x $y $levels]
+    foreach inst [list $register $bypass] {
+        if {[$inst getGroup] eq "NULL" && [$root getGroup] ne "NULL"} {
+            [$root getGroup] addInst $inst
+        }
+    }
+    incr moved
+    lassign [reset_tree $bypass] sinks buffers depth
+    puts [format "reset repeater %-40s %4d pins over (%.0f %.0f) to (%.0f %.0f), moved to (%.1f, %.1f), tree of %3d buffers, depth %d" \
+        $name [llength $sinks] [ord::dbu_to_microns [lindex $xs 0]] [ord::dbu_to_microns [lindex $ys 0]] \
+        [ord::dbu_to_microns [lindex $xs end]] [ord::dbu_to_microns [lindex $ys end]] \
+        [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] [llength $buffers] $depth]
+}
+puts "reset repeaters: $moved moved, [llength $removed] buffers taken out, $reset_built built in their trees"
+
+# The tree's nets are wide and keep their neighbours at a distance, so that switching beside them
+# cannot glitch a reset pin.
+if {[info exists reset_tree_spacing]} {
+    create_ndr -name reset_tree -spacing $reset_tree_spacing -width $reset_tree_width
+    foreach net $reset_nets {
+        assign_ndr -ndr reset_tree -net [$net getName]
+    }
+}
+
+# Repair after this point would string slew buffers behind the tree's buffers again, so the
+# tree is held as built. Its cells and wire lengths keep slew within the limit by construction.
+foreach net $reset_nets {
+    $net setDoNotTouch 1
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            [$iterm getInst] setDoNotTouch 1
+        }
+    }
+}

@@ -60,16 +60,42 @@ proc reset_tree {bypass} {
     return [list $sinks $buffers $depth]
 }
 
-# one line a repeater: reset pins, buffers in its tree, and the longest string of them
+# Manhattan distance from the repeater's multiplexer to its farthest reset pin, in microns
+proc reset_reach {bypass sinks} {
+    set box [$bypass getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set reach 0
+    foreach iterm $sinks {
+        set box [[$iterm getInst] getBBox]
+        set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
+        set reach [expr {max($reach, $distance)}]
+    }
+    return [ord::dbu_to_microns $reach]
+}
+
+# One line a repeater: reset pins, buffers in its tree, the longest string of them, the reach,
+# the latest release at a pin after the multiplexer's, and the worst recovery and removal slack.
 proc report_reset_trees {path} {
     set report [open $path w]
     set worst 0
-    puts $report [format "%-24s %6s %8s %6s" repeater pins buffers depth]
+    puts $report [format "%-40s %6s %8s %6s %9s %13s %12s %11s" repeater pins buffers depth reach_um insertion_ns recovery_ns removal_ns]
     foreach repeater [reset_repeaters] {
         lassign $repeater name register bypass
         lassign [reset_tree $bypass] sinks buffers depth
         set worst [expr {max($worst, $depth)}]
-        puts $report [format "%-24s %6d %8d %6d" $name [llength $sinks] [llength $buffers] $depth]
+        set start [get_property [get_pins "[$bypass getName]/X"] arrival_max_rise]
+        set insertion 0
+        set recovery inf
+        set removal inf
+        foreach iterm $sinks {
+            set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+            set insertion [expr {max($insertion, [get_property $pin arrival_max_rise] - $start)}]
+            set recovery [expr {min($recovery, [get_property $pin slack_max])}]
+            set removal [expr {min($removal, [get_property $pin slack_min])}]
+        }
+        puts $report [format "%-40s %6d %8d %6d %9.0f %13.3f %12.3f %11.3f" $name [llength $sinks] [llength $buffers] $depth \
+            [reset_reach $bypass $sinks] $insertion $recovery $removal]
     }
     puts $report "most buffers in series $worst"
     close $report

@@ -57,6 +57,14 @@ set placement_density 0.62
 set placement_reset_free 1
 set placement_additions {flow/reset_repeaters.tcl flow/spare_cells.tcl}
 
+# reset trees
+# Buffers and widest groups of each unit's reset tree by level from the leaves; higher levels
+# take the last.
+set reset_tree_cells {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set reset_tree_spans {100 400 3000}
+set reset_tree_spacing *2
+set reset_tree_width *2
+
 # spare cells
 # Each unit gets the share of its cells in whole groups of the mix below, and one group at least.
 # Every input gets a tie cell and net of its own.
