@@ -188,12 +188,54 @@ before the last legalization and held fixed with a site of padding.
 Resets
 ------
 
-Each repeater moves to the middle of the box of the reset pins that it
-drives before the last legalization, its buffer tree is taken out and the
-placement's repair builds a new one (``flow/reset_repeaters.tcl``). A
-repeater whose pins stand in one channel joins that channel's group. The
-reset pins are off their nets during global placement, so that a reset net
-of hundreds of pins does not pull its registers towards the synchronizer.
+Each unit reset leaves its repeater register through the test bypass
+multiplexer and reaches its reset pins through a buffer tree that the layout
+builds (``flow/reset_repeaters.tcl``). The repeater and its multiplexer move to
+the middle of the box of their pins before the last legalization. The buffers
+that placement repair put behind the repeater are taken out, and the tree is
+built by place:
+
+- The pins are halved across the longer side of their box, at the widest gap
+  that leaves each half within its share of the parts, until every part fits
+  one buffer of the level below. A level has at most 8 parts and a leaf at
+  most 8 pins, the fanout limit of the library.
+- Each part gets a buffer at the median of its pins. Leaves are
+  ``sg13g2_buf_4``, the level above ``sg13g2_buf_8``, higher levels
+  ``sg13g2_buf_16``. One buffer stands beside the multiplexer, so the weak
+  multiplexer drives a short wire alone.
+- A leaf spans at most 100 um and the level above 400 um, where the pin count
+  leaves room for it.
+- The tree's nets are routed at double width and spacing, and the tree is held
+  with dont_touch. Later repair would otherwise string buffers behind its
+  buffers, as it did in run ``lane4_r1``.
+
+A tree so needs ceil(log8 N) levels for N pins, plus the buffer at the
+multiplexer, and that is the bound that ``scripts/check_reset_trees.py``
+holds every routed tree to.
+
+The bound has no term for distance. The longest wire that a tree buffer drives
+to a repeater input within the slow corner's slew limit less the repair's 20%
+margin (2.507 ns x 0.8 = 2.006 ns) is 2,500 um for ``sg13g2_buf_4`` and
+2,600 um for ``sg13g2_buf_8`` and ``sg13g2_buf_16``, on the placer's wire
+estimate (``make lane4_reset_spacing``, which writes
+``reports/reset_spacing.rpt``). No reset pin of the derivative lies farther
+than about 1,400 um from its repeater, so no tree needs a repeater on its
+trunk. The check fails any pin beyond 2,500 um of its repeater, because the
+bound would then need that term.
+
+The router's repair estimates that switching neighbours could still move some
+tree nets by up to 0.77 of the supply, and would cure that with buffers in
+series. Sign-off has no noise check. The wide, widely spaced nets are the
+mitigation used here, and the estimate is listed as open in the run record.
+
+The reset pins are off their nets during global placement, so that a reset
+net of hundreds of pins does not pull its registers towards the synchronizer.
+The ingest's time stamp registers (``now_q``, ``sample_ts_q``, 48 of its 59
+reset pins) stand in the east with the registers that read them in the
+bracket decoder, counters and envelope detector, and its beat registers in
+the west by the sample inputs. Its reset pins so spread
+over 2 mm. That placement follows the data and is kept; the tree is built for
+it.
 
 Results of the first pass
 -------------------------
