@@ -3,6 +3,14 @@ HANDOFF_CORNERS = slow typical fast
 SCALED_CORNERS = slow fast
 export HANDOFF_DIR
 
+# A derivative names its own settings (FLOW_SETTINGS, which the scripts read too), constraints and
+# committed pin order.
+HANDOFF_SETTINGS = $(or $(FLOW_SETTINGS),flow/settings.tcl)
+HANDOFF_SDC_DIR = constraints
+PIN_ORDER_DOC = doc/pin_order.csv
+PIN_ORDER_TARGET = pin_order
+export HANDOFF_SDC_DIR
+
 # Wires of the slow and fast corners are the typical extraction with its capacitance scaled, max
 # RC at the slow corner and min at the fast one, as sign-off times them.
 CAPACITANCE_SCALE_slow = 1.12
@@ -28,7 +36,7 @@ $(HANDOFF_DIR)/$(DESIGN).gds: $(HANDOFF_DIR)/gds.sum | $(FLOW_DIR)/final.gds
 	cp $(FLOW_DIR)/final.gds $@
 
 # constraints for integration, and for the timing views
-$(HANDOFF_DIR)/constraints.sum: flow/handoff.tcl constraints/func.sdc constraints/shift.sdc FORCE
+$(HANDOFF_DIR)/constraints.sum: flow/handoff.tcl $(HANDOFF_SDC_DIR)/func.sdc $(HANDOFF_SDC_DIR)/shift.sdc FORCE
 	$(content_stamp)
 
 HANDOFF_CONSTRAINTS = $(HANDOFF_DIR)/func.sdc $(HANDOFF_DIR)/shift.sdc \
@@ -40,7 +48,7 @@ $(HANDOFF_CONSTRAINTS) &: $(HANDOFF_DIR)/constraints.sum
 	HANDOFF_VIEW=constraints $(LAYOUT) flow/handoff.tcl > $(HANDOFF_DIR)/logs/constraints.log 2>&1
 
 # abstract, netlists and typical wires from the routed database
-$(HANDOFF_DIR)/layout.sum: flow/handoff.tcl flow/settings.tcl $(FLOW_DIR)/final.sum FORCE
+$(HANDOFF_DIR)/layout.sum: flow/handoff.tcl $(HANDOFF_SETTINGS) $(FLOW_DIR)/final.sum FORCE
 	$(content_stamp)
 
 HANDOFF_LAYOUT_VIEWS = $(HANDOFF_DIR)/$(DESIGN).lef $(HANDOFF_DIR)/$(DESIGN).v \
@@ -66,7 +74,7 @@ $(SCALED_CORNERS:%=$(HANDOFF_DIR)/$(DESIGN)_%.spef): $(HANDOFF_DIR)/$(DESIGN)_%.
 	mv $@.new $@
 
 # timing views, one corner and mode a session
-TIMING_INPUTS = flow/handoff_liberty.tcl flow/early_input_nets.awk flow/clock_lead.tcl flow/settings.tcl \
+TIMING_INPUTS = flow/handoff_liberty.tcl flow/early_input_nets.awk flow/clock_lead.tcl $(HANDOFF_SETTINGS) \
 	flow/handoff.mk $(HANDOFF_DIR)/constraints.sum $(HANDOFF_DIR)/layout.sum
 
 $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/timing_%.sum): $(HANDOFF_DIR)/timing_%.sum: $(TIMING_INPUTS) FORCE
@@ -100,11 +108,11 @@ pin_order_test:
 # The committed pin order is the one that the chip team reads, so a moved pin must be copied in
 # and committed.
 pin_order: $(HANDOFF_DIR)/pin_order.csv
-	cp $< doc/pin_order.csv
+	cp $< $(PIN_ORDER_DOC)
 
 handoff_current: $(HANDOFF_DIR)/pin_order.csv
-	cmp -s $< doc/pin_order.csv \
-		|| { echo "doc/pin_order.csv differs from the pin order just built: run make pin_order"; exit 1; }
+	cmp -s $< $(PIN_ORDER_DOC) \
+		|| { echo "$(PIN_ORDER_DOC) differs from the pin order just built: run make $(PIN_ORDER_TARGET)"; exit 1; }
 
 # wire and first cells behind every input port, on the routed database and its typical wires
 .PHONY: input_wires

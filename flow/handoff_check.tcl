@@ -1,4 +1,10 @@
-source flow/settings.tcl
+# settings of the block being built, those of the three-lane block unless the make include names others
+if {[info exists ::env(FLOW_SETTINGS)]} {
+    source $::env(FLOW_SETTINGS)
+} else {
+    source flow/settings.tcl
+}
+
 set handoff_dir $::env(HANDOFF_DIR)
 set check_dir $::env(HANDOFF_CHECK_DIR)
 set step $::env(HANDOFF_CHECK)
