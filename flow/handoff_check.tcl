@@ -81,17 +81,18 @@ proc slack_text {slack} {
     expr {$slack eq "held" ? $slack : [format %.4f $slack]}
 }
 
-# Worst setup and hold slack of each input port that a group times, or untimed where the port
-# reaches no register.
-proc input_slacks {groups} {
+# Worst setup and hold slack of each port of the direction that a group times, or untimed where
+# the port reaches no register.
+proc port_slacks {groups wanted} {
     set slacks {}
+    set side [expr {$wanted eq "output" ? "-to" : "-from"}]
     foreach {group direction patterns} $groups {
-        if {$direction ne "input"} continue
+        if {$direction ne $wanted} continue
         foreach port [get_ports $patterns] {
             set name [get_full_name $port]
             foreach delay {max min} {
                 set worst {}
-                foreach path [find_timing_paths -path_delay $delay -from $port -group_path_count 1] {
+                foreach path [find_timing_paths -path_delay $delay $side $port -group_path_count 1] {
                     set slack [get_property $path slack]
                     if {$worst eq "" || $slack < $worst} {
                         set worst $slack
@@ -269,8 +270,10 @@ if {$step eq "flat"} {
     dict for {group slacks} [group_slacks $port_groups] {
         lappend lines [list group $group [slack_text [dict get $slacks setup]] [slack_text [dict get $slacks hold]]]
     }
-    dict for {port slacks} [input_slacks $port_groups] {
-        lappend lines [list port $port {*}$slacks]
+    foreach direction {input output} {
+        dict for {port slacks} [port_slacks $port_groups $direction] {
+            lappend lines [list $direction $port {*}$slacks]
+        }
     }
     report_worst_slack -max -digits 3
     report_worst_slack -min -digits 3
@@ -330,13 +333,13 @@ if {$liberty_pins != $lef_pins || [llength [get_ports *]] != $lef_pins} {
 set flat_report $check_dir/flat_$tag.rpt
 set references {}
 set flat {}
-set flat_inputs {}
+set flat_ports {input {} output {}}
 set channel [open $flat_report]
 foreach line [split [read $channel] "\n"] {
     switch -- [lindex $line 0] {
         reference {dict set references [lindex $line 1] [lrange $line 3 4]}
         group {dict set flat [lindex $line 1] [lrange $line 2 3]}
-        port {dict set flat_inputs [lindex $line 1] [lrange $line 2 3]}
+        input - output {dict set flat_ports [lindex $line 0] [lindex $line 1] [lrange $line 2 3]}
     }
 }
 close $channel
@@ -403,58 +406,66 @@ dict for {group slacks} [group_slacks $port_groups] {
     lappend lines $row
 }
 
-# every input port on its own
+# every input and output port on its own
 # A group's worst slack can hide a port that reads more slack at the top than in flat timing, and
 # a view may be pessimistic but never optimistic, so any such port fails the check.
-set ranges {setup {} hold {}}
-set untimed 0
-set faults {}
-set optimistic {}
-set top_inputs [input_slacks $port_groups]
-if {[dict size $top_inputs] != [dict size $flat_inputs]} {
-    error "[dict size $top_inputs] input ports at the top, [dict size $flat_inputs] in $flat_report"
-}
-dict for {port slacks} $top_inputs {
-    if {![dict exists $flat_inputs $port]} {
-        error "$flat_report has no input port $port"
+set fault_total 0
+foreach direction {input output} {
+    set ranges {setup {} hold {}}
+    set untimed 0
+    set faults {}
+    set optimistic {}
+    set top_ports [port_slacks $port_groups $direction]
+    set flat_slacks [dict get $flat_ports $direction]
+    if {[dict size $top_ports] == 0 || [dict size $top_ports] != [dict size $flat_slacks]} {
+        error "[dict size $top_ports] $direction ports at the top, [dict size $flat_slacks] in $flat_report"
     }
-    foreach check {setup hold} top_slack $slacks flat_slack [dict get $flat_inputs $port] {
-        if {$top_slack eq "untimed" || $flat_slack eq "untimed"} {
-            if {$top_slack ne $flat_slack} {
-                lappend faults "$port: $check is $top_slack at the top and $flat_slack in flat timing"
+    dict for {port slacks} $top_ports {
+        if {![dict exists $flat_slacks $port]} {
+            error "$flat_report has no $direction port $port"
+        }
+        foreach check {setup hold} top_slack $slacks flat_slack [dict get $flat_slacks $port] {
+            if {$top_slack eq "untimed" || $flat_slack eq "untimed"} {
+                if {$top_slack ne $flat_slack} {
+                    lappend faults "$port: $check is $top_slack at the top and $flat_slack in flat timing"
+                }
+                incr untimed [expr {$top_slack eq "untimed"}]
+                continue
             }
-            incr untimed [expr {$top_slack eq "untimed"}]
-            continue
-        }
-        set difference [expr {$top_slack - $flat_slack}]
-        dict lappend ranges $check $difference
-        if {$difference > 0} {
-            lappend optimistic [list $difference $port $check]
+            set difference [expr {$top_slack - $flat_slack}]
+            dict lappend ranges $check $difference
+            if {$difference > 0} {
+                lappend optimistic [list $difference $port $check]
+            }
         }
     }
-}
-set spans {}
-foreach check {setup hold} {
-    set differences [dict get $ranges $check]
-    lappend spans [format "%s %+.4f to %+.4f ns" $check [tcl::mathfunc::min {*}$differences] [tcl::mathfunc::max {*}$differences]]
-}
-lappend lines [format "inputs: %d ports, %d untimed checks, top less flat %s" [dict size $top_inputs] $untimed [join $spans {, }]]
-foreach fault $faults {
-    lappend lines "fault: $fault"
-}
-set optimistic [lsort -decreasing -real -index 0 $optimistic]
-foreach item [lrange $optimistic 0 9] {
-    lassign $item difference port check
-    lappend lines [format "fault: %s %s %+.4f ns at the top against flat timing" $port $check $difference]
-}
-if {[llength $optimistic] > 10} {
-    lappend lines "fault: [expr {[llength $optimistic] - 10}] more checks read more slack at the top"
-}
-set fault_count [expr {[llength $faults] + [llength $optimistic]}]
-if {$fault_count} {
-    lappend lines "inputs FAIL: $fault_count checks read more slack at the top than in flat timing, or are timed on one side only"
-} else {
-    lappend lines "inputs PASS: no input reads more slack at the top than in flat timing"
+    set spans {}
+    foreach check {setup hold} {
+        set differences [dict get $ranges $check]
+        if {[llength $differences] == 0} {
+            error "no $direction port has a timed $check check"
+        }
+        lappend spans [format "%s %+.4f to %+.4f ns" $check [tcl::mathfunc::min {*}$differences] [tcl::mathfunc::max {*}$differences]]
+    }
+    lappend lines [format "%ss: %d ports, %d untimed checks, top less flat %s" $direction [dict size $top_ports] $untimed [join $spans {, }]]
+    foreach fault $faults {
+        lappend lines "fault: $fault"
+    }
+    set optimistic [lsort -decreasing -real -index 0 $optimistic]
+    foreach item [lrange $optimistic 0 9] {
+        lassign $item difference port check
+        lappend lines [format "fault: %s %s %+.4f ns at the top against flat timing" $port $check $difference]
+    }
+    if {[llength $optimistic] > 10} {
+        lappend lines "fault: [expr {[llength $optimistic] - 10}] more checks read more slack at the top"
+    }
+    set fault_count [expr {[llength $faults] + [llength $optimistic]}]
+    if {$fault_count} {
+        lappend lines "${direction}s FAIL: $fault_count checks read more slack at the top than in flat timing, or are timed on one side only"
+    } else {
+        lappend lines "${direction}s PASS: no $direction reads more slack at the top than in flat timing"
+    }
+    incr fault_total $fault_count
 }
 write_report $check_dir/compare_$tag.rpt $lines
-exit [expr {$fault_count > 0}]
+exit [expr {$fault_total > 0}]
