@@ -58,6 +58,10 @@ Target                      What it builds
 ``lane4_stage_balance*``    the lane stage balance placed, after the tree and routed
 ``lane4_reset_trees``       the buffers between each reset repeater and its pins
 ``lane4_pin_order``         the pin order, with the event bus held to one height
+``lane4_handoff``           the hand-off views, ``build/lane4/handoff``
+``lane4_handoff_check``     the views read back against flat timing of the block
+``lane4_pin_order_doc``     the built pin order copied to ``doc/pin_order_4lane.csv``
+``lane4_handoff_current``   fails where that copy differs from the pin order built
 ``lane4_own_checks``        reset, latency, scan shift and outline on the routed netlist
 ``lane4_pictures``          placement by unit, the route's overflow map and the layout
 ``lane4_signoff``           the whole sign-off run of the derivative

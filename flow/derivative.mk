@@ -248,3 +248,26 @@ lane4_pin_order: $(LANE4_FLOW)/final.odb
 .PHONY: lane4_early
 lane4_early: $(LANE4_FLOW)/detail_place.odb
 	signoff run $(LANE4_CONFIG) --early $(LANE4_FLOW)/placed.def --out build/signoff/lane4_early
+
+# hand-off views of the routed derivative by the three-lane block's rules, with its own settings,
+# the source copy's constraints and its own committed pin order; the database and stream are made
+# by the rules above
+LANE4_HANDOFF_DIR = $(LANE4_DIR)/handoff
+LANE4_HANDOFF = $(MAKE) FLOW_DIR=$(LANE4_FLOW) FLOW_SETTINGS=$(LANE4_SETTINGS) HANDOFF_SDC_DIR=$(LANE4_SOURCE)/constraints \
+	HANDOFF_DIR=$(LANE4_HANDOFF_DIR) HANDOFF_CHECK_DIR=$(LANE4_HANDOFF_DIR)/check HANDOFF_CHECK_LOGS=$(LANE4_HANDOFF_DIR)/logs \
+	PIN_ORDER_DOC=doc/pin_order_4lane.csv PIN_ORDER_TARGET=lane4_pin_order_doc \
+	-o $(LANE4_FLOW)/final.sum -o $(LANE4_FLOW)/final.odb -o $(LANE4_FLOW)/final.def -o $(LANE4_FLOW)/gds.sum \
+	-o $(LANE4_FLOW)/final.gds
+
+.PHONY: lane4_handoff lane4_handoff_check lane4_pin_order_doc lane4_handoff_current
+lane4_handoff: $(LANE4_FLOW)/final.gds $(LANE4_DIR)/design.json
+	$(LANE4_HANDOFF) handoff
+
+lane4_handoff_check: lane4_handoff
+	$(LANE4_HANDOFF) handoff_check
+
+lane4_pin_order_doc: $(LANE4_FLOW)/final.odb
+	$(LANE4_HANDOFF) pin_order
+
+lane4_handoff_current: $(LANE4_FLOW)/final.odb
+	$(LANE4_HANDOFF) handoff_current
