@@ -220,33 +220,33 @@ outside the memory channels. One group holds the cells that a late fix of a
 condition, a selection, a comparison bit, a weak drive or a register bit
 needs:
 
-=====================================  ======  ===========================
-Cell                                   Count   Inputs
-=====================================  ======  ===========================
-``sg13g2_inv_2``                       2       A
-``sg13g2_nand2_2``, ``sg13g2_nor2_2``  2 each  A, B
-``sg13g2_nand3_1``                     1       A, B, C
-``sg13g2_a21oi_1``, ``sg13g2_o21ai_1`` 1 each  A1, A2, B1
-``sg13g2_and2_1``, ``sg13g2_or2_1``    1 each  A, B
-``sg13g2_xor2_1``                      1       A, B
-``sg13g2_mux2_1``                      1       A0, A1, S
-``sg13g2_buf_4``                       1       A
-``sg13g2_dfrbpq_1``                    1       D, CLK, RESET_B
-``sg13g2_tielo``                       4       none; each ties up to 8 inputs
-=====================================  ======  ===========================
+======================================  ======  ==============================
+Cell                                    Count   Inputs
+======================================  ======  ==============================
+``sg13g2_inv_2``                        2       A
+``sg13g2_nand2_2``, ``sg13g2_nor2_2``   2 each  A, B
+``sg13g2_nand3_1``                      1       A, B, C
+``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``  1 each  A1, A2, B1
+``sg13g2_and2_1``, ``sg13g2_or2_1``     1 each  A, B
+``sg13g2_xor2_1``                       1       A, B
+``sg13g2_mux2_1``                       1       A0, A1, S
+``sg13g2_buf_4``                        1       A
+``sg13g2_dfrbpq_1``                     1       D, CLK, RESET_B
+``sg13g2_tielo``                        4       none; each ties up to 8 inputs
+======================================  ======  ==============================
 
-=================================  ======
-Unit                               Groups
-=================================  ======
-lanes 0, 1 and 2                   11 each
-pulse list                         9
-bracket decoder                    7
-cluster engine (issue, assignment) 6
-signature builder                  6
+==================================  =======
+Unit                                Groups
+==================================  =======
+lanes 0, 1 and 2                    11 each
+pulse list                          9
+bracket decoder                     7
+cluster engine (issue, assignment)  6
+signature builder                   6
 APB, counters, envelope, event
 pipeline, reply output, sample
-ingest                             2 each
-=================================  ======
+ingest                              2 each
+==================================  =======
 
 Every input is tied low, the outputs are open, the spare flop sits in reset
 with its clock low, and no spare is in a scan chain. The cells are named
