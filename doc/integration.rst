@@ -371,9 +371,9 @@ among them. To use them:
   109 inputs whose first cell stood more than 100 um from the pin. With the
   early side above, its views read every input port 1.0 to 20.5 ps
   pessimistic on setup and 1.8 to 52.8 ps on hold, in both modes and at
-  every corner, and the read-back check fails on any input that reads more
-  slack at the top than flat timing (run ``views_new``, the record Input
-  setup of the timing views).
+  every corner, and the read-back check fails on any input or output that
+  reads more slack at the top than flat timing (run ``views_new``, the record
+  Input setup of the timing views).
 * Outputs read 0.041 to 0.103 ns less slack at the top than flat timing on
   ``clk`` and 0.019 to 0.040 ns less on ``pclk`` in function (run
   ``views_new``), because flat timing credits the clock path that the
@@ -407,6 +407,157 @@ What the block expects of its neighbours
   for at least 80 ns.
 * The chip's TopMetal2 straps cross the block as assumed under Power, and
   the chip's own drop stays within 2.76%.
+
+Four-lane derivative
+--------------------
+
+``garble_resolver_4lane`` is the block with four comparator lanes. Its first
+release will be 2.0, whose ID register reads 0x4752_0420 (the interface
+document, Release identification). Its function is that of release 1.2. Ports, clocks, modes,
+port budgets, constraints, pin edges and pin sizes are those of the
+three-lane block, and so are the chip's TopMetal2 straps that its supply
+analysis assumes. The top module keeps the name ``garble_resolver``, so the
+cells of both blocks' views carry that name and a chip takes one block or the
+other. The sections above hold for it except where this one differs.
+
+The figures are those of run ``lane4_r1``, its sign-off and the views built
+from its routed database (run ``lane4_views``). The outline and the SRAM
+places are frozen with that run. The layout will be built again for release
+2.0 (``make lane4_gds``), and the pin offsets, straps, power, drop, clock and
+view figures below are then to be taken again from it: the views, their
+check and the pin order with ``make lane4_handoff lane4_handoff_check
+lane4_pin_order_doc``, the feed points with ``make lane4_power_sources`` and
+the rest with ``make lane4_signoff``.
+
+=============================  ================================  ================================
+Figure                         Three-lane, release 1.2           Four-lane, run ``lane4_r1``
+=============================  ================================  ================================
+die                            2,659.20 x 1,670.76 um            2,899.20 x 1,821.96 um
+core                           2,639.04 x 1,648.08 um            2,879.04 x 1,799.28 um
+SRAMs                          ten                               eleven (six 256x64, one 256x48,
+                                                                 four 64x64)
+scan chains                    8, 1,710 to 1,719 flops           8, 2,000 to 2,002 flops
+spare cells                    1,387 in 73 groups of 19          1,590 in 106 groups of 15
+power on the workload          92.4 mW (release 1.0)             97.1 mW
+static drop                    0.24% VSS, 0.09% VDD (release     0.115% VSS, 0.102% VDD
+                               1.0)
+=============================  ================================  ================================
+
+The core margin is that of the three-lane block, 10.08 um east and west and
+11.34 um north and south. Lanes 0 to 2 have their SRAMs along the north edge
+at the same x as in the three-lane block, and lane 3's SRAM lies on the south
+edge (the derivative document, Floorplan). Each spare input has a tie cell
+and a net of its own.
+
+Views of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``make lane4_handoff`` builds the views from the routed database of the
+derivative into ``build/lane4/handoff/``, with the file names of the table
+under Views, by the three-lane block's rules. They are written with the
+derivative's settings (``flow/settings_4lane.tcl``) and the constraints of
+its source copy, ``build/lane4/src/constraints``, which equal those of the
+tree, so ``func.sdc`` and ``shift.sdc`` differ from the three-lane files only
+in their first line. ``make lane4_handoff_check`` reads them back as under
+Timing views. The pin order is committed as ``doc/pin_order_4lane.csv``.
+``make lane4_handoff_current`` fails when it differs from the one just built,
+and ``make lane4_pin_order_doc`` copies the new one in. The stream holds the
+same 110 unreferenced top cells as the three-lane one, and both netlists hold
+190,317 fill cells.
+
+Pins of the derivative
+~~~~~~~~~~~~~~~~~~~~~~
+
+=====================================================  =====  ==================================
+Ports                                                  Edge   Offset (um)
+=====================================================  =====  ==================================
+``sample_data``, ``sample_first``, ``sample_valid``    west   y 816.06 to 1,033.62
+``event_in[127:0]``                                    west   y 1,542.66 to 1,702.68
+``reply_tdata[63:0]``                                  east   y 842.10 to 1,103.34
+``reply_tready``, ``reply_tvalid``                     east   y 906.78 and 903.42
+``event_out[127:0]``                                   east   y 1,542.66 to 1,702.68
+``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``  north  x 819.36 to 854.88
+``clk``, ``rst_n``                                     north  x 1,693.92 and 1,699.68
+APB ports, ``pclk``, ``presetn``                       north  x 2,484.96 to 2,878.56
+=====================================================  =====  ==================================
+
+``sample_first`` and ``sample_valid`` stand at y 816.06 and 816.90, below the
+``sample_data`` bits. ``pclk`` (x 2,556.96) and ``presetn`` (x 2,557.92) lie
+among the APB ports, east of the SRAM row, which ends at x 2,484.16 as in
+the three-lane block. The scan, test, ``clk`` and ``rst_n`` pins lie within
+the three-lane block's ranges.
+
+Bit i of ``event_in`` and of ``event_out`` sits at y = 1,542.66 + 1.26 i, in
+the 200 um band under the north SRAM row, which starts at y 1,742.58. The bus
+runs 151.20 um higher than in the three-lane block, the reply pins lie higher
+and the sample pins reach further north, so the neighbours on the west and
+east align to these heights.
+
+Power of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~
+
+======  =====  ======================================================
+Net     Count  Centre line (um from the west edge)
+======  =====  ======================================================
+VDD     58     x = 28.37 + 50 k, k = 0 to 57
+VSS     57     x = 53.37 + 50 k, k = 0 to 56
+VSS     2      x = 819.98 and 1,668.14, from y 1,719.27 to 1,811.25 only
+======  =====  ======================================================
+
+The full straps run the whole height, and the two short VSS straps lie over
+the gaps of the north SRAM row. With the chip's TopMetal2 straps at the
+heights under Power, the block is fed at 522 VDD and 515 VSS crossings
+(``signoff/power_sources_4lane.toml``), and both short straps meet the VSS
+strap at y = 1,750. The block measured 0.115% (1.38 mV) on VSS and 0.102%
+(1.22 mV) on VDD at 97.1 mW of workload power at the typical corner (run
+``lane4_r1`` sign-off), so 2.885% (34.6 mV) is left for the chip. The flow's
+own analysis, at 207.2 mW with a data activity of 0.10, measured 0.58% (6.99
+mV) on VDD and 0.31% (3.73 mV) on VSS.
+
+Clocks and timing of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+================================  ============  ============  ============
+Figure (ns)                       slow          typical       fast
+================================  ============  ============  ============
+mean ``clk`` register arrival     2.20          1.40          0.96
+mean ``pclk`` register arrival    0.57          0.37          0.26
+SRAM clock lead                   0.93 to 1.14  0.59 to 0.73  0.37 to 0.47
+================================  ============  ============  ============
+
+The arrivals are those of sign-off (run ``lane4_r1`` sign-off). The timing
+views put the mean ``clk`` arrival at 2.24, 1.44 and 0.89 ns, and the SRAM
+clock lead is counted as for the three-lane block (run ``lane4_views``). The
+registers on port paths lay within 0.126 ns of the mean arrival in function
+and 0.237 ns in shift, and clock pin slew is at most 86.3 ps at the typical
+corner (run ``lane4_r1`` sign-off). Every port path met its budget at
+sign-off in both modes and at every corner, output setup by +0.493 ns and
+output hold by +0.222 ns at the least.
+
+The derivative has no buffer at its far inputs, where release 1.1 has one.
+Of the 128 ``event_in`` bits 69 reach their first cell over more than 100 um,
+and so do ``apb_paddr[3]``, ``rst_n``, ``sample_valid`` and ``test_mode``.
+The longest ``event_in`` wire is 924 um. A view's early side sees none
+of that wire, so its hold is pessimistic there:
+
+=============  ==============  ===============  ===============  ===============
+Corner, mode   Input setup     Input hold       Output setup     Output hold
+=============  ==============  ===============  ===============  ===============
+slow           -70.2 to -10.1  -325.5 to -6.0   -126.6 to -33.7  -144.3 to -40.0
+typical        -52.9 to -6.5   -201.1 to -4.3   -71.3 to -21.9   -81.0 to -25.3
+fast           -36.5 to -4.6   -135.7 to -3.0   -78.6 to -15.2   -83.0 to -17.4
+shift slow     -70.2 to -10.1  -325.5 to -6.0   -126.6 to -6.0   -144.3 to -10.6
+shift typical  -52.9 to -6.5   -201.1 to -4.3   -71.2 to -4.3    -81.0 to -6.5
+shift fast     -36.5 to -4.6   -135.7 to -3.0   -78.6 to -3.4    -83.0 to -4.5
+=============  ==============  ===============  ===============  ===============
+
+The table gives the top's slack less flat timing's, in ps, over every port
+(run ``lane4_views``). No port reads more slack at the top, and the check
+passes at every corner in both modes. The least slack at the top is the hold
+of ``event_in`` at the fast corner, +0.043 ns against +0.105 ns flat, and the
+widest gap is the hold of ``event_in[67]`` at the slow corner (+0.508 ns at
+the top, +0.834 ns flat). A chip that cannot close ``event_in`` hold against
+the view can time the block flat with its netlist and SPEF.
 
 Open items
 ----------
