@@ -104,7 +104,7 @@ routed netlist with and without supplies, SPEF per corner, the SDC of each
 mode and the pin order. The pin order is committed as `doc/pin_order.csv`.
 `make metal_handoff_check` reads the abstract and the Liberty back and times
 a small top against flat timing of the block in both modes, and fails if any
-input reads more slack at the top than flat. `doc/integration.rst` is the
+input or output reads more slack at the top than flat. `doc/integration.rst` is the
 chip team's reference, and `runs/handoff.rst` and
 `runs/view_input_setup.rst` record the check.
 
@@ -157,9 +157,18 @@ order), except the reset trees, which stay open in `signoff/pending` (row
 `garble_resolver_4lane_reset_trees`). The first sign-off run of the same
 build failed gatesim on two runs of the synthesized netlist, which ran while
 another make wrote the source copy's cases again; the second run, alone,
-passed all 24 (`runs/lane4_first_pass.rst`). Not yet built for the
-derivative: its hand-off views, a release run from a clean clone, and
-`signoff run --release`.
+passed all 24 (`runs/lane4_first_pass.rst`).
+
+`make lane4_handoff` builds the derivative's views into
+`build/lane4/handoff/` by the three-lane rules, with its own settings and the
+source copy's constraints, and `make lane4_handoff_check` reads them back. On
+run `lane4_r1` no port read more slack at the top than flat timing, at any
+corner in either mode; without buffers at the far inputs the views read
+`event_in` hold up to 0.326 ns low (run `lane4_views`,
+`runs/lane4_handoff.rst`). The pin order is committed as
+`doc/pin_order_4lane.csv`, and `doc/integration.rst` has a section on what
+differs for a chip. Not yet built for the derivative: a release run from a
+clean clone and `signoff run --release`.
 
 ## Closed and open
 
