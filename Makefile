@@ -96,8 +96,21 @@ power_sources_current: ir_drop
 own_checks: finish
 	scripts/run_own_checks.sh $(FLOW_DIR)
 
-# layout to GDS, the whole sign-off run and the own checks
-signoff: pictures stage_balance stage_balance_tree stage_balance_routed check_flow release_check release_1_1_check \
-		metal_gds metal_masks metal_pictures metal_check_flow metal_clock_sinks metal_own_checks metal_mutants metal_units \
-		metal_equivalence power_sources_current metal_handoff metal_handoff_check metal_handoff_current
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/garble_resolver
+# Every level from the sources to GDS, its own checks, and then the sign-off run of each level.
+# Releases 1.0 and 1.1 are rebuilt and compared with their routed databases, release 1.2 is the
+# three-lane level garble_resolver, and release 2.0 the four-lane level garble_resolver_4lane.
+RELEASE_1_2_CHECKS = pictures stage_balance stage_balance_tree stage_balance_routed check_flow release_check \
+	release_1_1_check metal_gds metal_masks metal_pictures metal_check_flow metal_clock_sinks metal_own_checks \
+	metal_mutants metal_units metal_equivalence power_sources_current metal_handoff metal_handoff_check \
+	metal_handoff_current
+RELEASE_2_0_CHECKS = lane4_gds lane4_pictures lane4_check_floorplan lane4_check_spares lane4_stage_balance \
+	lane4_stage_balance_tree lane4_stage_balance_routed lane4_reset_trees lane4_own_checks \
+	lane4_power_sources_current lane4_handoff lane4_handoff_check lane4_handoff_current
+
+.PHONY: release_1_2_checks release_2_0_checks
+release_1_2_checks: $(RELEASE_1_2_CHECKS)
+release_2_0_checks: $(RELEASE_2_0_CHECKS)
+
+signoff: release_1_2_checks release_2_0_checks
+	scripts/signoff_levels.sh $(SIGNOFF_CONFIG)=build/signoff/garble_resolver \
+		$(LANE4_CONFIG)=build/signoff/garble_resolver_4lane
