@@ -208,8 +208,9 @@ lane4_reset_trees: $(LANE4_FLOW)/final.odb
 lane4_reset_trees_test:
 	tests/reset_trees/run.sh
 
-# pictures: placement by unit, the global route's overflow, and the routed layout
+# pictures: placement by unit, the global route's use of each gcell, and the routed layout
 .PHONY: lane4_pictures
+# PICTURE_RUN names the run on the pictures that can show it
 LANE4_MEMORY_LEFS = $(foreach master,$(MEMORY_MASTERS),--lef $(PLATFORM_LEF)/$(master).lef)
 $(LANE4_FLOW)/reports/placed_units.png: $(LANE4_FLOW)/detail_place.odb scripts/placement_picture.py
 	$(PYTHON_EXE) scripts/placement_picture.py $(LANE4_FLOW)/placed.def $@ --width 1400 \
@@ -218,9 +219,13 @@ $(LANE4_FLOW)/reports/placed_units.png: $(LANE4_FLOW)/detail_place.odb scripts/p
 		--mark 'spare cells=^spare_=000000' --mark 'lane 3=u_cluster\.g_lane\\?\[3\\?\]=e377c2' \
 		> $(LANE4_FLOW)/logs/units_picture.log 2>&1
 
-$(LANE4_FLOW)/reports/congestion.png: $(LANE4_FLOW)/global_route.odb scripts/congestion_map.py
-	python3 scripts/congestion_map.py $(LANE4_FLOW)/reports/congestion.rpt $(LANE4_FLOW)/placed.def $@ \
-		--route-log $(LANE4_FLOW)/logs/global_route.log $(LANE4_MEMORY_LEFS) > $(LANE4_FLOW)/logs/congestion_picture.log 2>&1
+$(LANE4_FLOW)/reports/gcell_usage.tsv: $(LANE4_FLOW)/global_route.odb flow/gcell_usage.tcl
+	rm -f $@
+	$(LANE4_ENV) $(LAYOUT) flow/gcell_usage.tcl > $(LANE4_FLOW)/logs/gcell_usage.log 2>&1
+
+$(LANE4_FLOW)/reports/congestion.png: $(LANE4_FLOW)/reports/gcell_usage.tsv scripts/congestion_map.py
+	$(PYTHON_EXE) scripts/congestion_map.py $< $(LANE4_FLOW)/placed.def $@ --width 1400 \
+		$(if $(PICTURE_RUN),--title "run $(PICTURE_RUN)") $(LANE4_MEMORY_LEFS) > $(LANE4_FLOW)/logs/congestion_picture.log 2>&1
 
 $(LANE4_FLOW)/reports/routed.png: $(LANE4_FLOW)/final.odb flow/picture.tcl
 	PICTURE_DEF=$(LANE4_FLOW)/final.def PICTURE_PNG=$@ FLOW_SETTINGS=$(LANE4_SETTINGS) $(PICTURE) flow/picture.tcl \
