@@ -7,17 +7,25 @@ import sys
 import klayout.db as db
 import klayout.lay as lay
 
-# register groups by instance name, first match wins
+# unit groups by instance name, first match wins; a unit's reset repeater goes with the unit
 GROUPS = [
-    ("lane 0", r"u_cluster\.g_lane\\?\[0\\?\]", 0xd62728),
-    ("lane 1", r"u_cluster\.g_lane\\?\[1\\?\]", 0x2ca02c),
-    ("lane 2", r"u_cluster\.g_lane\\?\[2\\?\]", 0x1f77b4),
-    ("issue and assignment", r"u_cluster\.", 0xff7f0e),
-    ("pulse list", r"u_pulse_list\.", 0x9467bd),
-    ("front end", r"u_(sample_ingest|envelope|signature|event)\.", 0x8c564b),
+    ("lane 0", r"(u_cluster\.)?g_lane(_reset)?\\?\[0\\?\]", 0xd62728),
+    ("lane 1", r"(u_cluster\.)?g_lane(_reset)?\\?\[1\\?\]", 0x2ca02c),
+    ("lane 2", r"(u_cluster\.)?g_lane(_reset)?\\?\[2\\?\]", 0x1f77b4),
+    ("issue and assignment", r"u_cluster(_reset)?\.", 0xff7f0e),
+    ("pulse list", r"u_pulse_list(_reset)?\.", 0x9467bd),
+    ("front end", r"(u_(sample_ingest|ingest_reset|envelope|signature|event)|g_command_reset)", 0x8c564b),
     ("back end", r"u_", 0x17becf),
 ]
 OTHER_COLOUR = 0xc8c8c8
+
+# cells whose names give no unit, by kind
+OTHER_KINDS = [
+    ("synthesized gates named by number", r"_\d+_$"),
+    ("buffers and remapped gates of repair", r"(rebuffer|remap|fanout|load_slew|hold|split|wire)\d+$"),
+    ("port buffers", r"(input|output)\d+$"),
+    ("scan-out gates and lock-up latch", r"scan_(out_gate_\d+|lockup)"),
+]
 MEMORY_COLOUR = 0x404040
 
 
@@ -75,6 +83,8 @@ def main():
     parser.add_argument("--width", type=int, default=1600)
     parser.add_argument("--mark", action="append", default=[], metavar="LABEL=PATTERN=COLOUR",
                         help="cells of any kind whose names match, drawn ahead of the unit groups")
+    parser.add_argument("--legend", action="store_true",
+                        help="key of colours and counts under the die, with the grey cells by kind")
     args = parser.parse_args()
     groups = []
     for mark in args.mark:
@@ -98,6 +108,8 @@ def main():
     marked = [label for label, _, _ in groups[:len(args.mark)]]
 
     counts = {}
+    other_kinds = {}
+    other_patterns = [(kind, re.compile(pattern)) for kind, pattern in OTHER_KINDS]
     missing = set()
     for name, master, x, y, orient in components:
         if master not in sizes:
@@ -117,9 +129,39 @@ def main():
             group = next((label for label, pattern in patterns if pattern.match(name)), "other")
         top.shapes(layers[group]).insert(db.Box(x, y, x + width, y + height))
         counts[group] = counts.get(group, 0) + 1
+        if group == "other":
+            kind = next((kind for kind, pattern in other_patterns if pattern.match(name)), "other cells")
+            other_kinds[kind] = other_kinds.get(kind, 0) + 1
     if missing:
         sys.exit("no LEF size for " + ", ".join(sorted(missing)))
     top.shapes(layers["die"]).insert(db.Box(*die))
+
+    # key under the die, three columns of colour and count, then the grey cells by kind
+    if args.legend:
+        ink = layout.layer(4, 0)
+        layers["ink"] = ink
+        letter = (die[2] - die[0]) / 110
+        text = db.TextGenerator.default_generator()
+
+        def write(words, x, y):
+            region = text.text(words, layout.dbu, letter * layout.dbu / 0.7)
+            region.move(int(x), int(y))
+            top.shapes(ink).insert(region)
+
+        entries = [(label, label) for label, _, _ in groups] + [("SRAM", "memory")]
+        column_width = (die[2] - die[0]) / 3
+        rows = (len(entries) + 2) // 3
+        for index, (label, group) in enumerate(entries):
+            x = die[0] + (index // rows) * column_width
+            y = die[1] - (2.2 + 1.8 * (index % rows)) * letter
+            top.shapes(layers[group]).insert(db.Box(int(x), int(y), int(x + 2 * letter), int(y + 1.2 * letter)))
+            write(f"{label} {counts.get(group, 0):,}", x + 2.6 * letter, y + 0.1 * letter)
+        y = die[1] - (2.2 + 1.8 * rows) * letter
+        top.shapes(layers["other"]).insert(db.Box(int(die[0]), int(y), int(die[0] + 2 * letter), int(y + 1.2 * letter)))
+        kinds = ", ".join(f"{kind} {other_kinds[kind]:,}" for kind, _ in OTHER_KINDS + [("other cells", "")]
+                          if kind in other_kinds)
+        write(f"grey, no unit in the name {counts.get('other', 0):,}:", die[0] + 2.6 * letter, y + 0.1 * letter)
+        write(kinds, die[0] + 2.6 * letter, y - 1.7 * letter)
 
     view = lay.LayoutView()
     view.set_config("background-color", "#ffffff")
@@ -142,12 +184,18 @@ def main():
     add_layer(layers["memory"], MEMORY_COLOUR, 0)
     for label, _, colour in reversed(groups):
         add_layer(layers[label], colour, 0)
+    if "ink" in layers:
+        add_layer(layers["ink"], 0x000000, 0)
     view.max_hier()
     view.zoom_fit()
-    height = int(args.width * (die[3] - die[1]) / (die[2] - die[0]))
+    bounds = top.bbox()
+    height = int(args.width * bounds.height() / bounds.width())
     view.save_image(args.png, args.width, height)
     for group in sorted(counts):
         print("%-22s %7d" % (group, counts[group]))
+    for kind in sorted(other_kinds):
+        print("  grey: %-36s %7d" % (kind, other_kinds[kind]))
+    print("grey cells, no unit in the name: %d of %d" % (counts.get("other", 0), sum(counts.values())))
 
 
 if __name__ == "__main__":
