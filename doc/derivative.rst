@@ -59,7 +59,7 @@ Target                      What it builds
 ``lane4_reset_trees``       the buffers between each reset repeater and its pins
 ``lane4_pin_order``         the pin order, with the event bus held to one height
 ``lane4_own_checks``        reset, latency, scan shift and outline on the routed netlist
-``lane4_pictures``          placement by unit, the route's overflow map and the layout
+``lane4_pictures``          placement by unit, the route's use of each gcell and the layout
 ``lane4_signoff``           the whole sign-off run of the derivative
 ==========================  =====================================================
 
@@ -219,3 +219,55 @@ buffers in series, pulse-list reset   no string of slew buffers     6 from the p
 sign-off                              SIGNOFF PASS                  SIGNOFF PASS, 29 checks, setup +0.255 ns,
                                                                     hold +0.097 ns
 ====================================  ============================  =============================================
+
+Pictures
+--------
+
+``make lane4_pictures`` draws both pictures below from the stage databases.
+Those in the repository are from run ``lane4_r1``. ``PICTURE_RUN`` names the
+run on the congestion map.
+
+.. figure:: lane4_placed.png
+   :width: 100%
+
+   Run ``lane4_r1`` placed. A cell is coloured by the unit that its instance
+   name gives, and a unit's reset repeater goes with the unit. Lanes 0 to 3
+   are red, green, blue and pink, issue and assignment orange, front end
+   brown, pulse list purple, back end cyan, spare cells black and SRAMs dark
+   grey. Grey cells have no unit in their name. They are 137,740 of the
+   160,245 cells: 116,106 synthesized gates, which synthesis names by number
+   (``_233998_``), 21,229 buffers and remapped gates of repair, 395 port
+   buffers and 10 scan-out gates and lock-up cells. The key under the die
+   gives each count, and the make rule prints the grey one.
+
+.. figure:: lane4_congestion.png
+   :width: 100%
+
+   Run ``lane4_r1`` after global routing, vertical layers (Metal2 and Metal4)
+   above, horizontal layers (Metal1, Metal3 and Metal5) below. A gcell of
+   7.2 um is coloured by its use in steps of 5% from 0 to 100%, and blue
+   marks use over 100%. Use is read from the gcell grid that the router
+   keeps in ``global_route.odb`` (``flow/gcell_usage.tcl``). It counts the
+   tracks that routes take and those lost to obstructions and to the layer
+   adjustments of 0.15, against every track of the layer, so a gcell reads
+   100% exactly where the router has no track left and over 100% where it
+   overflows. SRAMs are outlined, and gcells wholly inside one are grey.
+
+The figures of the map leave out gcells that touch an SRAM, which are partly
+blocked.
+
+=================  ============================  =================================
+Direction          Most used gcell               Gcells at 90% or more (over 100%)
+=================  ============================  =================================
+vertical           100.0% in 236 gcells          1,430 (0)
+horizontal         98.1% at x 1,148, y 1,062 um  213 (0)
+=================  ============================  =================================
+
+The vertical map shows the tops of the signature channels. Of the 236 full
+vertical gcells, 189 lie in the channels and 17 within 100 um north of them.
+In the top 36 um of channel 0 the vertical layers average 93.1% and 39 of its
+120 gcells are full, and in channel 1 86.6% with 28 full. This is where the
+180 um channels overflowed at 117%. Another 18 full gcells lie in the row
+under the north SRAMs, and 12 elsewhere. Horizontal use is highest between
+x 900 and 1,500 um and y 900 and 1,200 um, above the third signature pair
+and its channel, where 128 of the 213 gcells at 90% or more lie.

@@ -122,12 +122,18 @@ with it: die 2,899.20 x 1,821.96 um (5,282,227 um2), core 2,879.04 x
 
 ![Placement of the four-lane derivative](doc/lane4_placed.png)
 
-*Run `lane4_r1` placed (`make lane4_pictures`): lanes 0 to 3 in red,
-green, blue and pink by their SRAMs, issue and assignment orange, front end
-brown, pulse list purple, back end cyan, spare cells black, SRAMs dark grey.
-The global route's overflow map of the same run is `doc/lane4_congestion.png`
-(no overflowing cell); `doc/lane4_congestion_trial.png` is that of the first
-trial, run `lane4_t1`, with the three-lane scan stitch.*
+*Run `lane4_r1` placed (`make lane4_pictures`): each cell in the colour of
+the unit that its instance name gives, lanes 0 to 3 in red, green, blue and
+pink, issue and assignment orange, front end brown, pulse list purple, back
+end cyan, spare cells black, SRAMs dark grey. Grey cells have no unit in
+their name: 137,740 of 160,245, nearly all synthesized gates named by number
+and buffers of repair. The key under the die counts each kind.
+`doc/lane4_congestion.png` shows the same run's use of each gcell after
+global routing, vertical and horizontal layers apart (most used 100.0%
+vertical, in the tops of the signature channels, and 98.1% horizontal, none
+over 100%), and `doc/derivative.rst` describes both. `doc/lane4_congestion_trial.png`
+is the overflow map of the first trial, run `lane4_t1`, with the three-lane
+scan stitch, drawn by the earlier overflow-only map.*
 
 | Figure | Target | Measured (run `lane4_r1`) |
 |---|---|---|
