@@ -251,6 +251,11 @@ $(LANE4_FLOW)/reports/routed.png: $(LANE4_FLOW)/final.odb flow/picture.tcl
 	PICTURE_DEF=$(LANE4_FLOW)/final.def PICTURE_PNG=$@ FLOW_SETTINGS=$(LANE4_SETTINGS) $(PICTURE) flow/picture.tcl \
 		> $(LANE4_FLOW)/logs/routed_picture.log 2>&1
 
+# the traced colours of a small DEF, and a DEF that cannot be read
+.PHONY: lane4_picture_test
+lane4_picture_test:
+	PYTHON_EXE=$(PYTHON_EXE) sh tests/placement_picture/run.sh
+
 lane4_pictures: $(LANE4_FLOW)/reports/placed_units.png $(LANE4_FLOW)/reports/congestion.png $(LANE4_FLOW)/reports/routed.png
 
 # the project's own checks, run in the source copy on the routed derivative
