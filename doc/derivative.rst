@@ -277,15 +277,24 @@ run on the congestion map.
 .. figure:: lane4_placed.png
    :width: 100%
 
-   Run ``lane4_r1`` placed. A cell is coloured by the unit that its instance
-   name gives, and a unit's reset repeater goes with the unit. Lanes 0 to 3
-   are red, green, blue and pink, issue and assignment orange, front end
-   brown, pulse list purple, back end cyan, spare cells black and SRAMs dark
-   grey. Grey cells have no unit in their name. They are 137,740 of the
-   160,245 cells: 116,106 synthesized gates, which synthesis names by number
-   (``_233998_``), 21,229 buffers and remapped gates of repair, 395 port
-   buffers and 10 scan-out gates and lock-up cells. The key under the die
-   gives each count, and the make rule prints the grey one.
+   Run ``lane4_r1`` placed. Lanes 0 to 3 are red, green, blue and pink,
+   issue and assignment orange, front end brown, pulse list purple, back end
+   cyan, spare cells black and SRAMs dark grey. A cell takes its colour in
+   one of two ways, and the key under the die gives both counts for each
+   colour. 22,505 cells are coloured by name, because their instance name
+   gives the unit (registers, SRAMs, reset repeaters and spare cells), and a
+   unit's reset repeater goes with the unit. Synthesis names its gates by
+   number (``_233998_``) and repair names its buffers by kind
+   (``load_slew``, ``fanout``), so the other 136,444 cells are traced. Such a
+   cell takes the unit held by most of the named registers and SRAMs that
+   its output reaches. The walk goes forward through gates and buffers for
+   at most 20 levels and stops at each register or SRAM pin, and a register
+   is told by its clock or latch enable pin in the LEF. 1,296 cells stay
+   grey: 961 reach only output ports (235 of them port buffers), 332 reach
+   no register within 20 levels, and the scan lock-up latch, whose name
+   gives no unit, is grey with the 2 gates that reach only it. The make
+   rule prints the grey count and writes the group of every cell and how it
+   was found to ``reports/placed_units.tsv``.
 
 .. figure:: lane4_congestion.png
    :width: 100%

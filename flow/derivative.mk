@@ -236,7 +236,7 @@ $(LANE4_FLOW)/reports/placed_units.png: $(LANE4_FLOW)/detail_place.odb scripts/p
 		--lef $(PLATFORM_LEF)/sg13g2_stdcell.lef \
 		$(foreach master,$(MEMORY_MASTERS),--lef $(PLATFORM_LEF)/$(master).lef --memory $(master)) \
 		--mark 'spare cells=^spare_=000000' --mark 'lane 3=(u_cluster\.)?g_lane(_reset)?\\?\[3\\?\]=e377c2' \
-		--legend > $(LANE4_FLOW)/logs/units_picture.log 2>&1
+		--legend --trace --cell-table $(LANE4_FLOW)/reports/placed_units.tsv > $(LANE4_FLOW)/logs/units_picture.log 2>&1
 	tail -n 1 $(LANE4_FLOW)/logs/units_picture.log
 
 $(LANE4_FLOW)/reports/gcell_usage.tsv: $(LANE4_FLOW)/global_route.odb flow/gcell_usage.tcl

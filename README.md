@@ -122,12 +122,17 @@ with it: die 2,899.20 x 1,821.96 um (5,282,227 um2), core 2,879.04 x
 
 ![Placement of the four-lane derivative](doc/lane4_placed.png)
 
-*Run `lane4_r1` placed (`make lane4_pictures`): each cell in the colour of
-the unit that its instance name gives, lanes 0 to 3 in red, green, blue and
-pink, issue and assignment orange, front end brown, pulse list purple, back
-end cyan, spare cells black, SRAMs dark grey. Grey cells have no unit in
-their name: 137,740 of 160,245, nearly all synthesized gates named by number
-and buffers of repair. The key under the die counts each kind.
+*Run `lane4_r1` placed (`make lane4_pictures`): lanes 0 to 3 in red, green,
+blue and pink, issue and assignment orange, front end brown, pulse list
+purple, back end cyan, spare cells black, SRAMs dark grey. 22,505 cells are
+coloured by the unit that their instance name gives (registers, SRAMs, reset
+repeaters, spare cells). The other 136,444 are gates and buffers whose names
+give no unit (synthesis names its gates by number), and each is traced to the
+unit held by most of the named registers and SRAMs that its output reaches
+within 20 levels of logic.
+1,296 stay grey, 961 that reach only output ports, 332 that reach no register
+within 20 levels, and the scan lock-up latch with the 2 gates that reach only
+it. The key under the die counts each colour both ways and each grey kind.
 `doc/lane4_congestion.png` shows the same run's use of each gcell after
 global routing, vertical and horizontal layers apart (most used 100.0%
 vertical, in the tops of the signature channels, and 98.1% horizontal, none
