@@ -99,7 +99,7 @@ own_checks: finish
 # Every level from the sources to GDS, its own checks, and then the sign-off run of each level.
 # Releases 1.0 and 1.1 are rebuilt and compared with their routed databases, release 1.2 is the
 # three-lane level garble_resolver, and release 2.0 the four-lane level garble_resolver_4lane.
-RELEASE_1_2_CHECKS = pictures stage_balance stage_balance_tree stage_balance_routed check_flow release_check \
+RELEASE_1_2_CHECKS = pictures stage_balance stage_balance_tree stage_balance_routed check_flow release_check release_1_2_check \
 	release_1_1_check metal_gds metal_masks metal_pictures metal_check_flow metal_clock_sinks metal_own_checks \
 	metal_mutants metal_units metal_equivalence power_sources_current metal_handoff metal_handoff_check \
 	metal_handoff_current

@@ -201,3 +201,8 @@ metal_units: $(METAL_DIR)/design.json
 
 metal_mutants: $(METAL_DIR)/design.json
 	tests/id_mutants/run.sh $(METAL_SOURCE) $(METAL_DIR)/id_mutants
+
+# release 1.2's routed layout, rebuilt from the tree, byte for byte
+.PHONY: release_1_2_check
+release_1_2_check: $(METAL_FLOW)/final.def
+	cd $(METAL_FLOW) && sha256sum --check $(abspath eco/release_1_2.sha256)
