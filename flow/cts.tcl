@@ -108,6 +108,13 @@ repair_timing -hold -hold_margin $hold_margin
 # Hold buffers at the memory inputs come out weak and far from the pins, so slew is mended once
 # more and hold checked again.
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+
+# The buffers of that mend land on register paths that setup repair has already passed. Where the
+# settings give a margin for it, setup is repaired once more behind them, and slew mended after.
+if {[info exists tree_setup_margin]} {
+    repair_timing -setup -setup_margin $tree_setup_margin
+    repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+}
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 optimize_mirroring

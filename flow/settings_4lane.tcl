@@ -104,6 +104,9 @@ set memory_clock_cells {sg13g2_buf_8 sg13g2_buf_16}
 set memory_lead_slow {0.8 1.2}
 set memory_lead_fast 0.2
 set hold_margin 0.1
+# Setup is repaired once more behind the tree stage's last slew mend, whose buffers took up to
+# 0.22 ns off lane stages that setup repair had passed (run lane4_r1).
+set tree_setup_margin 0.5
 
 # global route
 # Capacity cuts by layer, kept low because the floorplan overflows at the heavier cuts that
