@@ -135,7 +135,7 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set capacitance_scale {slow 1.12 fast 0.88}
 
 # pictures
-set picture_width 1000
+set picture_width 700
 
 # supply drop
 set supply_voltage 1.2
