@@ -271,13 +271,14 @@ Pictures
 --------
 
 ``make lane4_pictures`` draws both pictures below from the stage databases.
-Those in the repository are from run ``lane4_r1``. ``PICTURE_RUN`` names the
+Those in the repository are from run ``lane4_r2``, the layout of record of
+release 2.0. ``PICTURE_RUN`` names the
 run on the congestion map.
 
 .. figure:: lane4_placed.png
    :width: 100%
 
-   Run ``lane4_r1`` placed. Lanes 0 to 3 are red, green, blue and pink,
+   Run ``lane4_r2`` placed. Lanes 0 to 3 are red, green, blue and pink,
    issue and assignment orange, front end brown, pulse list purple, back end
    cyan, spare cells black and SRAMs dark grey. A cell takes its colour in
    one of two ways, and the key under the die gives both counts for each
@@ -285,13 +286,13 @@ run on the congestion map.
    gives the unit (registers, SRAMs, reset repeaters and spare cells), and a
    unit's reset repeater goes with the unit. Synthesis names its gates by
    number (``_233998_``) and repair names its buffers by kind
-   (``load_slew``, ``fanout``), so the other 136,444 cells are traced. Such a
+   (``load_slew``, ``fanout``), so the other 136,306 cells are traced. Such a
    cell takes the unit held by most of the named registers and SRAMs that
    its output reaches. The walk goes forward through gates and buffers for
    at most 20 levels and stops at each register or SRAM pin, and a register
-   is told by its clock or latch enable pin in the LEF. 1,296 cells stay
-   grey: 961 reach only output ports (235 of them port buffers), 332 reach
-   no register within 20 levels, and the scan lock-up latch, whose name
+   is told by its clock or latch enable pin in the LEF. 1,294 of 160,105 cells
+   stay grey: 960 reach only output ports (235 of them port buffers), 331
+   reach no register within 20 levels, and the scan lock-up latch, whose name
    gives no unit, is grey with the 2 gates that reach only it. The make
    rule prints the grey count and writes the group of every cell and how it
    was found to ``reports/placed_units.tsv``.
@@ -299,7 +300,7 @@ run on the congestion map.
 .. figure:: lane4_congestion.png
    :width: 100%
 
-   Run ``lane4_r1`` after global routing, vertical layers (Metal2 and Metal4)
+   Run ``lane4_r2`` after global routing, vertical layers (Metal2 and Metal4)
    above, horizontal layers (Metal1, Metal3 and Metal5) below. A gcell of
    7.2 um is coloured by its use in steps of 5% from 0 to 100%, and blue
    marks use over 100%. Use is read from the gcell grid that the router
@@ -315,12 +316,14 @@ blocked.
 =================  ============================  =================================
 Direction          Most used gcell               Gcells at 90% or more (over 100%)
 =================  ============================  =================================
-vertical           100.0% in 236 gcells          1,430 (0)
-horizontal         98.1% at x 1,148, y 1,062 um  213 (0)
+vertical           100.0% in 218 gcells          1,493 (0)
+horizontal         100.0% in 2 gcells, at x       280 (0)
+                   1,145, y 1,058 um
 =================  ============================  =================================
 
-The vertical map shows the tops of the signature channels. Of the 236 full
-vertical gcells, 189 lie in the channels and 17 within 100 um north of them.
+The vertical map shows the tops of the signature channels. In run
+``lane4_r1``, whose map was read gcell by gcell, of the 236 full vertical
+gcells, 189 lie in the channels and 17 within 100 um north of them.
 In the top 36 um of channel 0 the vertical layers average 93.1% and 39 of its
 120 gcells are full, and in channel 1 86.6% with 28 full. This is where the
 180 um channels overflowed at 117%. Another 18 full gcells lie in the row
