@@ -163,8 +163,36 @@ the wiring check's loop lines wrongly when it named more than one loop
 (three here, one in ``lane4_r1``). The hook was mended and the route run
 again. The ``A_ADDR[3]`` slew miss after the tree is gone routed.
 
-Not run: sign-off on the change, a build of the derivative from its
-floorplan plan with the new settings (the settings file is in the stamp of
-every four-lane stage), and the tree's own options (cluster size,
+Not run in the trials: sign-off on the change and a build from the
+floorplan with the new settings, both of which run ``lane4_r2`` below did,
+and the tree's own options (cluster size,
 ``-max_skew``, ``repair_clock_tree``). The tree's own share of the spread,
 0.075 ns, was left as it is.
+
+Run ``lane4_r2``
+----------------
+
+Run ``lane4_r2`` built release 2.0 from its floorplan with this change and
+the reset trees of ``runs/lane4_reset_trees.rst``, at 8 threads on cores 0-7.
+The reset trees change the detailed placement stage, whose repair no longer
+strings buffers on the reset nets, and the placed spread moved with it.
+
+=================================  ==============  ==============
+Figure                             ``lane4_r1``    ``lane4_r2``
+=================================  ==============  ==============
+lane stage spread, placed          0.221 ns        0.366 ns
+lane stage spread, after the tree  0.552 ns        0.318 ns
+lane stage spread, routed          0.477 ns        0.478 ns
+setup WNS, placed                  +0.420 ns       +0.317 ns
+setup WNS, after the tree          -0.024 ns       +0.430 ns
+setup WNS, global route            -0.047 ns       +0.074 ns
+setup WNS, routed                  +0.180 ns       +0.176 ns
+hold WNS, routed (fast)            +0.095 ns       +0.091 ns
+SRAM clock lead, routed, slow      0.928 to 1.135  0.922 to 1.120
+SRAM clock lead, routed, fast      0.369 to 0.467  0.380 to 0.477
+=================================  ==============  ==============
+
+The tree stage now narrows the spread rather than widening it. The routed
+spread is set after it, by global route's slew mend behind hold repair, and
+is the same as before.
+
