@@ -489,3 +489,83 @@ placement.
        each); the pulse list's own tree is 6 deep against a bound of 4, and
        12 of 17 repeaters miss, the ingest's by 19 against 3.
      - ``make lane4_reset_trees``; open, ``signoff/pending``
+
+Review of the four-lane first pass
+----------------------------------
+
+Main at the first pass of the four-lane derivative (run ``lane4_r1``) was
+reviewed from its repository alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R6
+     - 12 of 17 reset repeaters exceed their bound; the ingest's 59 pins sit
+       behind 40 buffers, 19 in series, and the issue and assignment unit's
+       228 pins behind 69, 17 in series. Repair strings buffers along the
+       long branches: a string of repeaters, not a tree.
+     - medium
+     - The ingest's pins spread over 2 mm because its time stamp registers
+       stand beside their readers in the east, which is kept. Repair cut
+       reset nets every 100 to 200 um against glitches and put a buffer
+       behind each weak one at every later stage. Each tree is now built by
+       place with at most 8 loads a buffer, the fewest levels plus one, at
+       double width and spacing, and held with dont_touch. The bound needs
+       no distance term: the slow-corner repeater spacing of 2,500 um exceeds
+       every reach (under 1,400 um), and the check fails a pin beyond it.
+     - ``make lane4_reset_trees``, run ``lane4_r2``: all 17 within the
+       bound, deepest 4 against 4, ingest 3 against 3 and 1.627 ns of
+       insertion (3.918 ns before); ``runs/lane4_reset_trees.rst``; pending
+       row removed. Repair's glitch estimate on up to 13 tree nets stays
+       open there.
+   * - R7
+     - ``doc/lane4_congestion.png`` shows only overflowing gcells, so with
+       no overflow it is blank.
+     - low
+     - The map draws each gcell's use against its capacity from the
+       router's gcell grid, vertical and horizontal layers apart
+       (``flow/gcell_usage.tcl``, ``scripts/congestion_map.py``).
+     - ``make lane4_pictures``, run ``lane4_r2``: the tops of the signature
+       channels show full vertical gcells, 218 at 100% and none over
+   * - R8
+     - Most cells in ``doc/lane4_placed.png`` are pale grey, and the caption
+       does not say what grey is.
+     - low
+     - Synthesis names its gates by number, so a cell whose name gives no
+       unit takes the unit of most named registers and SRAMs that its output
+       reaches within 20 levels; the key counts both kinds and the grey
+       cells by reason.
+     - ``make lane4_pictures``, ``make lane4_picture_test``; run
+       ``lane4_r2``: 1,294 of 160,105 cells grey, 960 of them reaching only
+       output ports
+   * - R9
+     - The lane stage spread is 0.552 ns after the tree, against 0.221 ns
+       placed and the 0.6 ns bound.
+     - medium
+     - Lane clock latency is not the cause: the lanes' mean register clock
+       arrivals lie within 6 ps, lane 3 in the south too. The tree itself
+       adds 0.075 ns, through the stage clock gates. The rest came from the
+       slew mend after hold repair, which no setup repair followed. The tree
+       stage now repairs setup once more behind it, at a margin of 0.5 ns.
+     - ``make lane4_stage_balance_tree``, run ``lane4_r2``: 0.318 ns after
+       the tree, 0.478 ns routed (0.477 before), setup +0.176 ns routed;
+       ``runs/lane4_stage_balance.rst``. Global route's own slew mend sets
+       the routed spread and is left as it is.
+   * - R10
+     - The first sign-off run failed two gate-level simulations because
+       ``make lane4_source`` rewrote the source copy's cases while they ran.
+     - medium
+     - The copy is made beside the old one and synchronized by content, so
+       a file is written only when its content changes; stamps are written
+       only when their hash changes, with no temporary file.
+     - A second ``make lane4_source`` on a built tree wrote no file and no
+       stamp. After changes to five files of the tree, the rebuild of the
+       copy wrote those five and no other (``build/lane4/source_sync.log``:
+       5 files written, 0 deleted), and the generated cases were left as
+       they were.
