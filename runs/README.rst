@@ -272,6 +272,42 @@ router; a dash means the run did not reach that stage.
      - 0
      - 2,311,371 (placed), 2,447,230 (sign-off)
      - ``lane4_first_pass.rst``
+   * - four-lane views (run ``lane4_views``): ``make lane4_handoff lane4_handoff_check`` on the routed database of ``lane4_r1``
+     - views and read-back check (all six corners and modes pass)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``lane4_handoff.rst``
+   * - four-lane reset tree trials 1 to 4, from detailed placement on a copy of ``lane4_r1``
+     - detailed placement (1, 2), routed (3, 4)
+     - +0.188 (3), +0.203 (4)
+     - 0.000
+     - +0.092 (3), +0.089 (4)
+     - 0
+     - 0
+     - \-
+     - ``lane4_reset_trees.rst``
+   * - four-lane tree stage trials ``a`` to ``h``, from the placement of ``lane4_r1``, 2 threads
+     - clock tree, global route (``c``, ``g``, ``h``), routed (``c``)
+     - -0.142 to +0.592 (tree and global route), +0.210 (``c``, routed)
+     - \-
+     - +0.086 to +0.100
+     - 0 to 6
+     - 0 (``c``)
+     - \-
+     - ``lane4_stage_balance.rst``
+   * - release 2.0 layout of record (run ``lane4_r2``): flow to GDS with the reset trees and the tree stage's setup repair, own and hand-off checks, then ``signoff run --record``
+     - SIGNOFF PASS (29 checks)
+     - +0.176 (flow), +0.251 (sign-off)
+     - 0.000
+     - +0.091 (flow), +0.084 (sign-off)
+     - 0
+     - 0
+     - 2,363,735 (placed), 2,462,603 (routed)
+     - ``lane4_reset_trees.rst``, ``lane4_stage_balance.rst``
    * - release 1.2 again (run ``release_1_2_r2``, commit ``733e9b3``), clean clone, ``make -j3`` of the prerequisites then ``make -j3 signoff``, cores 8-14
      - SIGNOFF PASS (31 checks, lock not applicable in the clone)
      - +0.077

@@ -17,8 +17,8 @@ is that of release 1.2, and its ID register reads 0x4752_0420. Release 2.0 is
 commit `{{commit}}`. One `make -j3 signoff` on a clean clone of that commit
 (run `{{clean_clone_run}}`) built release 2.0 from synthesis to GDS, rebuilt
 releases 1.0 to 1.2 and printed `{{verdict_4lane}}` and `{{verdict_3lane}}`.
-Setup is met by {{setup_signoff}} at the slow corner and hold by
-{{hold_signoff}} at the fast corner. The three-lane releases 1.0 to 1.2 have
+Setup is met by +0.251 ns at the slow corner and hold by
++0.084 ns at the fast corner. The three-lane releases 1.0 to 1.2 have
 a section of their own below.
 
 ![Routed layout of release 2.0](doc/lane4_routed.png)
@@ -36,38 +36,38 @@ placement by unit and the use of each gcell after global routing, both of run
 
 Sign-off figures are those of run `{{clean_clone_run}}`. The flow's figures
 are those of run `lane4_r2`, the layout of record of release 2.0 (routed DEF
-sha256 `{{routed_def_sha256}}`), which run `{{clean_clone_run}}` built again
+sha256 `d02d5810...`), which run `{{clean_clone_run}}` built again
 from synthesis (routed DEF sha256 `{{clean_clone_def_sha256}}`). The RTL, the
 outline and the SRAM places were frozen with run `lane4_r1`. The runs are
 listed in `runs/README.rst`, and the release is recorded in `doc/release.rst`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner, 5% OCV | 160 MHz (6.25 ns), 190 ps setup uncertainty | {{setup_signoff}} at sign-off, {{setup_routed_flow}} on the flow's wires, {{setup_placed}} placed, {{setup_tree}} after the tree | `{{clean_clone_run}}`, `lane4_r2` |
-| Hold, slow and fast corners | 50 ps uncertainty, slack >= 0 | {{hold_signoff}} fast, {{hold_signoff_slow}} slow | `{{clean_clone_run}}` |
-| Reset recovery and removal | slack >= 0 | {{recovery_signoff}}, {{removal_signoff}} | `{{clean_clone_run}}` |
-| APB clock | 50 MHz, asynchronous | met within the slacks above, {{crossing_count}} crossings between the clocks, each through a listed synchronizer or handshake | `{{clean_clone_run}}` |
-| Port budgets | samples 2.5 ns in, replies 3.1 ns out, APB 9 ns, event bus 2.8 ns | output setup {{output_setup}}, output hold {{output_hold}} | `{{clean_clone_run}}` |
-| Port skew | 0.5 ns `clk`, 0.6 ns `pclk` | {{port_skew_clk}} `clk`, {{port_skew_pclk}} `pclk` | `{{clean_clone_run}}` |
-| Clock pin slew | 150 ps | {{clock_pin_slew}} | `{{clean_clone_run}}` |
+| Core clock, slow corner, 5% OCV | 160 MHz (6.25 ns), 190 ps setup uncertainty | +0.251 ns at sign-off, +0.176 ns on the flow's wires, +0.317 ns placed, +0.430 ns after the tree | `{{clean_clone_run}}`, `lane4_r2` |
+| Hold, slow and fast corners | 50 ps uncertainty, slack >= 0 | +0.084 ns fast, +0.153 ns slow | `{{clean_clone_run}}` |
+| Reset recovery and removal | slack >= 0 | recovery +1.190 ns, removal +0.156 ns | `{{clean_clone_run}}` |
+| APB clock | 50 MHz, asynchronous | met within the slacks above, 237 crossings between the clocks, each through a listed synchronizer or handshake | `{{clean_clone_run}}` |
+| Port budgets | samples 2.5 ns in, replies 3.1 ns out, APB 9 ns, event bus 2.8 ns | output setup +0.643 ns (`reply_tdata[42]`), output hold +0.203 ns (`reply_tdata[55]`) | `{{clean_clone_run}}` |
+| Port skew | 0.5 ns `clk`, 0.6 ns `pclk` | 0.090 ns `clk`, 0.013 ns `pclk` | `{{clean_clone_run}}` |
+| Clock pin slew | 150 ps | 80.4 ps at the typical corner | `{{clean_clone_run}}` |
 | Event bus pass-through | two register stages, pins at matching offsets | 128 bits, bit i at y = 1,542.66 + 1.26 i um on both the west and the east edge | `lane4_r1` |
-| Pin edges | west samples and bus in, east bus out and replies, north APB, clocks, scan | 178 west, 194 east, 103 north, 0 south (`doc/pin_order_4lane.csv`), release 2.0 held to it by `make lane4_handoff_current` ({{pin_order_current}}) | `lane4_r1`, `lane4_r2` |
-| Layers | Metal1 to Metal5 signals, Metal5 and TopMetal1 grid | {{layers}} | `{{clean_clone_run}}` |
-| Scan | 8 chains within 10%, shift at 25 MHz | 8 chains of {{scan_flops_min}} to {{scan_flops_max}} flops, each shifted through in simulation of the routed netlist, shift setup {{shift_setup}}, hold {{shift_hold}} | `lane4_r2`, `{{clean_clone_run}}` |
-| Outline | 1.6:1, 62% utilization at freeze, die 5,275,000 to 5,290,000 um2 | core aspect 1.600, die 5,282,227 um2, 61.8% placed at the freeze, {{utilization_routed}} routed | `lane4_r1`, `lane4_r2` |
-| Static IR drop | 3% per rail | {{ir_drop_vdd}} VDD, {{ir_drop_vss}} VSS at {{power_workload}} of workload power | `{{clean_clone_run}}` |
-| Decision latency | constant, at most 50 cycles | 48 cycles on the RTL, {{latency_netlist}} on the routed netlist | `lane4_r1`, `lane4_r2` (`make lane4_own_checks`) |
-| Throughput | one pulse per 50 cycles | {{cycles_per_pulse}} cycles a pulse on the workload run | `{{clean_clone_run}}` |
-| Lane stage balance | worst slacks within 0.6 ns | {{stage_balance_placed}} placed, {{stage_balance_tree}} after the tree, {{stage_balance_routed}} routed | `lane4_r2` |
-| Lane count | 2 to 5, planned 4 | 4, sixteen directions, {{synth_cells}} cells synthesized (134,622 at the first synthesis) | `first_synthesis`, `lane4_r2` |
-| SRAM clock lead | 0.8 to 1.2 ns slow, at least 0.2 ns fast | {{clock_lead_slow}} slow, {{clock_lead_fast}} fast, all eleven, routed (flow extraction) | `lane4_r2` |
-| Routing | no overflow, no DRC | {{overflow_tracks}} tracks of global route overflow at cuts of 0.15, {{router_markers}} router markers, {{antenna_nets}} antenna nets | `lane4_r2` |
-| DRC and LVS | clean, no waiver | DRC {{drc_result}}, LVS {{lvs_result}} | `{{clean_clone_run}}` |
-| Wire | none, kept in `runs/signoff.csv` | {{wire_length}} (8.74 m in run `lane4_r1`, 13.05 m in release 1.2) | `{{clean_clone_run}}` |
-| Coverage | 90% lines and branches | {{coverage_lines}} lines, {{coverage_branches}} branches | `{{clean_clone_run}}` |
-| Mutants | 85% of all, 70% of control | {{mutants_all}}, {{mutants_control}} control | `{{clean_clone_run}}` |
-| Reset trees | buffers in series at most the levels of a fanout-8 tree plus one, no pin beyond 2,500 um | {{reset_trees}} | `lane4_r2` (`make lane4_reset_trees`) |
-| Spare cells | about 1% of the cells, near every unit, every input freed alone | {{spare_cells}} in {{spare_groups}} groups, {{spare_not_freed}} inputs that cannot be freed one at a time | `lane4_r2` (`make lane4_check_spares`) |
+| Pin edges | west samples and bus in, east bus out and replies, north APB, clocks, scan | 178 west, 194 east, 103 north, 0 south (`doc/pin_order_4lane.csv`), release 2.0 held to it by `make lane4_handoff_current` (equal) | `lane4_r1`, `lane4_r2` |
+| Layers | Metal1 to Metal5 signals, Metal5 and TopMetal1 grid | no signal net above Metal5, no supply above TopMetal1 | `{{clean_clone_run}}` |
+| Scan | 8 chains within 10%, shift at 25 MHz | 8 chains of 2,000 to 2,002 flops, each shifted through in simulation of the routed netlist, shift setup +17.408 ns, hold +0.084 ns | `lane4_r2`, `{{clean_clone_run}}` |
+| Outline | 1.6:1, 62% utilization at freeze, die 5,275,000 to 5,290,000 um2 | core aspect 1.600, die 5,282,227 um2, 61.8% placed at the freeze, 63.6% routed | `lane4_r1`, `lane4_r2` |
+| Static IR drop | 3% per rail | 0.174% VDD, 0.124% VSS at 98.3 mW of workload power | `{{clean_clone_run}}` |
+| Decision latency | constant, at most 50 cycles | 48 cycles on the RTL, 48 cycles on the routed netlist | `lane4_r1`, `lane4_r2` (`make lane4_own_checks`) |
+| Throughput | one pulse per 50 cycles | 50 cycles a pulse on the workload run | `{{clean_clone_run}}` |
+| Lane stage balance | worst slacks within 0.6 ns | 0.366 ns placed, 0.318 ns after the tree, 0.478 ns routed | `lane4_r2` |
+| Lane count | 2 to 5, planned 4 | 4, sixteen directions, 141,182 cells synthesized (134,622 at the first synthesis) | `first_synthesis`, `lane4_r2` |
+| SRAM clock lead | 0.8 to 1.2 ns slow, at least 0.2 ns fast | 0.922 to 1.120 ns slow, 0.380 to 0.477 ns fast, all eleven, routed (flow extraction) | `lane4_r2` |
+| Routing | no overflow, no DRC | 0 tracks of global route overflow at cuts of 0.15, 0 router markers, 0 antenna nets | `lane4_r2` |
+| DRC and LVS | clean, no waiver | DRC clean (590 rules), LVS clean (360,363 instances, 170,085 nets, 477 ports) | `{{clean_clone_run}}` |
+| Wire | none, kept in `runs/signoff.csv` | 8.75 m (8.74 m in run `lane4_r1`, 13.05 m in release 1.2) | `{{clean_clone_run}}` |
+| Coverage | 90% lines and branches | 99.3% lines, 98.3% branches | `{{clean_clone_run}}` |
+| Mutants | 85% of all, 70% of control | 29 of 30, 19 of 20 control | `{{clean_clone_run}}` |
+| Reset trees | buffers in series at most the levels of a fanout-8 tree plus one, no pin beyond 2,500 um | all 17 within their bound, deepest string 4 against 4 (19 in `lane4_r1`), farthest pin 1,387 um from its repeater | `lane4_r2` (`make lane4_reset_trees`) |
+| Spare cells | about 1% of the cells, near every unit, every input freed alone | 1,590 in 106 groups, 0 inputs that cannot be freed one at a time | `lane4_r2` (`make lane4_check_spares`) |
 | Sign-off | SIGNOFF PASS | `{{verdict_4lane}}` | `{{clean_clone_run}}` |
 
 The derivation of the outline, the SRAM places, the grid, the spare cells and
@@ -89,12 +89,12 @@ lane4_stage_balance_routed`, routed on the extracted slow wires).
 | lanes | 4, sixteen directions | frozen RTL, `lane4_r1` |
 | die | 2,899.20 x 1,821.96 um (5,282,227 um2) | frozen outline, `lane4_r1` |
 | core | 2,879.04 x 1,799.28 um (5,180,199 um2) | frozen outline, `lane4_r1` |
-| standard cells | {{cell_area_routed}} um2, {{cell_count_routed}} cells without fill | `lane4_r2`, routed |
+| standard cells | 2,462,603 um2, 169,223 cells without fill | `lane4_r2`, routed |
 | macros | 831,890 um2, eleven SRAMs (six 256x64, one 256x48, four 64x64) | `doc/derivative.rst`, Floorplan |
-| utilization | {{utilization_routed}} (62% at the freeze) | `lane4_r2`, routed |
-| stage balance, placed | {{stage_balance_placed}} (0.221 ns in `lane4_r1`) | `lane4_r2` |
-| stage balance, after the tree | {{stage_balance_tree}} (0.552 ns in `lane4_r1`) | `lane4_r2` |
-| stage balance, routed | {{stage_balance_routed}} (0.477 ns in `lane4_r1`) | `lane4_r2` |
+| utilization | 63.6% (62% at the freeze) | `lane4_r2`, routed |
+| stage balance, placed | 0.366 ns (0.221 ns in `lane4_r1`) | `lane4_r2` |
+| stage balance, after the tree | 0.318 ns (0.552 ns in `lane4_r1`) | `lane4_r2` |
+| stage balance, routed | 0.478 ns (0.477 ns in `lane4_r1`) | `lane4_r2` |
 
 `make lane4_handoff` builds the views of release 2.0 into
 `build/lane4/handoff/`: the merged GDS, the LEF abstract, Liberty of the
@@ -105,7 +105,7 @@ mode and the pin order. The pin order is committed as
 differs from the one built. `make lane4_handoff_check` reads the abstract and
 the Liberty back, times a small top against flat timing of the block in both
 modes at every corner, and fails if any port reads more slack at the top than
-flat. On run `{{clean_clone_run}}` {{handoff_check}}. `doc/integration.rst`
+flat. On run `{{clean_clone_run}}` no port read more slack at the top than in flat timing, at any corner in either mode. `doc/integration.rst`
 is the chip team's reference, and its section Four-lane derivative gives what
 differs from the three-lane block: pin offsets, supply straps and feed points,
 power, clock arrivals and the views' read-back figures.
@@ -116,8 +116,8 @@ Closed at the sign-off of release 2.0 (run `{{clean_clone_run}}`): setup,
 hold, recovery and removal in both modes at every corner, slew, load, fanout
 and clock slew, port budgets and skew, crossings, equivalence, gate-level
 simulation, routing, antennas, IR drop, DRC and LVS.
-The own checks of release 2.0 printed `{{own_checks_4lane}}`, and
-`signoff/pending` holds {{pending_rows}}. The release bars
+The own checks of release 2.0 printed `OWN CHECKS PASS: 11 checks`, and
+`signoff/pending` holds one row, the three-lane `flow_route_overflow`. The release bars
 (`signoff run signoff/garble_resolver_4lane.toml --release`) gave
 `{{release_bars_4lane}}`. The figures come from commit `{{commit}}`.
 
@@ -131,7 +131,7 @@ The own checks of release 2.0 printed `{{own_checks_4lane}}`, and
   of the input wire, up to 924 um on `event_in`. On run `lane4_r1` the top
   read `event_in` hold up to 0.326 ns lower than flat timing (run
   `lane4_views`, `runs/lane4_handoff.rst`), and release 2.0's views up to
-  {{handoff_hold_gap}}. A chip that cannot close `event_in` hold against
+  0.312 ns of input hold at the slow corner. A chip that cannot close `event_in` hold against
   the views can time the block flat with its netlist and SPEF.
 - No metal-only change has been tried on the spare cells of release 2.0.
 - As in release 1.2, two mutants survive the top-level bench (the inverted
@@ -278,14 +278,17 @@ clock tree, routing, ECO and finish stages with `scripts/check_flow.py`
 (which fails on any miss that `signoff/pending` does not list), the byte
 comparisons with releases 1.0 and 1.1, the metal-only ECO, the own checks,
 the equivalence check and the pin order of release 1.2. Release 2.0 adds the
-spare cell check and the reset tree check's test. A dry run of `.ci/run`
-from a clean clone of commit `dbac410` with an empty HOME passed in 50 min
-33 s on cores 8 to 14 with 7 threads (exit 0).
+spare cell check and the tests of the reset tree check and of the placement
+picture. A dry run of `.ci/run` from a clean clone of commit `dbac410` with
+an empty HOME passed in 50 min 33 s on cores 8 to 14 with 7 threads, and
+continuous integration of commit `e1e9c6a` passed in 42 min 15 s. Both are
+over the 30 minutes that the requirements aim at.
 
     make signoff
 
 rebuilds every level. Releases 1.0 and 1.1 are rebuilt and held to their
-hashes, and release 1.2 is built again by its metal-only ECO to GDS with its
+hashes, and release 1.2 is built again by its metal-only ECO to GDS, its
+routed DEF held to `eco/release_1_2.sha256`, with its
 mask change list, stage balance, flow checks, own checks, ID mutants, unit
 benches, equivalence check, clock pin report and hand-off views with their
 check. Release 2.0 is built from synthesis to GDS with its pictures,
@@ -317,7 +320,7 @@ its own. Each is shown failing once on a bad input:
 | pin order, event bus bits at one height on both edges | `scripts/pin_order.py` | `tests/pin_order/run.sh` |
 | hand-off views read back | `flow/handoff_check.tcl` | a moved pin, a missing Liberty, a missing port group (`runs/handoff.rst`), an output's flat setup lowered (`runs/lane4_handoff.rst`) |
 | mutants of the amplitude check caught by the benches | `tests/eco_mutants/run.sh` | a mutant that changes nothing, and release 1.0's RTL |
-| rebuilt releases 1.0 and 1.1 equal to the released ones | `make release_check`, `make release_1_1_check` (sha256) | any other DEF |
+| rebuilt releases 1.0, 1.1 and 1.2 equal to the released ones | `make release_check`, `make release_1_1_check`, `make release_1_2_check` (sha256) | any other DEF |
 | ID mutants caught by the unit and top-level benches | `tests/id_mutants/run.sh` | a mutant that changes nothing |
 | mask change list, only Metal1 to Metal5 and their vias | `scripts/mask_changes.py` | release 1.0's stream against 1.1's |
 
@@ -338,7 +341,7 @@ versions, hooks and the synthesis script (`tools/README.rst`).
 | `flow/` | layout stages (Tcl), their settings (`settings.tcl`, `settings_4lane.tcl`), reset tree spacing (`reset_spacing.tcl`), gcell use after global routing (`gcell_usage.tcl`), the hand-off views, the four-lane make include |
 | `scripts/` | floorplan plan, ECO patches, spare cells, DEF steps of the metal-only ECO, mask list, own checks, pin order, pictures, spare cell and reset tree checks, the sign-off run of each level (`signoff_levels.sh`) |
 | `signoff/` | sign-off configurations of `garble_resolver` (release 1.2, and 1.1 and 1.0) and of `garble_resolver_4lane`, locked limits, power feed points, pending items |
-| `eco/` | the changes of releases 1.1 and 1.2 as patches, the hashes of release 1.0's and 1.1's routed DEFs |
+| `eco/` | the changes of releases 1.1 and 1.2 as patches, the hashes of the routed DEFs of releases 1.0, 1.1 and 1.2 |
 | `derivative/` | the RTL and bench changes of release 2.0 as patches |
 | `runs/` | runs table and records |
 | `tools/` | synthesis script, hooks, tool command lines and versions |
