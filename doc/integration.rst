@@ -412,25 +412,25 @@ Four-lane derivative
 --------------------
 
 ``garble_resolver_4lane`` is the block with four comparator lanes. Its first
-release will be 2.0, whose ID register reads 0x4752_0420 (the interface
-document, Release identification). Its function is that of release 1.2. Ports, clocks, modes,
+release is 2.0, whose ID register reads 0x4752_0420 (the interface document,
+Release identification). Its function is that of release 1.2. Ports, clocks, modes,
 port budgets, constraints, pin edges and pin sizes are those of the
 three-lane block, and so are the chip's TopMetal2 straps that its supply
 analysis assumes. The top module keeps the name ``garble_resolver``, so the
 cells of both blocks' views carry that name and a chip takes one block or the
 other. The sections above hold for it except where this one differs.
 
-The figures are those of run ``lane4_r1``, its sign-off and the views built
-from its routed database (run ``lane4_views``). The outline and the SRAM
-places are frozen with that run. The layout will be built again for release
-2.0 (``make lane4_gds``), and the pin offsets, straps, power, drop, clock and
-view figures below are then to be taken again from it: the views, their
-check and the pin order with ``make lane4_handoff lane4_handoff_check
-lane4_pin_order_doc``, the feed points with ``make lane4_power_sources`` and
-the rest with ``make lane4_signoff``.
+Run ``lane4_r2`` is the layout of record of release 2.0. The figures below
+are those of its sign-off (run ``lane4_r2`` sign-off) and of the views built
+from its routed database by ``make lane4_handoff lane4_handoff_check`` (run
+``lane4_r2`` views). The outline and the SRAM places are those frozen with
+run ``lane4_r1``. The same two targets build the views and their check again
+from the routed database in ``build/lane4/flow/``, and ``make
+lane4_handoff_current`` then compares the committed pin order with the new
+one.
 
 =============================  ================================  ================================
-Figure                         Three-lane, release 1.2           Four-lane, run ``lane4_r1``
+Figure                         Three-lane, release 1.2           Four-lane, run ``lane4_r2``
 =============================  ================================  ================================
 die                            2,659.20 x 1,670.76 um            2,899.20 x 1,821.96 um
 core                           2,639.04 x 1,648.08 um            2,879.04 x 1,799.28 um
@@ -438,8 +438,8 @@ SRAMs                          ten                               eleven (six 256
                                                                  four 64x64)
 scan chains                    8, 1,710 to 1,719 flops           8, 2,000 to 2,002 flops
 spare cells                    1,387 in 73 groups of 19          1,590 in 106 groups of 15
-power on the workload          92.4 mW (release 1.0)             97.1 mW
-static drop                    0.24% VSS, 0.09% VDD (release     0.115% VSS, 0.102% VDD
+power on the workload          92.4 mW (release 1.0)             98.3 mW
+static drop                    0.24% VSS, 0.09% VDD (release     0.124% VSS, 0.174% VDD
                                1.0)
 =============================  ================================  ================================
 
@@ -461,9 +461,10 @@ tree, so ``func.sdc`` and ``shift.sdc`` differ from the three-lane files only
 in their first line. ``make lane4_handoff_check`` reads them back as under
 Timing views. The pin order is committed as ``doc/pin_order_4lane.csv``.
 ``make lane4_handoff_current`` fails when it differs from the one just built,
-and ``make lane4_pin_order_doc`` copies the new one in. The stream holds the
-same 110 unreferenced top cells as the three-lane one, and both netlists hold
-190,317 fill cells.
+and ``make lane4_pin_order_doc`` copies the new one in. The committed copy
+equals the pin order of run ``lane4_r2``. The stream holds the same 110
+unreferenced top cells as the three-lane one, and both netlists hold 191,129
+fill cells (run ``lane4_r2`` views).
 
 Pins of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -508,11 +509,11 @@ The full straps run the whole height, and the two short VSS straps lie over
 the gaps of the north SRAM row. With the chip's TopMetal2 straps at the
 heights under Power, the block is fed at 522 VDD and 515 VSS crossings
 (``signoff/power_sources_4lane.toml``), and both short straps meet the VSS
-strap at y = 1,750. The block measured 0.115% (1.38 mV) on VSS and 0.102%
-(1.22 mV) on VDD at 97.1 mW of workload power at the typical corner (run
-``lane4_r1`` sign-off), so 2.885% (34.6 mV) is left for the chip. The flow's
-own analysis, at 207.2 mW with a data activity of 0.10, measured 0.58% (6.99
-mV) on VDD and 0.31% (3.73 mV) on VSS.
+strap at y = 1,750. The block measured 0.174% (2.09 mV) on VDD and 0.124%
+(1.49 mV) on VSS at 98.3 mW of workload power at the typical corner (run
+``lane4_r2`` sign-off), so 2.826% (33.9 mV) is left for the chip. The flow's
+own analysis of run ``lane4_r2``, at 208.6 mW with a data activity of 0.10,
+measured 0.55% (6.65 mV) on VDD and 0.32% (3.88 mV) on VSS.
 
 Clocks and timing of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -520,44 +521,47 @@ Clocks and timing of the derivative
 ================================  ============  ============  ============
 Figure (ns)                       slow          typical       fast
 ================================  ============  ============  ============
-mean ``clk`` register arrival     2.20          1.40          0.96
-mean ``pclk`` register arrival    0.57          0.37          0.26
-SRAM clock lead                   0.93 to 1.14  0.59 to 0.73  0.37 to 0.47
+mean ``clk`` register arrival     2.18          1.40          0.97
+mean ``pclk`` register arrival    0.66          0.43          0.30
+SRAM clock lead                   0.92 to 1.12  0.59 to 0.73  0.38 to 0.48
 ================================  ============  ============  ============
 
-The arrivals are those of sign-off (run ``lane4_r1`` sign-off). The timing
-views put the mean ``clk`` arrival at 2.24, 1.44 and 0.89 ns, and the SRAM
-clock lead is counted as for the three-lane block (run ``lane4_views``). The
-registers on port paths lay within 0.126 ns of the mean arrival in function
-and 0.237 ns in shift, and clock pin slew is at most 86.3 ps at the typical
-corner (run ``lane4_r1`` sign-off). Every port path met its budget at
-sign-off in both modes and at every corner, output setup by +0.493 ns and
-output hold by +0.222 ns at the least.
+The arrivals are those of sign-off (run ``lane4_r2`` sign-off). The timing
+views put the mean ``clk`` arrival at 2.23, 1.44 and 0.90 ns (run
+``lane4_r2`` views). The SRAM clock lead is counted as for the three-lane
+block, from the mean register arrival of the flow's timer at slow and fast
+(run ``lane4_r2``) and of the timing view at typical (run ``lane4_r2``
+views). The registers on port paths lay within 0.090 ns of the mean ``clk``
+arrival and 0.013 ns of the mean ``pclk`` arrival in both modes, and clock
+pin slew is at most 80.4 ps at the typical corner (run ``lane4_r2``
+sign-off). Every port path met its budget at sign-off in both modes and at
+every corner, output setup by +0.643 ns and output hold by +0.203 ns at the
+least.
 
 The derivative has no buffer at its far inputs, where release 1.1 has one.
-Of the 128 ``event_in`` bits 69 reach their first cell over more than 100 um,
-and so do ``apb_paddr[3]``, ``rst_n``, ``sample_valid`` and ``test_mode``.
-The longest ``event_in`` wire is 924 um. A view's early side sees none
-of that wire, so its hold is pessimistic there:
+On the routed database of run ``lane4_r2``, 69 of the 128 ``event_in`` bits
+reach their first cell over more than 100 um, and so do ``apb_paddr[3]``,
+``rst_n`` and ``test_mode``. The longest ``event_in`` wire is 924 um. A
+view's early side sees none of that wire, so its hold is pessimistic there:
 
 =============  ==============  ===============  ===============  ===============
 Corner, mode   Input setup     Input hold       Output setup     Output hold
 =============  ==============  ===============  ===============  ===============
-slow           -70.2 to -10.1  -325.5 to -6.0   -126.6 to -33.7  -144.3 to -40.0
-typical        -52.9 to -6.5   -201.1 to -4.3   -71.3 to -21.9   -81.0 to -25.3
-fast           -36.5 to -4.6   -135.7 to -3.0   -78.6 to -15.2   -83.0 to -17.4
-shift slow     -70.2 to -10.1  -325.5 to -6.0   -126.6 to -6.0   -144.3 to -10.6
-shift typical  -52.9 to -6.5   -201.1 to -4.3   -71.2 to -4.3    -81.0 to -6.5
-shift fast     -36.5 to -4.6   -135.7 to -3.0   -78.6 to -3.4    -83.0 to -4.5
+slow           -55.7 to -4.5   -312.2 to -5.2   -120.4 to -36.1  -128.6 to -38.5
+typical        -42.9 to -2.9   -184.0 to -3.5   -66.2 to -23.0   -70.5 to -24.2
+fast           -32.4 to -1.9   -122.7 to -2.3   -62.3 to -15.7   -64.3 to -16.4
+shift slow     -55.7 to -4.5   -312.2 to -5.2   -120.4 to -5.0   -129.3 to -4.5
+shift typical  -42.9 to -2.9   -184.0 to -3.5   -66.2 to -3.7    -71.0 to -2.8
+shift fast     -32.4 to -1.9   -122.7 to -2.3   -62.3 to -2.2    -64.3 to -1.9
 =============  ==============  ===============  ===============  ===============
 
 The table gives the top's slack less flat timing's, in ps, over every port
-(run ``lane4_views``). No port reads more slack at the top, and the check
+(run ``lane4_r2`` views). No port reads more slack at the top, and the check
 passes at every corner in both modes. The least slack at the top is the hold
-of ``event_in`` at the fast corner, +0.043 ns against +0.105 ns flat, and the
-widest gap is the hold of ``event_in[67]`` at the slow corner (+0.508 ns at
-the top, +0.834 ns flat). A chip that cannot close ``event_in`` hold against
-the view can time the block flat with its netlist and SPEF.
+of ``event_in`` at the fast corner, +0.047 ns against +0.083 ns flat, where
+sign-off finds +0.084 ns on ``event_in[96]``. The widest gap is 312 ps, on
+input hold at the slow corner. A chip that cannot close ``event_in`` hold
+against the view can time the block flat with its netlist and SPEF.
 
 Open items
 ----------
@@ -572,3 +576,10 @@ input pessimistic against flat timing of the block (see Timing views), by up
 to 21 ps of setup on the ``clk`` inputs at the slow corner, so a chip that
 closes input setup by less than that can time the block flat with its
 netlist and SPEF.
+
+Sign-off of release 2.0 (run ``lane4_r2`` sign-off) also passed every check,
+and its views read ``event_in`` hold pessimistic against flat timing (see
+Four-lane derivative). The router's repair estimates that switching
+neighbours could move some reset tree nets of run ``lane4_r2`` by up to 0.77
+of the supply, and sign-off has no noise check to confirm or clear that (the
+run record Four-lane reset trees, Open).
