@@ -279,10 +279,12 @@ clock tree, routing, ECO and finish stages with `scripts/check_flow.py`
 comparisons with releases 1.0 and 1.1, the metal-only ECO, the own checks,
 the equivalence check and the pin order of release 1.2. Release 2.0 adds the
 spare cell check and the tests of the reset tree check and of the placement
-picture. A dry run of `.ci/run` from a clean clone of commit `dbac410` with
-an empty HOME passed in 50 min 33 s on cores 8 to 14 with 7 threads, and
-continuous integration of commit `e1e9c6a` passed in 42 min 15 s. Both are
-over the 30 minutes that the requirements aim at.
+picture. A dry run of `.ci/run` from a clean clone of commit `e630593`, whose
+build inputs are those of release 2.0, with an empty HOME passed in 54 min
+2 s on cores 8 to 14 with 7 threads, beside the run `release_2_0` on the same
+machine. Continuous integration of commit `e1e9c6a` passed in 42 min 15 s.
+Both are under the 120 minutes allowed and over the 30 minutes that the
+requirements aim at.
 
     make signoff
 
