@@ -1,6 +1,116 @@
 Releases
 ========
 
+Release 2.0
+-----------
+
+Release 2.0 is ``garble_resolver_4lane``, the block with four comparator
+lanes, at commit ``c1490c4``. Its function is that of release 1.2, and its ID
+register reads 0x4752_0420 (the interface document, Release identification).
+It is built from a copy of the tree in ``build/lane4/src`` with
+``eco/amp_mismatch.patch``, ``eco/release_id.patch``,
+``derivative/lanes.patch`` and ``derivative/bench.patch`` applied, by the
+``lane4_*`` targets of ``flow/derivative.mk`` with ``flow/settings_4lane.tcl``
+(``doc/derivative.rst``). Its layout of record is run ``lane4_r2``: the
+outline and RTL frozen with run ``lane4_r1``, the reset trees of
+``runs/lane4_reset_trees.rst`` and the tree stage's setup repair of
+``runs/lane4_stage_balance.rst``.
+
+Release 2.0 was built by one ``make -j3 signoff`` on a clean clone of
+``c1490c4`` with an empty ``build/`` (run ``release_2_0``, the layout tools on
+cores 0-14 with 8 threads, started 22:18 UTC on 2026-12-24). The run built
+release 2.0 from synthesis to GDS with its pictures, floorplan, spare cell,
+stage balance, reset tree and own checks, its feed points and its views with
+their check. It rebuilt releases 1.0 and 1.1 and held their routed DEFs to
+their hashes (``final.def: OK``), rebuilt release 1.2 by its metal-only ECO
+and held its routed DEF to ``eco/release_1_2.sha256`` (``final.def: OK``),
+and ran release 1.2's checks as before. It then ran the sign-off command on
+``garble_resolver`` and on ``garble_resolver_4lane``, one after the other.
+The build took 50 minutes and the run 102 min 31 s in all, with a dry run
+of continuous integration on the same machine for most of it.
+
+Release 2.0's routed DEF in the clone has sha256
+``d02d581065c32f9e4d222f5cbe91805fefa7626bb50a95498a559b435a365606``, the
+same as run ``lane4_r2``, and release 1.2's has the sha256 of its release,
+``0224cdb1...``.
+
+Verdicts of ``release_2_0``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+::
+
+   SIGNOFF PASS garble_resolver: 31 passed; not applicable: lock, levels, faults
+   SIGNOFF PASS garble_resolver_4lane: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+Both levels' own checks printed ``OWN CHECKS PASS: 11 checks``. The lock
+check had no lock folder beside the clone. The record check passed all 17
+figures of ``runs/signoff.csv`` at both levels, those of release 2.0 having
+been written by ``signoff run --record`` on run ``lane4_r2``
+(``runs/lane4_r2_signoff.txt``). The lines of the run are in
+``runs/release_2_0_signoff.txt``. {{release_bars}}
+
+Main figures of release 2.0 at sign-off:
+
+================================  ==============================================
+Figure                            Value
+================================  ==============================================
+setup slack, slow corner          +0.251 ns (shift +17.408 ns)
+hold slack, fast corner           +0.084 ns at ``event_in[96]`` (slow +0.153 ns)
+recovery, removal                 +1.190 ns, +0.156 ns
+output setup, output hold         +0.643 ns (``reply_tdata[42]``), +0.203 ns
+port skew                         0.090 ns ``clk``, 0.013 ns ``pclk``
+clock pin slew                    80.4 ps at the typical corner (limit 150)
+power on the workload, typical    98.3 mW
+IR drop                           0.174% VDD (2.09 mV), 0.124% VSS
+wire                              8.75 m
+cells                             169,223 routed without fill, 2,462,603 um2,
+                                  63.6% with the SRAMs
+coverage                          99.3% lines, 98.3% branches
+mutants                           29 of 30, 19 of 20 control
+================================  ==============================================
+
+Steps of ``make signoff`` for release 2.0 before the sign-off command:
+
+==============================  ======================================================
+Step                            Result
+==============================  ======================================================
+flow                            setup +0.317 ns placed, +0.430 ns after the tree,
+                                +0.176 ns routed, hold +0.091 ns, 0 overflow, 0
+                                router markers, 0 antenna nets
+lane stage balance              0.366 ns placed, 0.318 ns after the tree, 0.478 ns
+                                routed
+reset trees                     17 of 17 within their bound, deepest 4 against 4
+spare cells                     1,590 in 106 groups, 0 inputs that cannot be freed
+                                alone
+floorplan, outline              pass; 63.6% routed, SRAM clock lead 0.922 to
+                                1.120 ns slow, 0.380 to 0.477 ns fast
+own checks                      OWN CHECKS PASS, 11 checks
+hand-off views and check        functional and shift views at three corners; no
+                                port reads more slack at the top than flat (input
+                                hold up to 312 ps pessimistic at slow)
+pin order, power feed points    equal to ``doc/pin_order_4lane.csv`` and
+                                ``signoff/power_sources_4lane.toml``
+==============================  ======================================================
+
+Open and pending in release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff/pending`` holds the three-lane row ``flow_route_overflow`` alone.
+Repair estimates that switching neighbours could move some reset tree nets by
+up to 0.77 of the supply, and sign-off has no noise check
+(``runs/lane4_reset_trees.rst``). The views read ``event_in`` hold
+pessimistic, because the block has no buffer at its far inputs (the
+integration notes, Four-lane derivative). The two surviving mutants are those
+of release 1.2.
+
+Not run or left out in release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The kit's extra DRC rules and the density rules, as in the three-lane
+  releases.
+* No metal-only change has been tried on the spare cells of release 2.0.
+* The views were read back by the small top of the check alone.
+
 Release 1.2
 -----------
 

@@ -317,3 +317,12 @@ router; a dash means the run did not reach that stage.
      - 0
      - 2,018,946
      - ``doc/release.rst``
+   * - release 2.0 (run ``release_2_0``, commit ``c1490c4``), clean clone, one ``make -j3 signoff`` over every level, 102 min 31 s
+     - SIGNOFF PASS at both levels (29 checks for ``garble_resolver_4lane``, 31 for ``garble_resolver``), OWN CHECKS PASS at both, releases 1.0 to 1.2 byte for byte, release 2.0's routed DEF equal to ``lane4_r2``'s
+     - +0.251 (2.0), +0.077 (1.2)
+     - 0.000
+     - +0.084 (2.0), +0.097 (1.2)
+     - 0
+     - 0
+     - 2,462,603 (2.0), 2,018,946 (1.2)
+     - ``doc/release.rst``, ``release_2_0_signoff.txt``

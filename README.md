@@ -14,9 +14,13 @@ specification. It is built as the level `garble_resolver_4lane`, and its top
 module keeps the name `garble_resolver`, so its views carry the cell name of
 the three-lane releases and a chip takes one block or the other. Its function
 is that of release 1.2, and its ID register reads 0x4752_0420. Release 2.0 is
-commit `{{commit}}`. One `make -j3 signoff` on a clean clone of that commit
-(run `{{clean_clone_run}}`) built release 2.0 from synthesis to GDS, rebuilt
-releases 1.0 to 1.2 and printed `{{verdict_4lane}}` and `{{verdict_3lane}}`.
+commit `c1490c4`. One `make -j3 signoff` on a clean clone of that commit
+(run `release_2_0`, 102 min 31 s) built release 2.0 from synthesis to GDS,
+rebuilt releases 1.0 to 1.2 byte for byte and printed SIGNOFF PASS at both
+levels, with 29 checks passed for `garble_resolver_4lane` and 31 for
+`garble_resolver`, and OWN CHECKS PASS at both (`runs/release_2_0_signoff.txt`).
+The lock check is not applicable in a clean clone, and the release bars
+passed on the same layout from a checkout beside the lock.
 Setup is met by +0.251 ns at the slow corner and hold by
 +0.084 ns at the fast corner. The three-lane releases 1.0 to 1.2 have
 a section of their own below.
@@ -34,41 +38,41 @@ placement by unit and the use of each gcell after global routing, both of run
 
 ## Targets and results
 
-Sign-off figures are those of run `{{clean_clone_run}}`. The flow's figures
+Sign-off figures are those of run `release_2_0`. The flow's figures
 are those of run `lane4_r2`, the layout of record of release 2.0 (routed DEF
-sha256 `d02d5810...`), which run `{{clean_clone_run}}` built again
-from synthesis (routed DEF sha256 `{{clean_clone_def_sha256}}`). The RTL, the
+sha256 `d02d5810...`), which run `release_2_0` built again
+from synthesis to the same routed DEF byte for byte. The RTL, the
 outline and the SRAM places were frozen with run `lane4_r1`. The runs are
 listed in `runs/README.rst`, and the release is recorded in `doc/release.rst`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner, 5% OCV | 160 MHz (6.25 ns), 190 ps setup uncertainty | +0.251 ns at sign-off, +0.176 ns on the flow's wires, +0.317 ns placed, +0.430 ns after the tree | `{{clean_clone_run}}`, `lane4_r2` |
-| Hold, slow and fast corners | 50 ps uncertainty, slack >= 0 | +0.084 ns fast, +0.153 ns slow | `{{clean_clone_run}}` |
-| Reset recovery and removal | slack >= 0 | recovery +1.190 ns, removal +0.156 ns | `{{clean_clone_run}}` |
-| APB clock | 50 MHz, asynchronous | met within the slacks above, 237 crossings between the clocks, each through a listed synchronizer or handshake | `{{clean_clone_run}}` |
-| Port budgets | samples 2.5 ns in, replies 3.1 ns out, APB 9 ns, event bus 2.8 ns | output setup +0.643 ns (`reply_tdata[42]`), output hold +0.203 ns (`reply_tdata[55]`) | `{{clean_clone_run}}` |
-| Port skew | 0.5 ns `clk`, 0.6 ns `pclk` | 0.090 ns `clk`, 0.013 ns `pclk` | `{{clean_clone_run}}` |
-| Clock pin slew | 150 ps | 80.4 ps at the typical corner | `{{clean_clone_run}}` |
+| Core clock, slow corner, 5% OCV | 160 MHz (6.25 ns), 190 ps setup uncertainty | +0.251 ns at sign-off, +0.176 ns on the flow's wires, +0.317 ns placed, +0.430 ns after the tree | `release_2_0`, `lane4_r2` |
+| Hold, slow and fast corners | 50 ps uncertainty, slack >= 0 | +0.084 ns fast, +0.153 ns slow | `release_2_0` |
+| Reset recovery and removal | slack >= 0 | recovery +1.190 ns, removal +0.156 ns | `release_2_0` |
+| APB clock | 50 MHz, asynchronous | met within the slacks above, 237 crossings between the clocks, each through a listed synchronizer or handshake | `release_2_0` |
+| Port budgets | samples 2.5 ns in, replies 3.1 ns out, APB 9 ns, event bus 2.8 ns | output setup +0.643 ns (`reply_tdata[42]`), output hold +0.203 ns (`reply_tdata[55]`) | `release_2_0` |
+| Port skew | 0.5 ns `clk`, 0.6 ns `pclk` | 0.090 ns `clk`, 0.013 ns `pclk` | `release_2_0` |
+| Clock pin slew | 150 ps | 80.4 ps at the typical corner | `release_2_0` |
 | Event bus pass-through | two register stages, pins at matching offsets | 128 bits, bit i at y = 1,542.66 + 1.26 i um on both the west and the east edge | `lane4_r1` |
 | Pin edges | west samples and bus in, east bus out and replies, north APB, clocks, scan | 178 west, 194 east, 103 north, 0 south (`doc/pin_order_4lane.csv`), release 2.0 held to it by `make lane4_handoff_current` (equal) | `lane4_r1`, `lane4_r2` |
-| Layers | Metal1 to Metal5 signals, Metal5 and TopMetal1 grid | no signal net above Metal5, no supply above TopMetal1 | `{{clean_clone_run}}` |
-| Scan | 8 chains within 10%, shift at 25 MHz | 8 chains of 2,000 to 2,002 flops, each shifted through in simulation of the routed netlist, shift setup +17.408 ns, hold +0.084 ns | `lane4_r2`, `{{clean_clone_run}}` |
+| Layers | Metal1 to Metal5 signals, Metal5 and TopMetal1 grid | no signal net above Metal5, no supply above TopMetal1 | `release_2_0` |
+| Scan | 8 chains within 10%, shift at 25 MHz | 8 chains of 2,000 to 2,002 flops, each shifted through in simulation of the routed netlist, shift setup +17.408 ns, hold +0.084 ns | `lane4_r2`, `release_2_0` |
 | Outline | 1.6:1, 62% utilization at freeze, die 5,275,000 to 5,290,000 um2 | core aspect 1.600, die 5,282,227 um2, 61.8% placed at the freeze, 63.6% routed | `lane4_r1`, `lane4_r2` |
-| Static IR drop | 3% per rail | 0.174% VDD, 0.124% VSS at 98.3 mW of workload power | `{{clean_clone_run}}` |
+| Static IR drop | 3% per rail | 0.174% VDD, 0.124% VSS at 98.3 mW of workload power | `release_2_0` |
 | Decision latency | constant, at most 50 cycles | 48 cycles on the RTL, 48 cycles on the routed netlist | `lane4_r1`, `lane4_r2` (`make lane4_own_checks`) |
-| Throughput | one pulse per 50 cycles | 50 cycles a pulse on the workload run | `{{clean_clone_run}}` |
+| Throughput | one pulse per 50 cycles | 50 cycles a pulse on the workload run | `release_2_0` |
 | Lane stage balance | worst slacks within 0.6 ns | 0.366 ns placed, 0.318 ns after the tree, 0.478 ns routed | `lane4_r2` |
 | Lane count | 2 to 5, planned 4 | 4, sixteen directions, 141,182 cells synthesized (134,622 at the first synthesis) | `first_synthesis`, `lane4_r2` |
 | SRAM clock lead | 0.8 to 1.2 ns slow, at least 0.2 ns fast | 0.922 to 1.120 ns slow, 0.380 to 0.477 ns fast, all eleven, routed (flow extraction) | `lane4_r2` |
 | Routing | no overflow, no DRC | 0 tracks of global route overflow at cuts of 0.15, 0 router markers, 0 antenna nets | `lane4_r2` |
-| DRC and LVS | clean, no waiver | DRC clean (590 rules), LVS clean (360,363 instances, 170,085 nets, 477 ports) | `{{clean_clone_run}}` |
-| Wire | none, kept in `runs/signoff.csv` | 8.75 m (8.74 m in run `lane4_r1`, 13.05 m in release 1.2) | `{{clean_clone_run}}` |
-| Coverage | 90% lines and branches | 99.3% lines, 98.3% branches | `{{clean_clone_run}}` |
-| Mutants | 85% of all, 70% of control | 29 of 30, 19 of 20 control | `{{clean_clone_run}}` |
+| DRC and LVS | clean, no waiver | DRC clean (590 rules), LVS clean (360,363 instances, 170,085 nets, 477 ports) | `release_2_0` |
+| Wire | none, kept in `runs/signoff.csv` | 8.75 m (8.74 m in run `lane4_r1`, 13.05 m in release 1.2) | `release_2_0` |
+| Coverage | 90% lines and branches | 99.3% lines, 98.3% branches | `release_2_0` |
+| Mutants | 85% of all, 70% of control | 29 of 30, 19 of 20 control | `release_2_0` |
 | Reset trees | buffers in series at most the levels of a fanout-8 tree plus one, no pin beyond 2,500 um | all 17 within their bound, deepest string 4 against 4 (19 in `lane4_r1`), farthest pin 1,387 um from its repeater | `lane4_r2` (`make lane4_reset_trees`) |
 | Spare cells | about 1% of the cells, near every unit, every input freed alone | 1,590 in 106 groups, 0 inputs that cannot be freed one at a time | `lane4_r2` (`make lane4_check_spares`) |
-| Sign-off | SIGNOFF PASS | `{{verdict_4lane}}` | `{{clean_clone_run}}` |
+| Sign-off | SIGNOFF PASS | `SIGNOFF PASS garble_resolver_4lane: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults` | `release_2_0` |
 
 The derivation of the outline, the SRAM places, the grid, the spare cells and
 the reset trees is in `doc/derivative.rst`, and the first full pass, run
@@ -105,21 +109,21 @@ mode and the pin order. The pin order is committed as
 differs from the one built. `make lane4_handoff_check` reads the abstract and
 the Liberty back, times a small top against flat timing of the block in both
 modes at every corner, and fails if any port reads more slack at the top than
-flat. On run `{{clean_clone_run}}` no port read more slack at the top than in flat timing, at any corner in either mode. `doc/integration.rst`
+flat. On run `release_2_0` no port read more slack at the top than in flat timing, at any corner in either mode. `doc/integration.rst`
 is the chip team's reference, and its section Four-lane derivative gives what
 differs from the three-lane block: pin offsets, supply straps and feed points,
 power, clock arrivals and the views' read-back figures.
 
 ## Closed and open
 
-Closed at the sign-off of release 2.0 (run `{{clean_clone_run}}`): setup,
+Closed at the sign-off of release 2.0 (run `release_2_0`): setup,
 hold, recovery and removal in both modes at every corner, slew, load, fanout
 and clock slew, port budgets and skew, crossings, equivalence, gate-level
 simulation, routing, antennas, IR drop, DRC and LVS.
 The own checks of release 2.0 printed `OWN CHECKS PASS: 11 checks`, and
 `signoff/pending` holds one row, the three-lane `flow_route_overflow`. The release bars
 (`signoff run signoff/garble_resolver_4lane.toml --release`) gave
-`{{release_bars_4lane}}`. The figures come from commit `{{commit}}`.
+`{{release_bars_4lane}}`. The figures come from commit `c1490c4`.
 
 ### Open in release 2.0
 
@@ -197,8 +201,8 @@ on a clean clone of commit `04decb4` (run `release_1_2`) rebuilt releases
 PASS with 31 checks passed and OWN CHECKS PASS. Run `release_1_2_r2`, the
 same on a clean clone of `733e9b3` after the four-lane changes to the shared
 layout scripts, gave the same routed DEF (sha256 `0224cdb1...`) and SIGNOFF
-PASS. Run `{{clean_clone_run}}` built release 1.2 again with routed DEF
-sha256 `{{release_1_2_def_sha256}}`. The release record is `doc/release.rst`.
+PASS. Run `release_2_0` built release 1.2 again with routed DEF
+sha256 `0224cdb1...`, its release hash. The release record is `doc/release.rst`.
 Figures that neither ECO changes come from run `closure_r3`, whose routed DEF
 every later release run rebuilt byte for byte.
 
@@ -299,7 +303,7 @@ points and its hand-off views with their check. `scripts/signoff_levels.sh`
 then runs `signoff run` on `garble_resolver` and on `garble_resolver_4lane`
 one after the other, because one whole run takes about 30 GB. It prints
 each level's verdict and fails unless both print SIGNOFF PASS. Run
-`{{clean_clone_run}}` took {{signoff_wall_time}} with `make -j3`.
+`release_2_0` took 102 min 31 s with `make -j3`.
 
 `make compare_stages REFERENCE=FOLDER` compares the floorplan, macro and pin
 databases of this build with those of the build in FOLDER byte for byte, and
