@@ -267,6 +267,11 @@ sign-off                              SIGNOFF PASS                  SIGNOFF PASS
                                                                     hold +0.097 ns
 ====================================  ============================  =============================================
 
+Release 2.0 closed the reset trees (all 17 within their bound in run
+``lane4_r2``, ``runs/lane4_reset_trees.rst``) and narrowed the spread after
+the tree to 0.318 ns (``runs/lane4_stage_balance.rst``). Its figures and
+verdicts are in the release record.
+
 Pictures
 --------
 
