@@ -57,6 +57,7 @@ Target                      What it builds
 ``lane4_gds``               the merged GDS
 ``lane4_stage_balance*``    the lane stage balance placed, after the tree and routed
 ``lane4_reset_trees``       the buffers between each reset repeater and its pins
+``lane4_reset_spacing``     the longest wire each tree buffer drives within the slew limit
 ``lane4_pin_order``         the pin order, with the event bus held to one height
 ``lane4_handoff``           the hand-off views, ``build/lane4/handoff``
 ``lane4_handoff_check``     the views read back against flat timing of the block
