@@ -47,7 +47,14 @@ check had no lock folder beside the clone. The record check passed all 17
 figures of ``runs/signoff.csv`` at both levels, those of release 2.0 having
 been written by ``signoff run --record`` on run ``lane4_r2``
 (``runs/lane4_r2_signoff.txt``). The lines of the run are in
-``runs/release_2_0_signoff.txt``. {{release_bars}}
+``runs/release_2_0_signoff.txt``. The release bars were run on the build of run ``lane4_r2``, whose routed
+DEF is the same, from the checkout beside the lock
+(``signoff run signoff/garble_resolver_4lane.toml --release``, run
+``release_2_0_bars``, ``runs/release_2_0_bars.txt``)::
+
+   SIGNOFF PASS garble_resolver_4lane: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The lock check passed there, and so did the record check.
 
 Main figures of release 2.0 at sign-off:
 

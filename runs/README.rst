@@ -326,3 +326,12 @@ router; a dash means the run did not reach that stage.
      - 0
      - 2,462,603 (2.0), 2,018,946 (1.2)
      - ``doc/release.rst``, ``release_2_0_signoff.txt``
+   * - release 2.0 bars (run ``release_2_0_bars``): ``signoff run signoff/garble_resolver_4lane.toml --release`` on the build of ``lane4_r2``, beside the lock
+     - SIGNOFF PASS (30 checks, lock and record among them)
+     - +0.251
+     - 0.000
+     - +0.084
+     - 0
+     - 0
+     - 2,462,603
+     - ``release_2_0_bars.txt``

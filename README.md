@@ -123,7 +123,7 @@ simulation, routing, antennas, IR drop, DRC and LVS.
 The own checks of release 2.0 printed `OWN CHECKS PASS: 11 checks`, and
 `signoff/pending` holds one row, the three-lane `flow_route_overflow`. The release bars
 (`signoff run signoff/garble_resolver_4lane.toml --release`) gave
-`{{release_bars_4lane}}`. The figures come from commit `c1490c4`.
+`SIGNOFF PASS garble_resolver_4lane: 30 passed; not applicable: frozen, rebuilt, levels, faults` (run `release_2_0_bars`, `runs/release_2_0_bars.txt`), with the lock check passed. The figures come from commit `c1490c4`.
 
 ### Open in release 2.0
 
