@@ -1,0 +1,4 @@
+module top(a, y);
+  input a;
+  output y;
+endmodule
