@@ -75,6 +75,24 @@ def read_liberty(paths):
     return cells
 
 
+def read_lef_sizes(paths):
+    sizes = {}
+    for path in paths:
+        macro = None
+        with open(path) as handle:
+            for line in handle:
+                words = line.split()
+                if len(words) >= 2 and words[0] == "MACRO":
+                    macro = words[1]
+                elif macro and len(words) >= 4 and words[0] == "SIZE" and words[2] == "BY":
+                    sizes[macro] = float(words[1]) * float(words[3].rstrip(";"))
+                elif macro and words[:2] == ["END", macro]:
+                    macro = None
+    if not sizes:
+        raise BreakdownError("no macro sizes read from the LEF files")
+    return sizes
+
+
 # netlist
 
 IDENTIFIER = r"(?:\\\S+|[A-Za-z_][\w$]*)"
@@ -654,6 +672,19 @@ def layout_report(args, library):
     if unknown:
         raise BreakdownError("unknown cell masters in the DEF: " + ", ".join(unknown[:10]))
     synthesized = {name: master for name, (master, _pins) in netlist.instances.items()}
+    unknown = sorted({master for master in synthesized.values() if master not in library})
+    if unknown:
+        raise BreakdownError("unknown cell masters: " + ", ".join(unknown[:10]))
+
+    # The footprint of a few cells differs from their Liberty area (sdfrbpq_2, a22oi_1), so the
+    # layout is measured by the LEF sizes when they are given.
+    if args.lef:
+        sizes = read_lef_sizes(args.lef)
+        masters = set(components.values()) | set(synthesized.values())
+        missing = sorted(master for master in masters if master not in sizes)
+        if missing:
+            raise BreakdownError("cell masters without a LEF size: " + ", ".join(missing[:10]))
+        library = {master: dict(library[master], area=sizes[master]) for master in masters}
 
     added_cells = Counter()
     added_area = Counter()
@@ -694,7 +725,8 @@ def layout_report(args, library):
                       if layout_group(name, master) not in EXCLUDED or name in synthesized)
     if not components or netlist_area <= 0:
         raise BreakdownError("empty result")
-    print(f"layout {args.layout}: {len(components)} components; netlist {args.netlist}: {len(synthesized)} cells")
+    print(f"layout {args.layout}: {len(components)} components; netlist {args.netlist}: {len(synthesized)} cells;"
+          f" areas from the {'LEF' if args.lef else 'Liberty'}")
 
     rows = []
     for group in sorted(added_cells, key=lambda group: (group in EXCLUDED, -added_area[group])):
@@ -735,6 +767,8 @@ def main():
     parser.add_argument("--liberty", action="append", required=True,
                         help="Liberty file; repeat for the standard cells and every macro")
     parser.add_argument("--layout", help="placed or routed DEF of the same netlist")
+    parser.add_argument("--lef", action="append", default=[],
+                        help="LEF whose macro sizes measure the layout; repeat for the memories")
     parser.add_argument("--single-lane", action="store_true",
                         help="the netlist is one comparator lane; report its stages")
     parser.add_argument("--lane-prefix", default=LANE_PREFIX,

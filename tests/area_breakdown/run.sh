@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # The area breakdown must give the known tables of a seven-cell netlist and its layout, and
-# refuse an unparsed line, an unknown master, a netlist without cells and a short DEF.
+# refuse an unparsed line, an unknown master, a netlist without cells, a short DEF and a
+# master without a LEF size.
 set -u
 
 here=$(cd "$(dirname "$0")" && pwd)
@@ -60,6 +61,12 @@ expect layout 0 \
   "growth${tab}${tab}5.5 (14.5 %)" \
   -- "$here/good.v" --layout "$here/good.def"
 
+# layout measured by the LEF, whose scan flop is smaller than its Liberty area
+expect layout_lef 0 \
+  "sg13g2_dfrbpq_1 to sg13g2_sdfrbpq_1${tab}1${tab}2.0" \
+  "layout without fill and decap${tab}9${tab}42.5" \
+  -- "$here/good.v" --layout "$here/good.def" --lef "$here/cells.lef"
+
 # refusals
 expect unparsed_line 1 "area_breakdown: $here/unparsed.v:46: unparsed line: always @(posedge clk) y <= a;" \
   -- "$here/unparsed.v"
@@ -69,6 +76,9 @@ expect short_def 1 "area_breakdown: $here/short.def: 10 components read, 11 decl
   -- "$here/good.v" --layout "$here/short.def"
 expect unknown_def_master 1 "area_breakdown: unknown cell masters in the DEF: sg13g2_buf_99" \
   -- "$here/good.v" --layout "$here/unknown_master.def"
+
+expect missing_lef_size 1 "area_breakdown: cell masters without a LEF size: sg13g2_fill_1" \
+  -- "$here/good.v" --layout "$here/good.def" --lef "$here/no_fill.lef"
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
