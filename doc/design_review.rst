@@ -569,3 +569,140 @@ reviewed from its repository alone.
        copy wrote those five and no other (``build/lane4/source_sync.log``:
        5 files written, 0 deleted), and the generated cases were left as
        they were.
+
+Review of the area-recovered lanes
+----------------------------------
+
+The plan of the compact block's lanes (the specification, Area-recovered
+lanes) was reviewed before its RTL by a reviewer who had only the
+requirements and the plan, with the specification's sections on issue
+windows, centroids and comparison.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A1
+     - The second and third passes of P and Q read Im z and the norm in
+       8k+13 and 8k+14, when stage 3 already holds slot k+1.
+     - blocking
+     - The plan names the registers that hold them: Im z in its stage 4
+       copy, and the norm in the threshold operand register, which grows to
+       36 bits and moves the norm up a third each pass.
+     - unit testbench of the cluster engine against the model, every slot
+       position, two to five lanes; lockstep simulation beside the
+       four-lane RTL
+   * - A2
+     - Write data driven in cycles 31 to 38 against a write in 32 to 39
+       would write each word with the next one's data.
+     - blocking
+     - The plan states that the buffer's write data register loads in 31 to
+       38 and the owning lane's registered command writes word j in 32+j,
+       as in the four-lane lane.
+     - lockstep simulation: every SRAM command and write data compared each
+       cycle
+   * - A3
+     - A 33-bit square plus a 66-bit add, and a 44 x 12 product plus an
+       80-bit add, in one cycle may miss timing and break the stage balance.
+     - blocking until measured
+     - Measured before the RTL was committed: the select stays out of the
+       multiplier's path, and the norm is shifted in its register.
+     - trial placement ``compact_t2``: stage 6 worst slack +0.382 ns, the
+       nine stages within 0.214 ns; the first full pass placed, after the
+       tree and routed
+   * - A4
+     - How the balance is measured when stage 5 has no registers is not
+       defined.
+     - should fix
+     - A table in the plan maps the register groups to stages 1 to 4 and 6
+       to 10, over the four lanes, with no timing exception. The stage
+       report and check take the level's stage list.
+     - the compact level's stage balance targets, placed, after the tree and
+       routed
+   * - A5
+     - With the second copy of c' gone, the centroid register drives the
+       products and a tap to the shared buffer.
+     - should fix
+     - Kept out, since the buffer's eight loads leave with it; measured.
+     - trial placement ``compact_t2``: stage 2 worst slack +0.387 ns, against
+       +0.317 ns for the four-lane block (``lane4_r1``)
+   * - A6
+     - The shared buffer adds 320 long nets between the lanes, the engine and
+       the lane SRAMs.
+     - should fix
+     - The floorplan places the lane SRAMs and the buffer from the data
+       flow, and the routed paths are read.
+     - the compact level's first pass: global route overflow and the worst
+       setup and hold slack of the buffer's paths
+   * - A7
+     - The buffer's own counter and pending copy could drift from the
+       lanes', or a reset inside cycles 32 to 39 could leave a different
+       partial write.
+     - should fix
+     - Both take the same issue net, and every reset repeater is released in
+       the same cycle, as in the four-lane block.
+     - lockstep simulation with resets at random cycles of a window
+   * - A8
+     - The read register of the pulse list must hold the waiting signature
+       through ring writes, and the issue cycle must not move.
+     - should fix
+     - The plan states that the register loads only in the cycle after a
+       prefetch read, behind its own gate, and the prefetch and issue
+       control is unchanged.
+     - testbench runs ``backpressure`` and ``ring_full``; lockstep
+       simulation compares the ports every cycle
+   * - A9
+     - Clock gates now hold values for several cycles; P's first pass must
+       load, not add to an unknown value.
+     - should fix
+     - The first passes load their products alone.
+     - four-state testbench runs; lockstep simulation in the four-state
+       simulator; scan shift through every chain of the first pass
+   * - A10
+     - A signed multiplier reused for the unsigned thirds of the norm would
+       read 0x800 as negative.
+     - note
+     - The threshold product is unsigned in the RTL; only the square is
+       signed.
+     - unit testbench case ``extremes``; lockstep simulation with extreme
+       centroids
+   * - A11
+     - The shared logarithm unit must keep the norm's fraction until stage 10
+       and L(0) = 0.
+     - note
+     - The norm's fraction has its own register; the non-zero flag is kept.
+     - testbench runs ``corner_values`` and ``config_change``; lockstep
+       simulation
+   * - A12
+     - The plan's area table did not match its change list, and figures of
+       lanes alone leave out the shared buffer's wires.
+     - should fix
+     - The table is corrected; the whole block is measured by synthesis,
+       placement and routing.
+     - run record of the area attempts; the first pass's routed cell area
+   * - A13
+     - A second hardened level beside the four-lane block would conflict
+       with one design.
+     - note
+     - The compact level succeeds the four-lane block, which stays the
+       release to integrate until the compact block is released; a chip
+       takes one of them.
+     - none needed
+   * - A14
+     - A testbench that only watches the ports can miss an error that never
+       changes a decision.
+     - should fix
+     - A lockstep simulation beside the four-lane RTL compares each lane's
+       stage 10 outputs and every lane SRAM write every cycle.
+     - the lockstep simulation
+   * - A15
+     - The shared buffer assumes one pending update per window.
+     - note
+     - The specification defines a single pending update, also for an
+       overlapped pulse that joins two clusters.
+     - testbench run ``overlap``; lockstep simulation

@@ -571,3 +571,137 @@ functional operation. Clock gates
 on the lane pipeline, signature and pulse-list registers take ``scan_en`` as
 their test enable, so they are open in shift. ``test_mode`` bypasses both
 reset synchronizers and the core reset's repeater registers.
+
+Area-recovered lanes
+--------------------
+
+The compact block (level ``garble_resolver_compact``) keeps the function,
+ports, pin edges, limits and ID (0x4752_0420) of the four-lane block and
+recovers area in the comparator lanes and the pulse list. Its RTL is the
+four-lane RTL with the changes below, built as a copy like the four-lane
+block's and judged by the same four-lane testbench and cases. The four-lane
+block stays as released.
+
+At the four-lane block's synthesis (source of commit ``3bb1855``), a lane
+takes 25,346 cells and 2,126 registers against the planned 17,500 cells, and
+375,895 um2 with its SRAM. Stage 2 holds 100,970 um2 of it (the signature
+products and the centroid norm products), stage 4 75,910 um2 (the squares of
+Re z and Im z in six pieces and three 44 x 6 threshold products, with 343
+register bits), and the write-back buffer 33,578 um2 in 576 register bits.
+The layout adds 17.3% to the synthesized area, half of it by swapping every
+register for a scan flop (about 15 um2 each), so each register removed saves
+about 64 um2 placed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - What goes
+     - Why the function is unchanged
+   * - Shared write-back buffer
+     - the eight 64-bit words and the write data register of three lanes
+       (1,728 bits), and their selects
+     - Only the lane that owns the pending slot writes back (Centroids and
+       the pending update). One buffer in the cluster engine
+       (``centroid_writeback``) keeps its own window counter and copy of the
+       pending update, both loaded by the same issue strobe as the lanes'.
+       It takes c' from the owning lane's stage 1 register in cycles 3 to 34
+       exactly as the lane's buffer did, and its write data register loads
+       the next word in cycles 31 to 38. The owning lane still registers the
+       SRAM's address and write enable, so the SRAM writes word j in cycle
+       32+j with that word, as before. The other lanes' SRAMs see the same
+       data and no write.
+   * - Dropped copies in the lane
+     - the second stage 1 register of c' (64 bits), and the copies of the
+       quadrant, norm exponent, mantissa and non-zero flag, power exponent
+       and match carried from stage 4 and 7 to stage 9 (112 bits)
+     - Stage 4 registers load once a slot, in cycle 8k+12, and stage 7
+       registers in 8k+15. Both hold for eight cycles, which covers stage 10
+       of the same slot in 8k+18. The second copy of c' only halved the load
+       of the centroid register, whose eight buffer loads leave with the
+       buffer.
+   * - P and Q multiplied into their registers
+     - the six square pieces and three threshold products of stage 4 (282
+       bits) and the stage 5 registers (128 bits)
+     - P = (Re z)^2 + (Im z)^2 is formed by a 33-bit square into a 66-bit
+       register: Re z from the stage 3 register in 8k+12, and Im z added in
+       8k+13 from its stage 4 copy, which the four-lane lane already held.
+       Q = (T \|s\|^2) \|c'\|^2 is formed in three passes of 44 x 12 bits
+       in 8k+12 to 8k+14, the norm's top third first, each pass shifting the
+       sum up 12 bits before adding. The norm is held for the passes in the
+       threshold operand register, which takes all 36 bits of the last beat's
+       sum in 8k+11 and moves them up 12 bits in each of the next two cycles,
+       so the multiplier reads its top third with no select in front (the
+       register grows from 18 to 36 bits). Both results are exact, P in 66
+       bits and Q in 80, and stage 7 reads them in 8k+15 as before.
+   * - One logarithm unit
+     - a second table, two 7 x 6 interpolation products and their adder,
+       and 38 register bits
+     - The norm of c' is ready from stage 4. It goes through the table and
+       interpolation in cycles 8k+14 and 8k+15 into its own fraction
+       register, and P in 8k+16 and 8k+17. L(x) is computed exactly as
+       before, including its rounding to nearest even and L(0) = 0.
+   * - Prefetch register of the pulse list
+     - 384 bits
+     - No prefetch read starts while a prefetched signature waits, and the
+       read register at the SRAM pins loads only in the cycle after a
+       prefetch read, behind its own clock gate, so it holds the signature
+       until the issue, through ring writes. The issue unit takes the
+       signature from it. The prefetch and issue control is unchanged, so a
+       pulse still issues at the later of W+5 and 50 cycles after the
+       previous issue.
+
+No operand or result is narrowed, so no rounding or saturation is added or
+moved, and no timing exception is added. Each lane's results leave stage 10
+in the same cycles as before, so the decision stays in cycle 48, one pulse
+every 50 cycles. The clock gates of the lane, signature and pulse-list
+registers stay, and each new register group has its own.
+
+The lane arithmetic stages are then 1 to 4 and 6 to 10. No register closes
+stage 5, whose work now ends in the stage 6 registers. The stage balance rule
+applies to these nine, each taken over the four lanes by register name:
+
+=======  ====================================================  ==============
+Stage    Registers                                             Loads (slot k)
+=======  ====================================================  ==============
+1        ``stage1_centroid_q``                                 every beat
+2        ``stage2_*``                                          every beat
+3        ``stage3_real_q``, ``stage3_imag_q``,                 every beat;
+         ``stage3_norm_q``, ``stage3_threshold_operand_q``     8k+11 to 8k+13
+4        ``stage4_*`` (Im z, quadrant, norm exponent,          8k+12
+         mantissa and non-zero flag)
+6        ``stage6_power_q``, ``stage6_threshold_q``            8k+12 to 8k+14
+7        ``stage7_*``                                          8k+15
+8        ``stage8_*`` (shared by both logarithms)              8k+14, 8k+16
+9        ``stage9_norm_fraction_q``,                           8k+15,
+         ``stage9_power_fraction_q``                           8k+17
+10       ``stage10_*``                                         8k+18
+=======  ====================================================  ==============
+
+By synthesis of each lane alone (runs ``compact_lane_s0`` to
+``compact_lane_s3``), the changes take a lane from 375,895 to 284,137 um2 and
+from 2,126 to 944 registers. The shared buffer adds 588 registers and its
+select once, and the pulse list loses 384 registers.
+
+===================================================  ==========  ==========
+Lane                                                 Area (um2)  Registers
+===================================================  ==========  ==========
+four-lane block                                      375,895     2,126
+write-back buffer shared, copies dropped             331,903     1,374
+stage 5 and 6 registers merged, one logarithm unit   318,997     1,208
+P and Q multiplied into their registers              284,137     944
+===================================================  ==========  ==========
+
+Other candidates were measured and left out. A store of the four slots'
+centroid norms would let one shared unit compute the norm of the pending
+slot only, since no other slot changes in a window, but the pending slot's
+norm is then ready a cycle after its threshold pass needs it. The issue
+unit's current signature register (384 bits) could go if prefetch waited for
+cycle 33, which moves a rule of the issue windows. Synthesis already builds
+the products with radix-4 digits.
+
+Besides the four-lane testbench, the changes are checked by the unit
+testbench of the cluster engine against the model at two, four and five
+lanes, and by a lockstep simulation of the compact RTL beside the four-lane
+RTL that compares, every cycle, the ports, each lane's stage 10 outputs and
+every lane SRAM command and write data.
