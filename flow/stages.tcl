@@ -12,7 +12,11 @@ if {$::env(STAGE_PARASITICS) eq "placement"} {
 
 set report [open $build_dir/reports/$::env(STAGE_DB)_stages.rpt w]
 puts $report "stage endpoints worst_slack_ns"
-for {set stage 1} {$stage <= 10} {incr stage} {
+# A level whose lane has no register closing some stage lists the others.
+if {![info exists lane_stages]} {
+    set lane_stages {1 2 3 4 5 6 7 8 9 10}
+}
+foreach stage $lane_stages {
     set endpoints [get_pins -quiet -hierarchical "u_cluster.g_lane*.u_lane.stage${stage}_*/D"]
     if {[llength $endpoints] == 0} {
         puts $report "stage$stage 0 missing"

@@ -12,7 +12,7 @@ HEADER = "stage endpoints worst_slack_ns"
 LINE = re.compile(r"^stage(\d+)\s+(\d+)\s+(-?\d+(?:\.\d+)?)$")
 
 
-def read_report(path, stage_count):
+def read_report(path, stage_list):
     errors = []
     stages = {}
     try:
@@ -36,8 +36,8 @@ def read_report(path, stage_count):
             errors.append(f"{path}:{number}: unparsed line '{text}'")
             continue
         stage, endpoints, slack = int(match.group(1)), int(match.group(2)), float(match.group(3))
-        if stage < 1 or stage > stage_count:
-            errors.append(f"{path}:{number}: stage {stage} outside 1 to {stage_count}")
+        if stage not in stage_list:
+            errors.append(f"{path}:{number}: stage {stage} is not a lane stage ({format_stages(stage_list)})")
         elif stage in stages:
             errors.append(f"{path}:{number}: stage {stage} reported twice")
         elif endpoints == 0:
@@ -45,10 +45,28 @@ def read_report(path, stage_count):
         else:
             stages[stage] = (endpoints, slack)
 
-    for stage in range(1, stage_count + 1):
+    for stage in stage_list:
         if stage not in stages and not any(f"stage {stage} " in error for error in errors):
             errors.append(f"{path}: stage {stage} missing")
     return stages, errors
+
+
+def format_stages(stage_list):
+    return ",".join(str(stage) for stage in stage_list)
+
+
+def parse_stages(text):
+    """A count N gives stages 1 to N; a list such as 1,2,3,4,6 gives those."""
+    try:
+        if "," in text:
+            stage_list = [int(word) for word in text.split(",")]
+        else:
+            stage_list = list(range(1, int(text) + 1))
+    except ValueError:
+        raise argparse.ArgumentTypeError(f"'{text}' is neither a count nor a list of stages")
+    if not stage_list or min(stage_list) < 1 or len(set(stage_list)) != len(stage_list):
+        raise argparse.ArgumentTypeError(f"'{text}' gives no stages, a stage below 1 or one twice")
+    return stage_list
 
 
 def listed_miss(path, key):
@@ -68,7 +86,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("report", help="stage report of the layout flow")
     parser.add_argument("--spread", type=float, default=0.6, help="largest allowed spread in ns")
-    parser.add_argument("--stages", type=int, default=10, help="number of lane stages")
+    parser.add_argument("--stages", type=parse_stages, default=parse_stages("10"),
+                        help="number of lane stages, or the list of them")
     parser.add_argument("--pending", help="pending list whose row KEY may list a spread miss")
     parser.add_argument("--key", default="stage_balance_routed", help="key of that row")
     options = parser.parse_args()

@@ -11,7 +11,8 @@ failed=0
 
 expect() {
   local name=$1 status=$2 pattern=$3 report=$4
-  $check "$report" > "$output" 2>&1
+  shift 4
+  $check "$report" "$@" > "$output" 2>&1
   local actual=$?
   cat "$output"
   if [ "$actual" -eq "$status" ] && grep -q -- "$pattern" "$output"; then
@@ -29,6 +30,10 @@ expect missing 1 "stage 9 missing" "$here/missing.rpt"
 expect missing_endpoints 1 "unparsed line 'stage5 0 missing'" "$here/missing.rpt"
 expect no_report 1 "cannot read" "$here/absent.rpt"
 expect balanced 0 "stage balance PASS" "$here/balanced.rpt"
+expect nine_stages 0 "stage balance PASS" "$here/nine.rpt" --stages 1,2,3,4,6,7,8,9,10
+expect nine_of_ten 1 "stage 5 missing" "$here/nine.rpt"
+expect stage_not_listed 1 "stage 5 is not a lane stage" "$here/balanced.rpt" --stages 1,2,3,4,6,7,8,9,10
+expect bad_list 2 "neither a count nor a list" "$here/balanced.rpt" --stages 1,two
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
