@@ -190,6 +190,13 @@ stage 7 that should not, and the early read register gives the first pulse
 the memory's output from before its first read, so the pulse is left
 unassigned instead of claiming cluster 0.
 
+The script itself was run once on a clone whose ``derivative/compact.patch``
+carried the ``write_window`` change, with one seed in each simulator. All 28
+runs that must pass reported a mismatch, the broken copy could not be made
+since its text was gone, and the script printed ``LOCKSTEP FAIL`` with exit
+status 1. A change to the compact RTL that touches a line of
+``broken.tsv`` must update that line.
+
 Not compared
 ------------
 
