@@ -13,6 +13,7 @@ include flow/eco.mk
 include tools/metal.mk
 include flow/metal.mk
 include flow/derivative.mk
+include flow/compact.mk
 
 # Release 1.2, the metal-only ECO, is the released design. Release 1.1, the functional ECO, is the
 # layout it starts from, and release 1.0 the one that release 1.1 starts from.
