@@ -21,12 +21,12 @@ COMPACT_RESET_KEY = garble_resolver_compact_reset_trees
 $(call derivative_rules,COMPACT,compact)
 
 # The level is judged by release 2.0's testbenches, model and cases, so the compact patch may
-# change none of them. The check runs before every use of the copy.
+# change none of them. The check runs before the copy is judged current.
 .PHONY: compact_patch_paths compact_patch_paths_test
 compact_patch_paths:
 	python3 scripts/check_patch_paths.py derivative/compact.patch --keep-out tb model tests/cases
 
-$(COMPACT_DIR)/design.json: | compact_patch_paths
+$(COMPACT_DIR)/source.sum: | compact_patch_paths
 
 compact_patch_paths_test:
 	tests/patch_paths/run.sh
