@@ -134,6 +134,10 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 # Sign-off times one extraction with its capacitance scaled by corner, max RC at slow and min at fast.
 set capacitance_scale {slow 1.12 fast 0.88}
 
+# stage balance
+# The compact lane has no register closing stage 5.
+set lane_stages {1 2 3 4 6 7 8 9 10}
+
 # pictures
 set picture_width 700
 
