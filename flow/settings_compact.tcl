@@ -6,11 +6,10 @@ set memory_masters {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_b
 
 # floorplan
 # Standard cell area in um2 that sizes the core, as make compact_outline derives it from the first
-# compact netlist: its synthesized cell area times 1.1466, the growth from synthesis to placement
-# of release 2.0 without its spare cells, plus their 45,774 um2. Until the compact RTL is
-# synthesized it holds release 2.0's value, which gives release 2.0's outline. The outline is
-# frozen with the first compact value.
-set cell_area 2380000
+# compact netlist (124,563 cells, 1,642,731 um2): its synthesized cell area times 1.1466, the
+# growth from synthesis to placement of release 2.0 without its spare cells, plus their
+# 45,774 um2. The outline is frozen with it.
+set cell_area 1929000
 set utilization 0.62
 set aspect 1.6
 set core_margin 10.0
