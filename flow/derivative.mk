@@ -301,3 +301,17 @@ lane4_pin_order_doc: $(LANE4_FLOW)/final.odb
 
 lane4_handoff_current: $(LANE4_FLOW)/final.odb
 	$(LANE4_HANDOFF) handoff_current
+
+# wires behind the inputs and ahead of the outputs on the views' typical wires, and every port's
+# cells within reach of its pin on the routed DEF
+.PHONY: lane4_port_wires lane4_port_reach port_reach_test
+lane4_port_wires: lane4_handoff
+	$(LANE4_HANDOFF) input_wires
+
+lane4_port_reach: $(LANE4_FLOW)/final.odb
+	python3 scripts/check_port_reach.py $(LANE4_FLOW)/final.def --settings $(LANE4_SETTINGS) \
+		--csv $(LANE4_FLOW)/reports/port_reach.csv
+
+# the check passes a small DEF and fails a far input, a far output and unreadable copies
+port_reach_test:
+	tests/port_reach/run.sh

@@ -114,11 +114,12 @@ handoff_current: $(HANDOFF_DIR)/pin_order.csv
 	cmp -s $< $(PIN_ORDER_DOC) \
 		|| { echo "$(PIN_ORDER_DOC) differs from the pin order just built: run make $(PIN_ORDER_TARGET)"; exit 1; }
 
-# wire and first cells behind every input port, on the routed database and its typical wires
+# wire and first cells behind every input port, and wire and last cell ahead of every output, on
+# the routed database and its typical wires
 .PHONY: input_wires
 input_wires: $(HANDOFF_DIR)/$(DESIGN)_typical.spef
 	@mkdir -p $(HANDOFF_DIR)/logs
-	rm -f $(HANDOFF_DIR)/input_wires.csv
+	rm -f $(HANDOFF_DIR)/input_wires.csv $(HANDOFF_DIR)/output_wires.csv
 	$(LAYOUT) flow/input_wires.tcl > $(HANDOFF_DIR)/logs/input_wires.log 2>&1
 	@sed -n '/^port /,$$p' $(HANDOFF_DIR)/logs/input_wires.log
 
