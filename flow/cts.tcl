@@ -84,6 +84,12 @@ for {set step 0} {$step < $memory_lead_steps} {incr step} {
 }
 set_dont_touch [get_cells -quiet {clk_register_delay* clk_memory_delay*}]
 
+# clock roots beside their pins
+if {[info exists port_buffer_cell]} {
+    source flow/port_cells.tcl
+    place_clock_roots
+}
+
 # The memory tree is kept as built, since repair would trade its lead for slack.
 foreach inst [$block getInsts] {
     set output [$inst findITerm X]

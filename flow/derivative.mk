@@ -96,9 +96,9 @@ $(LANE4_FLOW)/scan.sum: flow/scan_swap.tcl $(LANE4_COMMON) $(LANE4_FLOW)/pins.su
 	$(content_stamp)
 $(LANE4_FLOW)/pdn.sum: $(LANE4_PDN) $(LANE4_COMMON) $(LANE4_FLOW)/scan.sum FORCE
 	$(content_stamp)
-$(LANE4_FLOW)/global_place.sum: flow/global_place.tcl flow/scan_stitch.tcl flow/channel_cells.tcl flow/reset_trees.tcl $(LANE4_COMMON) $(LANE4_FLOW)/pdn.sum FORCE
+$(LANE4_FLOW)/global_place.sum: flow/global_place.tcl flow/port_cells.tcl flow/scan_stitch.tcl flow/channel_cells.tcl flow/reset_trees.tcl $(LANE4_COMMON) $(LANE4_FLOW)/pdn.sum FORCE
 	$(content_stamp)
-$(LANE4_FLOW)/repair.sum: flow/repair.tcl flow/channel_cells.tcl flow/memory_ties.tcl $(LANE4_COMMON) $(LANE4_FLOW)/global_place.sum FORCE
+$(LANE4_FLOW)/repair.sum: flow/repair.tcl flow/port_cells.tcl flow/channel_cells.tcl flow/memory_ties.tcl $(LANE4_COMMON) $(LANE4_FLOW)/global_place.sum FORCE
 	$(content_stamp)
 $(LANE4_FLOW)/detail_place.sum: flow/detail_place.tcl flow/regions.tcl flow/plan.tcl $(LANE4_PLAN)/regions.tsv flow/channel_cells.tcl \
 		flow/reset_repeaters.tcl flow/reset_trees.tcl flow/spare_cells.tcl $(LANE4_COMMON) $(LANE4_FLOW)/repair.sum FORCE
@@ -134,7 +134,7 @@ lane4_check_spares_test: lane4_place
 	tests/spares/run.sh $(LANE4_FLOW)/placed.def
 
 # clock tree, routing and the final database
-$(LANE4_FLOW)/cts.sum: flow/cts.tcl flow/channel_cells.tcl $(TREE_COMMON) $(LANE4_COMMON) $(LANE4_FLOW)/detail_place.sum FORCE
+$(LANE4_FLOW)/cts.sum: flow/cts.tcl flow/port_cells.tcl flow/channel_cells.tcl $(TREE_COMMON) $(LANE4_COMMON) $(LANE4_FLOW)/detail_place.sum FORCE
 	$(content_stamp)
 $(LANE4_FLOW)/global_route.sum: flow/global_route.tcl $(TREE_COMMON) $(LANE4_COMMON) $(LANE4_FLOW)/cts.sum FORCE
 	$(content_stamp)

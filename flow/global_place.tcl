@@ -16,6 +16,12 @@ if {[info exists placement_reset_free] && $placement_reset_free} {
     puts "global placement: [llength $detached] reset pins off their nets"
 }
 
+# registers of the buses that pass through beside their pins
+if {[info exists port_registers]} {
+    source flow/port_cells.tcl
+    place_port_registers $port_registers [expr {[info exists port_buffer_cell] ? $port_buffer_cell : ""}]
+}
+
 global_placement -timing_driven -density $placement_density -pad_left 1 -pad_right 1
 
 foreach entry $detached {

@@ -4,7 +4,13 @@ source flow/open.tcl
 estimate_parasitics -placement
 
 # ports
-buffer_ports
+if {[info exists port_buffer_cell]} {
+    source flow/port_cells.tcl
+    place_port_buffers $port_buffer_cell
+    estimate_parasitics -placement
+} else {
+    buffer_ports
+}
 
 # memory ties
 source flow/channel_cells.tcl
