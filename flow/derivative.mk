@@ -315,3 +315,9 @@ lane4_port_reach: $(LANE4_FLOW)/final.odb
 # the check passes a small DEF and fails a far input, a far output and unreadable copies
 port_reach_test:
 	tests/port_reach/run.sh
+
+# worst setup at the slow corner and hold at the fast one of the event bus stages, routed
+.PHONY: lane4_event_timing
+lane4_event_timing: $(LANE4_FLOW)/final.odb
+	$(LANE4_ENV) $(LAYOUT) flow/event_timing.tcl > $(LANE4_FLOW)/logs/event_timing.log 2>&1
+	cat $(LANE4_FLOW)/reports/event_timing.rpt
