@@ -316,6 +316,11 @@ lane4_port_reach: $(LANE4_FLOW)/final.odb
 port_reach_test:
 	tests/port_reach/run.sh
 
+# routed wires across each signature channel near its north end, against its vertical tracks
+.PHONY: lane4_channel_demand
+lane4_channel_demand: $(LANE4_FLOW)/final.odb
+	python3 scripts/channel_demand.py $(LANE4_FLOW)/final.def --settings $(LANE4_SETTINGS)
+
 # worst setup at the slow corner and hold at the fast one of the event bus stages, routed
 .PHONY: lane4_event_timing
 lane4_event_timing: $(LANE4_FLOW)/final.odb

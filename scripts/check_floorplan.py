@@ -176,8 +176,11 @@ def main():
     for macro in macros:
         check(intruders.get(macro, 0) == 0, f"{unescape(macro)} keep-out holds {intruders.get(macro, 0)} cells")
 
-    # macro pins face open core, a logic channel of at least the pair channel
-    channel = float(settings["pair_channel"])
+    # macro pins face open core, a logic channel of at least the narrowest pair channel
+    if "pair_channels" in settings:
+        channel = min(float(width) for width in settings["pair_channels"].split())
+    else:
+        channel = float(settings["pair_channel"])
     for name, (master, x0, y0, x1, y1, orient) in macros.items():
         points = [transform(point, sizes[master], orient) for point in macro_pins[master]]
         px = sum(point[0] for point in points) / len(points)

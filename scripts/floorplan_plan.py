@@ -206,6 +206,15 @@ class Plan:
     def by_master(self, master):
         return sorted((name for name in self.memories if self.instances[name] == master), key=dictionary_key)
 
+    # one width for every pair channel, or where the settings give pair_channels, one for each pair
+    def channel_widths(self, pairs):
+        if "pair_channels" not in self.settings:
+            return [self.value("pair_channel")] * pairs
+        widths = [number(width) for width in words(self.settings["pair_channels"])]
+        if len(widths) != pairs:
+            raise SystemExit(f"pair_channels gives {len(widths)} widths for {pairs} signature pairs")
+        return widths
+
     def bbox(self, name):
         return self.places[name][2]
 
@@ -268,10 +277,9 @@ class Plan:
         pulse_list = self.by_master(PULSE_LIST_MASTER)
         pairs = list(zip(pulse_list[0::2], pulse_list[1::2]))
         x = core_lx
-        for west, east in pairs:
+        for (west, east), channel in zip(pairs, self.channel_widths(len(pairs))):
             records.append(self.put(west, x, core_ly, "R90"))
-            records.append(self.put(east, to_microns(self.bbox(west)[2]) + self.value("pair_channel"),
-                                    core_ly, "R270"))
+            records.append(self.put(east, to_microns(self.bbox(west)[2]) + channel, core_ly, "R270"))
             x = to_microns(self.bbox(east)[2]) + 2 * halo
 
         # The channels between facing memories hold only the cells wired straight to the memories'
