@@ -348,6 +348,19 @@ class Plan:
                 records.append(self.put(name, x, core_ly, "MX"))
                 x = x + width + spare / (len(south) + 1)
 
+            # On a narrow core a south lane memory can end closer to the attribute memory's pin edge
+            # than the narrowest pair channel. The attribute memory then rises to the first row above
+            # the lane memories, so that its pins face open core over them, and keeps its place in
+            # the order of the records.
+            reach = min(self.channel_widths(len(pairs)))
+            top = max(to_microns(self.bbox(name)[3]) for name in south)
+            for name in self.by_master(ATTRIBUTE_MASTER):
+                pin_edge = to_microns(self.bbox(name)[0])
+                if any(to_microns(self.bbox(lane)[2]) + reach > pin_edge for lane in south):
+                    index = next(index for index, record in enumerate(records)
+                                 if record[0] == "macro" and record[1] == name)
+                    records[index] = self.put(name, pin_edge, top, "R270")
+
         unplaced = [name for name in self.memories if name not in self.places]
         if unplaced:
             raise SystemExit(f"no place planned for {', '.join(unplaced)}")
@@ -392,10 +405,10 @@ class Plan:
                 low = max(low, gap_high)
         return records
 
-    # highest memory edge, with its halo, below a given x range
+    # highest edge, with its halo, of the memories in the south half of the core within an x range
     def memory_top(self, x_low, x_high):
         top = 0.0
-        floor = self.core()[1] + 1.0
+        floor = (self.core()[1] + self.core()[3]) / 2
         for name in self.memories:
             box = self.bbox(name)
             if to_microns(box[2]) < x_low or to_microns(box[0]) > x_high or to_microns(box[1]) > floor:
