@@ -335,3 +335,30 @@ router; a dash means the run did not reach that stage.
      - 0
      - 2,462,603
      - ``release_2_0_bars.txt``
+   * - release 2.0 again (run ``floor_base``), ``make lane4_gds`` on cores 10-13 with 4 threads, then its views and their read-back
+     - GDS, routed DEF equal to ``lane4_r2``'s
+     - +0.176
+     - 0.000
+     - +0.091
+     - 0
+     - 0
+     - 2,462,603
+     - ``compact_ports.rst``
+   * - port cells on release 2.0's netlist and outline (run ``floor_ports``): event bus registers beside their pins, a buffer at every data port, clock roots held, then views and their read-back
+     - GDS, 0 of 475 ports beyond 100 um (91 in ``floor_base``)
+     - +0.175
+     - 0.000
+     - +0.094
+     - 0
+     - 0
+     - 2,490,340
+     - ``compact_ports.rst``
+   * - dry run of the compact outline (run ``floor_dry3``): release 2.0's netlist in a core sized for 1,950,000 um2, channels of 290, 305 and 195 um, port cells, placement density 0.74
+     - GDS, 73% utilization, 1 router marker left, 0 ports beyond 100 um
+     - +0.031
+     - 0.000
+     - +0.086
+     - 0
+     - 1
+     - 2,456,766
+     - ``compact_ports.rst``
