@@ -72,3 +72,12 @@ lane4_pin_order_doc: $(LANE4_FLOW)/final.odb
 
 lane4_handoff_current: $(LANE4_FLOW)/final.odb
 	$(LANE4_HANDOFF) handoff_current
+
+# wires behind the inputs and ahead of the outputs on the views' typical wires
+.PHONY: lane4_port_wires port_reach_test
+lane4_port_wires: lane4_handoff
+	$(LANE4_HANDOFF) input_wires
+
+# the port reach check passes a small DEF and fails a far input, a far output and unreadable copies
+port_reach_test:
+	tests/port_reach/run.sh

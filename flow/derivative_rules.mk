@@ -81,9 +81,9 @@ $({LEVEL}_FLOW)/scan.sum: flow/scan_swap.tcl $({LEVEL}_COMMON) $({LEVEL}_FLOW)/p
 	$(content_stamp)
 $({LEVEL}_FLOW)/pdn.sum: $({LEVEL}_PDN) $({LEVEL}_COMMON) $({LEVEL}_FLOW)/scan.sum FORCE
 	$(content_stamp)
-$({LEVEL}_FLOW)/global_place.sum: flow/global_place.tcl flow/scan_stitch.tcl flow/channel_cells.tcl flow/reset_trees.tcl $({LEVEL}_COMMON) $({LEVEL}_FLOW)/pdn.sum FORCE
+$({LEVEL}_FLOW)/global_place.sum: flow/global_place.tcl flow/port_cells.tcl flow/scan_stitch.tcl flow/channel_cells.tcl flow/reset_trees.tcl $({LEVEL}_COMMON) $({LEVEL}_FLOW)/pdn.sum FORCE
 	$(content_stamp)
-$({LEVEL}_FLOW)/repair.sum: flow/repair.tcl flow/channel_cells.tcl flow/memory_ties.tcl $({LEVEL}_COMMON) $({LEVEL}_FLOW)/global_place.sum FORCE
+$({LEVEL}_FLOW)/repair.sum: flow/repair.tcl flow/port_cells.tcl flow/channel_cells.tcl flow/memory_ties.tcl $({LEVEL}_COMMON) $({LEVEL}_FLOW)/global_place.sum FORCE
 	$(content_stamp)
 $({LEVEL}_FLOW)/detail_place.sum: flow/detail_place.tcl flow/regions.tcl flow/plan.tcl $({LEVEL}_PLAN)/regions.tsv flow/channel_cells.tcl \
 		flow/reset_repeaters.tcl flow/reset_trees.tcl flow/spare_cells.tcl $({LEVEL}_COMMON) $({LEVEL}_FLOW)/repair.sum FORCE
@@ -116,7 +116,7 @@ $({LEVEL}_FLOW)/%.odb:
 	python3 scripts/check_spares.py $({LEVEL}_FLOW)/placed.def
 
 # clock tree, routing and the final database
-$({LEVEL}_FLOW)/cts.sum: flow/cts.tcl flow/channel_cells.tcl $(TREE_COMMON) $({LEVEL}_COMMON) $({LEVEL}_FLOW)/detail_place.sum FORCE
+$({LEVEL}_FLOW)/cts.sum: flow/cts.tcl flow/port_cells.tcl flow/channel_cells.tcl $(TREE_COMMON) $({LEVEL}_COMMON) $({LEVEL}_FLOW)/detail_place.sum FORCE
 	$(content_stamp)
 $({LEVEL}_FLOW)/global_route.sum: flow/global_route.tcl $(TREE_COMMON) $({LEVEL}_COMMON) $({LEVEL}_FLOW)/cts.sum FORCE
 	$(content_stamp)
@@ -239,3 +239,20 @@ $({LEVEL}_FLOW)/reports/routed.png: $({LEVEL}_FLOW)/final.odb flow/picture.tcl
 .PHONY: {level}_early
 {level}_early: $({LEVEL}_FLOW)/detail_place.odb
 	signoff run $({LEVEL}_CONFIG) --early $({LEVEL}_FLOW)/placed.def --out build/signoff/{level}_early
+
+# every port's cells within reach of its pin on the routed DEF
+.PHONY: {level}_port_reach
+{level}_port_reach: $({LEVEL}_FLOW)/final.odb
+	python3 scripts/check_port_reach.py $({LEVEL}_FLOW)/final.def --settings $({LEVEL}_SETTINGS) \
+		--csv $({LEVEL}_FLOW)/reports/port_reach.csv
+
+# routed wires across each signature channel near its north end, against its vertical tracks
+.PHONY: {level}_channel_demand
+{level}_channel_demand: $({LEVEL}_FLOW)/final.odb
+	python3 scripts/channel_demand.py $({LEVEL}_FLOW)/final.def --settings $({LEVEL}_SETTINGS)
+
+# worst setup at the slow corner and hold at the fast one of the event bus stages, routed
+.PHONY: {level}_event_timing
+{level}_event_timing: $({LEVEL}_FLOW)/final.odb
+	$({LEVEL}_ENV) $(LAYOUT) flow/event_timing.tcl > $({LEVEL}_FLOW)/logs/event_timing.log 2>&1
+	cat $({LEVEL}_FLOW)/reports/event_timing.rpt

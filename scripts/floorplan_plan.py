@@ -206,6 +206,15 @@ class Plan:
     def by_master(self, master):
         return sorted((name for name in self.memories if self.instances[name] == master), key=dictionary_key)
 
+    # one width for every pair channel, or where the settings give pair_channels, one for each pair
+    def channel_widths(self, pairs):
+        if "pair_channels" not in self.settings:
+            return [self.value("pair_channel")] * pairs
+        widths = [number(width) for width in words(self.settings["pair_channels"])]
+        if len(widths) != pairs:
+            raise SystemExit(f"pair_channels gives {len(widths)} widths for {pairs} signature pairs")
+        return widths
+
     def bbox(self, name):
         return self.places[name][2]
 
@@ -268,10 +277,9 @@ class Plan:
         pulse_list = self.by_master(PULSE_LIST_MASTER)
         pairs = list(zip(pulse_list[0::2], pulse_list[1::2]))
         x = core_lx
-        for west, east in pairs:
+        for (west, east), channel in zip(pairs, self.channel_widths(len(pairs))):
             records.append(self.put(west, x, core_ly, "R90"))
-            records.append(self.put(east, to_microns(self.bbox(west)[2]) + self.value("pair_channel"),
-                                    core_ly, "R270"))
+            records.append(self.put(east, to_microns(self.bbox(west)[2]) + channel, core_ly, "R270"))
             x = to_microns(self.bbox(east)[2]) + 2 * halo
 
         # The channels between facing memories hold only the cells wired straight to the memories'
@@ -340,6 +348,19 @@ class Plan:
                 records.append(self.put(name, x, core_ly, "MX"))
                 x = x + width + spare / (len(south) + 1)
 
+            # On a narrow core a south lane memory can end closer to the attribute memory's pin edge
+            # than the narrowest pair channel. The attribute memory then rises to the first row above
+            # the lane memories, so that its pins face open core over them, and keeps its place in
+            # the order of the records.
+            reach = min(self.channel_widths(len(pairs)))
+            top = max(to_microns(self.bbox(name)[3]) for name in south)
+            for name in self.by_master(ATTRIBUTE_MASTER):
+                pin_edge = to_microns(self.bbox(name)[0])
+                if any(to_microns(self.bbox(lane)[2]) + reach > pin_edge for lane in south):
+                    index = next(index for index, record in enumerate(records)
+                                 if record[0] == "macro" and record[1] == name)
+                    records[index] = self.put(name, pin_edge, top, "R270")
+
         unplaced = [name for name in self.memories if name not in self.places]
         if unplaced:
             raise SystemExit(f"no place planned for {', '.join(unplaced)}")
@@ -384,10 +405,10 @@ class Plan:
                 low = max(low, gap_high)
         return records
 
-    # highest memory edge, with its halo, below a given x range
+    # highest edge, with its halo, of the memories in the south half of the core within an x range
     def memory_top(self, x_low, x_high):
         top = 0.0
-        floor = self.core()[1] + 1.0
+        floor = (self.core()[1] + self.core()[3]) / 2
         for name in self.memories:
             box = self.bbox(name)
             if to_microns(box[2]) < x_low or to_microns(box[0]) > x_high or to_microns(box[1]) > floor:
