@@ -13,6 +13,7 @@ include flow/eco.mk
 include tools/metal.mk
 include flow/metal.mk
 include flow/derivative.mk
+include tests/compact_lockstep/lockstep.mk
 include flow/compact.mk
 
 # Release 1.2, the metal-only ECO, is the released design. Release 1.1, the functional ECO, is the
@@ -73,7 +74,8 @@ ci: model-test metal_model_test function place check_floorplan check_floorplan_t
 	metal_equivalence metal_handoff_current \
 	lane4_model_test lane4_function lane4_place lane4_check_floorplan lane4_check_spares lane4_check_spares_test \
 	lane4_reset_trees_test lane4_picture_test lane4_early \
-	compact_patch_paths_test compact_model_test compact_function compact_route compact_check_floorplan compact_early
+	compact_patch_paths_test compact_model_test compact_function compact_route compact_check_floorplan compact_early \
+	compact_lockstep port_reach_test
 test: ci
 
 # worst slack of each lane stage on the routed, extracted database

@@ -628,9 +628,12 @@ windows, centroids and comparison.
      - With the second copy of c' gone, the centroid register drives the
        products and a tap to the shared buffer.
      - should fix
-     - Kept out, since the buffer's eight loads leave with it; measured.
-     - trial placement ``compact_t2``: stage 2 worst slack +0.387 ns, against
-       +0.317 ns for the four-lane block (``lane4_r1``)
+     - The copy was dropped at first, and stage 2 then read +0.192 ns
+       routed, 1.3 ns of it in the buffer tree behind the centroid register
+       (run ``compact_c9``). The copy is kept and feeds the norm products and
+       the shared buffer.
+     - run ``compact_ct2``: stage 2 worst slack +0.514 ns placed, +0.332 ns
+       after the tree and +0.347 ns routed
    * - A6
      - The shared buffer adds 320 long nets between the lanes, the engine and
        the lane SRAMs.

@@ -612,28 +612,29 @@ about 64 um2 placed.
        32+j with that word, as before. The other lanes' SRAMs see the same
        data and no write.
    * - Dropped copies in the lane
-     - the second stage 1 register of c' (64 bits), and the copies of the
-       quadrant, norm exponent, mantissa and non-zero flag, power exponent
-       and match carried from stage 4 and 7 to stage 9 (112 bits)
+     - the copies of the quadrant, norm exponent, mantissa and non-zero
+       flag, power exponent and match carried from stage 4 and 7 to stage 9
+       (112 bits)
      - Stage 4 registers load once a slot, in cycle 8k+12, and stage 7
        registers in 8k+15. Both hold for eight cycles, which covers stage 10
-       of the same slot in 8k+18. The second copy of c' only halved the load
-       of the centroid register, whose eight buffer loads leave with the
-       buffer.
+       of the same slot in 8k+18. The second stage 1 register of c' stays:
+       it feeds the norm products and the shared buffer, so that the first
+       drives only the products of Re z and Im z.
    * - P and Q multiplied into their registers
      - the six square pieces and three threshold products of stage 4 (282
        bits) and the stage 5 registers (128 bits)
      - P = (Re z)^2 + (Im z)^2 is formed by a 33-bit square into a 66-bit
-       register: Re z from the stage 3 register in 8k+12, and Im z added in
-       8k+13 from its stage 4 copy, which the four-lane lane already held.
-       Q = (T \|s\|^2) \|c'\|^2 is formed in three passes of 44 x 12 bits
-       in 8k+12 to 8k+14, the norm's top third first, each pass shifting the
-       sum up 12 bits before adding. The norm is held for the passes in the
-       threshold operand register, which takes all 36 bits of the last beat's
-       sum in 8k+11 and moves them up 12 bits in each of the next two cycles,
-       so the multiplier reads its top third with no select in front (the
-       register grows from 18 to 36 bits). Both results are exact, P in 66
-       bits and Q in 80, and stage 7 reads them in 8k+15 as before.
+       register, Re z in 8k+12 and Im z added in 8k+13. Q = (T \|s\|^2)
+       \|c'\|^2 is formed in three passes of 44 x 12 bits in 8k+12 to
+       8k+14, the norm's top third first, each pass shifting the sum up 12
+       bits before adding. Two operand registers hold what the passes read,
+       so no select stands in front of a multiplier: the square operand
+       takes Re z with the last beat's sum in 8k+11 and Im z from stage 3 in
+       8k+12, in place of the stage 4 copy of Im z, and the threshold operand
+       takes all 36 bits of the norm in 8k+11 and moves them up 12 bits in
+       each of the next two cycles (it grows from 18 to 36 bits). Both
+       results are exact, P in 66 bits and Q in 80, and stage 7 reads them in
+       8k+15 as before.
    * - One logarithm unit
      - a second table, two 7 x 6 interpolation products and their adder,
        and 38 register bits
@@ -667,9 +668,10 @@ Stage    Registers                                             Loads (slot k)
 1        ``stage1_centroid_q``                                 every beat
 2        ``stage2_*``                                          every beat
 3        ``stage3_real_q``, ``stage3_imag_q``,                 every beat;
-         ``stage3_norm_q``, ``stage3_threshold_operand_q``     8k+11 to 8k+13
-4        ``stage4_*`` (Im z, quadrant, norm exponent,          8k+12
-         mantissa and non-zero flag)
+         ``stage3_norm_q``, ``stage3_square_operand_q``,       8k+11 to 8k+13
+         ``stage3_threshold_operand_q``
+4        ``stage4_*`` (quadrant, norm exponent, mantissa       8k+12
+         and non-zero flag)
 6        ``stage6_power_q``, ``stage6_threshold_q``            8k+12 to 8k+14
 7        ``stage7_*``                                          8k+15
 8        ``stage8_*`` (shared by both logarithms)              8k+14, 8k+16
@@ -679,18 +681,19 @@ Stage    Registers                                             Loads (slot k)
 =======  ====================================================  ==============
 
 By synthesis of each lane alone (runs ``compact_lane_s0`` to
-``compact_lane_s3``), the changes take a lane from 375,895 to 284,137 um2 and
-from 2,126 to 944 registers. The shared buffer adds 588 registers and its
+``compact_lane_s5``), the changes take a lane from 375,895 to 286,710 um2 and
+from 2,126 to 1,008 registers. The shared buffer adds 588 registers and its
 select once, and the pulse list loses 384 registers.
 
-===================================================  ==========  ==========
-Lane                                                 Area (um2)  Registers
-===================================================  ==========  ==========
-four-lane block                                      375,895     2,126
-write-back buffer shared, copies dropped             331,903     1,374
-stage 5 and 6 registers merged, one logarithm unit   318,997     1,208
-P and Q multiplied into their registers              284,137     944
-===================================================  ==========  ==========
+======================================================  ==========  ==========
+Lane                                                    Area (um2)  Registers
+======================================================  ==========  ==========
+four-lane block                                         375,895     2,126
+write-back buffer shared, copies dropped                331,903     1,374
+stage 5 and 6 registers merged, one logarithm unit      318,997     1,208
+P and Q multiplied into their registers                 284,137     944
+operand registers, second copy of c' kept               286,710     1,008
+======================================================  ==========  ==========
 
 Other candidates were measured and left out. A store of the four slots'
 centroid norms would let one shared unit compute the norm of the pending
@@ -698,7 +701,10 @@ slot only, since no other slot changes in a window, but the pending slot's
 norm is then ready a cycle after its threshold pass needs it. The issue
 unit's current signature register (384 bits) could go if prefetch waited for
 cycle 33, which moves a rule of the issue windows. Synthesis already builds
-the products with radix-4 digits.
+the products with radix-4 digits: stage 2's products formed whole rather than
+in 6-bit pieces of the signature saved 11,000 um2 a lane in synthesis, but
+the placed block grew by 39,000 um2, since repair rebuilt 20,000 cells of the
+slower stage 2 (run ``compact_t3``).
 
 Besides the four-lane testbench, the changes are checked by the unit
 testbench of the cluster engine against the model at two, four and five

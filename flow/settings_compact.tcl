@@ -104,9 +104,11 @@ set memory_clock_cells {sg13g2_buf_8 sg13g2_buf_16}
 set memory_lead_slow {0.8 1.2}
 set memory_lead_fast 0.2
 set hold_margin 0.1
-# Setup is repaired once more behind the tree stage's last slew mend, as in release 2.0, whose
-# slew buffers took up to 0.22 ns off lane stages that setup repair had passed.
-set tree_setup_margin 0.5
+# Setup is repaired once more behind the tree stage's last slew mend, as in release 2.0, but to
+# 0.3 ns. At release 2.0's 0.5 ns the repair resized 54,577 cells on placement estimates, lifted
+# the short stages 9 and 10 to +0.9 ns for good and left the routed lane stages 0.755 ns apart
+# (run compact_ct1); the routed repair below lifts the stages that routing slows instead.
+set tree_setup_margin 0.3
 
 # global route
 # Capacity cuts by layer, release 2.0's, kept low because its floorplan overflowed at the
@@ -124,8 +126,10 @@ set route_time_limit 2700
 # Rounds of repair on extracted wires, each with incremental routing, within one time bound.
 set eco_rounds 8
 # The repair's own extraction has no corner scale, while sign-off times the slow corner with 12%
-# more wire capacitance, so the repair aims 0.3 ns above zero (three-lane runs closure_r1 and r2).
-set eco_setup_margin 0.3
+# more wire capacitance (three-lane runs closure_r1 and r2). At 0.5 ns over zero it brings the
+# routed lane stages to within 0.364 ns and setup to +0.302 ns, against 0.755 ns and +0.181 ns at
+# release 2.0's 0.3 ns with its tree margin (runs compact_ct2 and compact_ct1).
+set eco_setup_margin 0.5
 set eco_route_time_limit 2400
 
 # finish
