@@ -5,11 +5,11 @@ set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set memory_masters {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist}
 
 # floorplan
-# Standard cell area in um2 that sizes the core, as make compact_outline derives it from the first
-# compact netlist (124,563 cells, 1,642,731 um2): its synthesized cell area times 1.1466, the
-# growth from synthesis to placement of release 2.0 without its spare cells, plus their
+# Standard cell area in um2 that sizes the core, as make compact_outline derives it from the
+# frozen compact netlist (123,443 cells, 1,639,233 um2): its synthesized cell area times 1.1466,
+# the growth from synthesis to placement of release 2.0 without its spare cells, plus their
 # 45,774 um2. The outline is frozen with it.
-set cell_area 1929000
+set cell_area 1925000
 set utilization 0.62
 set aspect 1.6
 set core_margin 10.0
@@ -24,10 +24,11 @@ set event_band 200.0
 
 # macros
 set macro_halo 20.0
-# Release 2.0's channels between the signature pairs: at 180 um its global route overflowed at
-# the north end of channels 0 and 1, where all of a pair's wires leave. Their mouths are kept
-# free of cells in global placement.
-set pair_channel 220.0
+# One width for each signature pair channel, west to east. Each gives the wires that leave its
+# pair 60% of the vertical tracks left after the capacity cuts, at the larger count of release 2.0
+# and a dry run of this outline (608, 646 and 411 wires). Their mouths are kept free of cells in
+# global placement.
+set pair_channels {290.0 305.0 195.0}
 set channel_mouth_depth 40.0
 set lane_memory_gap 60.0
 
@@ -35,6 +36,14 @@ set lane_memory_gap 60.0
 set pin_layer_ns Metal2
 set pin_layer_ew Metal3
 set event_pitch 1.26
+
+# port cells
+# The event bus registers stand beside their pins and every data port has a buffer at its pin, so
+# that no timing view hides a wire behind a pin. No cell on a port net may stand farther than
+# port_reach from the pin.
+set port_registers {event_in event_out}
+set port_buffer_cell sg13g2_buf_4
+set port_reach 100.0
 
 # scan
 # Chains are horizontal stripes, south to north, each a serpentine of row bands read west to east.
