@@ -67,6 +67,10 @@ module cluster_engine_tb;
   int           expected_cluster1 [MAX_PULSES];
   int           expected_overlap_claim [MAX_PULSES];
 
+  // lane results after stage 10 of each slot, packed as {best valid, score, slot, quadrant, second
+  // valid, score, slot}, with the fields of an absent best or second at zero
+  logic [47:0]  expected_lane [MAX_PULSES][LANE_COUNT][4];
+
   initial begin
     string path;
     int    file;
@@ -76,6 +80,7 @@ module cluster_engine_tb;
     int    match;
     int    other;
     int    limit;
+    int    lanes;
     if (!$value$plusargs("vectors=%s", path)) begin
       $fatal(1, "no +vectors= given");
     end
@@ -101,6 +106,29 @@ module cluster_engine_tb;
       pulse_aging_limit[pulse] = limit[9:0];
     end
     $fclose(file);
+
+    if (!$value$plusargs("lanes=%s", path)) begin
+      $fatal(1, "no +lanes= given");
+    end
+    file = $fopen(path, "r");
+    if (file == 0) begin
+      $fatal(1, "cannot open %s", path);
+    end
+    fields = $fscanf(file, "%d %d", other, lanes);
+    if (fields != 2 || other != pulse_count || lanes != LANE_COUNT) begin
+      $fatal(1, "lane results are not for %0d pulses and %0d lanes", pulse_count, LANE_COUNT);
+    end
+    for (int pulse = 0; pulse < pulse_count; pulse++) begin
+      for (int lane = 0; lane < LANE_COUNT; lane++) begin
+        for (int step = 0; step < 4; step++) begin
+          fields = $fscanf(file, "%h", expected_lane[pulse][lane][step]);
+          if (fields != 1) begin
+            $fatal(1, "bad lane result of pulse %0d", pulse);
+          end
+        end
+      end
+    end
+    $fclose(file);
   end
 
   // stimulus and checks, cycle 0 being the first cycle out of reset
@@ -114,6 +142,9 @@ module cluster_engine_tb;
   int         unassigned_strobes = 0;
   int         overlap_claim_strobes = 0;
   logic [63:0] take_history = '0;
+  int         lane_checks = 0;
+  int         lane_misses = 0;
+  int         since_take;
 
   task automatic check(input bit condition, input string what);
     if (condition) begin
@@ -121,6 +152,38 @@ module cluster_engine_tb;
     end else begin
       failed++;
       $display("FAIL cycle %0d: %s", cycle, what);
+    end
+  endtask
+
+  function automatic string lane_fields(input logic [47:0] word);
+    return $sformatf("best %0b %0d slot %0d quadrant %0d, second %0b %0d slot %0d", word[47], $signed(word[46:27]),
+                     word[26:25], word[24:23], word[22], $signed(word[21:2]), word[1:0]);
+  endfunction
+
+  // Scores, slots and the quadrant count only while their valid bit is set, since the lane leaves
+  // them unchanged otherwise.
+  task automatic check_lanes(input int pulse, input int step);
+    logic [47:0] seen;
+    for (int lane = 0; lane < LANE_COUNT; lane++) begin
+      seen = '0;
+      seen[47] = dut.lane_best_valid[lane];
+      if (seen[47]) begin
+        seen[46:23] = {dut.lane_best_score[20 * lane +: 20], dut.lane_best_slot[2 * lane +: 2],
+                       dut.lane_best_quadrant[2 * lane +: 2]};
+      end
+      seen[22] = dut.lane_second_valid[lane];
+      if (seen[22]) begin
+        seen[21:0] = {dut.lane_second_score[20 * lane +: 20], dut.lane_second_slot[2 * lane +: 2]};
+      end
+      lane_checks++;
+      if (seen === expected_lane[pulse][lane][step]) begin
+        passed++;
+      end else begin
+        failed++;
+        lane_misses++;
+        $display("FAIL cycle %0d: pulse %0d lane %0d after slot %0d: %s, expected %s", cycle, pulse, lane, step,
+                 lane_fields(seen), lane_fields(expected_lane[pulse][lane][step]));
+      end
     end
   endtask
 
@@ -161,6 +224,13 @@ module cluster_engine_tb;
         end else begin
           check(!count_unassigned && !count_overlap_claim, "counter strobe without a decision");
         end
+        // stage 10 of slot k loads in cycle 8k + 18 of the window, seen from 8k + 19
+        if (presented > 0) begin
+          since_take = cycle - take_cycle[presented - 1];
+          if (since_take >= 19 && since_take <= 43 && since_take % 8 == 3) begin
+            check_lanes(presented - 1, (since_take - 19) / 8);
+          end
+        end
       end
       cycle = cycle + 1;
       rst_n <= 1'b1;
@@ -178,7 +248,8 @@ module cluster_engine_tb;
         next_signature <= {12{32'hdeadbeef}};
       end
       if (decided == pulse_count && pulse_count > 0) begin
-        $display("%0d passed, %0d failed", passed, failed);
+        check(lane_checks == 4 * LANE_COUNT * pulse_count, $sformatf("%0d lane results checked", lane_checks));
+        $display("%0d passed, %0d failed, %0d of %0d lane results wrong", passed, failed, lane_misses, lane_checks);
         if (failed == 0) begin
           $display("BENCH PASS");
         end else begin
