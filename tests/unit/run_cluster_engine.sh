@@ -48,7 +48,8 @@ for lanes in $lane_counts; do
       fi
       for simulator in verilator four_state; do
         if [ $simulator = verilator ]; then
-          "$build/verilator_$lanes/tb" +vectors="$build/$name.txt" +lanes="$build/$name.lanes" > "$build/$name.$simulator.log" 2>&1 || true
+          "$build/verilator_$lanes/tb" +vectors="$build/$name.txt" +lanes="$build/$name.lanes" \
+            > "$build/$name.$simulator.log" 2>&1 || true
         else
           "$root/tools/four_state_sim.sh" "$build/files.f" cluster_engine_tb "$seed" -DFUNCTIONAL -G LANE_COUNT=$lanes \
             +vectors="$build/$name.txt" +lanes="$build/$name.lanes" > "$build/$name.$simulator.log" 2>&1 || true
