@@ -65,11 +65,9 @@ proc reset_levels {count} {
     return $levels
 }
 
-# One buffer for a group of reset pins, at the given place, and the groups below it within the
-# levels left. It joins the fenced group of its loads where they share one, or legalizing would
-# put it outside.
-proc reset_node {name points parent_net x y levels} {
-    global block db reset_tree_cells reset_tree_spans reset_built reset_nets
+# a tree buffer at the given place on its parent's net, and the net that it drives
+proc reset_buffer {name parent_net x y levels} {
+    global block db reset_tree_cells reset_built reset_nets
     set cell [lindex $reset_tree_cells [expr {min($levels, [llength $reset_tree_cells]) - 1}]]
     set buffer [odb::dbInst_create $block [$db findMaster $cell] $name]
     $buffer setLocation $x $y
@@ -79,10 +77,52 @@ proc reset_node {name points parent_net x y levels} {
     [$buffer findITerm X] connect $net
     lappend reset_nets $net
     incr reset_built
+    return $buffer
+}
+
+# A buffer joins the fenced group of its loads where they share one, or legalizing would put it
+# outside.
+proc reset_join_group {buffer loads} {
+    set groups [lsort -unique [lmap load $loads {$load getGroup}]]
+    if {[llength $groups] == 1 && [lindex $groups 0] ne "NULL"} {
+        [lindex $groups 0] addInst $buffer
+    }
+}
+
+# the parts of a group below a buffer of the given level
+proc reset_parts {points levels} {
+    global reset_tree_spans reset_tree_reach
+    set span [lindex $reset_tree_spans [expr {min($levels, [llength $reset_tree_spans]) - 1}]]
+    if {[info exists reset_tree_reach]} {
+        set span [expr {min($span, $reset_tree_reach / 2)}]
+    }
+    return [reset_split $points 8 [expr {8 ** ($levels - 1)}] [ord::microns_to_dbu $span]]
+}
+
+# A part whose median lies beyond reach of the buffer above gets its buffer at reach, on the way
+# from that buffer, so that the wire between is shared between the two nets.
+proc reset_toward {x y part_x part_y} {
+    global reset_tree_reach
+    if {![info exists reset_tree_reach]} {
+        return [list $part_x $part_y]
+    }
+    set reach [ord::microns_to_dbu $reset_tree_reach]
+    set distance [expr {abs($part_x - $x) + abs($part_y - $y)}]
+    if {$distance <= $reach} {
+        return [list $part_x $part_y]
+    }
+    set share [expr {double($reach) / $distance}]
+    return [list [expr {round($x + ($part_x - $x) * $share)}] [expr {round($y + ($part_y - $y) * $share)}]]
+}
+
+# One buffer for a group of reset pins, at the given place, and the groups below it within the
+# levels left.
+proc reset_node {name points parent_net x y levels} {
+    set buffer [reset_buffer $name $parent_net $x $y $levels]
+    set net [[$buffer findITerm X] getNet]
 
     set loads {}
-    set span [lindex $reset_tree_spans [expr {min($levels, [llength $reset_tree_spans]) - 1}]]
-    set parts [reset_split $points 8 [expr {8 ** ($levels - 1)}] [ord::microns_to_dbu $span]]
+    set parts [reset_parts $points $levels]
     if {$levels == 1 || [llength $parts] == 1 && [llength $points] <= 8} {
         foreach point $points {
             set iterm [lindex $point 2]
@@ -93,16 +133,75 @@ proc reset_node {name points parent_net x y levels} {
     } else {
         set index 0
         foreach part $parts {
-            lassign [reset_median $part] part_x part_y
+            lassign [reset_toward $x $y {*}[reset_median $part]] part_x part_y
             lappend loads [reset_node ${name}_$index $part $net $part_x $part_y [expr {$levels - 1}]]
             incr index
         }
     }
-    set groups [lsort -unique [lmap load $loads {$load getGroup}]]
-    if {[llength $groups] == 1 && [lindex $groups 0] ne "NULL"} {
-        [lindex $groups 0] addInst $buffer
-    }
+    reset_join_group $buffer $loads
     return $buffer
+}
+
+# half perimeter of the box of places {x y ...}
+proc reset_extent {places} {
+    set xs [lmap place $places {lindex $place 0}]
+    set ys [lmap place $places {lindex $place 1}]
+    return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+
+# Under a reach, the root is several buffers side by side on the multiplexer's net, each driving
+# the parts that lie together within reach of it, so that no root net runs out to parts on
+# opposite sides. The farthest part left starts a buffer, which takes the nearest other parts
+# while its net stays within reach.
+proc reset_root {name points parent_net x y levels} {
+    global reset_tree_reach
+    set parts [reset_parts $points $levels]
+    if {$levels == 1 || [llength $parts] == 1} {
+        return [list [reset_node $name $points $parent_net $x $y $levels]]
+    }
+    set children {}
+    set index 0
+    foreach part $parts {
+        lassign [reset_toward $x $y {*}[reset_median $part]] part_x part_y
+        lappend children [list $part_x $part_y $part ${name}_$index]
+        incr index
+    }
+    set reach [ord::microns_to_dbu $reset_tree_reach]
+    set shares {}
+    while {[llength $children]} {
+        set children [lsort -integer -decreasing -command [list apply {{x y a b} {
+            expr {abs([lindex $a 0] - $x) + abs([lindex $a 1] - $y) - abs([lindex $b 0] - $x) - abs([lindex $b 1] - $y)}
+        }} $x $y] $children]
+        set children [lassign $children seed]
+        set share [list $seed]
+        set left {}
+        foreach child [lsort -integer -command [list apply {{seed a b} {
+            expr {abs([lindex $a 0] - [lindex $seed 0]) + abs([lindex $a 1] - [lindex $seed 1])
+                - abs([lindex $b 0] - [lindex $seed 0]) - abs([lindex $b 1] - [lindex $seed 1])}
+        }} $seed] $children] {
+            if {[reset_extent [concat [list [list $x $y]] $share [list $child]]] <= $reach} {
+                lappend share $child
+            } else {
+                lappend left $child
+            }
+        }
+        set children $left
+        lappend shares $share
+    }
+    set roots {}
+    foreach share $shares {
+        set buffer_name [expr {[llength $roots] ? "${name}_parallel[llength $roots]" : $name}]
+        set buffer [reset_buffer $buffer_name $parent_net $x $y $levels]
+        set net [[$buffer findITerm X] getNet]
+        set loads {}
+        foreach child $share {
+            lassign $child part_x part_y part child_name
+            lappend loads [reset_node $child_name $part $net $part_x $part_y [expr {$levels - 1}]]
+        }
+        reset_join_group $buffer $loads
+        lappend roots $buffer
+    }
+    return $roots
 }
 
 set moved 0
@@ -143,7 +242,15 @@ foreach repeater $repeaters {
 
     set unit [string map {. _ \\ {} [ {} ] {}} $name]
     set levels [expr {[reset_levels [llength $points]] + 1}]
-    set root [reset_node reset_tree_$unit $points [[$bypass findITerm X] getNet] $x $y $levels]
+
+    # A reach (reset_tree_reach, um) bounds the box of every tree net, since the repair's crosstalk
+    # estimate rises with each net's wire and named the 1 to 2.8 mm nets of the trees built without.
+    if {[info exists reset_tree_reach]} {
+        set roots [reset_root reset_tree_$unit $points [[$bypass findITerm X] getNet] $x $y $levels]
+    } else {
+        set roots [list [reset_node reset_tree_$unit $points [[$bypass findITerm X] getNet] $x $y $levels]]
+    }
+    set root [lindex $roots 0]
     foreach inst [list $register $bypass] {
         if {[$inst getGroup] eq "NULL" && [$root getGroup] ne "NULL"} {
             [$root getGroup] addInst $inst
