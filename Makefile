@@ -71,7 +71,7 @@ ci: model-test metal_model_test function place check_floorplan check_floorplan_t
 	check_flow release_check eco_check_flow release_1_1_check metal_check_flow metal_own_checks \
 	metal_equivalence metal_handoff_current \
 	lane4_model_test lane4_function lane4_place lane4_check_floorplan lane4_check_spares lane4_check_spares_test \
-	lane4_reset_trees_test lane4_picture_test lane4_early
+	lane4_reset_trees_test lane4_reset_crosstalk_test lane4_picture_test lane4_early
 test: ci
 
 # worst slack of each lane stage on the routed, extracted database

@@ -222,6 +222,22 @@ lane4_reset_spacing: $(LANE4_FLOW)/detail_place.odb
 	$(LANE4_ENV) $(LAYOUT) flow/reset_spacing.tcl > $(LANE4_FLOW)/logs/reset_spacing.log 2>&1
 	cat $(LANE4_FLOW)/reports/reset_spacing.rpt
 
+# One look of the repair's crosstalk estimate at each stage's database, and the reset tree nets
+# that it names. LANE4_CROSSTALK_ARGS may hold --none, which fails a look that names a tree net.
+.PHONY: lane4_reset_crosstalk
+LANE4_CROSSTALK_STAGES = detail_place cts global_route final
+lane4_reset_crosstalk: $(LANE4_FLOW)/final.odb
+	for stage in $(LANE4_CROSSTALK_STAGES); do \
+		CROSSTALK_STAGE=$$stage $(LANE4_ENV) $(LAYOUT) tools/reset_crosstalk.tcl \
+			> $(LANE4_FLOW)/logs/crosstalk_$$stage.log 2>&1 || exit 1; \
+	done
+	python3 tools/reset_crosstalk.py $(LANE4_CROSSTALK_STAGES:%=$(LANE4_FLOW)/logs/crosstalk_%.log) $(LANE4_CROSSTALK_ARGS)
+
+# the count passes the release 2.0 excerpts and fails a log without the look's closing line
+.PHONY: lane4_reset_crosstalk_test
+lane4_reset_crosstalk_test:
+	tools/reset_crosstalk_test.sh
+
 # the check refuses a deep tree, a pin beyond one buffer's reach, an unread line and an empty report
 .PHONY: lane4_reset_trees_test
 lane4_reset_trees_test:
