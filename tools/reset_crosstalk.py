@@ -5,8 +5,8 @@ Each log holds one look of the estimate at a stage's database. RSZ-9971 gives th
 ahead of set or reset pins that the repair left over the estimate's threshold and names the worst
 of them. A clean look prints no RSZ-9971 at all, so a log counts only if it ends with the look's
 own closing line; a log without it, or with an estimate line that this script cannot read,
-fails. Where the worst net named is not a reset tree net, tree nets may lie below it unseen, and
---none fails that log too.
+fails. A look at a stage given with --clean also fails where it names a reset tree net, or where
+its worst net is another net, below which tree nets would not be seen.
 """
 import argparse
 import re
@@ -51,8 +51,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("logs", nargs="+", help="logs of tools/reset_crosstalk.tcl")
     parser.add_argument("--prefix", default="reset_tree_", help="name prefix of the reset tree nets")
-    parser.add_argument("--none", action="store_true",
-                        help="fail where a log names a reset tree net, or names another net worst")
+    parser.add_argument("--clean", action="append", default=[], metavar="STAGE",
+                        help="stage whose look must name no net, reset tree or other")
     args = parser.parse_args()
 
     failed = False
@@ -75,9 +75,11 @@ def main():
             text += " (" + ", ".join(named) + ")"
         if undecided:
             text += "; tree nets below the worst are not seen"
+        if stage in args.clean and (named or undecided):
+            text += "; FAIL: must be clean"
+            failed = True
         print(text)
-        failed = failed or bool(named) or undecided
-    return 1 if args.none and failed else 0
+    return 1 if failed else 0
 
 
 if __name__ == "__main__":
