@@ -223,7 +223,8 @@ lane4_reset_spacing: $(LANE4_FLOW)/detail_place.odb
 	cat $(LANE4_FLOW)/reports/reset_spacing.rpt
 
 # One look of the repair's crosstalk estimate at each stage's database, and the reset tree nets
-# that it names. LANE4_CROSSTALK_ARGS may hold --none, which fails a look that names a tree net.
+# that it names. LANE4_CROSSTALK_ARGS may hold --clean STAGE, which fails a look at that stage
+# that names any net.
 .PHONY: lane4_reset_crosstalk
 LANE4_CROSSTALK_STAGES = detail_place cts global_route final
 lane4_reset_crosstalk: $(LANE4_FLOW)/final.odb
@@ -232,6 +233,16 @@ lane4_reset_crosstalk: $(LANE4_FLOW)/final.odb
 			> $(LANE4_FLOW)/logs/crosstalk_$$stage.log 2>&1 || exit 1; \
 	done
 	python3 tools/reset_crosstalk.py $(LANE4_CROSSTALK_STAGES:%=$(LANE4_FLOW)/logs/crosstalk_%.log) $(LANE4_CROSSTALK_ARGS)
+
+# every net over the estimate's threshold at each stage, where a look names only the worst
+.PHONY: lane4_reset_crosstalk_list
+lane4_reset_crosstalk_list: $(LANE4_FLOW)/final.odb
+	for stage in $(LANE4_CROSSTALK_STAGES); do \
+		CROSSTALK_STAGE=$$stage $(LANE4_ENV) $(LAYOUT) tools/reset_crosstalk_list.tcl \
+			> $(LANE4_FLOW)/logs/crosstalk_list_$$stage.log 2>&1 || exit 1; \
+		grep -h '^crosstalk ' $(LANE4_FLOW)/logs/crosstalk_list_$$stage.log; \
+		grep -q '^crosstalk list at' $(LANE4_FLOW)/logs/crosstalk_list_$$stage.log || exit 1; \
+	done
 
 # the count passes the release 2.0 excerpts and fails a log without the look's closing line
 .PHONY: lane4_reset_crosstalk_test
