@@ -50,7 +50,7 @@ proc wire_microns {net} {
     return [expr {$wire eq "NULL" ? 0 : round([ord::dbu_to_microns [$wire getLength]])}]
 }
 
-set path $build_dir/logs/crosstalk_list_look.log
+set path $build_dir/logs/crosstalk_list_look_$previous_stage.log
 set tree_nets 0
 set other_nets 0
 for {set round 0} {$round < 100} {incr round} {
