@@ -234,6 +234,17 @@ tree nets by up to 0.77 of the supply, and would cure that with buffers in
 series. Sign-off has no noise check. The wide, widely spaced nets are the
 mitigation used here, and the estimate is listed as open in the run record.
 
+That estimate reads each net's wire capacitance and, once routed, its
+driver, but not the spacing rule (run record Reset tree crosstalk, What the
+estimate reads). A level can bound the box of every tree net with
+``reset_tree_reach`` (um). Parts are then split to half the reach, a part
+farther than the reach from its buffer gets its own buffer at the reach on
+the way, and the root becomes several buffers side by side on the
+multiplexer's net, so the levels stay within the bound. Release 2.0 leaves
+it unset. With a reach of 600 um and ``sg13g2_buf_16`` above the leaves the
+four-lane build routed no tree net that the estimate names (run ``t4`` of
+that record).
+
 The reset pins are off their nets during global placement, so that a reset
 net of hundreds of pins does not pull its registers towards the synchronizer.
 The ingest's time stamp registers (``now_q``, ``sample_ts_q``, 48 of its 59

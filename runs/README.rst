@@ -335,3 +335,12 @@ router; a dash means the run did not reach that stage.
      - 0
      - 2,462,603
      - ``release_2_0_bars.txt``
+   * - reset tree crosstalk trials (``reset_tree_reach`` 1,000, 800, 700, 650, 600 and 500 um), four-lane builds to GDS at 4 threads on cores 6-9; ``t4`` (600 um) kept for the compact level
+     - GDS; no tree net named routed from 700 um down, none at any stage at 600 and 650 um
+     - +0.186 (``t4``), +0.176 (release 2.0 rebuilt)
+     - 0.000
+     - +0.098 (``t4``)
+     - 0
+     - 0
+     - 2,363,941 (``t4``, placed), 2,474,578 (``t4``, routed)
+     - ``compact_reset_crosstalk.rst``
