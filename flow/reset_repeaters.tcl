@@ -243,7 +243,7 @@ foreach repeater $repeaters {
     set unit [string map {. _ \\ {} [ {} ] {}} $name]
     set levels [expr {[reset_levels [llength $points]] + 1}]
 
-    # A reach (reset_tree_reach, um) bounds the box of every tree net, since the repair's crosstalk
+    # A reach (reset_tree_reach, um) keeps the tree nets short, since the repair's crosstalk
     # estimate rises with each net's wire and named the 1 to 2.8 mm nets of the trees built without.
     if {[info exists reset_tree_reach]} {
         set roots [reset_root reset_tree_$unit $points [[$bypass findITerm X] getNet] $x $y $levels]
