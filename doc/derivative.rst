@@ -236,7 +236,7 @@ mitigation used here, and the estimate is listed as open in the run record.
 
 That estimate reads each net's wire capacitance and, once routed, its
 driver, but not the spacing rule (run record Reset tree crosstalk, What the
-estimate reads). A level can bound the box of every tree net with
+estimate reads). A level can keep every tree net short with
 ``reset_tree_reach`` (um). Parts are then split to half the reach, a part
 farther than the reach from its buffer gets its own buffer at the reach on
 the way, and the root becomes several buffers side by side on the

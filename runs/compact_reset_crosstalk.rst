@@ -91,7 +91,7 @@ stage sets them, and agrees with the routed repair's own look (6 nets, worst
 Change
 ------
 
-``reset_tree_reach`` (um, unset by default) bounds the box of every tree net:
+``reset_tree_reach`` (um, unset by default) keeps the tree nets short:
 
 - Parts are split to at most half the reach across, on top of
   ``reset_tree_spans``.
@@ -103,7 +103,10 @@ Change
   while its net stays within the reach. At most 8 parts leave at most 8 root
   buffers on the multiplexer.
 
-The levels stay those of the bound, and the depth can only fall. Unset, the
+A root net stays within the reach. A net below can span more, since its
+buffer may be drawn towards the one above while its parts stay at their
+medians: the largest placed box of a tree net in ``t4`` was 727 um. The
+levels stay those of the bound, and the depth can only fall. Unset, the
 builder makes the same calls in the same order, and the base rebuilt release
 2.0's routed DEF byte for byte with the change in place.
 
