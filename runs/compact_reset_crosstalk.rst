@@ -136,10 +136,10 @@ t7    reach 500 um    319      1 / 1 / 0 / 0, 0.65              +0.194  +0.096  
 ====  ==============  =======  ===============================  ======  ======  ========
 
 At 1,000 um three root nets stay named routed (signature, envelope and
-lane 0), and at 800 um one (signature). In ``t1`` the signature's 1,061 um root net into one
-``sg13g2_buf_4`` leaf read 0.68, read 0.67 behind a ``sg13g2_buf_8`` leaf
-and was not named behind a ``sg13g2_buf_16`` leaf, so a long net into a
-single small load is the estimate's worst case. In ``t3`` the other root net
+lane 0), and at 800 um one (signature). In ``t1`` the signature's 1,061 um
+root net into one ``sg13g2_buf_4`` leaf read 0.68, read 0.67 behind a
+``sg13g2_buf_8`` leaf and was not named behind a ``sg13g2_buf_16`` leaf, so
+a long net into a single small load is the estimate's worst case. In ``t3`` the other root net
 of the signature, 897 um routed, read 0.67. From 700 um down no tree net is
 named routed. At 500 um the signature, whose tree has two levels, keeps
 500 um for its root nets and leaves the rest to a ``sg13g2_buf_4`` leaf,
