@@ -35,6 +35,11 @@ lane4_reset_spacing: $(LANE4_FLOW)/detail_place.odb
 	$(LANE4_ENV) $(LAYOUT) flow/reset_spacing.tcl > $(LANE4_FLOW)/logs/reset_spacing.log 2>&1
 	cat $(LANE4_FLOW)/reports/reset_spacing.rpt
 
+# the count passes the release 2.0 excerpts and fails a log without the look's closing line
+.PHONY: lane4_reset_crosstalk_test
+lane4_reset_crosstalk_test:
+	tools/reset_crosstalk_test.sh
+
 # the check refuses a deep tree, a pin beyond one buffer's reach, an unread line and an empty report
 .PHONY: lane4_reset_trees_test
 lane4_reset_trees_test:

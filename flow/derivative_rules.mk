@@ -256,3 +256,25 @@ $({LEVEL}_FLOW)/reports/routed.png: $({LEVEL}_FLOW)/final.odb flow/picture.tcl
 {level}_event_timing: $({LEVEL}_FLOW)/final.odb
 	$({LEVEL}_ENV) $(LAYOUT) flow/event_timing.tcl > $({LEVEL}_FLOW)/logs/event_timing.log 2>&1
 	cat $({LEVEL}_FLOW)/reports/event_timing.rpt
+
+# One look of the repair's crosstalk estimate at each stage's database, and the reset tree nets
+# that it names. {LEVEL}_CROSSTALK_ARGS may hold --clean STAGE, which fails a look at that stage
+# that names any net.
+.PHONY: {level}_reset_crosstalk
+{LEVEL}_CROSSTALK_STAGES = detail_place cts global_route final
+{level}_reset_crosstalk: $({LEVEL}_FLOW)/final.odb
+	for stage in $({LEVEL}_CROSSTALK_STAGES); do \
+		CROSSTALK_STAGE=$$stage $({LEVEL}_ENV) $(LAYOUT) tools/reset_crosstalk.tcl \
+			> $({LEVEL}_FLOW)/logs/crosstalk_$$stage.log 2>&1 || exit 1; \
+	done
+	python3 tools/reset_crosstalk.py $({LEVEL}_CROSSTALK_STAGES:%=$({LEVEL}_FLOW)/logs/crosstalk_%.log) $({LEVEL}_CROSSTALK_ARGS)
+
+# every net over the estimate's threshold at each stage, where a look names only the worst
+.PHONY: {level}_reset_crosstalk_list
+{level}_reset_crosstalk_list: $({LEVEL}_FLOW)/final.odb
+	for stage in $({LEVEL}_CROSSTALK_STAGES); do \
+		CROSSTALK_STAGE=$$stage $({LEVEL}_ENV) $(LAYOUT) tools/reset_crosstalk_list.tcl \
+			> $({LEVEL}_FLOW)/logs/crosstalk_list_$$stage.log 2>&1 || exit 1; \
+		grep -h '^crosstalk ' $({LEVEL}_FLOW)/logs/crosstalk_list_$$stage.log; \
+		grep -q '^crosstalk list at' $({LEVEL}_FLOW)/logs/crosstalk_list_$$stage.log || exit 1; \
+	done
