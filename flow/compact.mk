@@ -53,3 +53,39 @@ compact_area: $(COMPACT_NETLIST)
 	python3 scripts/area_breakdown.py $(COMPACT_NETLIST) $(addprefix --liberty ,$(COMPACT_AREA_LIBERTY)) \
 		> $(COMPACT_DIR)/area_breakdown.tsv
 	cat $(COMPACT_DIR)/area_breakdown.tsv
+
+# hand-off views of the routed compact level by the block's rules, with its own settings, the
+# source copy's constraints and its own committed pin order
+COMPACT_HANDOFF_DIR = $(COMPACT_DIR)/handoff
+COMPACT_PIN_ORDER = doc/pin_order_compact.csv
+COMPACT_HANDOFF = $(MAKE) FLOW_DIR=$(COMPACT_FLOW) FLOW_SETTINGS=$(COMPACT_SETTINGS) HANDOFF_SDC_DIR=$(COMPACT_SOURCE)/constraints \
+	HANDOFF_DIR=$(COMPACT_HANDOFF_DIR) HANDOFF_CHECK_DIR=$(COMPACT_HANDOFF_DIR)/check HANDOFF_CHECK_LOGS=$(COMPACT_HANDOFF_DIR)/logs \
+	PIN_ORDER_DOC=$(COMPACT_PIN_ORDER) PIN_ORDER_TARGET=compact_pin_order_doc \
+	-o $(COMPACT_FLOW)/final.sum -o $(COMPACT_FLOW)/final.odb -o $(COMPACT_FLOW)/final.def -o $(COMPACT_FLOW)/gds.sum \
+	-o $(COMPACT_FLOW)/final.gds
+
+.PHONY: compact_handoff compact_handoff_check compact_pin_order_doc compact_handoff_current compact_port_wires
+compact_handoff: $(COMPACT_FLOW)/final.gds $(COMPACT_DIR)/design.json
+	$(COMPACT_HANDOFF) handoff
+
+compact_handoff_check: compact_handoff
+	$(COMPACT_HANDOFF) handoff_check
+
+compact_pin_order_doc: $(COMPACT_FLOW)/final.odb
+	$(COMPACT_HANDOFF) pin_order
+
+compact_handoff_current: $(COMPACT_FLOW)/final.odb
+	$(COMPACT_HANDOFF) handoff_current
+
+# wires behind the inputs and ahead of the outputs on the views' typical wires
+compact_port_wires: compact_handoff
+	$(COMPACT_HANDOFF) input_wires
+
+# The pins keep release 2.0's edges and order on the smaller die, with each event bit at one
+# height on the west and east edges.
+.PHONY: compact_pin_order_kept pin_order_kept_test
+compact_pin_order_kept:
+	python3 scripts/check_pin_order_kept.py $(COMPACT_PIN_ORDER) --reference doc/pin_order_4lane.csv
+
+pin_order_kept_test:
+	tests/pin_order_kept/run.sh

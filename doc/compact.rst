@@ -1,0 +1,173 @@
+Compact four-lane block
+=======================
+
+``garble_resolver_compact`` is the four-lane block with area-recovered lanes
+and a smaller outline. Its function, ports, clocks, modes, port budgets, pin
+edges, pin order and limits are those of release 2.0
+(``garble_resolver_4lane``), and its ID register still reads 0x4752_0420.
+The lanes share one write-back buffer, form P and Q straight into their
+registers and use one logarithm unit, and the pulse list has no prefetch
+register (the specification, Area-recovered lanes). The standard cells take
+about 15% less area than release 2.0's, so the die is 4.54 mm2 against
+5.28 mm2. Release 2.0 stays the release to integrate until this level is
+released with its own ID.
+
+The RTL and the outline below are frozen (see Freeze).
+
+Source
+------
+
+The level is built in ``build/compact`` from a copy of the tree in
+``build/compact/src``. The copy takes release 2.0's four patches in order,
+then ``derivative/compact.patch``, the area-recovered lanes. The level is
+judged by release 2.0's testbench, model and cases, so the compact patch
+must not change ``tb/``, ``model/`` or ``tests/cases/``, and make refuses
+such a patch before the copy is made (``scripts/check_patch_paths.py``).
+The rules are those of release 2.0 (``flow/derivative_rules.mk``, read once
+for each level) with the level's own settings (``flow/settings_compact.tcl``)
+and sign-off configuration (``signoff/garble_resolver_compact.toml``), and a
+stage runs again when the content of one of its inputs changes.
+
+===========================  =========================================================
+Target                       What it builds
+===========================  =========================================================
+``compact_source``           the source copy and its cases
+``compact_model_test``       the model's tests at four lanes
+``compact_bench``            the top-level testbench runs
+``compact_units``            the unit testbenches
+``compact_lockstep``         the lockstep simulation beside release 2.0's RTL
+``compact_latency_rtl``      the decision latency on the RTL
+``compact_function``         ``signoff run --only lock,design,bench,coverage,mutants``
+``compact_synth``            synthesis of the copy
+``compact_area``             the synthesized cells by unit, lane stage and class
+``compact_outline``          the outline derived from a netlist
+``compact_place``            floorplan to detailed placement
+``compact_check_floorplan``  the floorplan and scan targets of the placed design
+``compact_check_spares``     the spare cells of the placed design
+``compact_early``            ``signoff run --early`` on the placed DEF
+``compact_route``            clock tree and routing
+``compact_finish``           the final database
+``compact_gds``              the merged GDS
+``compact_stage_balance*``   the lane stage balance placed, after the tree and routed
+``compact_reset_trees``      the buffers between each reset repeater and its pins
+``compact_port_reach``       every port's cells within 100 um of its pin
+``compact_channel_demand``   the wires that leave each signature pair
+``compact_event_timing``     the event bus stages' setup and hold, routed
+``compact_pictures``         placement by unit, gcell use and the routed layout
+``compact_own_checks``       the project's own checks on the routed level
+``compact_signoff``          the whole sign-off run, both modes
+===========================  =========================================================
+
+Outline
+-------
+
+The outline is a rectangle of 1.6:1, east to west, at 62% utilization,
+sized from the first synthesis of the frozen compact RTL (123,443 cells,
+11,746 registers, 1,639,233 um2 of standard cells). The standard cell area
+that sizes the core is that synthesized area grown as release 2.0 grew from
+synthesis to placement, without its spare cells, plus the spare cells
+(106 groups and 3,392 ties, 45,774 um2). Release 2.0 synthesized to
+1,975,941 um2 and placed 2,311,371 um2 in run ``lane4_r1``:
+
+::
+
+   growth    = (2,311,371 - 45,774) / 1,975,941 = 1.1466
+   cell area = 1,639,233 x 1.1466 + 45,774 = 1,925,000 um2
+   core area = (1,925,000 + 831,890) / 0.62 = 4,446,596 um2
+   width     = sqrt(1.6 x 4,446,596) = 2,667 um, height = 1,667 um
+
+On the site and row grid the core is 2,667.36 x 1,666.98 um (5,557 sites by
+441 rows), and the die adds 10.08 um east and west and 11.34 um north and
+south: 2,687.52 x 1,689.66 um (4,540,995 um2), 211.68 um narrower and
+132.30 um lower than release 2.0's.
+
+Floorplan
+---------
+
+The compact block keeps release 2.0's floorplan and shrinks it. Samples and
+the event bus enter on the west edge, replies and the event bus leave on the
+east edge, and the APB, clocks, resets and scan enter on the north edge. The
+front end, the lanes and the back end stand as columns from west to east
+(51.5%, 33.5% and 15% of the core width), and each SRAM stands by the unit
+that reads it. SRAMs block Metal1 to Metal4 and only Metal5 crosses them, so
+every SRAM stands at a core edge or upright.
+
+=================  ======  ======================================  ======  ==================
+SRAM               Master  Lower left (um)                         Facing  Pins face
+=================  ======  ======================================  ======  ==================
+signature 0, 2, 4  256x64  x 10.08, 577.92, 1,160.64; y 11.34      R90     east, into the
+                                                                           pair's channel
+signature 1, 3, 5  256x64  x 419.04, 1,001.76, 1,474.56; y 11.34   R270    west, into the
+                                                                           pair's channel
+attribute          256x48  2,558.40, 79.38                         R270    west
+lane 0, 1, 2       64x64   x 10.08, 854.88, 1,699.68; y 1,610.28   R0      south
+lane 3             64x64   1,683.84, 11.34                         MX      north
+=================  ======  ======================================  ======  ==================
+
+The pulse list writes each signature into the six signature SRAMs, from
+which the issue unit reads it for the lanes, so the signature pairs stand
+upright under the front end along the south edge, each pair with its pin
+edges facing across its own channel and every wire of the pair leaving north
+through the channel's mouth. Each lane reads its centroid SRAM in every
+comparison and gathers at it. Lanes 0 to 2 have their SRAMs flat in a row
+along the north edge, pins south, with 60 um gaps for the north pins; a
+fourth would not fit the edge, so lane 3's SRAM lies flat on the south edge,
+pins north. The shared write-back buffer takes c' from the owning lane and
+drives all four lane SRAMs, and the placer puts it between them.
+
+The assignment unit and the bracket decoder read the attribute SRAM and
+hand the replies to the reply FIFO, whose pins are on the east edge, so the
+attribute SRAM stands upright on the east edge with its pins facing west. On
+the narrower core, lane 3's SRAM would end less than a channel's width from
+the attribute SRAM's pin edge, so the attribute SRAM stands on the first row
+above lane 3's SRAM (y 79.38 um), its pins facing open core, and the reply
+pins start above its halo. The plan makes that move only where a south lane
+SRAM comes that close, which release 2.0's does not.
+
+Signature channels
+~~~~~~~~~~~~~~~~~~
+
+The channels take the width that the wires leaving each pair need, not a
+share of the smaller die. All of a pair's wires leave north on Metal2 and
+Metal4, whose tracks lie 0.48 um apart, so at the global route's capacity
+cuts of 0.15 a micron of channel gives 2 x (1 - 0.15) / 0.48 = 3.542
+vertical tracks. The leaving wires were counted on release 2.0's routed
+layout (run ``lane4_r2``) and on a dry run of the compact outline (run
+``floor_dry1``) as the Metal2 and Metal4 wires that cross the channel at
+the SRAMs' north end (``make lane4_channel_demand``). Each channel is sized
+for its larger count at 60% of its tracks, width = wires / (3.542 x 0.60),
+which puts the top of a channel near 78% on the gcell map, between release
+2.0's channels 1 and 2:
+
+=======  ======  ===========  =======  ===========
+Channel  Wires   Width at     Planned  Release 2.0
+                 60%
+=======  ======  ===========  =======  ===========
+0        608     286.1 um     290 um   220 um
+1        646     304.0 um     305 um   220 um
+2        411     193.4 um     195 um   220 um
+=======  ======  ===========  =======  ===========
+
+Their mouths stay free of cells 40 um deep, as in release 2.0.
+
+Pins and port cells
+~~~~~~~~~~~~~~~~~~~
+
+Pins stand as in release 2.0, in the order of ``doc/pin_order_4lane.csv``,
+with the event bus at matching heights on the west and east edges. A timing
+view gives the wire between a pin and its first or last cell as one lump of
+pin capacitance, which its early side does not see, so every port's cells
+stand beside its pin:
+
+- the first event stage (``u_event.event_stage1_q``) stands beside the west
+  pins and the last (``event_stage2_q``) beside the east pins, each bit's
+  register on the free site nearest its pin, held from global placement on;
+- every data port has an sg13g2_buf_4 at its pin, the driver that the port
+  budgets assume, held with dont_touch on the buffer and its port net;
+- the cells that ``clk`` and ``pclk`` drive, the roots of their trees, are
+  held beside their pins.
+
+No cell on a port's net may stand more than 100 um from its pin
+(``port_reach``, ``scripts/check_port_reach.py``). The event bus crosses
+the die in one cycle from the first stage to the second, about 2.6 mm,
+through repeaters.
