@@ -49,9 +49,32 @@ proc tie_memory_pins {group_size} {
 
         foreach level {0 1} tie_master {sg13g2_tielo sg13g2_tiehi} output {L_LO L_HI} {
             set pins [lmap pair [lsort -integer -index 0 [dict get $held $level]] { lindex $pair 1 }]
+
+            # Pins that the settings pair share one tie, held so that repair does not split it.
+            set groups {}
+            set paired {}
+            if {[info exists ::memory_tie_pairs]} {
+                foreach pair $::memory_tie_pairs {
+                    set members [lmap iterm $pins {
+                        if {[[$iterm getMTerm] getName] ni $pair} continue
+                        set iterm
+                    }]
+                    if {[llength $members] != [llength $pair]} continue
+                    lappend groups [list "pair[llength $groups]" $members 1]
+                    lappend paired {*}$members
+                }
+            }
+            set pins [lmap iterm $pins {
+                if {$iterm in $paired} continue
+                set iterm
+            }]
             for {set first 0} {$first < [llength $pins]} {incr first $group_size} {
-                set members [lrange $pins $first [expr {$first + $group_size - 1}]]
-                set name "[$memory getName]_tie_${level}_$first"
+                lappend groups [list $first [lrange $pins $first [expr {$first + $group_size - 1}]] 0]
+            }
+
+            foreach group $groups {
+                lassign $group index members held_together
+                set name "[$memory getName]_tie_${level}_$index"
                 set tie [odb::dbInst_create $block [[ord::get_db] findMaster $tie_master] $name]
                 set net [odb::dbNet_create $block ${name}_net]
                 [$tie findITerm $output] connect $net
@@ -66,6 +89,10 @@ proc tie_memory_pins {group_size} {
                 }
                 $tie setLocation [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]
                 $tie setPlacementStatus PLACED
+                if {$held_together} {
+                    $tie setDoNotTouch 1
+                    $net setDoNotTouch 1
+                }
                 if {$channel ne ""} {
                     $channel addInst $tie
                 }

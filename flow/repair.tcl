@@ -21,7 +21,12 @@ tie_memory_pins $memory_tie_group
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 
 # setup before the tree, against ideal clocks
-repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
+# A level may repair placement to a margin of its own, above the one of later stages.
+if {[info exists placement_setup_margin]} {
+    repair_timing -setup -setup_margin $placement_setup_margin -skip_last_gasp
+} else {
+    repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
+}
 
 report_worst_slack -max -digits 3
 report_tns -max -digits 3

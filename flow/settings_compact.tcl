@@ -69,7 +69,12 @@ set placement_additions {flow/reset_repeaters.tcl flow/spare_cells.tcl}
 # reset trees
 # Buffers and widest groups of each unit's reset tree by level from the leaves; higher levels
 # take the last.
-set reset_tree_cells {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set reset_tree_cells {sg13g2_buf_4 sg13g2_buf_16 sg13g2_buf_16}
+# Tree nets reach no farther than 500 um, so that the repair's crosstalk estimate names none once
+# routed; the levels and the tree bound stay. At 600 um, where the four-lane trial t4 was clean
+# (the run record Reset tree crosstalk), the signature's second root net read 0.62 of the supply
+# over 652 um of routed wire on the compact floorplan (run compact_r4).
+set reset_tree_reach 500
 set reset_tree_spans {100 400 3000}
 set reset_tree_spacing *2
 set reset_tree_width *2
@@ -93,8 +98,15 @@ set spare_tie sg13g2_tielo
 # repair
 set slew_margin 20
 set memory_tie_group 1
+# A_BIST_CLK and A_BIST_MEN lie 0.51 um apart and share one tie, held against repair. With a tie
+# each, their wires met on Metal2 at the pins of the east-facing signature memories and the router
+# left the markers (runs compact_r1 and compact_r2).
+set memory_tie_pairs {{A_BIST_CLK A_BIST_MEN}}
 set cap_margin 20
 set setup_margin 0.0
+# Placement is repaired to 0.3 ns, the margin of the tree stage: at zero, the P and Q stage stood
+# 0.681 ns below the logarithm stage placed (run compact_r3).
+set placement_setup_margin 0.3
 
 # clock tree
 # IHP's Liberty limits every pin to a fanout of 8, clock pins too.
