@@ -1,7 +1,7 @@
 Port cells beside their pins
 ============================
 
-Every port of ``garble_resolver_compact`` keeps the edge and offset that it
+Every port of ``garble_resolver_compact`` keeps the edge and order that it
 has in release 2.0. The event bus enters on the west edge and leaves at the
 same heights on the east edge through two register stages of
 ``u_event`` (``event_stage1_q`` and ``event_stage2_q``, no reset), and every
