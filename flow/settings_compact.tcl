@@ -69,11 +69,12 @@ set placement_additions {flow/reset_repeaters.tcl flow/spare_cells.tcl}
 # reset trees
 # Buffers and widest groups of each unit's reset tree by level from the leaves; higher levels
 # take the last.
-set reset_tree_cells {sg13g2_buf_4 sg13g2_buf_16 sg13g2_buf_16}
-# Tree nets reach no farther than 500 um, so that the repair's crosstalk estimate names none once
-# routed; the levels and the tree bound stay. At 600 um, where the four-lane trial t4 was clean
-# (the run record Reset tree crosstalk), the signature's second root net read 0.62 of the supply
-# over 652 um of routed wire on the compact floorplan (run compact_r4).
+set reset_tree_cells {sg13g2_buf_8 sg13g2_buf_16 sg13g2_buf_16}
+# Tree nets reach no farther than 500 um and leaves are driven by buf_8, so that the repair's
+# crosstalk estimate names none once routed; the levels and the tree bound stay. The signature's
+# six pins lie in two groups far apart under a tree of two levels: at 600 um, where the four-lane
+# trial t4 was clean (the run record Reset tree crosstalk), its second root net read 0.62 of the
+# supply (run compact_r4), and at 500 um with buf_4 leaves one leaf net read 0.63 (compact_r5).
 set reset_tree_reach 500
 set reset_tree_spans {100 400 3000}
 set reset_tree_spacing *2
