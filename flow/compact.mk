@@ -89,3 +89,6 @@ compact_pin_order_kept:
 
 pin_order_kept_test:
 	tests/pin_order_kept/run.sh
+
+# the pin placer keeps the order of the reference pin order
+$(COMPACT_FLOW)/pins.sum: doc/pin_order_4lane.csv

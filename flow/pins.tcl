@@ -2,6 +2,22 @@ set previous_stage macros
 source flow/open.tcl
 source flow/plan.tcl
 
+# offsets of a reference pin order, whose order along each edge the pin placer keeps
+set reference_offsets {}
+if {[info exists pin_order_reference]} {
+    set stream [open $pin_order_reference]
+    foreach line [split [read $stream] "\n"] {
+        set fields [split $line ,]
+        if {[llength $fields] != 6 || [string match "#*" $line] || [lindex $fields 0] eq "port"} continue
+        if {[lindex $fields 2] eq "strap"} continue
+        dict set reference_offsets [lindex $fields 0] [lindex $fields 3]
+    }
+    close $stream
+    if {[dict size $reference_offsets] == 0} {
+        error "no pins in the reference pin order $pin_order_reference"
+    }
+}
+
 # event bus pins at their planned places, and edge ranges for the pin placer
 foreach record [read_plan pins] {
     set fields [lassign $record kind]
@@ -13,6 +29,18 @@ foreach record [read_plan pins] {
         range {
             lassign $fields edge low high ports
             set_io_pin_constraint -pin_names [get_ports $ports] -region $edge:$low-$high
+            if {[dict size $reference_offsets]} {
+                set ordered {}
+                foreach port [get_ports $ports] {
+                    set name [get_full_name $port]
+                    if {![dict exists $reference_offsets $name]} {
+                        error "port $name is not in the reference pin order $pin_order_reference"
+                    }
+                    lappend ordered [list [dict get $reference_offsets $name] $name]
+                }
+                set names [lmap pair [lsort -real -index 0 $ordered] { lindex $pair 1 }]
+                set_io_pin_constraint -group -order -pin_names $names
+            }
         }
         default {
             error "unknown record $kind in the pin plan"

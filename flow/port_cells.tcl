@@ -174,22 +174,22 @@ proc place_port_buffers {cell} {
         set name [regsub -all {\W+} [string trimright $port \]] _]
         set buffer [odb::dbInst_create $block $master port_buffer_$name]
         set buffered [odb::dbNet_create $block port_buffered_$name]
-        if {[$bterm getIoType] eq "INPUT"} {
-            foreach iterm $cells {
-                $iterm disconnect
-                $iterm connect $buffered
-            }
-            set port_net $net
-        } else {
-            $bterm disconnect
-            $bterm connect $buffered
-            set port_net $buffered
+        # The port net keeps the port's name and the cells move to the new net, since a net inside
+        # that carries a port's name reads as the port's own net in SPEF and SDC.
+        foreach iterm $cells {
+            $iterm disconnect
+            $iterm connect $buffered
         }
-        [$buffer findITerm A] connect $net
-        [$buffer findITerm X] connect $buffered
+        if {[$bterm getIoType] eq "INPUT"} {
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm X] connect $buffered
+        } else {
+            [$buffer findITerm A] connect $buffered
+            [$buffer findITerm X] connect $net
+        }
         port_put $buffer $bterm
         $buffer setDoNotTouch 1
-        $port_net setDoNotTouch 1
+        $net setDoNotTouch 1
         incr buffers
     }
     puts "port cells: $buffers $cell port buffers"

@@ -36,6 +36,8 @@ set lane_memory_gap 60.0
 set pin_layer_ns Metal2
 set pin_layer_ew Metal3
 set event_pitch 1.26
+# The pins keep release 2.0's order along each edge.
+set pin_order_reference doc/pin_order_4lane.csv
 
 # port cells
 # The event bus registers stand beside their pins and every data port has a buffer at its pin, so

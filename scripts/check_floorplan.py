@@ -262,8 +262,8 @@ def main():
                         break
                     if master == "sg13g2_dllrq_1" and pin == "D":
                         queue.append(net_of.get((inst, "Q")))
-                    elif master == "sg13g2_and2_1" and pin == "A" and inst.startswith("scan_out_gate"):
-                        # the chain's end gated by scan_en before its port
+                    elif re.match(r"sg13g2_and2_\d+$", master) and pin == "A" and inst.startswith("scan_out_gate"):
+                        # the chain's end gated by scan_en before its port, in whatever size repair gave it
                         queue.append(net_of.get((inst, "X")))
                     elif PASS_CELLS.match(master):
                         output = net_of.get((inst, "X")) or net_of.get((inst, "Y"))
