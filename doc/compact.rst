@@ -171,3 +171,55 @@ No cell on a port's net may stand more than 100 um from its pin
 (``port_reach``, ``scripts/check_port_reach.py``). The event bus crosses
 the die in one cycle from the first stage to the second, about 2.6 mm,
 through repeaters.
+
+Resets
+------
+
+The reset trees keep release 2.0's design and bound: each unit's repeater
+drives a place-aware tree of fanout 8 with ceil(log8 N) + 1 levels, every pin
+within the 2,500 um repeater spacing, nets at double width and spacing, held
+with dont_touch (Four-lane derivative, Resets). The compact level adds a
+reach of 500 um: the builder splits each tree's pins into parts no wider than
+half the reach, puts a part's buffer at the reach on the way from a far
+buffer above, and roots a tree in buffers side by side on the repeater's
+multiplexer net. Leaves are sg13g2_buf_8 and the levels above sg13g2_buf_16.
+
+The repair's crosstalk estimate reads a net ahead of set or reset pins by
+its own wire capacitance and its driver, and names it at 0.62 of the supply
+and above (the run record Reset tree crosstalk). Spacing and coupling to the
+neighbours that are there do not enter it, so release 2.0's double spacing
+gave no margin, and its trees had 6 to 13 nets named, at up to 0.77. The
+reach keeps every tree net short and the buf_8 leaves drive the longest of
+them, so no tree net is named once routed (``make compact_reset_crosstalk``
+fails a named one). The signature unit's six reset pins lie in two groups far
+apart under a tree of two levels, which set the reach and the leaf cell: at a
+reach of 600 um one of its root nets read 0.62, and at 500 um with buf_4
+leaves one of its leaf nets read 0.63 (runs ``compact_r4`` and ``compact_r5``).
+
+Closure settings
+----------------
+
+The compact level keeps release 2.0's settings except where a routed result
+asked otherwise:
+
+==========================  =============  ==============  =============================================
+Setting                     Release 2.0    Compact         Why
+==========================  =============  ==============  =============================================
+``placement_setup_margin``  (0.0 ns)       0.3 ns          the P and Q stage stood 0.681 ns below the
+                                                           logarithm stage placed (``compact_r3``)
+``tree_setup_margin``       0.5 ns         0.3 ns          0.5 ns resized 54,577 cells on placement
+                                                           estimates and left the routed lane stages
+                                                           0.755 ns apart (``compact_ct1``)
+``eco_setup_margin``        0.3 ns         0.5 ns          lifts the stages that routing slows, stages 2
+                                                           and 6 (``compact_ct2``)
+``memory_tie_pairs``        none           A_BIST_CLK,     the two pins lie 0.51 um apart, and separate
+                                           A_BIST_MEN      ties left Metal2 markers at three signature
+                                                           SRAMs (``compact_r1``, ``compact_r2``)
+``reset_tree_reach``        none           500 um          Resets, above
+``reset_tree_cells``        buf_4, buf_8,  buf_8, buf_16,  Resets, above
+                            buf_16         buf_16
+``pin_order_reference``     none           release 2.0's   the pins keep release 2.0's order
+                                           order
+==========================  =============  ==============  =============================================
+
+No sign-off margin, uncertainty or derate differs from release 2.0's.
