@@ -709,3 +709,47 @@ windows, centroids and comparison.
      - The specification defines a single pending update, also for an
        overlapped pulse that joins two clusters.
      - testbench run ``overlap``; lockstep simulation
+
+Release 2.0 findings answered by the compact level
+--------------------------------------------------
+
+Two findings of release 2.0's review are answered in the compact level's
+floorplan and flow, and release 2.0 stays as it is.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R11
+     - On release 2.0, 69 of the 128 ``event_in`` bits, ``apb_paddr[3]``,
+       ``rst_n``, ``sample_valid`` and ``test_mode`` have their first cell
+       more than 100 um from the pin, the longest ``event_in`` wire is
+       924 um, and the views read up to 0.312 ns less input hold at the top
+       than flat timing.
+     - medium
+     - The first event stage stands beside the west pins and the last beside
+       the east pins, each register on the free site nearest its pin; every
+       data port has a buffer at its pin, held with dont_touch; the clock
+       roots are held beside their pins (Compact four-lane block, Pins and
+       port cells).
+     - ``make compact_port_reach`` on run ``compact_r7``: 475 of 475 ports
+       within 100 um, the farthest cell 42.3 um from its pin (``clk``), the
+       longest ``event_in`` wire 28.1 um; ``make port_reach_test``; the
+       views' input hold in the hand-off run record of the level
+   * - R12
+     - On release 2.0 the repair's crosstalk estimate named 6 to 13 reset
+       tree nets at up to 0.77 of the supply, and sign-off has no noise
+       check.
+     - medium
+     - The estimate reads a net's own wire capacitance and its driver, not
+       spacing. The trees keep their bound and get a reach of 500 um and
+       sg13g2_buf_8 leaves (Compact four-lane block, Resets).
+     - ``make compact_reset_crosstalk`` on run ``compact_r7``: no reset
+       tree net named after the tree, at global route or routed (the
+       routed look fails a named one); ``make compact_reset_trees``: 17 of
+       17 trees within their bound; ``make lane4_reset_crosstalk_test``
