@@ -223,3 +223,70 @@ Setting                     Release 2.0    Compact         Why
 ==========================  =============  ==============  =============================================
 
 No sign-off margin, uncertainty or derate differs from release 2.0's.
+
+First pass
+----------
+
+Run ``compact_r7`` is the first full pass of record (the run record Compact
+level, first pass): ``make compact_finish`` and its checks with 8 threads,
+then ``signoff run signoff/garble_resolver_compact.toml --record``, which
+printed SIGNOFF PASS with 29 checks in both modes, and
+``make compact_own_checks``, which printed OWN CHECKS PASS with 11 checks
+(decision latency 48 on the RTL and the routed netlist, a shift through each
+of the 8 scan chains of 1,463 to 1,469 flops).
+
+=====================================  ===============  ===================  ====================
+Figure                                 Target           ``compact_r7``       Release 2.0
+=====================================  ===============  ===================  ====================
+cell area routed, sign-off (um2)       2,100,000 most   2,031,200            2,462,603
+cell area placed (um2)                 about 1,900,000  1,969,092            2,311,371
+die (um)                               1.6:1, 62%       2,687.52 x 1,689.66  2,899.20 x 1,821.96
+synthesized cells, each lane           17,500 planned   21,107 to 21,371     25,813 to 25,977
+synthesized cells, the rest            (none)           38,399               37,487
+setup, slow corner (ns)                met              +0.408               +0.251
+hold, fast corner (ns)                 met              +0.098               +0.084
+power (mW)                             reported         96.2                 98.3
+wire (m)                               (none)           7.64                 8.75
+lane stage spread placed, tree,        0.6 most         0.354, 0.423, 0.256  0.366, 0.318, 0.478
+routed (ns)
+cycles a pulse, decision latency       50, 48           50, 48               50, 48
+ports with a cell beyond 100 um        none             none (42.3 um most)  91
+views' input hold, top less flat (ns)  (none)           0.030 most           0.312 most
+reset tree nets named, routed          none             none                 6
+=====================================  ===============  ===================  ====================
+
+Global route ends with no overflow and the router with no marker. The
+wiring check finds two rings of Metal1 on signal nets, which sign-off's
+routing check passes. The views of the level (``make
+compact_handoff_check``) read no port with more slack at the top than in
+flat timing, at any corner in either mode. Pictures of the pass:
+``doc/compact_placed.png`` (placement by unit), ``doc/compact_congestion.png``
+(use of each gcell after global routing: 60 vertical gcells at 100%, none
+over, against 218 on release 2.0) and ``doc/compact_routed.png``.
+
+Freeze
+------
+
+The compact RTL (``derivative/compact.patch`` on release 2.0's source) and
+the outline above, a die of 2,687.52 x 1,689.66 um with a core of
+2,667.36 x 1,666.98 um, are frozen. Closure and the release, with the
+level's own ID, views and sign-off of every level, follow.
+
+Open
+----
+
+- The placed area is 1,969,092 um2, 3.6% over the specification's 1.9 mm2.
+  Three attempts at the lanes were made (the run record Area of the compact
+  lanes); what is left is the lanes' arithmetic of stages 2 and 6, which
+  the function needs exactly, and each lane still takes 21,107 to 21,371
+  cells against the planned 17,500.
+- Four mutants survive the top-level testbench: the table step of lane 1's
+  logarithm unit (the lane result check of the cluster engine's unit
+  testbench kills it), the inverted clock of a signature SRAM and the record
+  sweep stuck at 0 (unit testbenches catch both, as in release 2.0), and
+  the bracket decoder's ``sweep_index_delay_q`` without its reset, for which
+  no test was written.
+- A Q bit at 2^32 changes no lane result that a port or the lane result
+  check sees.
+- The placed look of the crosstalk estimate names only the worst net, a
+  repair buffer's, so tree nets below it are not seen there.

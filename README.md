@@ -181,6 +181,53 @@ The own checks of release 2.0 printed `OWN CHECKS PASS: 11 checks`, and
 - Use of the views at a chip level beyond the small top of the read-back
   check, and chip-level DRC or LVS.
 
+## Compact level `garble_resolver_compact`
+
+The compact level is release 2.0's block with area-recovered lanes and a
+smaller outline, not yet released. Its function, ports, pin edges and order,
+limits and ID register (0x4752_0420) are release 2.0's. The lanes share one
+write-back buffer, form P and Q straight into their registers and use one
+logarithm unit, and the pulse list has no prefetch register
+(`doc/specification.rst`, Area-recovered lanes). A lockstep simulation beside
+release 2.0's RTL compares the ports, each lane's results and every SRAM write
+in every cycle of the testbench's runs and of random cluster-engine runs
+(`make compact_lockstep`). Its RTL and its outline, 2,687.52 x 1,689.66 um,
+are frozen (`doc/compact.rst`). Release 2.0 stays the block to integrate until
+the compact level is released with its own ID.
+
+![Routed layout of the compact level](doc/compact_routed.png)
+
+*The compact level routed, run `compact_r7` (`make compact_pictures`). The
+placement by unit and the gcell use map of the same run are
+`doc/compact_placed.png` and `doc/compact_congestion.png`.*
+
+Run `compact_r7` (layout of commit `27ced84`) printed SIGNOFF PASS with 29
+checks for `garble_resolver_compact` with `--record`
+(`runs/compact_r7_signoff.txt`), and OWN CHECKS PASS with 11 checks.
+
+| Figure | Target | `compact_r7` | Release 2.0 |
+|---|---|---|---|
+| cell area routed (um2) | at most 2,100,000 | 2,031,200 | 2,462,603 |
+| cell area placed (um2) | about 1,900,000 | 1,969,092 | 2,311,371 |
+| die (um2) | 1.6:1 at 62% | 4,540,995 | 5,282,227 |
+| synthesized cells of a lane | 17,500 planned | 21,107 to 21,371 | 25,813 to 25,977 |
+| setup / hold (ns) | met | +0.408 / +0.098 | +0.251 / +0.084 |
+| power (mW) | reported | 96.2 | 98.3 |
+| lane stage spread placed, tree, routed (ns) | 0.6 at most | 0.354, 0.423, 0.256 | 0.366, 0.318, 0.478 |
+| ports with a cell beyond 100 um of the pin | none | none | 91 |
+| views' input hold, top less flat (ns) | | 0.030 at most | 0.312 at most |
+| reset tree nets named by the crosstalk estimate, routed | none | none | 6 |
+
+Closed at this pass: the area goal, the review findings R11 (port cells at
+their pins) and R12 (reset tree crosstalk), scan in 8 chains, routing with no
+global-route overflow and no router marker, GDS, and the level's flow through
+detailed routing in CI. Open: the placed area is 3.6% over 1.9 mm2 after
+three attempts at the lanes (`runs/compact_area_attempts.rst`), four mutants
+survive the top-level testbench (three caught by unit testbenches, the
+bracket decoder's `sweep_index_delay_q` without its reset by none), the wiring
+check finds two rings of Metal1 on signal nets, which sign-off passes, and the
+release itself (ID, views, `make signoff` over every level) follows.
+
 ## Three-lane releases 1.0 to 1.2
 
 The three-lane block has the function, ports and pin edges of release 2.0
@@ -270,6 +317,14 @@ and `derivative/bench.patch` (model, cases and testbenches). `make lane4_gds
 lane4_signoff` builds it from synthesis to GDS and runs its whole sign-off.
 Its targets are listed in `doc/derivative.rst`.
 
+The compact level is built in `build/compact` the same way, with
+`derivative/compact.patch` applied after release 2.0's patches (make refuses
+a compact patch that touches `tb/`, `model/` or `tests/cases/`). `make
+compact_gds compact_signoff compact_own_checks` builds it from synthesis to
+GDS and signs it off, and its targets are listed in `doc/compact.rst`. CI
+takes it through detailed routing, with its function groups, `--early` run,
+floorplan check and lockstep simulation.
+
 The test command, which continuous integration runs, is
 
     make ci
@@ -338,16 +393,16 @@ versions, hooks and the synthesis script (`tools/README.rst`).
 
 | Folder | Content |
 |---|---|
-| `doc/` | specification, interface, integration notes, plan review, release record, the four-lane plan, pictures, pin orders (`pin_order.csv`, `pin_order_4lane.csv`) |
+| `doc/` | specification, interface, integration notes, plan review, release record, the four-lane plan, the compact level, pictures, pin orders (`pin_order.csv`, `pin_order_4lane.csv`, `pin_order_compact.csv`) |
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | self-checking top-level testbench |
 | `model/` | bit-exact Python reference model, its tests, the case generator |
 | `tests/` | generated cases, unit testbenches, tests of the own checks |
 | `constraints/` | SDC for the functional and scan shift modes |
-| `flow/` | layout stages (Tcl), their settings (`settings.tcl`, `settings_4lane.tcl`), reset tree spacing (`reset_spacing.tcl`), gcell use after global routing (`gcell_usage.tcl`), the hand-off views, the four-lane make include |
+| `flow/` | layout stages (Tcl), their settings (`settings.tcl`, `settings_4lane.tcl`, `settings_compact.tcl`), reset tree spacing (`reset_spacing.tcl`), gcell use after global routing (`gcell_usage.tcl`), the hand-off views, the make includes of the four-lane and compact levels |
 | `scripts/` | floorplan plan, ECO patches, spare cells, DEF steps of the metal-only ECO, mask list, own checks, pin order, pictures, spare cell and reset tree checks, the sign-off run of each level (`signoff_levels.sh`) |
-| `signoff/` | sign-off configurations of `garble_resolver` (release 1.2, and 1.1 and 1.0) and of `garble_resolver_4lane`, locked limits, power feed points, pending items |
+| `signoff/` | sign-off configurations of `garble_resolver` (release 1.2, and 1.1 and 1.0) of `garble_resolver_4lane` and of `garble_resolver_compact`, locked limits, power feed points, pending items |
 | `eco/` | the changes of releases 1.1 and 1.2 as patches, the hashes of the routed DEFs of releases 1.0, 1.1 and 1.2 |
-| `derivative/` | the RTL and bench changes of release 2.0 as patches |
+| `derivative/` | the RTL and bench changes of release 2.0 and the compact RTL as patches |
 | `runs/` | runs table and records |
 | `tools/` | synthesis script, hooks, tool command lines and versions |
