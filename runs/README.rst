@@ -371,3 +371,39 @@ router; a dash means the run did not reach that stage.
      - 0
      - 2,363,941 (``t4``, placed), 2,474,578 (``t4``, routed)
      - ``compact_reset_crosstalk.rst``
+   * - compact attempt 2 (run ``compact_t2``): the compact lanes on release 2.0's outline and settings, 3 threads
+     - placement
+     - +0.381
+     - 0.000
+     - \-
+     - \-
+     - \-
+     - 1,961,308
+     - ``compact_area_attempts.rst``
+   * - compact level, pass of record (run ``compact_r7``): ``make compact_finish`` and its checks, 8 threads on cores 0-7
+     - GDS, stage spread 0.354 / 0.423 / 0.256 ns, 475 ports within 100 um, no reset tree net named
+     - +0.350
+     - 0.000
+     - +0.098
+     - 0
+     - 0
+     - 1,969,092 (placed), 2,031,197 (routed)
+     - ``compact_first_pass.rst``
+   * - compact level sign-off (``signoff run signoff/garble_resolver_compact.toml --record`` on run ``compact_r7``)
+     - SIGNOFF PASS, 29 checks
+     - +0.408
+     - 0.000
+     - +0.098
+     - 0
+     - 0
+     - 2,031,200
+     - ``compact_r7_signoff.txt``
+   * - CI dry run (``.ci/run`` on a clean clone of ``c1a4a1b``, empty HOME, 8 threads on cores 8-14, beside other runs)
+     - ``make ci`` passed in 50 min 14 s
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-

@@ -103,22 +103,22 @@ with a copy of ``flow/settings_4lane.tcl`` that adds ``port_registers
 flow folder, on the source copy and netlist of ``floor_base``. The timing
 figures are the finish stage's, on the corner-scaled extraction.
 
-========================================  ======================  ======================
-Figure                                    ``floor_base``          ``floor_ports``
-========================================  ======================  ======================
-ports with a cell beyond 100 um           91 of 475               0 of 475
+========================================  =======================  ========================
+Figure                                    ``floor_base``           ``floor_ports``
+ports with a cell beyond 100 um           91 of 475                0 of 475
 farthest cell, inputs                     902.3 um (``event_in``)  56.9 um (``test_mode``)
-farthest cell, outputs                    190.0 um                50.7 um (``apb_prdata``)
-longest ``event_in`` wire                 924.2 um                26.2 um
-``event_stage1_q``                        x 615 to 1,578 um       x 10 to 75 um
-``event_stage2_q``                        x 785 to 1,606 um       x 2,824 to 2,872 um
-setup, slow corner, routed                +0.176 ns               +0.175 ns
-hold, fast corner, routed                 +0.091 ns               +0.094 ns
-global route overflow, cuts of 0.15       0                       0
-router markers, antenna nets              0, 0                    0, 0
-hold buffers (``hold*``)                  682                     1,174
-standard cells, routed                    2,462,603 um2           2,490,340 um2
-========================================  ======================  ======================
+farthest cell, outputs                    190.0 um                 50.7 um (``apb_prdata``)
+longest ``event_in`` wire                 924.2 um                 26.2 um
+``event_stage1_q``                        x 615 to 1,578 um        x 10 to 75 um
+``event_stage2_q``                        x 785 to 1,606 um        x 2,824 to 2,872 um
+setup, slow corner, routed                +0.176 ns                +0.175 ns
+hold, fast corner, routed                 +0.091 ns                +0.094 ns
+global route overflow, cuts of 0.15       0                        0
+router markers, antenna nets              0, 0                     0, 0
+hold buffers (``hold*``)                  682                      1,174
+========================================  =======================  ========================
+standard cells, routed                    2,462,603 um2            2,490,340 um2
+========================================  =======================  ========================
 
 ``make lane4_event_timing`` (``flow/event_timing.tcl``) times the bus stage
 by stage on the routed wires. The path across the die from the first stage
@@ -129,9 +129,9 @@ before the first:
 
 ==========================  ===================  ===================
 Segment                     Setup, slow (ns)     Hold, fast (ns)
-==========================  ===================  ===================
 pins to first stage         +2.120               +0.103
 first to second stage       +1.412               +0.680
+==========================  ===================  ===================
 second stage to pins        +2.103               +0.108
 ==========================  ===================  ===================
 
@@ -142,23 +142,23 @@ order, in both runs. Input hold, top less flat, over all input ports, in ns:
 
 ============  ==================  ==================
 Corner        ``floor_base``      ``floor_ports``
-============  ==================  ==================
 slow          -0.3122 to -0.0052  -0.0174 to -0.0053
 typical       -0.1840 to -0.0035  -0.0104 to -0.0040
 fast          -0.1227 to -0.0023  -0.0061 to -0.0027
+============  ==================  ==================
 shift slow    -0.3122 to -0.0052  -0.0237 to -0.0053
 ============  ==================  ==================
 
 Worst hold of a port group at the top, fast corner, in ns:
 
-============  ==============  ===============
-Group         ``floor_base``  ``floor_ports``
-============  ==============  ===============
-``event_in``  +0.047          +0.124
-APB in        +0.190          +0.192
-``event_out`` +0.305          +0.034
-reply out     +0.103          +0.083
-============  ==============  ===============
+=============  ==============  ===============
+Group          ``floor_base``  ``floor_ports``
+=============  ==============  ===============
+``event_in``   +0.047          +0.124
+APB in         +0.190          +0.192
+``event_out``  +0.305          +0.034
+reply out      +0.103          +0.083
+=============  ==============  ===============
 
 The event bus now leaves through a short wire from a register at the edge,
 so its output hold at the fast corner fell from +0.305 to +0.034 ns at the
@@ -207,3 +207,19 @@ Their settings set none of the new variables, and their floorplan plan,
 made again with the changed script, is the same byte for byte. The output
 hold of ``event_out`` at the fast corner (+0.034 ns at the top) is met but
 thin, and no margin was added for it.
+
+On the compact level
+--------------------
+
+Run ``compact_r7`` (Compact level, first pass) built the compact netlist on
+its own outline with these settings. ``make compact_port_reach`` printed
+``PORT REACH PASS: 475 ports within 100 um``: the farthest cell of an input
+stands 42.3 um from its pin (``clk``), of an output 32.7 um
+(``reply_tdata[56]``), and the longest ``event_in`` wire is 28.1 um. The
+views of the level (``make compact_handoff_check``) read the inputs' hold at
+the top at most 0.014, 0.009 and 0.005 ns below flat timing at the slow,
+typical and fast corners in the functional mode, and at most 0.030 ns in the
+shift mode, against release 2.0's 0.312, 0.184 and 0.123 ns, and no port
+with more slack at the top than flat. A first sign-off run found that an
+output's buffer had left the port's name on the inner net, which SPEF and
+SDC read as the port's own net; the port net now keeps the name.

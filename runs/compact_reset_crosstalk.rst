@@ -193,3 +193,18 @@ Unchecked
   description of it.
 - Sign-off has no noise check, so no sign-off figure covers any of this, and
   no own check stands in for one. No sign-off run was made on any trial.
+
+On the compact level
+--------------------
+
+On the compact floorplan the reach of 600 um left one root net of the
+signature's reset tree at 0.62 of the supply routed (run ``compact_r4``),
+and 500 um one of its leaf nets at 0.63 with ``sg13g2_buf_4`` leaves
+(``compact_r5``). The signature's six pins lie in two groups far apart under
+a tree of two levels, so a longer net cannot be split further within the
+bound. With a reach of 500 um and ``sg13g2_buf_8`` leaves, ``make
+compact_reset_crosstalk`` named no tree net at any stage of runs
+``compact_r6`` and ``compact_r7`` after the tree, and ``make
+compact_reset_trees`` passed all 17 trees within their bound. The placed
+look of ``compact_r7`` named a repair buffer's net (0.74) as the worst, so
+tree nets below it were not seen there.
