@@ -203,7 +203,9 @@ placement by unit and the gcell use map of the same run are
 
 Run `compact_r7` (layout of commit `27ced84`) printed SIGNOFF PASS with 29
 checks for `garble_resolver_compact` with `--record`
-(`runs/compact_r7_signoff.txt`), and OWN CHECKS PASS with 11 checks.
+(`runs/compact_r7_signoff.txt`), and OWN CHECKS PASS with 11 checks. A CI
+dry run of `.ci/run` on a clean clone of `c1a4a1b`, which takes the level
+through detailed routing, passed in 50 min 14 s with 8 threads.
 
 | Figure | Target | `compact_r7` | Release 2.0 |
 |---|---|---|---|
