@@ -11,6 +11,7 @@ WINDOW = 50
 DECISION = 48
 ISSUE_DELAY = 5
 WRITE_DELAY = 3
+EDGE_TEST_DELAY = 4
 TICK = 64
 
 COUNTERS = ("SAMPLES", "PULSES_DETECTED", "PULSES_DROPPED", "PULSES_DECIDED", "PULSES_UNASSIGNED",
@@ -44,6 +45,7 @@ class Core:
 
         self.now = 0
         self.accepted = None
+        self.edge_tests = []
         self.writes = []
         self.issue_seq = 0
         self.decide_seq = 0
@@ -66,13 +68,19 @@ class Core:
         self.shadow.advance(cycle)
         active = self.shadow.active
 
+        # the edge test of a sample uses the threshold active four cycles after its now increment
+        while self.edge_tests and self.edge_tests[0] <= cycle:
+            self.edge_tests.pop(0)
+            self.detector.test_edge(active.det_threshold)
+
         # sample counter and detection
         incremented = False
         if self.accepted is not None:
             index = self.now
             self.now += 1
             incremented = True
-            pulse = self.detector.sample(index, self.accepted, active.det_threshold)
+            pulse = self.detector.sample(index, self.accepted)
+            self.edge_tests.append(cycle + EDGE_TEST_DELAY)
             self.accepted = None
             if pulse is not None:
                 self.writes.append((cycle + WRITE_DELAY - 1, pulse))
@@ -163,7 +171,7 @@ class Core:
             ring.entries.popleft()
 
     def busy(self, cycle):
-        if self.writes or self.takes or self.window is not None or self.decoder.fifo:
+        if self.writes or self.takes or self.edge_tests or self.window is not None or self.decoder.fifo:
             return True
         if self.issue_seq < self.ring.next_seq or self.accepted is not None:
             return True

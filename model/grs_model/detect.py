@@ -55,26 +55,35 @@ class Detector:
         self.previous_envelope = 0
         self.last_edge = None
         self.forming = []
+        self.untested = []
         self.detected = 0
 
-    def sample(self, index, sample, threshold):
-        """Sample `index` (time stamp before wrapping) with the active threshold."""
+    def sample(self, index, sample, threshold=None):
+        """Sample `index` (time stamp before wrapping); its edge test is made now with the threshold
+        given, or later by test_edge()."""
         energy = envelope(sample)
         assert energy < 1 << 28
         self.history.append((sample, energy))
         del self.history[:-7]
 
-        edge = (energy >= threshold and energy >= 2 * self.previous_envelope
-                and (self.last_edge is None or index - self.last_edge > 5))
+        self.untested.append((index, energy, self.previous_envelope))
         self.previous_envelope = energy
-        if edge:
-            self.last_edge = index
-            self.detected += 1
-            self.forming.append(index)
+        if threshold is not None:
+            self.test_edge(threshold)
 
         if self.forming and self.forming[0] + 5 == index:
             return self.pulse(self.forming.pop(0))
         return None
+
+    def test_edge(self, threshold):
+        """Edge test of the oldest untested sample."""
+        index, energy, previous = self.untested.pop(0)
+        edge = (energy >= threshold and energy >= 2 * previous
+                and (self.last_edge is None or index - self.last_edge > 5))
+        if edge:
+            self.last_edge = index
+            self.detected += 1
+            self.forming.append(index)
 
     def pulse(self, edge):
         # history holds samples edge+1 .. edge+5 as the last five entries

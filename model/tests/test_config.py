@@ -35,6 +35,18 @@ def test_pulse_detected_with_the_value_before_the_change():
     assert result.counters[1] == 1
 
 
+def test_edge_test_uses_the_threshold_active_four_cycles_after_the_increment():
+    # samples end every eight cycles, so the edge sample 100 increments now in cycle 808
+    raised = 0x4000000
+    scene = scenario.Scene(160, 0.0, 1)
+    scene.add_pulse(100, 800, scenario.steering(0.1), 0.0)
+    for applied, detected in ((808, 0), (816, 1)):
+        events = [(applied - SHADOW_LOAD_DELAY, 0x004, raised)]
+        result = grs_model.run(scenario.beats(scene.samples()), RESET, events)
+        assert result.applied[-1] == (applied, RESET._replace(det_threshold=raised))
+        assert result.counters[1] == detected
+
+
 def test_presetn_restores_reset_values_in_the_core():
     events = [(40, 0x008, 0x1234), (41, 0x010, 0x3FF), (200, PRESETN, 0), (203, 0x008, 0x5555),
               (600, PRESETN, 0), (900, 0x014, 0x3)]
