@@ -1,11 +1,12 @@
-# Four-lane derivative garble_resolver_4lane: the function of release 1.2 with LANE_COUNT at 4 and
-# its own outline. Its source is a copy of the tree in build/lane4/src with both ECO patches and the
-# derivative's own changes applied; the three-lane releases are built from the tree as it stands.
+# Four-lane derivative garble_resolver_4lane: the function of release 1.2 with LANE_COUNT at 4, the
+# repaired bracket decoder and APB block, and its own outline. Its source is a copy of the tree in
+# build/lane4/src with both ECO patches and the derivative's own changes applied; the three-lane
+# releases are built from the tree as it stands.
 LANE4_DIR = build/lane4
 LANE4_SOURCE = $(LANE4_DIR)/src
 LANE4_SYNTH = $(LANE4_DIR)/synth
 LANE4_FLOW = $(LANE4_DIR)/flow
-LANE4_RTL_CHANGES = eco/amp_mismatch.patch eco/release_id.patch derivative/lanes.patch
+LANE4_RTL_CHANGES = eco/amp_mismatch.patch eco/release_id.patch derivative/lanes.patch derivative/repairs.patch
 LANE4_CHANGES = $(LANE4_RTL_CHANGES) derivative/bench.patch
 LANE4_SETTINGS = flow/settings_4lane.tcl
 LANE4_CONFIG = signoff/garble_resolver_4lane.toml

@@ -59,7 +59,7 @@ reason = "four-phase counter read and toggle shadow load handshakes, and the cor
 scheme = "qualified"
 from = ["u_apb.transfer_threshold_q", "u_apb.transfer_match_q", "u_apb.transfer_overlap_q", "u_apb.transfer_aging_q", "u_apb.transfer_tolerance_q"]
 to = ["u_apb.shadow_threshold_q", "u_apb.shadow_match_q", "u_apb.shadow_overlap_q", "u_apb.shadow_aging_q", "u_apb.shadow_tolerance_q"]
-reason = "configuration held stable on pclk and loaded into the shadow when the synchronized load request toggles"
+reason = "configuration held stable on pclk and loaded into the shadow when the synchronized load request toggles; the transfer registers have no reset, so presetn cannot change them while the clk side may capture them, and the first load after its release copies the reset values before it toggles"
 
 [[crossing]]
 scheme = "qualified"
