@@ -75,7 +75,7 @@ ci: model-test metal_model_test function place check_floorplan check_floorplan_t
 	lane4_model_test lane4_function lane4_place lane4_check_floorplan lane4_check_spares lane4_check_spares_test \
 	lane4_reset_trees_test lane4_reset_crosstalk_test lane4_picture_test lane4_early \
 	compact_patch_paths_test compact_model_test compact_function compact_route compact_check_floorplan compact_early \
-	compact_lockstep port_reach_test pin_order_kept_test
+	compact_lockstep port_reach_test pin_order_kept_test lane4_repair_units repair_units_before
 test: ci
 
 # worst slack of each lane stage on the routed, extracted database

@@ -34,8 +34,14 @@ $({LEVEL}_DIR)/design.json: $({LEVEL}_DIR)/source.sum
 {level}_bench: $({LEVEL}_DIR)/design.json
 	cd $({LEVEL}_SOURCE) && tb/run_bench.sh
 
-{level}_units: $({LEVEL}_DIR)/design.json
+{level}_units: $({LEVEL}_DIR)/design.json {level}_repair_units
 	cd $({LEVEL}_SOURCE) && tests/unit/run_cluster_engine.sh && tests/unit/run_rest_units.sh
+
+# decoder take bound under the densest train, and APB accesses right after presetn alone
+.PHONY: {level}_repair_units
+{level}_repair_units: $({LEVEL}_DIR)/design.json
+	tests/unit/run_decoder_take.sh $({LEVEL}_SOURCE) $(abspath $({LEVEL}_DIR))/unit/decoder_take
+	tests/unit/run_apb_presetn.sh $({LEVEL}_SOURCE) $(abspath $({LEVEL}_DIR))/unit/apb_presetn
 
 # decision latency on the copy's RTL and workload, and a bound below it that must fail
 {level}_latency_rtl: $({LEVEL}_DIR)/design.json
