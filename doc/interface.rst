@@ -84,10 +84,10 @@ APB
 ---
 
 The slave follows APB (AMBA 3 with ``pready`` and ``pslverr``). Addresses are
-byte addresses; bits 1:0 are ignored. Configuration registers complete with
-``apb_pready`` high in the first access cycle. Counter reads hold
-``apb_pready`` low until the value arrives from the ``clk`` domain (at most
-12 ``pclk`` cycles).
+byte addresses; bits 1:0 are ignored. Every access completes with
+``apb_pready`` high in the first access cycle, except a counter read while the
+core is out of reset, which holds ``apb_pready`` low until the value arrives
+from the ``clk`` domain (at most 6 ``pclk`` cycles).
 
 =======  ==================  ====  ===========  ========================================
 Offset   Name                Type  Reset        Function
@@ -115,14 +115,23 @@ Offset   Name                Type  Reset        Function
 RO and RW registers are in the ``pclk`` domain. RC (read, core) registers are
 32-bit wrapping counters in the ``clk`` domain, cleared by ``rst_n``; a read
 returns the value at some cycle between the start of the access and its
-completion. Unused bits read 0.
+completion. A counter includes its event from the cycle after it: the reply
+transfer, the decision in cycle D, the cycle W in which a dropped pulse meets
+the full ring, the lost bracket's opening. ALIGN_ERRORS includes a discarded
+partial sample from the second cycle after the beat that discards it, and
+PULSES_DETECTED a leading edge from the seventh cycle after the ``now``
+increment of its sample. Unused bits read 0.
 
 Errors, each with ``apb_pslverr`` high in the completing cycle and no effect:
 
 * a write to an RO or RC register, or to an unmapped address (reads of an
-  unmapped address return 0);
+  unmapped address return 0 without an error);
 * a read of an RC register while the core is in reset, or when ``rst_n``
   asserts before the value arrives (``apb_prdata`` is then 0).
+
+STATUS bit 0 and these errors follow ``rst_n`` through a two-stage ``pclk``
+synchronizer. An access that starts within three ``pclk`` cycles after
+``rst_n`` asserts, or within four after its release, may see either state.
 
 Release identification
 ----------------------
@@ -176,6 +185,15 @@ Requests on one resource
      - Reads in cycles 0 to 31 of a window, the pending write in 32 to 39;
        never both. From cycle 50 until the next issue every lane reads word
        0 in each cycle.
+   * - Bracket table: a bracket leaves for the FIFO in the cycle in which
+       another opens
+     - The leaving bracket still counts as held, so with four held the new
+       one is lost.
+   * - APB write of TOLERANCE while brackets are open or decided pulses wait
+       for the decoder
+     - Which value applies to entries not yet taken and to brackets not yet
+       settled is free, and the steps of one bracket may use different
+       values.
 
 Resets
 ------
@@ -199,7 +217,9 @@ Reset              Effect
                    event pipeline runs on. APB configuration accesses complete as
                    usual; counter reads fail with ``apb_pslverr``. After the release
                    the shadow is loaded from the configuration registers before the
-                   first pulse can issue.
+                   first pulse can issue. While ``presetn`` is held low, the core
+                   runs on the reset values until the load that follows the release
+                   of ``presetn`` applies.
 ``presetn`` alone  Clears the configuration registers and the APB slave. An access
                    in progress is abandoned (the master must not rely on it). After
                    the release the shadow is loaded with the reset values, whatever

@@ -82,8 +82,8 @@ five-sample blanking; a pulse that starts there marks the earlier pulse as
 overlapped and is not detected on its own. The blanking limits detection to
 one pulse every six samples (48 cycles), just above the issue rate of one
 pulse every 50 cycles, so pulses wait only in dense trains. The edge test of
-sample n uses the DET_THRESHOLD active in the cycle in which ``now``
-increments for sample n.
+sample n uses the DET_THRESHOLD active four cycles after the cycle in which
+``now`` increments for sample n.
 
 The signature is 16 complex elements of 12-bit I and Q, 384 bits. Element e
 occupies bits 24e+11 to 24e (I) and 24e+23 to 24e+12 (Q). Element pair p
@@ -296,7 +296,9 @@ record, REPLIES_LOST, settling, retiring and the order of the replies are as
 without it.
 
 Brackets leave in the order in which they opened, each as soon as it and all
-older ones have settled and the reply FIFO (8 words) has room.
+older ones have settled and the reply FIFO (8 words) has room. A bracket that
+can leave has its word on ``reply_tdata``, with ``reply_tvalid`` high, at most
+twelve cycles later when the FIFO holds no older word.
 
 Reply word:
 
@@ -342,6 +344,11 @@ cycle in which the new value of ``now`` is first visible (A+1 for beat 7
 accepted in cycle A); the aging tick uses the same cycle. A release of
 ``rst_n`` returns the active and shadow copies to the register reset values
 until the reload arrives.
+
+While the core is out of reset, a write reaches the shadow within two ``pclk``
+cycles after it completes, or within three after the load in progress ends.
+STATUS bit 1 reads 0 again at most seven ``pclk`` cycles after the last write,
+or fourteen after a release of ``rst_n`` or ``presetn``, whichever is later.
 
 Counter reads use a four-phase handshake (request and acknowledge levels,
 each through a two-stage synchronizer); the counter value is captured into a
