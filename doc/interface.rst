@@ -87,7 +87,7 @@ The slave follows APB (AMBA 3 with ``pready`` and ``pslverr``). Addresses are
 byte addresses; bits 1:0 are ignored. Every access completes with
 ``apb_pready`` high in the first access cycle, except a counter read while the
 core is out of reset, which holds ``apb_pready`` low until the value arrives
-from the ``clk`` domain (at most 6 ``pclk`` cycles).
+from the ``clk`` domain (at most 12 ``pclk`` cycles).
 
 =======  ==================  ====  ===========  ========================================
 Offset   Name                Type  Reset        Function
@@ -131,7 +131,7 @@ Errors, each with ``apb_pslverr`` high in the completing cycle and no effect:
 
 STATUS bit 0 and these errors follow ``rst_n`` through a two-stage ``pclk``
 synchronizer. An access that starts within three ``pclk`` cycles after
-``rst_n`` asserts, or within four after its release, may see either state.
+``rst_n`` asserts, or within five after its release, may see either state.
 
 Release identification
 ----------------------

@@ -280,7 +280,9 @@ that wait for the FIFO count as held. The decoder takes a decided pulse within
 entry retires, which matters only to a pulse that meets a full ring.
 
 A bracket also waits until the decoder has taken every entry with ts up to
-t1 + 493 + tol, which delays settling by the decoder's lag only. The F2
+t1 + 493 + tol, and until the decoder has read the entries between F1 and F2
+for the code positions, which it does after the opening on free cycles of the
+attribute memory. Both delay settling by the decoder's lag only. The F2
 pulse's own ``gap`` flag sets the incomplete flag, and X counts as a code
 position for the code-overlap flag.
 
@@ -347,7 +349,7 @@ until the reload arrives.
 
 While the core is out of reset, a write reaches the shadow within two ``pclk``
 cycles after it completes, or within three after the load in progress ends.
-STATUS bit 1 reads 0 again at most seven ``pclk`` cycles after the last write,
+STATUS bit 1 reads 0 again at most eight ``pclk`` cycles after the last write,
 or fourteen after a release of ``rst_n`` or ``presetn``, whichever is later.
 
 Counter reads use a four-phase handshake (request and acknowledge levels,
