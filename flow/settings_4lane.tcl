@@ -84,6 +84,9 @@ set spare_tie sg13g2_tielo
 # repair
 set slew_margin 20
 set memory_tie_group 1
+# A_BIST_CLK and A_BIST_MEN lie 0.51 um apart and share one tie, held against repair. With a tie
+# each, their wires met on Metal2 at signature memory 0 and the router left a marker (run lane4_r3).
+set memory_tie_pairs {{A_BIST_CLK A_BIST_MEN}}
 set cap_margin 20
 set setup_margin 0.0
 
