@@ -81,7 +81,7 @@ $({LEVEL}_FLOW)/floorplan.sum: flow/floorplan.tcl flow/plan.tcl $({LEVEL}_PLAN)/
 	$(content_stamp)
 $({LEVEL}_FLOW)/macros.sum: flow/macros.tcl flow/plan.tcl $({LEVEL}_PLAN)/macros.tsv $({LEVEL}_COMMON) $({LEVEL}_FLOW)/floorplan.sum FORCE
 	$(content_stamp)
-$({LEVEL}_FLOW)/pins.sum: flow/pins.tcl flow/plan.tcl $({LEVEL}_PLAN)/pins.tsv $({LEVEL}_COMMON) $({LEVEL}_FLOW)/macros.sum FORCE
+$({LEVEL}_FLOW)/pins.sum: flow/pins.tcl flow/plan.tcl $({LEVEL}_PLAN)/pins.tsv doc/pin_order_4lane.csv $({LEVEL}_COMMON) $({LEVEL}_FLOW)/macros.sum FORCE
 	$(content_stamp)
 $({LEVEL}_FLOW)/scan.sum: flow/scan_swap.tcl $({LEVEL}_COMMON) $({LEVEL}_FLOW)/pins.sum FORCE
 	$(content_stamp)

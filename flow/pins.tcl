@@ -48,6 +48,35 @@ foreach record [read_plan pins] {
     }
 }
 
-place_pins -hor_layers $pin_layer_ew -ver_layers $pin_layer_ns -corner_avoidance 20 -min_distance 2 -min_distance_in_tracks
+# pins held at the offsets of a released pin order, so that a new layout keeps the chip's wiring
+set held_pins 0
+if {[info exists pin_positions]} {
+    set die [[ord::get_db_block] getDieArea]
+    set right [ord::dbu_to_microns [$die xMax]]
+    set top [ord::dbu_to_microns [$die yMax]]
+    set stream [open $pin_positions]
+    foreach line [split [read $stream] "\n"] {
+        set fields [split $line ,]
+        if {[llength $fields] != 6 || [string match "#*" $line] || [lindex $fields 0] eq "port"} continue
+        lassign $fields name direction edge offset layer width
+        switch $edge {
+            north { set location [list $offset $top] }
+            south { set location [list $offset 0] }
+            west { set location [list 0 $offset] }
+            east { set location [list $right $offset] }
+            strap { continue }
+            default { error "unknown edge $edge of $name in $pin_positions" }
+        }
+        place_pin -pin_name $name -layer $layer -location $location -force_to_die_boundary
+        incr held_pins
+    }
+    close $stream
+    if {$held_pins != [llength [get_ports *]]} {
+        error "$pin_positions places $held_pins pins of [llength [get_ports *]] ports"
+    }
+    puts "pins: $held_pins pins at the offsets of $pin_positions"
+} else {
+    place_pins -hor_layers $pin_layer_ew -ver_layers $pin_layer_ns -corner_avoidance 20 -min_distance 2 -min_distance_in_tracks
+}
 
 write_db $build_dir/pins.odb

@@ -35,6 +35,9 @@ set lane_memory_gap 60.0
 set pin_layer_ns Metal2
 set pin_layer_ew Metal3
 set event_pitch 1.26
+# Every pin stays where release 2.0 has it, so that the chip's wiring to the block holds for a new
+# layout. With the pin placer the repaired netlist moved 184 pins along their edges (run lane4_r4).
+set pin_positions doc/pin_order_4lane.csv
 
 # scan
 # Chains are horizontal stripes, south to north, each a serpentine of row bands read west to east.
