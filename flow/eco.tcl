@@ -27,25 +27,4 @@ if {[check_antennas -report_file $reports/antenna_eco.rpt]} {
     }
 }
 
-# Nets whose wires sign-off's routing check finds too close to another shape, though the router's
-# own check passes them, are routed again from new guides.
-if {[info exists reroute_nets]} {
-    set block [ord::get_db_block]
-    global_route -start_incremental
-    foreach name $reroute_nets {
-        # the database keeps the brackets of flattened names escaped
-        set net [$block findNet [string map [list {[} {\[} {]} {\]}] $name]]
-        if {$net eq "NULL"} {
-            error "eco: no net $name to route again"
-        }
-        odb::dbWire_destroy [$net getWire]
-    }
-    global_route -end_incremental
-    detailed_route -droute_time_limit $eco_route_time_limit -verbose 1
-    if {[info exists ::env(ROUTE_FINISH_HOOK)]} {
-        source $::env(ROUTE_FINISH_HOOK)
-    }
-    puts "eco: [llength $reroute_nets] nets routed again"
-}
-
 write_db $build_dir/eco.odb

@@ -155,9 +155,6 @@ set eco_rounds 8
 # release 2.0's 0.3 ns with its tree margin (runs compact_ct2 and compact_ct1).
 set eco_setup_margin 0.5
 set eco_route_time_limit 2400
-# Sign-off's routing check read a Metal1 spacing error beside the router's patches on this net, at
-# 2186.677 1068.900 um, which the router's own check passed (run compact_r8).
-set reroute_nets {u_envelope.energy_sum_q[1]}
 
 # finish
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
