@@ -19,9 +19,10 @@ Source
 ------
 
 The derivative is built from a copy of the tree in ``build/lane4/src``, with
-four patches applied in order: ``eco/amp_mismatch.patch`` and
+five patches applied in order: ``eco/amp_mismatch.patch`` and
 ``eco/release_id.patch`` (the function of releases 1.1 and 1.2),
-``derivative/lanes.patch`` (the derivative's RTL) and
+``derivative/lanes.patch`` (the derivative's RTL), ``derivative/repairs.patch``
+(the bracket decoder and APB repairs of release 2.1, ``runs/repairs.rst``) and
 ``derivative/bench.patch`` (model, generated cases and testbenches at four
 lanes). The model's cases are generated again in the copy. The tree itself
 stays the three-lane release 1.0, so releases 1.0 to 1.2 rebuild byte for
@@ -156,7 +157,9 @@ Pins are placed as in the three-lane block: samples on the west edge above
 the pulse list, replies on the east edge above the attribute SRAM, the event
 bus at matching heights on both edges in a 200 um band under the north row,
 scan in the first gap of the north row, ``clk`` and ``rst_n`` in the second
-and APB east of the row.
+and APB east of the row. From release 2.1 every pin is placed at its offset in
+``doc/pin_order_4lane.csv``, the pin order of release 2.0 (``pin_positions``),
+so that a chip's wiring to the block holds for a new layout.
 
 Scan chains are horizontal stripes of the core flops, south to north, each a
 serpentine of row bands read west to east (``scan_stripe_axis`` and
