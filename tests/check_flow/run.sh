@@ -1,5 +1,5 @@
 #!/bin/sh
-# The flow check must pass a clean result and fail a miss that no pending row lists, or a missing log.
+# The flow check must pass a clean result and fail a miss that no pending row of its level lists, or a missing log.
 set -u
 here=$(cd "$(dirname "$0")" && pwd)
 work=$(mktemp -d)
@@ -15,7 +15,7 @@ make_flow() {
 }
 
 expect() {
-    if python3 "$here/../../scripts/check_flow.py" "$work/$2" --pending "$3" > "$work/out.txt"; then result=pass; else result=fail; fi
+    if python3 "$here/../../scripts/check_flow.py" "$work/$2" --pending "$3" ${5:-} > "$work/out.txt"; then result=pass; else result=fail; fi
     if [ "$result" = "$1" ]; then
         passed=$((passed + 1)); echo "pass: $4"
     else
@@ -25,6 +25,8 @@ expect() {
 
 : > "$work/empty_pending"
 printf 'flow_setup_slack  -0.500 ns, listed\n' > "$work/listed_pending"
+printf 'flow_route_overflow  3291 tracks, three-lane\n' > "$work/three_lane_pending"
+printf 'garble_resolver_4lane:flow_route_overflow  3291 tracks, four-lane\n' > "$work/level_pending"
 make_flow clean 0.010
 make_flow late -0.500
 make_flow crowded 0.010 3291
@@ -33,5 +35,8 @@ expect fail late "$work/empty_pending" "negative setup slack without a pending r
 expect pass late "$work/listed_pending" "negative setup slack with its pending row is open"
 expect fail crowded "$work/empty_pending" "global route overflow without a pending row fails"
 expect fail missing "$work/empty_pending" "a missing log fails"
+expect fail crowded "$work/three_lane_pending" "a level's overflow is not excused by the three-lane row" "--level garble_resolver_4lane"
+expect pass crowded "$work/level_pending" "a level's overflow with its own row is open" "--level garble_resolver_4lane"
+expect fail crowded "$work/level_pending" "the three-lane flow is not excused by a level's row"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
