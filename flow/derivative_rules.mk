@@ -237,6 +237,17 @@ $({LEVEL}_FLOW)/reports/routed.png: $({LEVEL}_FLOW)/final.odb flow/picture.tcl
 	ln -sfn $(abspath $({LEVEL}_FLOW)) $({LEVEL}_SOURCE)/build/flow
 	cd $({LEVEL}_SOURCE) && OWN_CHECK_SETTINGS=$({LEVEL}_SETTINGS) scripts/run_own_checks.sh $(abspath $({LEVEL}_FLOW))
 
+# the routed database against its targets, less the level's own rows of signoff/pending
+.PHONY: {level}_check_flow
+{level}_check_flow: $({LEVEL}_FLOW)/final.odb
+	python3 scripts/check_flow.py $({LEVEL}_FLOW) --level $({LEVEL}_LEVEL)
+
+# the routed netlist proved equal to the copy's RTL, run in the copy
+.PHONY: {level}_equivalence
+{level}_equivalence: $({LEVEL}_FLOW)/final.odb $({LEVEL}_NETLIST) $({LEVEL}_DIR)/design.json
+	$(MAKE) -C $({LEVEL}_SOURCE) equivalence EQUIVALENCE_NETLIST=$(abspath $({LEVEL}_FLOW)/final.v) \
+		SYNTH_DIR=$(abspath $({LEVEL}_SYNTH)) EQUIVALENCE_DIR=$(abspath $({LEVEL}_DIR)/equivalence)
+
 # the whole sign-off run of the level, both modes
 {level}_signoff: $({LEVEL}_FLOW)/final.gds {level}_power_sources_current
 	signoff run $({LEVEL}_CONFIG) --out build/signoff/$({LEVEL}_LEVEL)
