@@ -48,7 +48,14 @@ eqcheck: $(EQCHECK_NETLIST) tools/eqcheck_job.yaml
 		/usr/bin/time -v taskset -c $(EQCHECK_CPUS) eqcheck --config job.yaml > eqcheck.log 2>&1 || \
 		{ status=$$?; tail -n 40 eqcheck.log; echo "eqcheck: exit $$status, see $(EQCHECK_DIR)/eqcheck.log"; exit 1; }
 	@grep -v '^\s' $(EQCHECK_DIR)/eqcheck.log | tail -n 5
+	python3 tools/eqcheck_report.py $(EQCHECK_DIR)/report.json
 
-# tool-neutral name for the top Makefile
-.PHONY: equivalence
+# the report check passes a whole proof only
+.PHONY: eqcheck_report_test
+eqcheck_report_test:
+	tools/eqcheck_report_test.sh
+
+# tool-neutral names for the top Makefile
+.PHONY: equivalence equivalence_report_test
 equivalence: eqcheck
+equivalence_report_test: eqcheck_report_test
