@@ -70,12 +70,14 @@ check_flow_test:
 
 # everything that continuous integration holds a landing to
 ci: model-test metal_model_test function place check_floorplan check_floorplan_test stage_balance early check_flow_test \
-	check_flow release_check eco_check_flow release_1_1_check metal_check_flow metal_own_checks \
+	equivalence_report_test check_flow release_check eco_check_flow release_1_1_check metal_check_flow metal_own_checks \
 	metal_equivalence metal_handoff_current \
 	lane4_model_test lane4_function lane4_place lane4_check_floorplan lane4_check_spares lane4_check_spares_test \
 	lane4_reset_trees_test lane4_reset_crosstalk_test lane4_picture_test lane4_early \
+	lane4_route lane4_check_flow lane4_equivalence \
 	compact_patch_paths_test compact_model_test compact_function compact_route compact_check_floorplan compact_early \
-	compact_lockstep port_reach_test pin_order_kept_test lane4_repair_units repair_units_before
+	compact_check_flow compact_equivalence compact_lockstep port_reach_test pin_order_kept_test lane4_repair_units \
+	repair_units_before
 test: ci
 
 # worst slack of each lane stage on the routed, extracted database
@@ -102,19 +104,23 @@ own_checks: finish
 
 # Every level from the sources to GDS, its own checks, and then the sign-off run of each level.
 # Releases 1.0 and 1.1 are rebuilt and compared with their routed databases, release 1.2 is the
-# three-lane level garble_resolver, and release 2.0 the four-lane level garble_resolver_4lane.
+# three-lane level garble_resolver, and release 2.0 the four-lane level garble_resolver_4lane. The
+# compact level, not yet released, is routed, held to its flow targets and proved equal to its RTL,
+# and has no sign-off run here.
 RELEASE_1_2_CHECKS = pictures stage_balance stage_balance_tree stage_balance_routed check_flow release_check release_1_2_check \
 	release_1_1_check metal_gds metal_masks metal_pictures metal_check_flow metal_clock_sinks metal_own_checks \
 	metal_mutants metal_units metal_equivalence power_sources_current metal_handoff metal_handoff_check \
 	metal_handoff_current
 RELEASE_2_0_CHECKS = lane4_gds lane4_pictures lane4_check_floorplan lane4_check_spares lane4_stage_balance \
 	lane4_stage_balance_tree lane4_stage_balance_routed lane4_reset_trees lane4_own_checks \
-	lane4_power_sources_current lane4_handoff lane4_handoff_check lane4_handoff_current
+	lane4_power_sources_current lane4_handoff lane4_handoff_check lane4_handoff_current lane4_check_flow lane4_equivalence
+COMPACT_CHECKS = compact_check_flow compact_equivalence
 
-.PHONY: release_1_2_checks release_2_0_checks
+.PHONY: release_1_2_checks release_2_0_checks compact_checks
 release_1_2_checks: $(RELEASE_1_2_CHECKS)
 release_2_0_checks: $(RELEASE_2_0_CHECKS)
+compact_checks: $(COMPACT_CHECKS)
 
-signoff: release_1_2_checks release_2_0_checks
+signoff: release_1_2_checks release_2_0_checks compact_checks
 	scripts/signoff_levels.sh $(SIGNOFF_CONFIG)=build/signoff/garble_resolver \
 		$(LANE4_CONFIG)=build/signoff/garble_resolver_4lane
