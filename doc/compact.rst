@@ -55,6 +55,8 @@ Target                       What it builds
 ``compact_event_timing``     the event bus stages' setup and hold, routed
 ``compact_pictures``         placement by unit, gcell use and the routed layout
 ``compact_own_checks``       the project's own checks on the routed level
+``compact_check_flow``       the routed database against its targets
+``compact_equivalence``      the routed netlist proved equal to the copy's RTL
 ``compact_signoff``          the whole sign-off run, both modes
 ===========================  =========================================================
 
@@ -257,7 +259,8 @@ reset tree nets named, routed          none             none                 6
 
 Global route ends with no overflow and the router with no marker. The
 wiring check finds two rings of Metal1 on signal nets, which sign-off's
-routing check passes. The views of the level (``make
+routing check passes and ``signoff/pending`` lists under
+``garble_resolver_compact:flow_wiring`` for the level's flow check. The views of the level (``make
 compact_handoff_check``) read no port with more slack at the top than in
 flat timing, at any corner in either mode. Pictures of the pass:
 ``doc/compact_placed.png`` (placement by unit), ``doc/compact_congestion.png``

@@ -64,6 +64,8 @@ Target                      What it builds
 ``lane4_pin_order_doc``     the built pin order copied to ``doc/pin_order_4lane.csv``
 ``lane4_handoff_current``   fails where that copy differs from the pin order built
 ``lane4_own_checks``        reset, latency, scan shift and outline on the routed netlist
+``lane4_check_flow``        the routed database against its targets
+``lane4_equivalence``       the routed netlist proved equal to the copy's RTL
 ``lane4_pictures``          placement by unit, the route's use of each gcell and the layout
 ``lane4_picture_test``      the traced placement picture of a small DEF, and unreadable DEFs
 ``lane4_signoff``           the whole sign-off run of the derivative

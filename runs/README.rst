@@ -407,3 +407,30 @@ router; a dash means the run did not reach that stage.
      - \-
      - \-
      - \-
+   * - release 2.0 rebuilt from commit ``28e8842`` and its routed netlist proved equal to the RTL (run ``lane4_eqv``), 4 threads on cores 8-11
+     - final, equivalence passed with every compare point decided (3,590), proof 4 min 14 s, 1.9 GB; routed DEF ``d02d5810...``
+     - +0.176
+     - 0.000
+     - +0.091
+     - 0
+     - 0
+     - \-
+     - ``level_equivalence.rst``
+   * - the same proof with a 60 s budget (run ``lane4_eqv_wall_60``)
+     - no answer, 24,489 points undecided, target failed
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``level_equivalence.rst``
+   * - compact level rebuilt from commit ``28e8842`` and its routed netlist proved equal to the RTL (run ``compact_eqv``), 4 threads on cores 8-11
+     - final, equivalence passed with every compare point decided (3,506), proof 5 min 49 s, 1.7 GB; 2 wiring faults listed in ``signoff/pending``
+     - +0.350
+     - 0.000
+     - +0.098
+     - 0
+     - 0
+     - \-
+     - ``level_equivalence.rst``

@@ -1,0 +1,84 @@
+Equivalence of release 2.0 and the compact level
+================================================
+
+Release 1.2 had its routed netlist proved equal to its RTL in CI and in
+``make signoff``. Release 2.0 and the compact level had no such proof, and CI
+took release 2.0 only through placement. Both levels now run the equivalence
+step in their source copy, on the netlist that the finish stage writes and
+with the copy's synthesis stages (``make lane4_equivalence``, ``make
+compact_equivalence``). CI takes release 2.0 through the clock tree,
+routing, ECO and finish stages as it does the compact level, and holds both
+routed databases to their targets with the flow check under each level's
+own pending key (``make lane4_check_flow``, ``make compact_check_flow``).
+
+Builds
+------
+
+Both levels were built from commit ``28e8842`` in a build folder of their
+own, with 4 threads on cores 8 to 11, one after the other.
+
+=========================  ============================  ============================
+Figure                     Release 2.0 (``lane4_eqv``)   Compact (``compact_eqv``)
+=========================  ============================  ============================
+make target                ``lane4_finish``              ``compact_finish``
+wall, source to final     6 min 28 s                    7 min 18 s
+peak memory of a stage     3.3 GB (ECO)                  3.2 GB (detailed route)
+routed DEF sha256          ``d02d5810...``               ``9bfdd918...``
+netlist sha256             ``aceb68d4...``               ``173c5c19...``
+setup / hold (flow)        +0.176 / +0.091 ns            +0.350 / +0.098 ns
+standard cells, no fill    169,223                       147,485
+=========================  ============================  ============================
+
+The routed DEF of release 2.0 is that of record (run ``lane4_r2``), and the
+compact level's flow figures are those of run ``compact_r7``.
+
+Proofs
+------
+
+===========================  ===================  ===================
+Figure                       Release 2.0          Compact
+===========================  ===================  ===================
+verdict                      EQUIVALENT (exit 0)  EQUIVALENT (exit 0)
+compare points decided       3,590 of 3,590       3,506 of 3,506
+outputs, SRAM pins           235, 3,022           235, 3,022
+wall of the proof            4 min 14 s           5 min 49 s
+wall of the make target      4 min 35 s           5 min 52 s
+peak memory                  1.9 GB               1.7 GB
+wall budget                  3,600 s              3,600 s
+===========================  ===================  ===================
+
+Each proof holds in functional mode (``scan_en`` and ``test_mode`` at 0), with
+registers free rather than paired, every power-up of the netlist matched by
+one of the RTL, the eleven SRAMs compared at their pins and glitches on clocks
+and resets not looked for. Each pass came with a certificate that was checked
+before the verdict.
+
+No compare point stayed undecided at either level. The sign-off's own RTL
+check of release 2.0 leaves 2,185 of 51,288 compare points, the lane products
+``u_cluster.g_lane[*].u_lane.stage2_*``, resting on 20,000 random cycles
+(1,237 of 38,484 at the compact level). Those registers are free in this
+proof, which covers them through every output and SRAM pin that they reach,
+for every power-up of the netlist. The report notes 4,513 points that the
+search along the synthesis stages left open within its share of the time.
+Those stages only guide the search, and the verdict covers every point.
+
+The same proof of release 2.0 with a 60 s budget (run ``lane4_eqv_wall_60``)
+ended with no answer, 24,489 inner points undecided, and the target failed.
+The report check also fails edited copies of the report with open points or
+a difference (``make equivalence_report_test``).
+
+Flow check
+----------
+
+The compact level's flow check reads two wiring faults, the rings of Metal1
+on ``_008931_`` and ``_076733_`` that run ``compact_r7`` found. They are
+listed in ``signoff/pending`` as ``garble_resolver_compact:flow_wiring``.
+Release 2.0 passes every figure with no row.
+
+Not run
+-------
+
+The RTL of both levels will change with the repaired bracket decoder and
+register file. The targets take the level's source copy as it is built, so
+these figures hold for commit ``28e8842`` alone. No ``make signoff`` was run
+with the new targets.

@@ -227,8 +227,11 @@ detailed routing in CI. Open: the placed area is 3.6% over 1.9 mm2 after
 three attempts at the lanes (`runs/compact_area_attempts.rst`), four mutants
 survive the top-level testbench (three caught by unit testbenches, the
 bracket decoder's `sweep_index_delay_q` without its reset by none), the wiring
-check finds two rings of Metal1 on signal nets, which sign-off passes, and the
-release itself (ID, views, `make signoff` over every level) follows.
+check finds two rings of Metal1 on signal nets, which sign-off passes and
+`signoff/pending` lists for the level's flow check, and the release itself
+(ID, views, `make signoff` over every level) follows. The routed netlist of
+the level is proved equal to its RTL (run `compact_eqv`, `tools/README.rst`,
+Equivalence check).
 
 ## Three-lane releases 1.0 to 1.2
 
@@ -324,25 +327,33 @@ The compact level is built in `build/compact` the same way, with
 a compact patch that touches `tb/`, `model/` or `tests/cases/`). `make
 compact_gds compact_signoff compact_own_checks` builds it from synthesis to
 GDS and signs it off, and its targets are listed in `doc/compact.rst`. CI
-takes it through detailed routing, with its function groups, `--early` run,
-floorplan check and lockstep simulation.
+takes it through the finish stage, with its function groups, `--early` run,
+floorplan and flow checks, equivalence check and lockstep simulation.
 
 The test command, which continuous integration runs, is
 
     make ci
 
-For both levels it runs the model's unit tests, `signoff run --only
+For every level it runs the model's unit tests, `signoff run --only
 lock,design,bench,coverage,mutants`, synthesis and the flow through
 placement with the floorplan checks and their failing cases, and `signoff
-run --early` on the placed DEF. The three-lane releases go on through the
-clock tree, routing, ECO and finish stages with `scripts/check_flow.py`
-(which fails on any miss that `signoff/pending` does not list), the byte
-comparisons with releases 1.0 and 1.1, the metal-only ECO, the own checks,
-the equivalence check and the pin order of release 1.2. Release 2.0 adds the
-spare cell check and the tests of the reset tree check and of the placement
-picture. A dry run of `.ci/run` from a clean clone of commit `e630593`, whose
-build inputs are those of release 2.0, with an empty HOME passed in 54 min
-2 s on cores 8 to 14 with 7 threads, beside the run `release_2_0` on the same
+run --early` on the placed DEF. Every level then goes on through the clock
+tree, routing, ECO and finish stages at full size. `scripts/check_flow.py`
+holds each routed database to its targets and fails on any miss that
+`signoff/pending` does not list, under the level's own key for release 2.0
+and the compact level (`make lane4_check_flow`, `make compact_check_flow`).
+The equivalence check then proves the last netlist of each level's flow, the
+routed netlist of the finish stage, equal to the RTL of that level's source
+(`make metal_equivalence`, `make lane4_equivalence`, `make
+compact_equivalence`), and fails unless every compare point is proved. The
+three-lane releases add the byte comparisons with releases 1.0 and 1.1, the
+metal-only ECO, the own checks and the pin order of release 1.2. Release 2.0
+adds the spare cell check and the tests of the reset tree check and of the
+placement picture, and the compact level its lockstep simulation.
+
+A dry run of `.ci/run` from a clean clone of commit `e630593`, whose build
+inputs are those of release 2.0, with an empty HOME passed in 54 min 2 s on
+cores 8 to 14 with 7 threads, beside the run `release_2_0` on the same
 machine. Continuous integration of commit `e1e9c6a` passed in 42 min 15 s.
 Both are under the 120 minutes allowed and over the 30 minutes that the
 requirements aim at.
@@ -355,10 +366,12 @@ routed DEF held to `eco/release_1_2.sha256`, with its
 mask change list, stage balance, flow checks, own checks, ID mutants, unit
 benches, equivalence check, clock pin report and hand-off views with their
 check. Release 2.0 is built from synthesis to GDS with its pictures,
-floorplan, spare cell, stage balance, reset tree and own checks, its feed
-points and its hand-off views with their check. `scripts/signoff_levels.sh`
-then runs `signoff run` on `garble_resolver` and on `garble_resolver_4lane`
-one after the other, because one whole run takes about 30 GB. It prints
+floorplan, spare cell, stage balance, reset tree, flow and own checks, its
+equivalence check, its feed points and its hand-off views with their check.
+The compact level is built through the finish stage with its flow and
+equivalence checks, and has no sign-off run there yet.
+`scripts/signoff_levels.sh` then runs `signoff run` on `garble_resolver` and
+on `garble_resolver_4lane` one after the other, because one whole run takes about 30 GB. It prints
 each level's verdict and fails unless both print SIGNOFF PASS. Run
 `release_2_0` took 102 min 31 s with `make -j3`.
 
