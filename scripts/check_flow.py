@@ -80,7 +80,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("flow", type=Path, help="flow build folder (build/flow)")
     parser.add_argument("--pending", type=Path, default=Path("signoff/pending"))
-    parser.add_argument("--level", help="level whose own rows (LEVEL:key) may list a miss, in place of the three-lane rows")
+    # LEVEL:key would be read by sign-off as a pending check of that configuration
+    parser.add_argument("--level", help="level whose own rows (LEVEL_key) may list a miss, in place of the three-lane rows")
     arguments = parser.parse_args()
 
     try:
@@ -93,7 +94,7 @@ def main():
     failed = 0
     for name, key in CHECKS:
         if arguments.level:
-            key = f"{arguments.level}:{key}"
+            key = f"{arguments.level}_{key}"
         if name not in figures:
             print(f"FAIL  {name}: not found in the flow's log or reports")
             failed += 1

@@ -26,7 +26,7 @@ expect() {
 : > "$work/empty_pending"
 printf 'flow_setup_slack  -0.500 ns, listed\n' > "$work/listed_pending"
 printf 'flow_route_overflow  3291 tracks, three-lane\n' > "$work/three_lane_pending"
-printf 'garble_resolver_4lane:flow_route_overflow  3291 tracks, four-lane\n' > "$work/level_pending"
+printf 'garble_resolver_4lane_flow_route_overflow  3291 tracks, four-lane\n' > "$work/level_pending"
 make_flow clean 0.010
 make_flow late -0.500
 make_flow crowded 0.010 3291
