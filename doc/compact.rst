@@ -260,12 +260,13 @@ reset tree nets named, routed          none             none                 6
 Global route ends with no overflow and the router with no marker. The
 wiring check finds two rings of Metal1 on signal nets, which sign-off's
 routing check passes and ``signoff/pending`` lists under
-``garble_resolver_compact:flow_wiring`` for the level's flow check. The views of the level (``make
-compact_handoff_check``) read no port with more slack at the top than in
-flat timing, at any corner in either mode. Pictures of the pass:
-``doc/compact_placed.png`` (placement by unit), ``doc/compact_congestion.png``
-(use of each gcell after global routing: 60 vertical gcells at 100%, none
-over, against 218 on release 2.0) and ``doc/compact_routed.png``.
+``garble_resolver_compact_flow_wiring`` for the level's flow check. The
+views of the level (``make compact_handoff_check``) read no port with more
+slack at the top than in flat timing, at any corner in either mode.
+Pictures of the pass: ``doc/compact_placed.png`` (placement by unit),
+``doc/compact_congestion.png`` (use of each gcell after global routing: 60
+vertical gcells at 100%, none over, against 218 on release 2.0) and
+``doc/compact_routed.png``.
 
 Freeze
 ------

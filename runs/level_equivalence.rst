@@ -72,7 +72,7 @@ Flow check
 
 The compact level's flow check reads two wiring faults, the rings of Metal1
 on ``_008931_`` and ``_076733_`` that run ``compact_r7`` found. They are
-listed in ``signoff/pending`` as ``garble_resolver_compact:flow_wiring``.
+listed in ``signoff/pending`` as ``garble_resolver_compact_flow_wiring``.
 Release 2.0 passes every figure with no row.
 
 Not run
