@@ -104,23 +104,25 @@ own_checks: finish
 
 # Every level from the sources to GDS, its own checks, and then the sign-off run of each level.
 # Releases 1.0 and 1.1 are rebuilt and compared with their routed databases, release 1.2 is the
-# three-lane level garble_resolver, and release 2.0 the four-lane level garble_resolver_4lane. The
-# compact level, not yet released, is routed, held to its flow targets and proved equal to its RTL,
-# and has no sign-off run here.
+# three-lane level garble_resolver, release 2.1 the four-lane level garble_resolver_4lane, and the
+# compact level garble_resolver_compact is built from release 2.1's source with its own patch.
 RELEASE_1_2_CHECKS = pictures stage_balance stage_balance_tree stage_balance_routed check_flow release_check release_1_2_check \
 	release_1_1_check metal_gds metal_masks metal_pictures metal_check_flow metal_clock_sinks metal_own_checks \
 	metal_mutants metal_units metal_equivalence power_sources_current metal_handoff metal_handoff_check \
-	metal_handoff_current
-RELEASE_2_0_CHECKS = lane4_gds lane4_pictures lane4_check_floorplan lane4_check_spares lane4_stage_balance \
-	lane4_stage_balance_tree lane4_stage_balance_routed lane4_reset_trees lane4_own_checks \
+	metal_handoff_current repair_units_before
+RELEASE_2_1_CHECKS = lane4_gds lane4_pictures lane4_check_floorplan lane4_check_spares lane4_stage_balance \
+	lane4_stage_balance_tree lane4_stage_balance_routed lane4_reset_trees lane4_own_checks lane4_repair_units \
 	lane4_power_sources_current lane4_handoff lane4_handoff_check lane4_handoff_current lane4_check_flow lane4_equivalence
-COMPACT_CHECKS = compact_check_flow compact_equivalence
+COMPACT_CHECKS = compact_gds compact_pictures compact_check_floorplan compact_stage_balance compact_stage_balance_tree \
+	compact_stage_balance_routed compact_reset_trees compact_own_checks compact_repair_units compact_power_sources_current \
+	compact_handoff compact_handoff_check compact_handoff_current compact_pin_order_kept compact_check_flow \
+	compact_equivalence
 
-.PHONY: release_1_2_checks release_2_0_checks compact_checks
+.PHONY: release_1_2_checks release_2_1_checks compact_checks
 release_1_2_checks: $(RELEASE_1_2_CHECKS)
-release_2_0_checks: $(RELEASE_2_0_CHECKS)
+release_2_1_checks: $(RELEASE_2_1_CHECKS)
 compact_checks: $(COMPACT_CHECKS)
 
-signoff: release_1_2_checks release_2_0_checks compact_checks
+signoff: release_1_2_checks release_2_1_checks compact_checks
 	scripts/signoff_levels.sh $(SIGNOFF_CONFIG)=build/signoff/garble_resolver \
-		$(LANE4_CONFIG)=build/signoff/garble_resolver_4lane
+		$(LANE4_CONFIG)=build/signoff/garble_resolver_4lane $(COMPACT_CONFIG)=build/signoff/garble_resolver_compact

@@ -184,7 +184,7 @@ $({LEVEL}_FLOW)/reports/ir_drop.rpt: $({LEVEL}_FLOW)/ir_drop.sum | $({LEVEL}_FLO
 .PHONY: {level}_stage_balance {level}_stage_balance_tree {level}_stage_balance_routed
 {level}_stage_balance: $({LEVEL}_FLOW)/detail_place.odb
 	STAGE_DB=detail_place STAGE_PARASITICS=placement $({LEVEL}_ENV) $(LAYOUT) flow/stages.tcl > $({LEVEL}_FLOW)/logs/stages.log 2>&1
-	python3 scripts/check_stage_balance.py $({LEVEL}_FLOW)/reports/detail_place_stages.rpt$(if $({LEVEL}_STAGES), --stages $({LEVEL}_STAGES))
+	python3 scripts/check_stage_balance.py $({LEVEL}_FLOW)/reports/detail_place_stages.rpt --pending signoff/pending --key $({LEVEL}_LEVEL)_stage_balance_placed$(if $({LEVEL}_STAGES), --stages $({LEVEL}_STAGES))
 
 {level}_stage_balance_tree: $({LEVEL}_FLOW)/cts.odb
 	STAGE_DB=cts STAGE_PARASITICS=placement $({LEVEL}_ENV) $(LAYOUT) flow/stages.tcl > $({LEVEL}_FLOW)/logs/stages_tree.log 2>&1
@@ -192,7 +192,7 @@ $({LEVEL}_FLOW)/reports/ir_drop.rpt: $({LEVEL}_FLOW)/ir_drop.sum | $({LEVEL}_FLO
 
 {level}_stage_balance_routed: $({LEVEL}_FLOW)/final.odb
 	STAGE_DB=final STAGE_PARASITICS=$({LEVEL}_FLOW)/final_slow.spef $({LEVEL}_ENV) $(LAYOUT) flow/stages.tcl > $({LEVEL}_FLOW)/logs/stages_final.log 2>&1
-	python3 scripts/check_stage_balance.py $({LEVEL}_FLOW)/reports/final_stages.rpt --pending signoff/pending --key $({LEVEL}_LEVEL):stage_balance_routed$(if $({LEVEL}_STAGES), --stages $({LEVEL}_STAGES))
+	python3 scripts/check_stage_balance.py $({LEVEL}_FLOW)/reports/final_stages.rpt --pending signoff/pending --key $({LEVEL}_LEVEL)_stage_balance_routed$(if $({LEVEL}_STAGES), --stages $({LEVEL}_STAGES))
 
 # Longest string of buffers between a unit's reset repeater and a reset pin, routed, against the
 # levels that a tree of fanout 8 needs for the repeater's pins, plus one, with every pin within
