@@ -27,4 +27,46 @@ if {[check_antennas -report_file $reports/antenna_eco.rpt]} {
     }
 }
 
+# Drivers whose wires sign-off's slew check reads too slow, though the repair's own extraction
+# passes them, take the larger cell that the settings name. The cell is placed again with every
+# other cell locked, and its nets are routed again.
+if {[info exists eco_resize_cells]} {
+    set block [ord::get_db_block]
+    set resized {}
+    foreach {name master} $eco_resize_cells {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            error "eco: no instance $name to resize"
+        }
+        replace_cell $name $master
+        lappend resized $inst
+    }
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && [lsearch $resized $inst] < 0} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    global_route -start_incremental
+    detailed_placement
+    foreach inst $resized {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [lsearch {POWER GROUND} [$net getSigType]] < 0 && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+    }
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    global_route -end_incremental
+    detailed_route -droute_time_limit $eco_route_time_limit -verbose 1
+    if {[info exists ::env(ROUTE_FINISH_HOOK)]} {
+        source $::env(ROUTE_FINISH_HOOK)
+    }
+    puts "eco: [llength $resized] cells resized: [lmap inst $resized {$inst getName}]"
+}
+
 write_db $build_dir/eco.odb
