@@ -1,6 +1,42 @@
 Releases
 ========
 
+Release 2.1
+-----------
+
+Release 2.1 is ``garble_resolver_4lane`` with the RTL repairs of
+``derivative/repairs.patch`` (``runs/repairs.rst``): the bracket decoder takes
+every decided pulse within 32 cycles of its decision, STATUS bit 0 and
+counter reads are right from the first ``pclk`` cycle after ``presetn``
+alone, and ``presetn`` leaves the configuration transfer registers alone. It
+is built as release 2.0 is, with that patch applied after
+``derivative/lanes.patch``, and laid out anew with release 2.0's outline,
+SRAM places and pin offsets (``runs/release_2_1_layout.rst``). Its layout
+of record is run ``lane4_r6``, routed DEF sha256
+``c43450d8326b904386ff9ea2e299252f4e122a25637ba700311acd113eef27c7``. Its ID
+register reads 0x4752_0420, as release 2.0's does, because the top-level
+testbench checks that value.
+
+The sign-off run of run ``lane4_r6`` with ``--record``
+(``runs/lane4_r6_signoff.txt``) printed::
+
+   SIGNOFF PASS garble_resolver_4lane: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+with setup +0.258 ns at the slow corner, hold +0.092 ns at the fast corner,
+2,495,665 um2 of standard cells, 100.3 mW on the workload and 8.68 m of wire.
+Its routed netlist is proved equal to the RTL, with every compare point
+decided (``make lane4_equivalence``), and its own checks printed ``OWN CHECKS
+PASS: 11 checks``. The release bars, run on the
+same build from the checkout beside the lock
+(``signoff run signoff/garble_resolver_4lane.toml --release``,
+``runs/release_2_1_bars.txt``), printed::
+
+   SIGNOFF PASS garble_resolver_4lane: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The lock check and the record check passed there.
+
+The three-lane releases keep the three faults and are not to be integrated.
+
 Release 2.0
 -----------
 

@@ -434,3 +434,75 @@ router; a dash means the run did not reach that stage.
      - 0
      - \-
      - ``level_equivalence.rst``
+   * - decoder take testbench on release 1.2's decoder and on the repaired one (``make repair_units_before``, ``make lane4_repair_units``)
+     - unit testbench; take latency at most 290 cycles before, 16 after, replies equal
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``repairs.rst``
+   * - ``lane4_r3``, release 2.1's RTL, 8 threads
+     - final, 1 router marker between two SRAM tie nets
+     - +0.189
+     - 0.000
+     - +0.099
+     - 0
+     - 1
+     - \-
+     - ``release_2_1_layout.rst``
+   * - ``lane4_r4``, one tie for A_BIST_CLK and A_BIST_MEN
+     - final, 184 pins moved along their edges
+     - +0.205
+     - 0.000
+     - +0.100
+     - 0
+     - 0
+     - \-
+     - ``release_2_1_layout.rst``
+   * - ``lane4_r5``, every pin at release 2.0's offset
+     - final; sign-off equiv failed on 45 F1 registers, equivalence proof without an answer
+     - +0.184
+     - 0.000
+     - +0.098
+     - 0
+     - 0
+     - \-
+     - ``release_2_1_layout.rst``
+   * - ``lane4_r6``, F1 registers loaded outside the reset process (layout of record of release 2.1)
+     - sign-off PASS with --record, 29 checks; routed netlist proved equal to the RTL
+     - +0.258
+     - 0.000
+     - +0.092
+     - 0
+     - 0
+     - 2,495,665
+     - ``lane4_r6_signoff.txt``
+   * - ``compact_r8``, release 2.1's RTL at the compact level
+     - sign-off FAIL, routing: one Metal1 spacing error on the router's patches
+     - +0.324
+     - 0.000
+     - +0.078
+     - 0
+     - 0
+     - 2,048,019
+     - ``release_2_1_layout.rst``
+   * - ``compact_r9``, that net routed again in the ECO stage
+     - the same error (sign-off routing check alone)
+     - +0.272
+     - 0.000
+     - +0.093
+     - 0
+     - 0
+     - \-
+     - ``release_2_1_layout.rst``
+   * - ``compact_r10``, F1 registers loaded outside the reset process
+     - sign-off routing passed; electrical failed, slew 2.62 ns on a tie net's reset pins against 2.51
+     - +0.284
+     - 0.000
+     - +0.090
+     - 0
+     - 0
+     - \-
+     - ``release_2_1_layout.rst``

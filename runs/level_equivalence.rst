@@ -21,7 +21,7 @@ own, with 4 threads on cores 8 to 11, one after the other.
 Figure                     Release 2.0 (``lane4_eqv``)   Compact (``compact_eqv``)
 =========================  ============================  ============================
 make target                ``lane4_finish``              ``compact_finish``
-wall, source to final     6 min 28 s                    7 min 18 s
+wall, source to final      6 min 28 s                    7 min 18 s
 peak memory of a stage     3.3 GB (ECO)                  3.2 GB (detailed route)
 routed DEF sha256          ``d02d5810...``               ``9bfdd918...``
 netlist sha256             ``aceb68d4...``               ``173c5c19...``
@@ -75,10 +75,33 @@ on ``_008931_`` and ``_076733_`` that run ``compact_r7`` found. They are
 listed in ``signoff/pending`` as ``garble_resolver_compact_flow_wiring``.
 Release 2.0 passes every figure with no row.
 
-Not run
--------
+Repaired RTL
+------------
 
-The RTL of both levels will change with the repaired bracket decoder and
-register file. The targets take the level's source copy as it is built, so
-these figures hold for commit ``28e8842`` alone. No ``make signoff`` was run
-with the new targets.
+The proofs above are of commit ``28e8842``, before the RTL repairs. On the
+repaired RTL the routed netlist of run ``lane4_r5`` gave no answer:
+
+::
+
+   Verdict: INCONCLUSIVE (exit 2): no-proof no relation between the registers was found
+
+The sign-off run of the same layout read 45 next states of the decoder's F1
+registers as different from the synthesized netlist
+(``runs/release_2_1_layout.rst``). Once the decoder loaded those registers
+outside its reset process, both proofs passed with every compare point
+decided, run in the level's source copy by ``make lane4_equivalence`` and
+``make compact_equivalence`` with 3 threads on cores 12-14, beside other
+runs:
+
+===========================  ===================  ===================
+Figure                       Release 2.1          Compact
+===========================  ===================  ===================
+layout                       ``lane4_r6``         ``compact_r11``
+verdict                      EQUIVALENT (exit 0)  EQUIVALENT (exit 0)
+wall of the proof            10 min 14 s          7 min 4 s
+peak memory                  1.6 GB               1.6 GB
+===========================  ===================  ===================
+
+The compact level's flow check on run ``compact_r11`` reads one wiring fault,
+the Metal1 ring on ``_056089_``, which ``signoff/pending`` lists under the
+level's key. Release 2.1 passes every figure with no row.

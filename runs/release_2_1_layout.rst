@@ -69,5 +69,26 @@ The error lies on the router's Metal1 patches at the Q pin of
 ``u_envelope.energy_sum_q[1]$_DFFE_PN0P_``, which the router's own check
 passes. Run ``compact_r9`` routed that net again from new guides in the ECO
 stage. The router drew the same wires, and sign-off's routing check read the
-same error, so the reroute was taken out again. Run ``compact_r10`` is the
-layout of the committed RTL, with the F1 registers' change.
+same error, so the reroute was taken out again.
+
+Run ``compact_r10`` took the committed RTL, with the F1 registers' change,
+and routed with no marker (setup +0.284 ns, hold +0.090 ns). Sign-off's
+routing check passed it, but its electrical check did not:
+
+::
+
+   FAIL  electrical   17 of 19 items passed, 432 s
+         fail slew/func/slow_1p08V_125C: 8 pins over; worst
+         u_envelope.beat_energy_q[13]$_DFF_P_/RESET_B 2.622 ns (at most 2.507), ...
+
+The eight pins lie on one net, a tie net for the reset pins of flops without
+a reset that the placement repair had buffered: ``rebuffer2097``, a
+``sg13g2_buf_1`` at x = 2,223 um, drives the reset pins of flops of the
+envelope detector 1.5 mm to the west. The flow's own check at the finish
+stage read no slew over its limit there. ``eco_resize_cells`` in
+``flow/settings_compact.tcl`` now gives that driver a ``sg13g2_buf_4`` in the
+ECO stage, placed again with every other cell locked and its nets routed
+again. Run ``compact_r11`` is the layout of the committed RTL and settings:
+no router marker, setup +0.284 ns and hold +0.090 ns on the flow's wires,
+and one Metal1 ring, as in run ``compact_r10``, which ``signoff/pending``
+lists.

@@ -9,70 +9,80 @@ cluster. Each reply leaves as a 64-bit AXI4-Stream word. The block is one flat
 hard macro in IHP SG13G2, 2,899.20 x 1,821.96 um, with eleven SRAM macros,
 closed at 160 MHz.
 
-Release 2.0 is the released design and the block at the size of the
+Release 2.1 is the released design and the block at the size of the
 specification. It is built as the level `garble_resolver_4lane`, and its top
 module keeps the name `garble_resolver`, so its views carry the cell name of
-the three-lane releases and a chip takes one block or the other. Its function
-is that of release 1.2, and its ID register reads 0x4752_0420. Release 2.0 is
-commit `c1490c4`. One `make -j3 signoff` on a clean clone of that commit
-(run `release_2_0`, 102 min 31 s) built release 2.0 from synthesis to GDS,
-rebuilt releases 1.0 to 1.2 byte for byte and printed SIGNOFF PASS at both
-levels, with 29 checks passed for `garble_resolver_4lane` and 31 for
-`garble_resolver`, and OWN CHECKS PASS at both (`runs/release_2_0_signoff.txt`).
-The lock check is not applicable in a clean clone, and the release bars
-passed on the same layout from a checkout beside the lock.
-Setup is met by +0.251 ns at the slow corner and hold by
-+0.084 ns at the fast corner. The three-lane releases 1.0 to 1.2 have
-a section of their own below.
+the three-lane releases and a chip takes one block or the other. It is
+release 2.0 with three faults of the RTL mended (`derivative/repairs.patch`,
+`runs/repairs.rst`): the bracket decoder now takes every decided pulse within
+the specification's 32 cycles of its decision (at most 16 on the decoder's
+take testbench, against 290 in release 2.0), STATUS bit 0 and counter reads
+are right from the first `pclk` cycle after `presetn` alone, and `presetn`
+no longer changes the configuration that the `clk` side may be capturing. It
+was laid out anew with release 2.0's outline, SRAM places and pins, every pin
+at its offset in `doc/pin_order_4lane.csv` (`runs/release_2_1_layout.rst`).
+Its ID register still reads 0x4752_0420, the value that the top-level
+testbench checks, so software cannot tell it from release 2.0.
 
-![Routed layout of release 2.0](doc/lane4_routed.png)
+The layout of record of release 2.1 is run `lane4_r6`, whose sign-off run
+(`signoff run signoff/garble_resolver_4lane.toml --record`,
+`runs/lane4_r6_signoff.txt`) printed `SIGNOFF PASS garble_resolver_4lane: 29
+passed`. Setup is met by +0.258 ns at the slow corner and hold by +0.092 ns
+at the fast corner, and the routed netlist is proved equal to the RTL (`make
+lane4_equivalence`). The own checks printed `OWN CHECKS PASS: 11 checks`.
+Release 2.0 is commit `c1490c4` and is rebuilt from that commit. The
+three-lane releases 1.0 to 1.2 have a section of their own below. They keep
+the three faults and are not to be integrated.
 
-*Release 2.0 routed, from the routed DEF of run `lane4_r2` (`make
+![Routed layout of release 2.1](doc/lane4_routed.png)
+
+*Release 2.1 routed, from the routed DEF of run `lane4_r6` (`make
 lane4_pictures`, which writes `build/lane4/flow/reports/routed.png`). The six
 signature SRAMs stand upright in three facing pairs along the south edge, the
 SRAMs of lanes 0 to 2 lie in a row along the north edge, lane 3's SRAM lies
 on the south edge and the attribute SRAM stands on the east edge. The
-placement by unit and the use of each gcell after global routing, both of run
-`lane4_r1`, are `doc/lane4_placed.png` and `doc/lane4_congestion.png`
+placement by unit and the use of each gcell after global routing, of the
+same run, are `doc/lane4_placed.png` and `doc/lane4_congestion.png`
 (`doc/derivative.rst`, Pictures).*
 
 ## Targets and results
 
-Sign-off figures are those of run `release_2_0`. The flow's figures
-are those of run `lane4_r2`, the layout of record of release 2.0 (routed DEF
-sha256 `d02d5810...`), which run `release_2_0` built again
-from synthesis to the same routed DEF byte for byte. The RTL, the
-outline and the SRAM places were frozen with run `lane4_r1`. The runs are
-listed in `runs/README.rst`, and the release is recorded in `doc/release.rst`.
+Sign-off figures are those of run `lane4_r6`'s sign-off run. The flow's
+figures are those of run `lane4_r6`, the layout of record of release 2.1
+(routed DEF sha256 `c43450d8...`). The outline and the SRAM places were
+frozen with run `lane4_r1`. The runs are listed in `runs/README.rst`, and the
+releases are recorded in `doc/release.rst`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner, 5% OCV | 160 MHz (6.25 ns), 190 ps setup uncertainty | +0.251 ns at sign-off, +0.176 ns on the flow's wires, +0.317 ns placed, +0.430 ns after the tree | `release_2_0`, `lane4_r2` |
-| Hold, slow and fast corners | 50 ps uncertainty, slack >= 0 | +0.084 ns fast, +0.153 ns slow | `release_2_0` |
-| Reset recovery and removal | slack >= 0 | recovery +1.190 ns, removal +0.156 ns | `release_2_0` |
-| APB clock | 50 MHz, asynchronous | met within the slacks above, 237 crossings between the clocks, each through a listed synchronizer or handshake | `release_2_0` |
-| Port budgets | samples 2.5 ns in, replies 3.1 ns out, APB 9 ns, event bus 2.8 ns | output setup +0.643 ns (`reply_tdata[42]`), output hold +0.203 ns (`reply_tdata[55]`) | `release_2_0` |
-| Port skew | 0.5 ns `clk`, 0.6 ns `pclk` | 0.090 ns `clk`, 0.013 ns `pclk` | `release_2_0` |
-| Clock pin slew | 150 ps | 80.4 ps at the typical corner | `release_2_0` |
-| Event bus pass-through | two register stages, pins at matching offsets | 128 bits, bit i at y = 1,542.66 + 1.26 i um on both the west and the east edge | `lane4_r1` |
-| Pin edges | west samples and bus in, east bus out and replies, north APB, clocks, scan | 178 west, 194 east, 103 north, 0 south (`doc/pin_order_4lane.csv`), release 2.0 held to it by `make lane4_handoff_current` (equal) | `lane4_r1`, `lane4_r2` |
-| Layers | Metal1 to Metal5 signals, Metal5 and TopMetal1 grid | no signal net above Metal5, no supply above TopMetal1 | `release_2_0` |
-| Scan | 8 chains within 10%, shift at 25 MHz | 8 chains of 2,000 to 2,002 flops, each shifted through in simulation of the routed netlist, shift setup +17.408 ns, hold +0.084 ns | `lane4_r2`, `release_2_0` |
-| Outline | 1.6:1, 62% utilization at freeze, die 5,275,000 to 5,290,000 um2 | core aspect 1.600, die 5,282,227 um2, 61.8% placed at the freeze, 63.6% routed | `lane4_r1`, `lane4_r2` |
-| Static IR drop | 3% per rail | 0.174% VDD, 0.124% VSS at 98.3 mW of workload power | `release_2_0` |
-| Decision latency | constant, at most 50 cycles | 48 cycles on the RTL, 48 cycles on the routed netlist | `lane4_r1`, `lane4_r2` (`make lane4_own_checks`) |
-| Throughput | one pulse per 50 cycles | 50 cycles a pulse on the workload run | `release_2_0` |
-| Lane stage balance | worst slacks within 0.6 ns | 0.366 ns placed, 0.318 ns after the tree, 0.478 ns routed | `lane4_r2` |
-| Lane count | 2 to 5, planned 4 | 4, sixteen directions, 141,182 cells synthesized (134,622 at the first synthesis) | `first_synthesis`, `lane4_r2` |
-| SRAM clock lead | 0.8 to 1.2 ns slow, at least 0.2 ns fast | 0.922 to 1.120 ns slow, 0.380 to 0.477 ns fast, all eleven, routed (flow extraction) | `lane4_r2` |
-| Routing | no overflow, no DRC | 0 tracks of global route overflow at cuts of 0.15, 0 router markers, 0 antenna nets | `lane4_r2` |
-| DRC and LVS | clean, no waiver | DRC clean (590 rules), LVS clean (360,363 instances, 170,085 nets, 477 ports) | `release_2_0` |
-| Wire | none, kept in `runs/signoff.csv` | 8.75 m (8.74 m in run `lane4_r1`, 13.05 m in release 1.2) | `release_2_0` |
-| Coverage | 90% lines and branches | 99.3% lines, 98.3% branches | `release_2_0` |
-| Mutants | 85% of all, 70% of control | 29 of 30, 19 of 20 control | `release_2_0` |
-| Reset trees | buffers in series at most the levels of a fanout-8 tree plus one, no pin beyond 2,500 um | all 17 within their bound, deepest string 4 against 4 (19 in `lane4_r1`), farthest pin 1,387 um from its repeater | `lane4_r2` (`make lane4_reset_trees`) |
-| Spare cells | about 1% of the cells, near every unit, every input freed alone | 1,590 in 106 groups, 0 inputs that cannot be freed one at a time | `lane4_r2` (`make lane4_check_spares`) |
-| Sign-off | SIGNOFF PASS | `SIGNOFF PASS garble_resolver_4lane: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults` | `release_2_0` |
+| Core clock, slow corner, 5% OCV | 160 MHz (6.25 ns), 190 ps setup uncertainty | +0.258 ns at sign-off, +0.190 ns on the flow's wires, +0.211 ns placed, +0.402 ns after the tree | `lane4_r6` |
+| Hold, slow and fast corners | 50 ps uncertainty, slack >= 0 | +0.092 ns fast, +0.157 ns slow | `lane4_r6` |
+| Reset recovery and removal | slack >= 0 | recovery +0.536 ns, removal +0.127 ns | `lane4_r6` |
+| APB clock | 50 MHz, asynchronous | met within the slacks above, 237 crossings between the clocks, each through a listed synchronizer or handshake | `lane4_r6` |
+| Port budgets | samples 2.5 ns in, replies 3.1 ns out, APB 9 ns, event bus 2.8 ns | output setup +0.832 ns (`reply_tdata[38]`), output hold +0.201 ns (`reply_tdata[60]`) | `lane4_r6` |
+| Port skew | 0.5 ns `clk`, 0.6 ns `pclk` | 0.136 ns `clk`, 0.032 ns `pclk` | `lane4_r6` |
+| Clock pin slew | 150 ps | 79.2 ps at the typical corner | `lane4_r6` |
+| Event bus pass-through | two register stages, pins at matching offsets | 128 bits, bit i at y = 1,542.66 + 1.26 i um on both the west and the east edge | `lane4_r1`, kept in `lane4_r6` |
+| Pin edges | west samples and bus in, east bus out and replies, north APB, clocks, scan | 178 west, 194 east, 103 north, 0 south, every pin at its offset in `doc/pin_order_4lane.csv` (`make lane4_handoff_current`: equal) | `lane4_r6` |
+| Layers | Metal1 to Metal5 signals, Metal5 and TopMetal1 grid | no signal net above Metal5, no supply above TopMetal1 | `lane4_r6` |
+| Scan | 8 chains within 10%, shift at 25 MHz | 8 chains of 2,002 to 2,008 flops, each shifted through in simulation of the routed netlist, shift setup +17.509 ns, hold +0.092 ns | `lane4_r6` |
+| Outline | 1.6:1, 62% utilization at freeze, die 5,275,000 to 5,290,000 um2 | core aspect 1.600, die 5,282,227 um2, 61.9% placed, 64.2% routed | `lane4_r1`, `lane4_r6` |
+| Static IR drop | 3% per rail | 0.097% VDD, 0.089% VSS at 100.3 mW of workload power | `lane4_r6` |
+| Decision latency | constant, at most 50 cycles | 48 cycles on the RTL and on the routed netlist | `lane4_r6` (`make lane4_own_checks`) |
+| Throughput | one pulse per 50 cycles | 50 cycles a pulse on the workload run | `lane4_r6` |
+| Decoder take | a decided pulse within 32 cycles of its decision | at most 16 cycles on the decoder's take testbench (`make lane4_repair_units`) | `runs/repairs.rst` |
+| Lane stage balance | worst slacks within 0.6 ns | 0.396 ns placed, 0.247 ns after the tree, 0.547 ns routed | `lane4_r6` |
+| Lane count | 2 to 5, planned 4 | 4, sixteen directions, 142,634 cells synthesized (134,622 at the first synthesis) | `first_synthesis`, `lane4_r6` |
+| SRAM clock lead | 0.8 to 1.2 ns slow, at least 0.2 ns fast | 0.957 to 1.178 ns slow, 0.361 to 0.459 ns fast, all eleven, routed (flow extraction) | `lane4_r6` |
+| Routing | no overflow, no DRC | 0 tracks of global route overflow at cuts of 0.15, 0 router markers, 0 antenna nets | `lane4_r6` |
+| DRC and LVS | clean, no waiver | DRC clean (590 rules), LVS clean (352,752 instances, 172,382 nets, 477 ports) | `lane4_r6` |
+| Equivalence | routed netlist equal to the RTL | proved, every compare point decided (`make lane4_equivalence`) | `lane4_r6` |
+| Wire | none, kept in `runs/signoff.csv` | 8.68 m (8.75 m in release 2.0, 13.05 m in release 1.2) | `lane4_r6` |
+| Coverage | 90% lines and branches | 99.4% lines, 98.7% branches | `lane4_r6` |
+| Mutants | 85% of all, 70% of control | 28 of 30, 18 of 20 control | `lane4_r6` |
+| Reset trees | buffers in series at most the levels of a fanout-8 tree plus one, no pin beyond 2,500 um | all 17 within their bound | `lane4_r6` (`make lane4_reset_trees`) |
+| Spare cells | about 1% of the cells, near every unit, every input freed alone | 1,590, 0 inputs that cannot be freed one at a time | `lane4_r6` (`make lane4_check_spares`) |
+| Sign-off | SIGNOFF PASS | `SIGNOFF PASS garble_resolver_4lane: 29 passed; not applicable: frozen, rebuilt, levels, faults, record` | `lane4_r6` |
 
 The derivation of the outline, the SRAM places, the grid, the spare cells and
 the reset trees is in `doc/derivative.rst`, and the first full pass, run
@@ -80,7 +90,7 @@ the reset trees is in `doc/derivative.rst`, and the first full pass, run
 
 ## Hand-off
 
-Release 2.0 has four lanes, the count that the specification plans. The first
+Release 2.1 has four lanes, the count that the specification plans. The first
 synthesis with four lanes gave 134,622 cells, 28% over the 105,000 instances
 estimated, because each lane synthesized to about 25,500 cells against 17,500
 planned (`runs/first_synthesis.rst`). The lane stage balance is the spread of
@@ -93,14 +103,14 @@ lane4_stage_balance_routed`, routed on the extracted slow wires).
 | lanes | 4, sixteen directions | frozen RTL, `lane4_r1` |
 | die | 2,899.20 x 1,821.96 um (5,282,227 um2) | frozen outline, `lane4_r1` |
 | core | 2,879.04 x 1,799.28 um (5,180,199 um2) | frozen outline, `lane4_r1` |
-| standard cells | 2,462,603 um2, 169,223 cells without fill | `lane4_r2`, routed |
+| standard cells | 2,495,665 um2, 171,453 cells without fill | `lane4_r6`, routed |
 | macros | 831,890 um2, eleven SRAMs (six 256x64, one 256x48, four 64x64) | `doc/derivative.rst`, Floorplan |
-| utilization | 63.6% (62% at the freeze) | `lane4_r2`, routed |
-| stage balance, placed | 0.366 ns (0.221 ns in `lane4_r1`) | `lane4_r2` |
-| stage balance, after the tree | 0.318 ns (0.552 ns in `lane4_r1`) | `lane4_r2` |
-| stage balance, routed | 0.478 ns (0.477 ns in `lane4_r1`) | `lane4_r2` |
+| utilization | 64.2% (62% at the freeze) | `lane4_r6`, routed |
+| stage balance, placed | 0.396 ns (0.366 ns in release 2.0) | `lane4_r6` |
+| stage balance, after the tree | 0.247 ns (0.318 ns in release 2.0) | `lane4_r6` |
+| stage balance, routed | 0.547 ns (0.478 ns in release 2.0) | `lane4_r6` |
 
-`make lane4_handoff` builds the views of release 2.0 into
+`make lane4_handoff` builds the views of release 2.1 into
 `build/lane4/handoff/`: the merged GDS, the LEF abstract, Liberty of the
 functional and the shift mode at the slow, typical and fast corners, the
 routed netlist with and without supplies, SPEF per corner, the SDC of each
@@ -116,33 +126,47 @@ power, clock arrivals and the views' read-back figures.
 
 ## Closed and open
 
-Closed at the sign-off of release 2.0 (run `release_2_0`): setup,
-hold, recovery and removal in both modes at every corner, slew, load, fanout
-and clock slew, port budgets and skew, crossings, equivalence, gate-level
-simulation, routing, antennas, IR drop, DRC and LVS.
-The own checks of release 2.0 printed `OWN CHECKS PASS: 11 checks`, and
-`signoff/pending` holds one row, the three-lane `flow_route_overflow`. The release bars
-(`signoff run signoff/garble_resolver_4lane.toml --release`) gave
-`SIGNOFF PASS garble_resolver_4lane: 30 passed; not applicable: frozen, rebuilt, levels, faults` (run `release_2_0_bars`, `runs/release_2_0_bars.txt`), with the lock check passed. The figures come from commit `c1490c4`.
+Closed at the sign-off of release 2.1 (run `lane4_r6`): setup, hold, recovery
+and removal in both modes at every corner, slew, load, fanout and clock slew,
+port budgets and skew, crossings, equivalence with the synthesized netlist,
+gate-level simulation, routing, antennas, IR drop, DRC and LVS. The routed
+netlist is proved equal to the RTL with every compare point decided (`make
+lane4_equivalence`, `runs/level_equivalence.rst`). The own checks printed
+`OWN CHECKS PASS: 11 checks`, and `signoff/pending` holds no row of release
+2.1. The release bars (`signoff run
+signoff/garble_resolver_4lane.toml --release`, on the same layout from the
+checkout beside the lock) gave `SIGNOFF PASS garble_resolver_4lane: 30
+passed; not applicable: frozen, rebuilt, levels, faults`, with the lock and
+record checks passed (`runs/release_2_1_bars.txt`).
 
-### Open in release 2.0
+### Open in release 2.1
 
+- The ID register reads 0x4752_0420 as in release 2.0, because the top-level
+  testbench checks that value, so software cannot tell the releases apart.
 - The router's repair estimates that switching neighbours could move some
   reset tree nets by up to 0.77 of the supply. Sign-off has no noise check,
   and the trees are routed at double width and spacing to avoid it
   (`doc/derivative.rst`, Resets).
 - The views have no buffer at the far inputs, so their early side sees none
-  of the input wire, up to 924 um on `event_in`. On run `lane4_r1` the top
-  read `event_in` hold up to 0.326 ns lower than flat timing (run
-  `lane4_views`, `runs/lane4_handoff.rst`), and release 2.0's views up to
-  0.312 ns of input hold at the slow corner. A chip that cannot close `event_in` hold against
-  the views can time the block flat with its netlist and SPEF.
-- No metal-only change has been tried on the spare cells of release 2.0.
-- As in release 1.2, two mutants survive the top-level bench (the inverted
-  clock of signature SRAM 4 and the record sweep stuck at 0), and unit
-  testbenches catch both. Amplitudes above 1,024 cannot reach the amplitude
-  check from the ports, so its boundary pairs up to 2,047 are tested by the
-  decoder's unit bench only.
+  of the input wire, up to 924 um on `event_in`. On release 2.0 the views
+  read up to 0.312 ns of input hold at the slow corner below flat timing
+  (`runs/lane4_handoff.rst`). A chip that cannot close `event_in` hold
+  against the views can time the block flat with its netlist and SPEF.
+- No metal-only change has been tried on the spare cells.
+- Four mutants survive the top-level testbench. Unit testbenches catch the
+  inverted clock of signature SRAM 4 and the record sweep stuck at 0. No test
+  catches `sweep_index_delay_q` without its reset, nor the inverted test of
+  waiting brackets in the decoder's scan restart, which only makes a scan
+  start earlier in the ring and read more entries, a delay that the
+  specification leaves to the decoder. Amplitudes above 1,024 cannot reach
+  the amplitude check from the ports, so its boundary pairs up to 2,047 are
+  tested by the decoder's unit bench only.
+- A bracket waits for the read of its code positions after it opens. Where
+  the issue queue lags by more than a bracket's settling time and the entries
+  after F2 lie beyond its SPI window, the bracket could leave at the take of
+  F2 but waits for that read, which ended at most 230 cycles after the
+  opening on the decoder's take testbench. The specification counts this in
+  the decoder's lag.
 
 ### Open in releases 1.0 to 1.2
 
@@ -247,7 +271,15 @@ gave 79,125, 106,016, 134,622 and 161,852 cells, and three lie nearest the
 | 1.1 | `5f2e265` | 0x4752_0301 | amplitude-consistency flag in reply bit 57, a functional ECO on the routed release 1.0 with buffers at far inputs and 1,387 spare cells | `relcheck_1_1` |
 | 1.2 | `04decb4` | 0x4752_0312 | release number in ID bits 7:0, a metal-only ECO on the routed release 1.1 that rewires nine spare cells and moves five clock pins to nearer leaves | `release_1_2`, `release_1_2_r2` |
 
-Release 1.2 is the three-lane release to integrate. One `make -j3 signoff`
+The three-lane releases keep the three faults of the RTL that release 2.1
+mends: their decoder falls up to 290 cycles behind its decisions when
+brackets open on consecutive decisions, STATUS bit 0 and counter reads fail
+for two `pclk` cycles after `presetn` alone, and `presetn` clears the
+configuration transfer registers that the `clk` side may be capturing. `make
+repair_units_before` shows the testbenches of the first two failing on
+release 1.2. The three-lane releases are therefore not to be integrated.
+
+One `make -j3 signoff`
 on a clean clone of commit `04decb4` (run `release_1_2`) rebuilt releases
 1.0 and 1.1 byte for byte, applied the metal-only ECO and printed SIGNOFF
 PASS with 31 checks passed and OWN CHECKS PASS. Run `release_1_2_r2`, the
@@ -315,15 +347,16 @@ Only its verdict SIGNOFF PASS signs a level off. Build results go to
 `build/`, which is best a link to a folder outside the checkout. Everything
 is built from the checkout, and no earlier commit is needed.
 
-Release 2.0 is built in `build/lane4` from a copy of the tree in
-`build/lane4/src` with four patches applied in order: both ECO patches of
-the three-lane releases, `derivative/lanes.patch` (the RTL at four lanes)
-and `derivative/bench.patch` (model, cases and testbenches). `make lane4_gds
+Release 2.1 is built in `build/lane4` from a copy of the tree in
+`build/lane4/src` with five patches applied in order: both ECO patches of
+the three-lane releases, `derivative/lanes.patch` (the RTL at four lanes),
+`derivative/repairs.patch` (the decoder and APB repairs) and
+`derivative/bench.patch` (model, cases and testbenches). `make lane4_gds
 lane4_signoff` builds it from synthesis to GDS and runs its whole sign-off.
 Its targets are listed in `doc/derivative.rst`.
 
 The compact level is built in `build/compact` the same way, with
-`derivative/compact.patch` applied after release 2.0's patches (make refuses
+`derivative/compact.patch` applied after release 2.1's patches (make refuses
 a compact patch that touches `tb/`, `model/` or `tests/cases/`). `make
 compact_gds compact_signoff compact_own_checks` builds it from synthesis to
 GDS and signs it off, and its targets are listed in `doc/compact.rst`. CI
@@ -342,12 +375,15 @@ tree, routing, ECO and finish stages at full size. `scripts/check_flow.py`
 holds each routed database to its targets and fails on any miss that
 `signoff/pending` does not list, under the level's own key for release 2.0
 and the compact level (`make lane4_check_flow`, `make compact_check_flow`).
+Release 2.1's decoder take and `presetn` testbenches run on its source, and
+fail on release 1.2 for the faults that they test (`make lane4_repair_units
+repair_units_before`).
 The equivalence check then proves the last netlist of each level's flow, the
 routed netlist of the finish stage, equal to the RTL of that level's source
 (`make metal_equivalence`, `make lane4_equivalence`, `make
 compact_equivalence`), and fails unless every compare point is proved. The
 three-lane releases add the byte comparisons with releases 1.0 and 1.1, the
-metal-only ECO, the own checks and the pin order of release 1.2. Release 2.0
+metal-only ECO, the own checks and the pin order of release 1.2. Release 2.1
 adds the spare cell check and the tests of the reset tree check and of the
 placement picture, and the compact level its lockstep simulation.
 
@@ -365,15 +401,15 @@ hashes, and release 1.2 is built again by its metal-only ECO to GDS, its
 routed DEF held to `eco/release_1_2.sha256`, with its
 mask change list, stage balance, flow checks, own checks, ID mutants, unit
 benches, equivalence check, clock pin report and hand-off views with their
-check. Release 2.0 is built from synthesis to GDS with its pictures,
-floorplan, spare cell, stage balance, reset tree, flow and own checks, its
-equivalence check, its feed points and its hand-off views with their check.
-The compact level is built through the finish stage with its flow and
-equivalence checks, and has no sign-off run there yet.
-`scripts/signoff_levels.sh` then runs `signoff run` on `garble_resolver` and
-on `garble_resolver_4lane` one after the other, because one whole run takes about 30 GB. It prints
-each level's verdict and fails unless both print SIGNOFF PASS. Run
-`release_2_0` took 102 min 31 s with `make -j3`.
+check, and the testbenches of the repairs are shown failing on it. Release
+2.1 and the compact level are built from synthesis to GDS with their
+pictures, floorplan, stage balance, reset tree, flow and own checks, the
+testbenches of the repairs, their equivalence checks, their feed points and
+their hand-off views with their check, and release 2.1 with its spare cell
+check. `scripts/signoff_levels.sh` then runs `signoff run` on
+`garble_resolver`, `garble_resolver_4lane` and `garble_resolver_compact` one
+after the other, because one whole run takes about 30 GB. It prints each
+level's verdict and fails unless every level prints SIGNOFF PASS. Run `release_2_0` took 102 min 31 s with `make -j3` over two levels.
 
 `make compare_stages REFERENCE=FOLDER` compares the floorplan, macro and pin
 databases of this build with those of the build in FOLDER byte for byte, and
