@@ -3,13 +3,14 @@ Compact four-lane block
 
 ``garble_resolver_compact`` is the four-lane block with area-recovered lanes
 and a smaller outline. Its function, ports, clocks, modes, port budgets, pin
-edges, pin order and limits are those of release 2.0
-(``garble_resolver_4lane``), and its ID register still reads 0x4752_0420.
+edges, pin order and limits are those of release 2.1
+(``garble_resolver_4lane``), whose RTL repairs it shares, and its ID register
+still reads 0x4752_0420.
 The lanes share one write-back buffer, form P and Q straight into their
 registers and use one logarithm unit, and the pulse list has no prefetch
 register (the specification, Area-recovered lanes). The standard cells take
 about 15% less area than release 2.0's, so the die is 4.54 mm2 against
-5.28 mm2. Release 2.0 stays the release to integrate until this level is
+5.28 mm2. Release 2.1 stays the release to integrate until this level is
 released with its own ID.
 
 The RTL and the outline below are frozen (see Freeze).
@@ -18,7 +19,7 @@ Source
 ------
 
 The level is built in ``build/compact`` from a copy of the tree in
-``build/compact/src``. The copy takes release 2.0's four patches in order,
+``build/compact/src``. The copy takes release 2.1's five patches in order,
 then ``derivative/compact.patch``, the area-recovered lanes. The level is
 judged by release 2.0's testbench, model and cases, so the compact patch
 must not change ``tb/``, ``model/`` or ``tests/cases/``, and make refuses
@@ -273,8 +274,42 @@ Freeze
 
 The compact RTL (``derivative/compact.patch`` on release 2.0's source) and
 the outline above, a die of 2,687.52 x 1,689.66 um with a core of
-2,667.36 x 1,666.98 um, are frozen. Closure and the release, with the
-level's own ID, views and sign-off of every level, follow.
+2,667.36 x 1,666.98 um, are frozen. The release, with the level's own ID, follows.
+
+Repaired RTL
+------------
+
+The level takes release 2.1's RTL repairs (``runs/repairs.rst``) with the
+rest of release 2.1's source, and was laid out again with the frozen outline
+(``runs/release_2_1_layout.rst``). Run ``compact_r11`` is the layout of
+record. Its sign-off run with ``--record`` (``runs/compact_r11_signoff.txt``)
+printed SIGNOFF PASS with 29 checks, its own checks OWN CHECKS PASS with 11
+checks (8 scan chains of 1,472 to 1,474 flops), and its routed netlist is
+proved equal to its RTL (``make compact_equivalence``).
+
+=====================================  ===============  ===================  ===================
+Figure                                 Target           ``compact_r11``      ``compact_r7``
+=====================================  ===============  ===================  ===================
+cell area routed, sign-off (um2)       2,100,000 most   2,056,753            2,031,200
+synthesized cells                      (none)           124,879              123,432
+setup, slow corner (ns)                met              +0.342               +0.408
+hold, fast corner (ns)                 met              +0.089               +0.098
+power (mW)                             reported         97.1                 96.2
+wire (m)                               (none)           7.77                 7.64
+lane stage spread placed, tree,        0.6 most         0.649, 0.495, 0.256  0.354, 0.423, 0.256
+routed (ns)
+ports with a cell beyond 100 um        none             none                 none
+reset tree nets named, routed          none             none                 none
+=====================================  ===============  ===================  ===================
+
+Two changes of the settings came from sign-off runs of the repaired layout.
+``eco_resize_cells`` gives ``rebuffer2097``, a buffer of a tie net whose
+reset pins lie 1.5 mm away, a ``sg13g2_buf_4`` in the ECO stage (run
+``compact_r10`` read 2.62 ns of slew there against 2.51 ns). The pins keep
+release 2.0's order, but 217 of them moved along their edges with the new
+netlist, so ``doc/pin_order_compact.csv`` is that of run ``compact_r11``.
+The placed stage spread of 0.649 ns misses its bound and stands in
+``signoff/pending``. The spread after the tree and routed are within it.
 
 Open
 ----
@@ -284,12 +319,16 @@ Open
   lanes); what is left is the lanes' arithmetic of stages 2 and 6, which
   the function needs exactly, and each lane still takes 21,107 to 21,371
   cells against the planned 17,500.
-- Four mutants survive the top-level testbench: the table step of lane 1's
-  logarithm unit (the lane result check of the cluster engine's unit
-  testbench kills it), the inverted clock of a signature SRAM and the record
-  sweep stuck at 0 (unit testbenches catch both, as in release 2.0), and
-  the bracket decoder's ``sweep_index_delay_q`` without its reset, for which
-  no test was written.
+- Four mutants survive the top-level testbench on run ``compact_r11``: the
+  table step of lane 1's logarithm unit (the lane result check of the
+  cluster engine's unit testbench kills it), the inverted clock of a
+  signature SRAM and the record sweep stuck at 0 (unit testbenches catch
+  both, as in release 2.0), and the inverted test of waiting brackets in the
+  decoder's scan restart, which only makes a scan start earlier and read
+  more entries. No test was written for the last, nor for the decoder's
+  ``sweep_index_delay_q`` without its reset, which survived on run
+  ``compact_r7``.
+- The placed stage spread is 0.649 ns against 0.6 ns (run ``compact_r11``).
 - A Q bit at 2^32 changes no lane result that a port or the lane result
   check sees.
 - The placed look of the crosstalk estimate names only the worst net, a

@@ -31,16 +31,16 @@ garble_resolver_4lane,timed_endpoints,69352
 garble_resolver_4lane,wire_length_um,8.67898e+06
 garble_resolver_compact,bench_amp_mismatch_replies,12
 garble_resolver_compact,bench_cycles_per_pulse,50
-garble_resolver_compact,cell_area_um2,2.0312e+06
+garble_resolver_compact,cell_area_um2,2.05675e+06
 garble_resolver_compact,core_area_um2,4.44644e+06
 garble_resolver_compact,die_area_um2,4.541e+06
 garble_resolver_compact,excepted_endpoints,284
 garble_resolver_compact,exceptions,6
-garble_resolver_compact,hold_slack_ns,0.09805
+garble_resolver_compact,hold_slack_ns,0.089397
 garble_resolver_compact,max_delays_ns,6.25
 garble_resolver_compact,period_ns,6.25
-garble_resolver_compact,power_mw,96.2023
-garble_resolver_compact,setup_slack_ns,0.407552
-garble_resolver_compact,synth_cells,123432
-garble_resolver_compact,timed_endpoints,52236
-garble_resolver_compact,wire_length_um,7.63535e+06
+garble_resolver_compact,power_mw,97.1119
+garble_resolver_compact,setup_slack_ns,0.342073
+garble_resolver_compact,synth_cells,124879
+garble_resolver_compact,timed_endpoints,52270
+garble_resolver_compact,wire_length_um,7.77106e+06

@@ -207,55 +207,52 @@ record checks passed (`runs/release_2_1_bars.txt`).
 
 ## Compact level `garble_resolver_compact`
 
-The compact level is release 2.0's block with area-recovered lanes and a
-smaller outline, not yet released. Its function, ports, pin edges and order,
-limits and ID register (0x4752_0420) are release 2.0's. The lanes share one
-write-back buffer, form P and Q straight into their registers and use one
-logarithm unit, and the pulse list has no prefetch register
-(`doc/specification.rst`, Area-recovered lanes). A lockstep simulation beside
-release 2.0's RTL compares the ports, each lane's results and every SRAM write
-in every cycle of the testbench's runs and of random cluster-engine runs
-(`make compact_lockstep`). Its RTL and its outline, 2,687.52 x 1,689.66 um,
-are frozen (`doc/compact.rst`). Release 2.0 stays the block to integrate until
-the compact level is released with its own ID.
+The compact level is release 2.1's block with area-recovered lanes and a
+smaller outline, not yet released. Its function, RTL repairs, ports, pin
+edges and order, limits and ID register (0x4752_0420) are release 2.1's. The
+lanes share one write-back buffer, form P and Q straight into their
+registers and use one logarithm unit, and the pulse list has no prefetch
+register (`doc/specification.rst`, Area-recovered lanes). A lockstep
+simulation beside release 2.1's RTL compares the ports, each lane's results
+and every SRAM write in every cycle of the testbench's runs and of random
+cluster-engine runs (`make compact_lockstep`). Its RTL and its outline,
+2,687.52 x 1,689.66 um, are frozen (`doc/compact.rst`). Release 2.1 stays the
+block to integrate until the compact level is released with its own ID.
 
 ![Routed layout of the compact level](doc/compact_routed.png)
 
-*The compact level routed, run `compact_r7` (`make compact_pictures`). The
+*The compact level routed, run `compact_r11` (`make compact_pictures`). The
 placement by unit and the gcell use map of the same run are
 `doc/compact_placed.png` and `doc/compact_congestion.png`.*
 
-Run `compact_r7` (layout of commit `27ced84`) printed SIGNOFF PASS with 29
-checks for `garble_resolver_compact` with `--record`
-(`runs/compact_r7_signoff.txt`), and OWN CHECKS PASS with 11 checks. A CI
-dry run of `.ci/run` on a clean clone of `c1a4a1b`, which takes the level
-through detailed routing, passed in 50 min 14 s with 8 threads.
+Run `compact_r11`, the layout of the repaired RTL, printed SIGNOFF PASS with
+29 checks for `garble_resolver_compact` with `--record`
+(`runs/compact_r11_signoff.txt`), and OWN CHECKS PASS with 11 checks. Its
+routed netlist is proved equal to its RTL (`make compact_equivalence`).
 
-| Figure | Target | `compact_r7` | Release 2.0 |
-|---|---|---|---|
-| cell area routed (um2) | at most 2,100,000 | 2,031,200 | 2,462,603 |
-| cell area placed (um2) | about 1,900,000 | 1,969,092 | 2,311,371 |
-| die (um2) | 1.6:1 at 62% | 4,540,995 | 5,282,227 |
-| synthesized cells of a lane | 17,500 planned | 21,107 to 21,371 | 25,813 to 25,977 |
-| setup / hold (ns) | met | +0.408 / +0.098 | +0.251 / +0.084 |
-| power (mW) | reported | 96.2 | 98.3 |
-| lane stage spread placed, tree, routed (ns) | 0.6 at most | 0.354, 0.423, 0.256 | 0.366, 0.318, 0.478 |
-| ports with a cell beyond 100 um of the pin | none | none | 91 |
-| views' input hold, top less flat (ns) | | 0.030 at most | 0.312 at most |
-| reset tree nets named by the crosstalk estimate, routed | none | none | 6 |
+| Figure | Target | `compact_r11` | `compact_r7` | Release 2.1 |
+|---|---|---|---|---|
+| cell area routed (um2) | at most 2,100,000 | 2,056,753 | 2,031,200 | 2,495,665 |
+| die (um2) | 1.6:1 at 62% | 4,540,995 | 4,540,995 | 5,282,227 |
+| synthesized cells | none | 124,879 | 123,432 | 142,634 |
+| setup / hold (ns) | met | +0.342 / +0.089 | +0.408 / +0.098 | +0.258 / +0.092 |
+| power (mW) | reported | 97.1 | 96.2 | 100.3 |
+| lane stage spread placed, tree, routed (ns) | 0.6 at most | 0.649, 0.495, 0.256 | 0.354, 0.423, 0.256 | 0.396, 0.247, 0.547 |
+| ports with a cell beyond 100 um of the pin | none | none | none | not measured |
+| reset tree nets named by the crosstalk estimate, routed | none | none | none | not measured |
 
-Closed at this pass: the area goal, the review findings R11 (port cells at
-their pins) and R12 (reset tree crosstalk), scan in 8 chains, routing with no
-global-route overflow and no router marker, GDS, and the level's flow through
-detailed routing in CI. Open: the placed area is 3.6% over 1.9 mm2 after
-three attempts at the lanes (`runs/compact_area_attempts.rst`), four mutants
-survive the top-level testbench (three caught by unit testbenches, the
-bracket decoder's `sweep_index_delay_q` without its reset by none), the wiring
-check finds two rings of Metal1 on signal nets, which sign-off passes and
-`signoff/pending` lists for the level's flow check, and the release itself
-(ID, views, `make signoff` over every level) follows. The routed netlist of
-the level is proved equal to its RTL (run `compact_eqv`, `tools/README.rst`,
-Equivalence check).
+Closed: the area goal, sign-off of the repaired layout, the review findings
+R11 (port cells at their pins) and R12 (reset tree crosstalk), scan in 8
+chains, routing with no global-route overflow and no router marker, and the
+proof of the routed netlist. Open: the placed stage spread is 0.649 ns
+against 0.6 ns (`signoff/pending`), the placed area of run `compact_r7` was
+3.6% over 1.9 mm2 after three attempts at the lanes
+(`runs/compact_area_attempts.rst`), four mutants survive the top-level
+testbench (three caught by unit testbenches, the decoder's scan restart
+mutant by none), the
+wiring check finds one ring of Metal1 on a signal net, which sign-off passes
+and `signoff/pending` lists for the level's flow check, and the release
+itself (its own ID) follows.
 
 ## Three-lane releases 1.0 to 1.2
 
