@@ -506,3 +506,30 @@ router; a dash means the run did not reach that stage.
      - 0
      - \-
      - ``release_2_1_layout.rst``
+   * - release bars of release 2.1 on run ``lane4_r6`` (``--release``, beside the lock)
+     - SIGNOFF PASS, 30 checks, lock and record passed
+     - +0.258
+     - 0.000
+     - +0.092
+     - 0
+     - 0
+     - 2,495,665
+     - ``release_2_1_bars.txt``
+   * - ``compact_r11``, the tie net's driver sized up in the ECO stage (layout of record of the compact level)
+     - sign-off PASS with --record, 29 checks; routed netlist proved equal to the RTL; 1 wiring fault listed
+     - +0.342
+     - 0.000
+     - +0.089
+     - 0
+     - 0
+     - 2,056,753
+     - ``compact_r11_signoff.txt``
+   * - CI dry run (``.ci/run`` on a clean clone of ``cec196b``, empty HOME, 8 threads on cores 8-14, beside other runs)
+     - ``make ci`` passed in 91 min 41 s, with every level through the finish stage and three proofs
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-

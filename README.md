@@ -384,12 +384,15 @@ metal-only ECO, the own checks and the pin order of release 1.2. Release 2.1
 adds the spare cell check and the tests of the reset tree check and of the
 placement picture, and the compact level its lockstep simulation.
 
-A dry run of `.ci/run` from a clean clone of commit `e630593`, whose build
-inputs are those of release 2.0, with an empty HOME passed in 54 min 2 s on
-cores 8 to 14 with 7 threads, beside the run `release_2_0` on the same
-machine. Continuous integration of commit `e1e9c6a` passed in 42 min 15 s.
-Both are under the 120 minutes allowed and over the 30 minutes that the
-requirements aim at.
+A dry run of `.ci/run` from a clean clone of commit `cec196b`, with an empty
+HOME, passed in 91 min 41 s on cores 8 to 14 with 8 threads, beside
+sign-off runs on the other cores. It took every level through the finish
+stage and proved all three routed netlists. Its build inputs are those of
+release 2.1 and of the compact level but for the compact level's ECO sizing
+of one buffer, which the compact level's runs since then include. The time
+is under the 180 minutes allowed and three times the 30 minutes that the
+requirements aim at, because the flow of every level now runs through the
+finish stage with its proof.
 
     make signoff
 
