@@ -227,7 +227,20 @@ set reset_built 0
 set reset_nets {}
 foreach repeater $repeaters {
     lassign $repeater name register bypass
-    set sinks [lindex [reset_tree $bypass] 0]
+    lassign [reset_tree $bypass] sinks buffers depth inverted
+
+    # A pin behind an odd number of inverters reads the reset inverted, as logic that takes the
+    # reset for data does. It stays behind its inverter, because the tree would drive it true.
+    set tree_sinks {}
+    foreach iterm $sinks {
+        if {$iterm ni $inverted} {
+            lappend tree_sinks $iterm
+        }
+    }
+    set sinks $tree_sinks
+    if {[llength $inverted]} {
+        puts "reset repeater $name: [llength $inverted] inverted pins left behind their inverters"
+    }
     set points [lmap iterm $sinks {reset_point $iterm}]
 
     # middle of the box of the pins, which halves the longest wire

@@ -32,15 +32,17 @@ proc reset_repeaters {} {
     return [lsort -index 0 $repeaters]
 }
 
-# the reset pins behind a repeater's multiplexer, the buffers between, and the most buffers in series
+# the reset pins behind a repeater's multiplexer, the buffers between, the most buffers in series,
+# and those of the pins that an odd number of inverters lies ahead of
 proc reset_tree {bypass} {
     set sinks {}
     set buffers {}
     set depth 0
-    set front [list [list [[$bypass findITerm X] getNet] 0]]
+    set inverted {}
+    set front [list [list [[$bypass findITerm X] getNet] 0 0]]
     while {[llength $front]} {
         set front [lassign $front entry]
-        lassign $entry net level
+        lassign $entry net level inversions
         set depth [expr {max($depth, $level)}]
         foreach iterm [$net getITerms] {
             if {![$iterm isInputSignal]} continue
@@ -48,16 +50,20 @@ proc reset_tree {bypass} {
             set master [[$inst getMaster] getName]
             if {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]} {
                 lappend buffers $inst
-                set output [[$inst findITerm [expr {[string match sg13g2_buf_* $master] ? "X" : "Y"}]] getNet]
+                set inverter [string match sg13g2_inv_* $master]
+                set output [[$inst findITerm [expr {$inverter ? "Y" : "X"}]] getNet]
                 if {$output ne "NULL"} {
-                    lappend front [list $output [expr {$level + 1}]]
+                    lappend front [list $output [expr {$level + 1}] [expr {$inversions + $inverter}]]
                 }
             } else {
                 lappend sinks $iterm
+                if {$inversions % 2} {
+                    lappend inverted $iterm
+                }
             }
         }
     }
-    return [list $sinks $buffers $depth]
+    return [list $sinks $buffers $depth $inverted]
 }
 
 # Manhattan distance from the repeater's multiplexer to its farthest reset pin, in microns
