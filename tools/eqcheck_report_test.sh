@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
-# the report check passes release 2.0's proof, and fails a run that ran out of time, open, broken
-# and uncompared points, a difference, a missing report and an unreadable one
+# the report check passes release 2.0's proof, and fails a run that ran out of time, a run that
+# found no proof, open, broken and uncompared points, a difference, a missing report and an
+# unreadable one
 set -u
 cd "$(dirname "$0")/.."
 reports=tools/logs/eqcheck
@@ -39,6 +40,7 @@ expect 0 $reports/report_release_2_0.json
 grep -q "^equivalence PASS: 3590 compare points proved" "$work/out.log" || { echo "proved points not counted"; status=1; }
 expect 1 $reports/report_release_2_0_wall_60.json
 grep -q "24489 compare points are not decided" "$work/out.log" || { echo "undecided points not named"; status=1; }
+expect 1 $reports/report_release_2_0_reset_polarity.json
 for name in open agreed broken skipped uncompared difference no_designs cut missing; do
     expect 1 "$work/$name.json"
 done
