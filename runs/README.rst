@@ -506,3 +506,30 @@ router; a dash means the run did not reach that stage.
      - 0
      - \-
      - ``release_2_1_layout.rst``
+   * - release 2.1's RTL before ``146681b``, rebuilt from ``4d15cc9`` (run ``lane4_eqv_r2``), 4 threads on cores 8-11
+     - final; equivalence without an answer (exit 2, 3 min 32 s), target failed: one reset pin read inverted turned round by the reset tree
+     - +0.184
+     - 0.000
+     - +0.098
+     - 0
+     - 0
+     - \-
+     - ``level_equivalence.rst``
+   * - the compact level from the same commit (run ``compact_eqv_r2``)
+     - final, equivalence passed (3,506 points, 3 min 32 s), 6 wiring faults
+     - +0.272
+     - 0.000
+     - +0.093
+     - 0
+     - 0
+     - \-
+     - ``level_equivalence.rst``
+   * - ``lane4_eqv_r2`` with the tree builder leaving inverted reset pins on their inverters (run ``lane4_eqv_r3``)
+     - final, equivalence passed (3,590 points, 4 min 31 s); compact DEF unchanged (``e9ff2101...``)
+     - +0.176
+     - 0.000
+     - +0.094
+     - 0
+     - 0
+     - \-
+     - ``level_equivalence.rst``

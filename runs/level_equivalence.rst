@@ -105,3 +105,28 @@ peak memory                  1.6 GB               1.6 GB
 The compact level's flow check on run ``compact_r11`` reads one wiring fault,
 the Metal1 ring on ``_056089_``, which ``signoff/pending`` lists under the
 level's key. Release 2.1 passes every figure with no row.
+
+Cause in the layout
+-------------------
+
+The same failure came back on a build of commit ``4d15cc9`` (run
+``lane4_eqv_r2``, no answer after 3 min 32 s). The synthesized netlist of that
+build passed against the RTL in 55 s. A check of the routed netlist against
+the synthesized one, with registers paired by name, named the 45 data inputs
+of ``u_bracket.f1_ts_q[1]`` and one gate ahead of them, a NAND with one
+inverted input (``_221351_``) that read the decoder's unit reset. Synthesis
+had fed that input through an inverter on the reset, so that the gate took the
+reset true. It was the only reset pin of the level behind an odd number of
+inverters. The reset tree built at detailed placement gathers every pin behind
+a repeater through buffers and inverters alike and connects each to its true
+tree, and so it turned that pin round. With an inverter put back ahead of the
+pin by hand, the routed netlist passed against the RTL in 4 min 8 s.
+
+The decoder no longer holds the F1 registers on its reset (commit
+``146681b``), so the repaired RTL has no such pin. The tree builder now also
+leaves a pin behind an odd number of inverters on its inverter, and reports it
+in the detailed placement log. A build of ``4d15cc9`` with that change was
+proved equal to its RTL in 4 min 31 s, 1.9 GB (run ``lane4_eqv_r3``, setup
++0.176 ns, hold +0.094 ns on the flow's wires), and the compact level, which
+has no such pin, routed to the same DEF as without it (sha256
+``e9ff2101...``).
