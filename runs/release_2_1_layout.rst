@@ -48,8 +48,14 @@ The 45 are ``f1_pointer_q[1]``, ``f1_ts_q[1]``, ``f1_amplitude_q[1]`` and
 ``f1_overlap_q[1]``. The decoder assigned the F1 registers in its
 sequencer's reset process without a reset value, so synthesis held them by
 gates that read the unit's reset as data, as ``runs/retimed_bracket.rst``
-found on release 1.1. The decoder now loads them in a process of its own, and
-the unit benches and the 15 runs of the top-level testbench pass as before.
+found on release 1.1. One such gate read the reset through an inverter, and
+the reset tree built at detailed placement connected it to the true tree, so
+the routed netlist held ``f1_*[1]`` on the wrong level of the reset
+(``runs/level_equivalence.rst``, Cause in the layout). The decoder now loads
+the F1 registers in a process of their own, so no reset pin of the level
+reads the reset inverted, and the unit benches and the 15 runs of the
+top-level testbench pass as before. The tree builder now also leaves such a
+pin on its inverter.
 That run was stopped after the equiv check. Run ``lane4_r6`` is the layout
 of the committed RTL and settings.
 
