@@ -35,6 +35,13 @@ same build from the checkout beside the lock
 
 The lock check and the record check passed there.
 
+The reset tree builder of the layout flow now leaves a reset pin that reads
+the reset through an odd number of inverters on its inverter
+(``runs/level_equivalence.rst``, Cause in the layout). Release 2.1's RTL has
+no such pin, and its flow with that change gives the same routed DEF, sha256
+``c43450d8...``, as run ``lane4_r6``. The compact level's gives that of run
+``compact_r11``, sha256 ``768e0c0a...``.
+
 The three-lane releases keep the three faults and are not to be integrated.
 
 Release 2.0
