@@ -6,7 +6,8 @@ planned size of the specification: sixteen tracked directions and eleven
 SRAMs (six 256x64 for signatures, one 256x48 for attributes and one 64x64 for
 each lane). Its function is that of release 1.2, with the amplitude flag in
 reply bit 57 and the ID register holding the lane count and the release. Its
-first release is numbered 2.0, so the ID reads 0x4752_0420. Ports, clocks,
+first release is numbered 2.0, so the ID reads 0x4752_0420. Release 2.1
+mends three faults of its RTL (``runs/repairs.rst``) and keeps that ID. Ports, clocks,
 modes, port budgets, pin edges and limits are those of the three-lane block
 (``signoff/garble_resolver_4lane.limits.toml``). The top module keeps the
 name ``garble_resolver``, so the derivative's views carry the same cell name
