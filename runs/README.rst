@@ -560,3 +560,12 @@ router; a dash means the run did not reach that stage.
      - 0
      - \-
      - ``level_equivalence.rst``
+   * - CI dry run (``.ci/run`` on a clean clone with the build inputs of ``11ee62d``, empty HOME, 4 threads on cores 8-11, beside other runs)
+     - ``make ci`` passed in 1 h 35 min 18 s; release 2.1's routed DEF rebuilt byte for byte, three routed netlists proved
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``level_equivalence.rst``

@@ -130,3 +130,10 @@ proved equal to its RTL in 4 min 31 s, 1.9 GB (run ``lane4_eqv_r3``, setup
 +0.176 ns, hold +0.094 ns on the flow's wires), and the compact level, which
 has no such pin, routed to the same DEF as without it (sha256
 ``e9ff2101...``).
+
+With the change, a CI dry run from a clean clone whose build inputs are those
+of commit ``11ee62d`` rebuilt release 2.1's routed DEF of record byte for byte
+(``c43450d8...``, run ``lane4_r6``) and proved the routed netlists of releases
+1.2 and 2.1 and of the compact level in 2 min 36 s, 3 min 42 s and 3 min 51 s
+(1.6, 1.9 and 1.6 GB), every compare point decided. The dry run passed in 1 h
+35 min 18 s with 4 threads on cores 8 to 11.
