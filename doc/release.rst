@@ -35,6 +35,22 @@ same build from the checkout beside the lock
 
 The lock check and the record check passed there.
 
+One ``make -j3 signoff`` on a clean clone of commit ``a607cc4`` with an
+empty ``build/`` (run ``release_2_1``, 135 min 44 s, started 23:11 UTC on
+2026-12-25) rebuilt releases 1.0 to 1.2 and held their routed DEFs to their
+hashes, built release 2.1 and the compact level from synthesis to GDS with
+all their checks and proofs, and ran the sign-off command on each level in
+turn (``runs/release_2_1_signoff.txt``)::
+
+   SIGNOFF PASS garble_resolver: 31 passed; not applicable: lock, levels, faults
+   SIGNOFF PASS garble_resolver_4lane: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   SIGNOFF PASS garble_resolver_compact: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+Release 2.1's routed DEF in the clone is that of run ``lane4_r6``, sha256
+``c43450d8...``, and the compact level's that of run ``compact_r11``,
+``768e0c0a...``. The record checks passed at every level, the compact
+level's against the figures of run ``compact_r7`` that the clone held.
+
 The reset tree builder of the layout flow now leaves a reset pin that reads
 the reset through an odd number of inverters on its inverter
 (``runs/level_equivalence.rst``, Cause in the layout). Release 2.1's RTL has

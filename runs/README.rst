@@ -569,3 +569,12 @@ router; a dash means the run did not reach that stage.
      - \-
      - \-
      - ``level_equivalence.rst``
+   * - ``make -j3 signoff`` on a clean clone of ``a607cc4``, empty ``build/`` (run ``release_2_1``), beside other runs
+     - SIGNOFF PASS at all three levels (31, 29, 29 checks), own checks and three proofs passed, in 135 min 44 s; DEFs of releases 1.0 to 1.2 to their hashes, release 2.1 and compact equal to ``lane4_r6`` and ``compact_r11``
+     - +0.258
+     - 0.000
+     - +0.092
+     - 0
+     - 0
+     - 2,495,665
+     - ``release_2_1_signoff.txt``

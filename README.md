@@ -30,6 +30,10 @@ The layout of record of release 2.1 is run `lane4_r6`, whose sign-off run
 passed`. Setup is met by +0.258 ns at the slow corner and hold by +0.092 ns
 at the fast corner, and the routed netlist is proved equal to the RTL (`make
 lane4_equivalence`). The own checks printed `OWN CHECKS PASS: 11 checks`.
+One `make -j3 signoff` on a clean clone of commit `a607cc4` (run
+`release_2_1`, 135 min 44 s) rebuilt every level from the sources and printed
+SIGNOFF PASS at all three, with release 2.1's routed DEF equal to run
+`lane4_r6`'s (`runs/release_2_1_signoff.txt`).
 Release 2.0 is commit `c1490c4` and is rebuilt from that commit. The
 three-lane releases 1.0 to 1.2 have a section of their own below. They keep
 the three faults and are not to be integrated.
@@ -409,7 +413,17 @@ their hand-off views with their check, and release 2.1 with its spare cell
 check. `scripts/signoff_levels.sh` then runs `signoff run` on
 `garble_resolver`, `garble_resolver_4lane` and `garble_resolver_compact` one
 after the other, because one whole run takes about 30 GB. It prints each
-level's verdict and fails unless every level prints SIGNOFF PASS. Run `release_2_0` took 102 min 31 s with `make -j3` over two levels.
+level's verdict and fails unless every level prints SIGNOFF PASS. On a clean
+clone of commit `a607cc4` with an empty `build/` (run `release_2_1`),
+`make -j3 signoff` passed in 135 min 44 s: SIGNOFF PASS with 31 checks for
+`garble_resolver`, 29 for `garble_resolver_4lane` and 29 for
+`garble_resolver_compact`, OWN CHECKS PASS at every level, the three routed
+netlists proved equal to their RTL, the routed DEFs of releases 1.0 to 1.2
+held to their hashes, and those of release 2.1 and the compact level equal
+to runs `lane4_r6` and `compact_r11` (`runs/release_2_1_signoff.txt`). The
+lock check is not applicable in a clean clone. Later commits change
+documents and run records, the compact level's record figures and the reset
+tree builder, which leaves both layouts as they are.
 
 `make compare_stages REFERENCE=FOLDER` compares the floorplan, macro and pin
 databases of this build with those of the build in FOLDER byte for byte, and
