@@ -1,0 +1,551 @@
+`timescale 1ns/1ps
+
+module bracket_decoder_lag_tb #(
+  parameter int TS_WIDTH = 24,
+  parameter int LANE_COUNT = 4
+);
+
+  localparam int MAX_ENTRIES = 16384;
+  localparam int TAKE_LIMIT = 32;
+  localparam int REPLY_LIMIT = TAKE_LIMIT + 12;
+  localparam int FRAME = 406;
+  localparam int SPI_OFFSET = 493;
+  localparam int CODE_STEP = 29;
+  localparam int DET_LAG = 7;
+  localparam int RING = 256;
+  localparam int SLOT = 6;
+  localparam int GRID_START = 40;
+  localparam int PAUSE = 480;
+  localparam int RESUMED = 80;
+  localparam int LONE_CLUSTER = 4;
+  localparam int TOLERANCE = 0;
+
+  logic        clk = 1'b0;
+  logic        rst_n = 1'b0;
+  logic [23:0] now = '0;
+  logic [1:0]  tolerance = 2'(TOLERANCE);
+
+  logic        decision_valid = 1'b0;
+  logic [7:0]  decision_index = '0;
+  logic [4:0]  decision_cluster0 = '0;
+  logic [4:0]  decision_cluster1 = '0;
+  logic        assignment_written;
+  logic        detection_request = 1'b0;
+  logic [7:0]  detection_index = '0;
+  logic [47:0] detection_word = '0;
+  logic        detection_grant;
+  logic        read_request;
+  logic [7:0]  read_address;
+  logic        read_grant;
+  logic        read_valid;
+  logic [47:0] read_data;
+  logic [8:0]  attribute_pointer = '0;
+  logic [8:0]  retire_pointer;
+  logic        reply_valid;
+  logic [63:0] reply_data;
+  logic        reply_ready = 1'b1;
+  logic        reply_lost;
+
+  attribute_store u_attribute (
+    .clk, .rst_n, .decision_valid, .decision_index, .decision_cluster0, .decision_cluster1,
+    .assignment_written, .detection_request, .detection_index, .detection_word, .detection_grant,
+    .read_request, .read_address, .read_grant, .read_valid, .read_data
+  );
+
+  bracket_decoder #(
+    .LANE_COUNT (LANE_COUNT),
+    .TS_WIDTH   (TS_WIDTH)
+  ) u_bracket (
+    .clk, .rst_n, .now, .tolerance, .attribute_pointer, .assignment_written,
+    .read_request, .read_address, .read_grant, .read_valid, .read_data,
+    .retire_pointer, .reply_valid, .reply_data, .reply_ready, .reply_lost
+  );
+
+  always #3.125 clk = ~clk;
+
+  int    tol = TOLERANCE;
+  string case_name;
+  int    errors = 0;
+
+  // planned pulses in time order
+  int plan_ts [$];
+  int plan_cluster0 [$];
+  int plan_cluster1 [$];
+  bit plan_overlap [$];
+  int plan_amplitude [$];
+
+  // planned brackets, as plan indices
+  int bracket_f1 [$];
+  int bracket_f2 [$];
+
+  // ring entries as stored, time stamps unwrapped
+  int entry_ts [MAX_ENTRIES];
+  int entry_cluster0 [MAX_ENTRIES];
+  int entry_cluster1 [MAX_ENTRIES];
+  bit entry_overlap [MAX_ENTRIES];
+  bit entry_gap [MAX_ENTRIES];
+  int entry_amplitude [MAX_ENTRIES];
+  int entry_count = 0;
+
+  function automatic int amplitude();
+    return $urandom_range(1100, 600);
+  endfunction
+
+  function automatic void add_pulse(input int ts, input int cluster0, input bit overlap, input int amp);
+    plan_ts.push_back(ts);
+    plan_cluster0.push_back(cluster0);
+    plan_cluster1.push_back(31);
+    plan_overlap.push_back(overlap);
+    plan_amplitude.push_back(amp);
+  endfunction
+
+  // The train keeps one grid of six-sample slots with the four directions in turn, and pauses only
+  // leave slots empty. Two train pulses of one direction then always lie a multiple of 24 samples
+  // apart, never 406, so the train opens no bracket at tolerance 0.
+  int slot = 0;
+
+  function automatic int slot_ts(input int index);
+    return GRID_START + SLOT * index;
+  endfunction
+
+  function automatic void train(input int count);
+    repeat (count) begin
+      add_pulse(slot_ts(slot), slot % 4, 1'b0, amplitude());
+      slot++;
+    end
+  endfunction
+
+  function automatic void skip_to(input int ts);
+    while (slot_ts(slot) < ts) slot++;
+  endfunction
+
+  // F1 on the next slot and F2 406 samples later, alone in cluster LONE_CLUSTER
+  function automatic void lone_bracket(input bit train_between, input int resume);
+    int t1;
+    int number;
+    int amp1;
+    int amp2;
+    number = bracket_f1.size();
+    amp1 = amplitude();
+    case (number % 3)
+      0: amp2 = amp1 + $urandom_range(40);
+      1: amp2 = amp1 / 2 - 1 - $urandom_range(40);
+      default: amp2 = 2 * amp1 + 1 + $urandom_range(40);
+    endcase
+    if (amp2 > 2047) amp2 = 2047;
+    t1 = slot_ts(slot);
+    slot++;
+    bracket_f1.push_back(plan_ts.size());
+    add_pulse(t1, LONE_CLUSTER, number % 4 == 1, amp1);
+    if (train_between) begin
+      while (slot_ts(slot) < t1 + 401) train(1);
+    end
+    skip_to(t1 + FRAME);
+    bracket_f2.push_back(plan_ts.size());
+    add_pulse(t1 + FRAME, LONE_CLUSTER, number % 4 == 2, amp2);
+    skip_to(t1 + resume);
+    train(RESUMED);
+  endfunction
+
+  // Case A: F1 in the train, the slots from t1 + 401 to the resume empty but for F2.
+  // Case B: F1 six samples after a long train, nothing until F2, the train back after the SPI window.
+  // A pause drains the undecided queue before each train.
+  function automatic int build_case(input string name);
+    int count_a [6] = '{400, 415, 430, 445, 460, 423};
+    int resume_a [6] = '{498, 504, 516, 522, 534, 510};
+    int count_b [4] = '{2300, 2333, 2367, 2400};
+    int resume_b [4] = '{498, 510, 522, 534};
+    if (name == "a") begin
+      foreach (count_a[b]) begin
+        if (b > 0) skip_to(slot_ts(slot) + PAUSE);
+        train(count_a[b]);
+        lone_bracket(1'b1, resume_a[b]);
+      end
+    end else begin
+      foreach (count_b[b]) begin
+        if (b > 0) skip_to(slot_ts(slot) + PAUSE);
+        train(count_b[b]);
+        lone_bracket(1'b0, resume_b[b]);
+      end
+    end
+    return plan_ts[plan_ts.size() - 1];
+  endfunction
+
+  // reference brackets from the bracket decoder rules, in opening order
+  typedef struct {
+    int          f1;
+    int          f2;
+    int          cluster;
+    int          t1;
+    int          settle_index;
+    logic [63:0] word;
+  } bracket_t;
+
+  bracket_t reference [$];
+
+  function automatic bit belongs(input int entry, input int cluster);
+    return entry_cluster0[entry] == cluster || entry_cluster1[entry] == cluster;
+  endfunction
+
+  function automatic bit near(input int ts, input int centre);
+    return ts >= centre - tol && ts <= centre + tol;
+  endfunction
+
+  function automatic void find_brackets();
+    bit record_valid [32];
+    int record [32];
+    int oldest;
+    reference.delete();
+    foreach (record_valid[k]) record_valid[k] = 1'b0;
+    oldest = 0;
+    for (int p = 0; p < entry_count; p++) begin
+      while (entry_ts[oldest] < entry_ts[p] - FRAME - tol) oldest++;
+      for (int side = 0; side < 2; side++) begin
+        int k;
+        int f1;
+        int t1;
+        int last;
+        bit [13:1] position;
+        bit spi;
+        bit code_overlap;
+        bit incomplete;
+        bracket_t b;
+        k = (side == 0) ? entry_cluster0[p] : entry_cluster1[p];
+        if (k == 31) continue;
+
+        // F1 search and record
+        f1 = -1;
+        for (int j = oldest; j < p && f1 < 0; j++) begin
+          if (belongs(j, k) && near(entry_ts[j], entry_ts[p] - FRAME)
+              && (!record_valid[k] || entry_ts[j] > record[k] + tol)) f1 = j;
+        end
+        if (f1 < 0) continue;
+        t1 = entry_ts[f1];
+        record[k] = t1 + SPI_OFFSET;
+        record_valid[k] = 1'b1;
+
+        // code positions between F1 and F2
+        position = '0;
+        code_overlap = 1'b0;
+        for (int j = f1 + 1; j < p; j++) begin
+          if (!belongs(j, k)) continue;
+          for (int n = 1; n <= 13; n++) begin
+            if (near(entry_ts[j], t1 + CODE_STEP * n)) begin
+              position[n] = 1'b1;
+              code_overlap |= entry_overlap[j];
+            end
+          end
+        end
+
+        // SPI and the end of the bracket
+        spi = 1'b0;
+        last = p + 1;
+        while (last < entry_count && entry_ts[last] <= t1 + SPI_OFFSET + tol) begin
+          if (belongs(last, k) && near(entry_ts[last], t1 + SPI_OFFSET)) begin
+            spi = 1'b1;
+            code_overlap |= entry_overlap[last];
+          end
+          last++;
+        end
+        incomplete = 1'b0;
+        for (int j = f1 + 1; j < last; j++) begin
+          if (entry_gap[j] || entry_cluster0[j] == 31) incomplete = 1'b1;
+        end
+
+        b.f1 = f1;
+        b.f2 = p;
+        b.cluster = k;
+        b.t1 = t1;
+        b.settle_index = last;
+        b.word = '0;
+        b.word[TS_WIDTH-1:0] = TS_WIDTH'(t1);
+        b.word[35:24] = {position[6], position[4], position[2], position[12], position[10], position[8],
+                         position[5], position[3], position[1], position[13], position[11], position[9]};
+        b.word[36] = spi;
+        b.word[37] = position[7];
+        b.word[42:38] = 5'(k);
+        b.word[43] = entry_overlap[f1] | entry_overlap[p];
+        b.word[44] = code_overlap;
+        b.word[45] = incomplete;
+        b.word[56:46] = 11'(entry_amplitude[f1]);
+        b.word[57] = entry_amplitude[f1] > 2 * entry_amplitude[p] || entry_amplitude[p] > 2 * entry_amplitude[f1];
+        reference.push_back(b);
+      end
+    end
+  endfunction
+
+  // time base: one sample every eight cycles
+  int edge_number = 0;
+  int reset_edge = 0;
+  always @(posedge clk) begin
+    edge_number <= edge_number + 1;
+    if (rst_n && edge_number % 8 == 7) now <= now + 24'd1;
+  end
+
+  // detection writes after the flat top, then issue and decision at the ring's pace
+  int decision_edge [MAX_ENTRIES];
+  int take_edge [MAX_ENTRIES];
+  int decision_now [MAX_ENTRIES];
+  int queue_at_write [MAX_ENTRIES];
+  int ring_at_decision [MAX_ENTRIES];
+  int next_pulse = 0;
+  int request_edge = -1;
+  int request_pulse;
+  int dropped = 0;
+  bit gap_pending = 1'b0;
+  int last_issue = -1000;
+  int decided = 0;
+  int ring_peak = 0;
+  int queue_peak = 0;
+  int taken = 0;
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      if (detection_request && detection_grant) begin
+        int issue;
+        detection_request <= 1'b0;
+        attribute_pointer <= attribute_pointer + 9'd1;
+        issue = (edge_number + 5 > last_issue + 50) ? edge_number + 5 : last_issue + 50;
+        last_issue = issue;
+        decision_edge[entry_count] = issue + 48;
+        take_edge[entry_count] = -1;
+        queue_at_write[entry_count] = entry_count - decided;
+        entry_count++;
+        if (entry_count - decided > queue_peak) queue_peak = entry_count - decided;
+        if (int'(9'(attribute_pointer - retire_pointer)) + 1 > ring_peak) begin
+          ring_peak = int'(9'(attribute_pointer - retire_pointer)) + 1;
+        end
+      end
+
+      if (next_pulse < plan_ts.size() && request_edge < 0 && edge_number % 8 == 7
+          && int'(now) + 1 >= plan_ts[next_pulse] + 6) begin
+        request_edge = edge_number + 4;
+        request_pulse = next_pulse;
+        next_pulse++;
+      end
+      if (request_edge == edge_number) begin
+        request_edge = -1;
+        if (9'(attribute_pointer - retire_pointer) == 9'(RING)) begin
+          dropped++;
+          gap_pending = 1'b1;
+        end else begin
+          entry_ts[entry_count] = plan_ts[request_pulse];
+          entry_cluster0[entry_count] = plan_cluster0[request_pulse];
+          entry_cluster1[entry_count] = plan_cluster1[request_pulse];
+          entry_overlap[entry_count] = plan_overlap[request_pulse];
+          entry_gap[entry_count] = gap_pending;
+          entry_amplitude[entry_count] = plan_amplitude[request_pulse];
+          gap_pending = 1'b0;
+          detection_request <= 1'b1;
+          detection_index <= attribute_pointer[7:0];
+          detection_word <= {1'b0, 5'd31, 5'd31, entry_gap[entry_count], entry_overlap[entry_count],
+                             11'(entry_amplitude[entry_count]), 24'(entry_ts[entry_count])};
+        end
+      end
+
+      decision_valid <= 1'b0;
+      if (decided < entry_count && decision_edge[decided] == edge_number + 1) begin
+        decision_valid <= 1'b1;
+        decision_index <= 8'(decided);
+        decision_cluster0 <= 5'(entry_cluster0[decided]);
+        decision_cluster1 <= 5'(entry_cluster1[decided]);
+        decided++;
+      end
+    end
+  end
+
+  // Takes count at the edge that advances decoder_pointer_q past the entry, decisions at the edge
+  // that samples decision_valid and replies at the edge that raises reply_valid with the word.
+  logic [63:0] reply_word [$];
+  int          reply_edge [$];
+  int          lost_count = 0;
+  int          decisions_seen = 0;
+  logic [8:0]  pointer_seen = '0;
+
+  always @(negedge clk) begin
+    if (rst_n) begin
+      while (9'(u_bracket.decoder_pointer_q - pointer_seen) != 9'd0) begin
+        if (taken < entry_count) take_edge[taken] = edge_number - 1;
+        else begin
+          $display("ERROR: decoder pointer passed entry %0d before it was written", taken);
+          errors++;
+        end
+        taken++;
+        pointer_seen = pointer_seen + 9'd1;
+      end
+      if (decision_valid) begin
+        decision_now[decisions_seen] = int'(now);
+        ring_at_decision[decisions_seen] = int'(9'(attribute_pointer - retire_pointer));
+        decisions_seen++;
+      end
+      if (reply_valid && reply_ready) begin
+        reply_word.push_back(reply_data);
+        reply_edge.push_back(edge_number - 1);
+      end
+      if (reply_lost) lost_count++;
+    end
+  end
+
+  // The plan must give exactly its own brackets, each opened after the one before has settled,
+  // so that none can be lost and each reply belongs to one bracket.
+  task automatic check_plan();
+    if (dropped != 0) begin
+      $display("ERROR: %0d pulses met a full ring", dropped);
+      errors++;
+    end
+    if (reference.size() != bracket_f2.size()) begin
+      $display("ERROR: the reference finds %0d brackets, the plan has %0d", reference.size(), bracket_f2.size());
+      errors++;
+      return;
+    end
+    foreach (reference[c]) begin
+      if (reference[c].f1 != bracket_f1[c] || reference[c].f2 != bracket_f2[c]) begin
+        $display("ERROR: reference bracket %0d spans entries %0d to %0d, planned %0d to %0d", c,
+                 reference[c].f1, reference[c].f2, bracket_f1[c], bracket_f2[c]);
+        errors++;
+      end
+      if (c > 0 && reference[c - 1].settle_index >= reference[c].f2) begin
+        $display("ERROR: bracket %0d opens before bracket %0d has settled", c, c - 1);
+        errors++;
+      end
+    end
+  endtask
+
+  task automatic check_brackets();
+    int take_worst;
+    int reply_worst;
+    int take_over;
+    int reply_over;
+    int mismatched;
+    int entry_worst;
+    take_worst = -1;
+    reply_worst = -1;
+    take_over = 0;
+    reply_over = 0;
+    mismatched = 0;
+    foreach (reference[c]) begin
+      int f2;
+      int limit;
+      int take;
+      int reply;
+      bit ready;
+      string take_text;
+      string reply_text;
+      string mark;
+      f2 = reference[c].f2;
+      limit = reference[c].t1 + SPI_OFFSET + tol;
+
+      // settling conditions when F2 is decided
+      ready = decision_now[f2] - limit >= DET_LAG && reference[c].settle_index == f2 + 1;
+
+      mark = "";
+      take = (take_edge[f2] < 0) ? -1 : take_edge[f2] - decision_edge[f2];
+      if (take < 0) begin
+        take_text = "never";
+        take_over++;
+        mark = {mark, " take-missing"};
+      end else begin
+        take_text = $sformatf("%0d", take);
+        if (take > take_worst) take_worst = take;
+        if (take > TAKE_LIMIT) begin
+          take_over++;
+          mark = {mark, " take-late"};
+        end
+      end
+
+      reply = -1;
+      if (c < reply_word.size()) begin
+        reply = reply_edge[c] - decision_edge[f2];
+        if (reply_word[c] !== reference[c].word) begin
+          mismatched++;
+          mark = {mark, " word"};
+          $display("ERROR: reply %0d is %016x, expected %016x (bits %016x differ)", c, reply_word[c],
+                   reference[c].word, reply_word[c] ^ reference[c].word);
+        end
+      end
+      reply_text = (c < reply_word.size()) ? $sformatf("%0d", reply) : "none";
+      if (c >= reply_word.size()) begin
+        mismatched++;
+        mark = {mark, " reply-missing"};
+      end else if (ready) begin
+        if (reply > reply_worst) reply_worst = reply;
+        if (reply > REPLY_LIMIT) begin
+          reply_over++;
+          mark = {mark, " reply-late"};
+        end
+      end
+
+      if (!ready) reply_text = {reply_text, " (not settled at the decision)"};
+      if (mark != "") reply_text = {reply_text, " FAIL", mark};
+      $display("bracket %s%0d: F1 ts %0d, F2 ts %0d, queue at F1 %0d, F2 decided at cycle %0d (now %0d, ring %0d), take latency %s, reply latency %s",
+               case_name.toupper(), c + 1, reference[c].t1, entry_ts[f2], queue_at_write[reference[c].f1],
+               decision_edge[f2] - reset_edge, decision_now[f2], ring_at_decision[f2], take_text, reply_text);
+    end
+    if (reply_word.size() > reference.size()) begin
+      $display("ERROR: %0d replies beyond the %0d expected", reply_word.size() - reference.size(), reference.size());
+      mismatched++;
+    end
+
+    entry_worst = 0;
+    for (int i = 0; i < entry_count; i++) begin
+      if (take_edge[i] >= 0 && take_edge[i] - decision_edge[i] > entry_worst) entry_worst = take_edge[i] - decision_edge[i];
+    end
+
+    $display("take latency of F2: maximum %0d cycles, %0d of %0d brackets over %0d (every entry: maximum %0d)",
+             take_worst, take_over, reference.size(), TAKE_LIMIT, entry_worst);
+    $display("reply latency: maximum %0d cycles, %0d of %0d brackets over %0d", reply_worst, reply_over,
+             reference.size(), REPLY_LIMIT);
+    $display("replies: %0d observed, %0d expected, %0d mismatched or missing", reply_word.size(),
+             reference.size(), mismatched);
+    $display("lost brackets: %0d reply_lost events, 0 expected", lost_count);
+    $display("load: %0d entries, %0d dropped, ring peak %0d, undecided peak %0d", entry_count, dropped,
+             ring_peak, queue_peak);
+    errors += take_over + reply_over + mismatched + lost_count;
+  endtask
+
+  initial begin
+    int last_ts;
+    if (!$value$plusargs("case=%s", case_name)) case_name = "a";
+    if (case_name != "a" && case_name != "b") begin
+      $display("ERROR: unknown case %s", case_name);
+      $display("TEST FAIL");
+      $finish;
+    end
+    last_ts = build_case(case_name);
+    if (plan_ts.size() > MAX_ENTRIES) $fatal(1, "plan of %0d pulses exceeds %0d", plan_ts.size(), MAX_ENTRIES);
+
+    #100;
+    @(negedge clk);
+    rst_n = 1'b1;
+    reset_edge = edge_number;
+    fork
+      begin
+        wait (next_pulse == plan_ts.size() && request_edge < 0 && !detection_request
+              && decided == entry_count && taken == entry_count
+              && int'(now) >= last_ts + SPI_OFFSET + 2 * DET_LAG);
+        repeat (400) @(posedge clk);
+      end
+      begin
+        wait (int'(now) >= last_ts + 4000);
+        $display("ERROR: time-out with %0d of %0d entries taken", taken, entry_count);
+        errors++;
+      end
+    join_any
+    disable fork;
+
+    if (retire_pointer != attribute_pointer) begin
+      $display("ERROR: ring holds %0d entries at the end", 9'(attribute_pointer - retire_pointer));
+      errors++;
+    end
+    find_brackets();
+    check_plan();
+    check_brackets();
+    if (errors == 0) $display("TEST PASS");
+    else begin
+      $display("%0d errors", errors);
+      $display("TEST FAIL");
+    end
+    $finish;
+  end
+
+endmodule
