@@ -208,7 +208,8 @@ release_1_2_check: $(METAL_FLOW)/final.def
 	cd $(METAL_FLOW) && sha256sum --check $(abspath eco/release_1_2.sha256)
 
 # The benches of the repairs fail on release 1.2, which keeps the faults: the decoder falls behind
-# its decisions with the same replies, and STATUS and counter reads fail after presetn alone.
+# its decisions with the same replies, also in a lagging queue, and STATUS and counter reads fail
+# after presetn alone.
 .PHONY: repair_units_before
 repair_units_before: $(METAL_DIR)/design.json
 	mkdir -p $(METAL_DIR)/unit
@@ -217,3 +218,6 @@ repair_units_before: $(METAL_DIR)/design.json
 	! grep -E "replies: .*, [1-9][0-9]* mismatched" $(METAL_DIR)/unit/decoder_take.log
 	! tests/unit/run_apb_presetn.sh $(METAL_SOURCE) $(abspath $(METAL_DIR))/unit/apb_presetn > $(METAL_DIR)/unit/apb_presetn.log 2>&1
 	grep -E "(STATUS|SAMPLES) read 0 cycles after release: [1-9][0-9]* of [0-9]+ trials missed" $(METAL_DIR)/unit/apb_presetn/*.log
+	! CASES=b tests/unit/run_decoder_lag.sh $(METAL_SOURCE) $(abspath $(METAL_DIR))/unit/decoder_lag_b > $(METAL_DIR)/unit/decoder_lag_b.log 2>&1
+	grep -E "take latency of F2: maximum [0-9]+ cycles, [1-9][0-9]* of [0-9]+ brackets over 32" $(METAL_DIR)/unit/decoder_lag_b.log
+	! grep -E "replies: .*, [1-9][0-9]* mismatched" $(METAL_DIR)/unit/decoder_lag_b.log
