@@ -155,10 +155,6 @@ set eco_rounds 8
 # release 2.0's 0.3 ns with its tree margin (runs compact_ct2 and compact_ct1).
 set eco_setup_margin 0.5
 set eco_route_time_limit 2400
-# The tie net that rebuffer2097 drives reaches flops 1.5 mm away, and sign-off read 2.62 ns of slew
-# at their reset pins against 2.51 ns allowed, which the repair's own extraction passed (run
-# compact_r10).
-set eco_resize_cells {rebuffer2097 sg13g2_buf_4}
 
 # finish
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
