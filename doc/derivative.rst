@@ -7,7 +7,9 @@ SRAMs (six 256x64 for signatures, one 256x48 for attributes and one 64x64 for
 each lane). Its function is that of release 1.2, with the amplitude flag in
 reply bit 57 and the ID register holding the lane count and the release. Its
 first release is numbered 2.0, so the ID reads 0x4752_0420. Release 2.1
-mends three faults of its RTL (``runs/repairs.rst``) and keeps that ID. Ports, clocks,
+mends three faults of its RTL (``runs/repairs.rst``) and keeps that ID.
+Release 2.2 locates each pulse's framing window ahead of its decision
+(``runs/decoder_lag.rst``) and reads 0x4752_0422. Ports, clocks,
 modes, port budgets, pin edges and limits are those of the three-lane block
 (``signoff/garble_resolver_4lane.limits.toml``). The top module keeps the
 name ``garble_resolver``, so the derivative's views carry the same cell name
@@ -23,14 +25,15 @@ The derivative is built from a copy of the tree in ``build/lane4/src``, with
 five patches applied in order: ``eco/amp_mismatch.patch`` and
 ``eco/release_id.patch`` (the function of releases 1.1 and 1.2),
 ``derivative/lanes.patch`` (the derivative's RTL), ``derivative/repairs.patch``
-(the bracket decoder and APB repairs of release 2.1, ``runs/repairs.rst``) and
+(the bracket decoder and APB repairs of releases 2.1 and 2.2, and the release
+byte 0x22, ``runs/repairs.rst`` and ``runs/decoder_lag.rst``) and
 ``derivative/bench.patch`` (model, generated cases and testbenches at four
 lanes). The model's cases are generated again in the copy. The tree itself
 stays the three-lane release 1.0, so releases 1.0 to 1.2 rebuild byte for
 byte.
 
 ``derivative/lanes.patch`` sets ``LANE_COUNT`` to 4 and the release byte to
-0x20, and gives some register groups a reset repeater of their own
+0x20 of release 2.0, and gives some register groups a reset repeater of their own
 (``rtl/reset_repeater.sv``), released in the same cycle as every other:
 
 =====================================  ====================================================

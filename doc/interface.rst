@@ -147,11 +147,13 @@ Release  Bits 7:0   ID           Reply bit 57
 1.1      0x01       0x4752_0301  amp_mismatch
 1.2      0x12       0x4752_0312  amp_mismatch
 2.0      0x20       0x4752_0420  amp_mismatch (four lanes)
+2.1      0x20       0x4752_0420  amp_mismatch (four lanes)
+2.2      0x22       0x4752_0422  amp_mismatch (four lanes)
 =======  =========  ===========  ======================================
 
 From release 1.2 on, bits 7:0 hold the release as two BCD digits, and a
-host decodes the release from them alone. Releases 1.0 and 1.1 both put
-0x01 there. On a block that reads 0x01, a reply with bit 57 set shows
+host decodes the release from them alone, except that release 2.1 reads
+0x20 as release 2.0 does. Releases 1.0 and 1.1 both put 0x01 there. On a block that reads 0x01, a reply with bit 57 set shows
 release 1.1, but until one arrives a clear bit 57 must be taken as
 unchecked, because release 1.0 sends the same word. On release 1.2 a clear
 bit 57 means that the F1 and F2 amplitudes are within 2:1.
