@@ -40,7 +40,7 @@ for file in "${sram_files[@]}"; do
 done
 
 # source copies of the four-lane and the compact level
-lane4_changes=(eco/amp_mismatch.patch eco/release_id.patch derivative/lanes.patch derivative/bench.patch)
+lane4_changes=(eco/amp_mismatch.patch eco/release_id.patch derivative/lanes.patch derivative/repairs.patch derivative/bench.patch)
 
 make_copy() {
   local copy=$build/$1/src
