@@ -16,19 +16,19 @@ garble_resolver,timed_endpoints,59410
 garble_resolver,wire_length_um,1.29978e+07
 garble_resolver_4lane,bench_amp_mismatch_replies,12
 garble_resolver_4lane,bench_cycles_per_pulse,50
-garble_resolver_4lane,cell_area_um2,2.49567e+06
+garble_resolver_4lane,cell_area_um2,2.4968e+06
 garble_resolver_4lane,core_area_um2,5.1802e+06
 garble_resolver_4lane,die_area_um2,5.28223e+06
 garble_resolver_4lane,excepted_endpoints,284
 garble_resolver_4lane,exceptions,6
-garble_resolver_4lane,hold_slack_ns,0.091754
+garble_resolver_4lane,hold_slack_ns,0.084074
 garble_resolver_4lane,max_delays_ns,6.25
 garble_resolver_4lane,period_ns,6.25
-garble_resolver_4lane,power_mw,100.334
-garble_resolver_4lane,setup_slack_ns,0.25761
-garble_resolver_4lane,synth_cells,142634
-garble_resolver_4lane,timed_endpoints,69352
-garble_resolver_4lane,wire_length_um,8.67898e+06
+garble_resolver_4lane,power_mw,98.7425
+garble_resolver_4lane,setup_slack_ns,0.26222
+garble_resolver_4lane,synth_cells,141984
+garble_resolver_4lane,timed_endpoints,68996
+garble_resolver_4lane,wire_length_um,8.77743e+06
 garble_resolver_compact,bench_amp_mismatch_replies,12
 garble_resolver_compact,bench_cycles_per_pulse,50
 garble_resolver_compact,cell_area_um2,2.05675e+06
