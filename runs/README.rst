@@ -578,3 +578,48 @@ router; a dash means the run did not reach that stage.
      - 0
      - 2,495,665
      - ``release_2_1_signoff.txt``
+   * - ``lane4_r7``, release 2.2's window location
+     - sign-off FAIL, rtl: 1,607 register next states read as different; routed netlist proved equal to the RTL
+     - +0.220
+     - 0.000
+     - +0.096
+     - 0
+     - 0
+     - 2,481,300
+     - ``release_2_2_layout.rst``
+   * - ``compact_r12``, release 2.2's first RTL at the compact level
+     - final, the ECO resize named a buffer of the old layout
+     - +0.366
+     - 0.000
+     - +0.094
+     - 0
+     - 0
+     - \-
+     - ``release_2_2_layout.rst``
+   * - ``compact_r13``, without the resize
+     - final; own checks failed, routed utilization 65.17% against 65.0%
+     - +0.366
+     - 0.000
+     - +0.094
+     - 0
+     - 0
+     - 2,066,003
+     - ``release_2_2_layout.rst``
+   * - ``lane4_r8``, search ends hold outside a search, 146 decoder registers gone (layout of record of release 2.2)
+     - sign-off PASS with --record, 29 checks; routed netlist proved equal to the RTL; 2 wiring faults listed
+     - +0.262
+     - 0.000
+     - +0.084
+     - 0
+     - 0
+     - 2,496,798
+     - ``lane4_r8_signoff.txt``
+   * - ``compact_r14``, the same RTL at the compact level
+     - final; own checks passed, utilization 64.93%; routed netlist proved equal to the RTL; 2 wiring faults listed
+     - +0.318
+     - 0.000
+     - +0.098
+     - 0
+     - 0
+     - 2,055,193
+     - ``release_2_2_layout.rst``
