@@ -3,14 +3,14 @@ Compact four-lane block
 
 ``garble_resolver_compact`` is the four-lane block with area-recovered lanes
 and a smaller outline. Its function, ports, clocks, modes, port budgets, pin
-edges, pin order and limits are those of release 2.1
+edges, pin order and limits are those of release 2.2
 (``garble_resolver_4lane``), whose RTL repairs it shares, and its ID register
-still reads 0x4752_0420.
+reads 0x4752_0422.
 The lanes share one write-back buffer, form P and Q straight into their
 registers and use one logarithm unit, and the pulse list has no prefetch
 register (the specification, Area-recovered lanes). The standard cells take
 about 15% less area than release 2.0's, so the die is 4.54 mm2 against
-5.28 mm2. Release 2.1 stays the release to integrate until this level is
+5.28 mm2. Release 2.2 stays the release to integrate until this level is
 released with its own ID.
 
 The RTL and the outline below are frozen (see Freeze).
@@ -19,7 +19,7 @@ Source
 ------
 
 The level is built in ``build/compact`` from a copy of the tree in
-``build/compact/src``. The copy takes release 2.1's five patches in order,
+``build/compact/src``. The copy takes release 2.2's five patches in order,
 then ``derivative/compact.patch``, the area-recovered lanes. The level is
 judged by release 2.0's testbench, model and cases, so the compact patch
 must not change ``tb/``, ``model/`` or ``tests/cases/``, and make refuses
