@@ -279,37 +279,39 @@ the outline above, a die of 2,687.52 x 1,689.66 um with a core of
 Repaired RTL
 ------------
 
-The level takes release 2.1's RTL repairs (``runs/repairs.rst``) with the
-rest of release 2.1's source, and was laid out again with the frozen outline
-(``runs/release_2_1_layout.rst``). Run ``compact_r11`` is the layout of
-record. Its sign-off run with ``--record`` (``runs/compact_r11_signoff.txt``)
-printed SIGNOFF PASS with 29 checks, its own checks OWN CHECKS PASS with 11
-checks (8 scan chains of 1,472 to 1,474 flops), and its routed netlist is
-proved equal to its RTL (``make compact_equivalence``).
+The level takes the RTL repairs of releases 2.1 and 2.2 (``runs/repairs.rst``,
+``runs/decoder_lag.rst``) with the rest of release 2.2's source, and was laid
+out again with the frozen outline (``runs/release_2_2_layout.rst``). Run
+``compact_r14`` is the layout of record. Its sign-off run in the clean clone of run ``release_2_2`` (``runs/release_2_2_signoff.txt``) printed SIGNOFF PASS with 29 checks. Its own checks
+printed OWN CHECKS PASS with 11 checks (8 scan chains of 1,458 to 1,463
+flops), and its routed netlist is proved equal to its RTL (``make
+compact_equivalence``).
 
 =====================================  ===============  ===================  ===================
-Figure                                 Target           ``compact_r11``      ``compact_r7``
+Figure                                 Target           ``compact_r14``      ``compact_r11``
 =====================================  ===============  ===================  ===================
-cell area routed, sign-off (um2)       2,100,000 most   2,056,753            2,031,200
-synthesized cells                      (none)           124,879              123,432
-setup, slow corner (ns)                met              +0.342               +0.408
-hold, fast corner (ns)                 met              +0.089               +0.098
-power (mW)                             reported         97.1                 96.2
-wire (m)                               (none)           7.77                 7.64
-lane stage spread placed, tree,        0.6 most         0.649, 0.495, 0.256  0.354, 0.423, 0.256
+cell area routed, sign-off (um2)       2,100,000 most   2,055,193            2,056,753
+routed utilization, own check          59 to 65%        64.93%               64.97%
+synthesized cells                      (none)           125,119              124,879
+setup, slow corner (ns)                met              +0.387               +0.342
+hold, fast corner (ns)                 met              +0.098               +0.089
+power (mW)                             reported         96.6                 97.1
+lane stage spread placed, tree,        0.6 most         0.575, 0.363, 0.467  0.649, 0.495, 0.256
 routed (ns)
 ports with a cell beyond 100 um        none             none                 none
 reset tree nets named, routed          none             none                 none
 =====================================  ===============  ===================  ===================
 
-Two changes of the settings came from sign-off runs of the repaired layout.
-``eco_resize_cells`` gives ``rebuffer2097``, a buffer of a tie net whose
-reset pins lie 1.5 mm away, a ``sg13g2_buf_4`` in the ECO stage (run
-``compact_r10`` read 2.62 ns of slew there against 2.51 ns). The pins keep
-release 2.0's order, but 217 of them moved along their edges with the new
-netlist, so ``doc/pin_order_compact.csv`` is that of run ``compact_r11``.
-The placed stage spread of 0.649 ns misses its bound and stands in
-``signoff/pending``. The spread after the tree and routed are within it.
+Run ``compact_r11`` needed a larger driver for one tie net, named in the
+settings (``eco_resize_cells``), because sign-off read 2.62 ns of slew at its
+reset pins against 2.51 ns in run ``compact_r10``. The name belongs to
+another buffer in the new layout, so the settings no longer give it, and
+commit ``58db67a`` holds it for run ``compact_r11``. The decoder of release
+2.2 took 146 registers off, which brought the routed utilization under the
+outline check's 65% again (run ``compact_r13`` had 65.17% without it). The
+pins keep release 2.0's order, but 217 of them moved along their edges with
+the new netlist, so ``doc/pin_order_compact.csv`` is that of run
+``compact_r14``. The placed stage spread of 0.575 ns is within its bound.
 
 Open
 ----
@@ -328,7 +330,8 @@ Open
   more entries. No test was written for the last, nor for the decoder's
   ``sweep_index_delay_q`` without its reset, which survived on run
   ``compact_r7``.
-- The placed stage spread is 0.649 ns against 0.6 ns (run ``compact_r11``).
+- In a lagging queue the decoder's code read delays a bracket's reply beyond
+  the take bound, as in release 2.2 (``runs/decoder_lag.rst``).
 - A Q bit at 2^32 changes no lane result that a port or the lane result
   check sees.
 - The placed look of the crosstalk estimate names only the worst net, a

@@ -1,10 +1,66 @@
 Releases
 ========
 
+Release 2.2
+-----------
+
+Release 2.2 is ``garble_resolver_4lane`` with the RTL repairs of
+``derivative/repairs.patch``: those of release 2.1, and a bracket decoder
+that locates each pulse's framing window by a binary search over the ring
+before the pulse is decided, so that its framing search reads at most four
+entries however far back the window lies (``runs/decoder_lag.rst``). On the
+decoder's lag testbench, a pulse whose F1 lay 58 entries beyond the window
+pointer was taken 14 cycles after its decision, against 74 in release 2.1. The ID register reads 0x4752_0422. The patch also takes 146 registers
+with constant upper bits or copies off the decoder. The level was laid out
+anew with release 2.0's outline, SRAM places and pin offsets
+(``runs/release_2_2_layout.rst``). Its layout of record is run ``lane4_r8``,
+routed DEF sha256
+``73180350f68f465074cd21e3d561a32ec1f76e11901f7f11aacfe87c1945a1a0``.
+
+The sign-off run of run ``lane4_r8`` with ``--record``
+(``runs/lane4_r8_signoff.txt``) printed::
+
+   SIGNOFF PASS garble_resolver_4lane: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+with setup +0.262 ns at the slow corner, hold +0.084 ns at the fast corner,
+2,496,798 um2 of standard cells, 98.7 mW on the workload and 8.78 m of wire.
+Its routed netlist is proved equal to the RTL, 3,590 compare points with none
+open (``make lane4_equivalence``), and its own checks printed ``OWN CHECKS
+PASS: 11 checks``. The release bars (``--release``) were not run on release
+2.2.
+
+One ``make -j3 signoff`` on a clean clone of commit ``43e93b5`` with an
+empty ``build/`` (run ``release_2_2``, 141 min 15 s, started 06:08 UTC on
+2026-12-26) rebuilt releases 1.0 to 1.2 and held their routed DEFs to their
+hashes, built release 2.2 and the compact level from synthesis to GDS with
+all their checks and proofs, and ran the sign-off command on each level in
+turn (``runs/release_2_2_signoff.txt``)::
+
+   SIGNOFF PASS garble_resolver: 31 passed; not applicable: lock, levels, faults
+   SIGNOFF PASS garble_resolver_4lane: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   SIGNOFF PASS garble_resolver_compact: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+Release 2.2's routed DEF in the clone is that of run ``lane4_r8``, sha256
+``73180350...``, and the compact level's that of run ``compact_r14``,
+``2ff52860...``. The compact level's record check passed against the figures
+of run ``compact_r11`` that the clone held, and its sign-off comes from this
+run alone (setup +0.387 ns, hold +0.098 ns, 2,055,193 um2 of standard cells
+against at most 2,100,000, 96.6 mW).
+
+In a lagging queue, a bracket with entries between F1 and F2 still waits
+after its opening for the decoder to read them, so its reply can come later
+than the take bound and the port give (136 to 143 cycles after F2's decision
+on the lag testbench, against 44). ``signoff/pending`` lists this at both
+levels. Release 2.1's ECO stage setting that resized ``rebuffer2097`` of run
+``compact_r11`` stays in commit ``58db67a``; the compact level's new layout
+no longer needs it.
+
+The three-lane releases keep the faults and are not to be integrated.
+
 Release 2.1
 -----------
 
-Release 2.1 is ``garble_resolver_4lane`` with the RTL repairs of
+Release 2.1, at commit ``58db67a``, is ``garble_resolver_4lane`` with the RTL repairs of
 ``derivative/repairs.patch`` (``runs/repairs.rst``): the bracket decoder takes
 every decided pulse within 32 cycles of its decision, STATUS bit 0 and
 counter reads are right from the first ``pclk`` cycle after ``presetn``

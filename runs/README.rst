@@ -623,3 +623,12 @@ router; a dash means the run did not reach that stage.
      - 0
      - 2,055,193
      - ``release_2_2_layout.rst``
+   * - ``make -j3 signoff`` on a clean clone of ``43e93b5``, empty ``build/`` (run ``release_2_2``)
+     - SIGNOFF PASS at all three levels (31, 29, 29 checks), own checks and three proofs passed, in 141 min 15 s; DEFs of releases 1.0 to 1.2 to their hashes, release 2.2 and compact equal to ``lane4_r8`` and ``compact_r14``
+     - +0.262
+     - 0.000
+     - +0.084
+     - 0
+     - 0
+     - 2,496,798
+     - ``release_2_2_signoff.txt``
