@@ -26,8 +26,14 @@ with setup +0.262 ns at the slow corner, hold +0.084 ns at the fast corner,
 2,496,798 um2 of standard cells, 98.7 mW on the workload and 8.78 m of wire.
 Its routed netlist is proved equal to the RTL, 3,590 compare points with none
 open (``make lane4_equivalence``), and its own checks printed ``OWN CHECKS
-PASS: 11 checks``. The release bars (``--release``) were not run on release
-2.2.
+PASS: 11 checks``. The release bars, run on the
+same build from the checkout beside the lock
+(``signoff run signoff/garble_resolver_4lane.toml --release``,
+``runs/lane4_r8_bars.txt``), printed::
+
+   SIGNOFF PASS garble_resolver_4lane: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The lock check and the record check passed there.
 
 One ``make -j3 signoff`` on a clean clone of commit ``43e93b5`` with an
 empty ``build/`` (run ``release_2_2``, 141 min 15 s, started 06:08 UTC on

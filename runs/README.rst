@@ -632,3 +632,12 @@ router; a dash means the run did not reach that stage.
      - 0
      - 2,496,798
      - ``release_2_2_signoff.txt``
+   * - release bars of release 2.2 on run ``lane4_r8`` (``--release``, beside the lock)
+     - SIGNOFF PASS, 30 checks, lock and record passed
+     - +0.262
+     - 0.000
+     - +0.084
+     - 0
+     - 0
+     - 2,496,798
+     - ``lane4_r8_bars.txt``

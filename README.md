@@ -144,9 +144,9 @@ and with the RTL, gate-level simulation, routing, antennas, IR drop, DRC and
 LVS. The routed netlist is proved equal to the RTL with every compare point
 decided (`make lane4_equivalence`, `runs/level_equivalence.rst`). The own
 checks printed `OWN CHECKS PASS: 11 checks`. The release bars (`signoff run
-signoff/garble_resolver_4lane.toml --release`) were not run on release 2.2.
-Release 2.1's passed, with the lock and record checks
-(`runs/release_2_1_bars.txt`).
+signoff/garble_resolver_4lane.toml --release`, on the same layout from the
+checkout beside the lock) gave `SIGNOFF PASS garble_resolver_4lane: 30 passed; not applicable: frozen, rebuilt, levels, faults`, with the lock and record checks
+passed (`runs/lane4_r8_bars.txt`).
 
 ### Open in release 2.2
 
