@@ -18,6 +18,8 @@ module bracket_decoder_lag_tb #(
   localparam int PAUSE = 480;
   localparam int RESUMED = 80;
   localparam int LONE_CLUSTER = 4;
+  localparam int CROWD = 4;
+  localparam int LATE_F1 = 108;
   localparam int TOLERANCE = 0;
 
   logic        clk = 1'b0;
@@ -91,6 +93,16 @@ module bracket_decoder_lag_tb #(
     return $urandom_range(1100, 600);
   endfunction
 
+  function automatic int f2_amplitude(input int number, input int amp1);
+    int amp2;
+    case (number % 3)
+      0: amp2 = amp1 + $urandom_range(40);
+      1: amp2 = amp1 / 2 - 1 - $urandom_range(40);
+      default: amp2 = 2 * amp1 + 1 + $urandom_range(40);
+    endcase
+    return (amp2 > 2047) ? 2047 : amp2;
+  endfunction
+
   function automatic void add_pulse(input int ts, input int cluster0, input bit overlap, input int amp);
     plan_ts.push_back(ts);
     plan_cluster0.push_back(cluster0);
@@ -99,10 +111,12 @@ module bracket_decoder_lag_tb #(
     plan_amplitude.push_back(amp);
   endfunction
 
-  // The train keeps one grid of six-sample slots with the four directions in turn, and pauses only
-  // leave slots empty. Two train pulses of one direction then always lie a multiple of 24 samples
+  // The train keeps one grid of six-sample slots with its directions in turn, and pauses only leave
+  // slots empty. Two train pulses of one direction then always lie a multiple of 18 or 24 samples
   // apart, never 406, so the train opens no bracket at tolerance 0.
   int slot = 0;
+  int directions = 4;
+  int direction_cluster [4] = '{0, 1, 2, 3};
 
   function automatic int slot_ts(input int index);
     return GRID_START + SLOT * index;
@@ -110,7 +124,7 @@ module bracket_decoder_lag_tb #(
 
   function automatic void train(input int count);
     repeat (count) begin
-      add_pulse(slot_ts(slot), slot % 4, 1'b0, amplitude());
+      add_pulse(slot_ts(slot), direction_cluster[slot % directions], 1'b0, amplitude());
       slot++;
     end
   endfunction
@@ -127,12 +141,7 @@ module bracket_decoder_lag_tb #(
     int amp2;
     number = bracket_f1.size();
     amp1 = amplitude();
-    case (number % 3)
-      0: amp2 = amp1 + $urandom_range(40);
-      1: amp2 = amp1 / 2 - 1 - $urandom_range(40);
-      default: amp2 = 2 * amp1 + 1 + $urandom_range(40);
-    endcase
-    if (amp2 > 2047) amp2 = 2047;
+    amp2 = f2_amplitude(number, amp1);
     t1 = slot_ts(slot);
     slot++;
     bracket_f1.push_back(plan_ts.size());
@@ -147,8 +156,54 @@ module bracket_decoder_lag_tb #(
     train(RESUMED);
   endfunction
 
+  // Four F1s on consecutive slots and a fifth on slot t1 + 108, each in a cluster of its own, in a
+  // three-direction train. The train stops before the first F2, and the five F2s follow 406 samples
+  // after their F1s, so the four first settle together and the fifth opens right after them.
+  function automatic void crowd_brackets(input int count);
+    int cluster [CROWD + 4];
+    int t1 [CROWD + 1];
+    int amp2 [CROWD + 1];
+    int resume;
+
+    // distinct clusters, three for the train
+    for (int n = 0; n < CROWD + 4; n++) begin
+      bit fresh;
+      do begin
+        cluster[n] = $urandom_range(4 * LANE_COUNT - 1);
+        fresh = 1'b1;
+        for (int m = 0; m < n; m++) if (cluster[m] == cluster[n]) fresh = 1'b0;
+      end while (!fresh);
+    end
+    directions = 3;
+    for (int n = 0; n < 3; n++) direction_cluster[n] = cluster[CROWD + 1 + n];
+
+    // F1s in place of train pulses
+    train(count);
+    for (int e = 0; e <= CROWD; e++) begin
+      int amp1;
+      if (e == CROWD) while (slot_ts(slot) < t1[0] + LATE_F1) train(1);
+      t1[e] = slot_ts(slot);
+      slot++;
+      amp1 = amplitude();
+      amp2[e] = f2_amplitude(e, amp1);
+      bracket_f1.push_back(plan_ts.size());
+      add_pulse(t1[e], cluster[e], e % 4 == 1, amp1);
+    end
+    while (slot_ts(slot) < t1[0] + 401) train(1);
+
+    // F2s off the grid, then a pause that clears the last SPI window
+    for (int e = 0; e <= CROWD; e++) begin
+      bracket_f2.push_back(plan_ts.size());
+      add_pulse(t1[e] + FRAME, cluster[e], e % 4 == 2, amp2[e]);
+    end
+    resume = SLOT * $urandom_range(105, 101);
+    skip_to(t1[0] + resume);
+    train(RESUMED);
+  endfunction
+
   // Case A: F1 in the train, the slots from t1 + 401 to the resume empty but for F2.
   // Case B: F1 six samples after a long train, nothing until F2, the train back after the SPI window.
+  // Case C: five brackets after 460 to 500 train pulses, as crowd_brackets builds them.
   // A pause drains the undecided queue before each train.
   function automatic int build_case(input string name);
     int count_a [6] = '{400, 415, 430, 445, 460, 423};
@@ -161,6 +216,8 @@ module bracket_decoder_lag_tb #(
         train(count_a[b]);
         lone_bracket(1'b1, resume_a[b]);
       end
+    end else if (name == "c") begin
+      crowd_brackets($urandom_range(500, 460));
     end else begin
       foreach (count_b[b]) begin
         if (b > 0) skip_to(slot_ts(slot) + PAUSE);
@@ -355,8 +412,10 @@ module bracket_decoder_lag_tb #(
   end
 
   // Takes count at the edge that advances decoder_pointer_q past the entry, decisions at the edge
-  // that samples decision_valid and replies at the edge that raises reply_valid with the word.
+  // that samples decision_valid and replies at the edge that raises reply_valid with the word. A
+  // value of now counts from the edge that first samples it, as a decision does.
   logic [63:0] reply_word [$];
+  int          now_edge [int];
   int          reply_edge [$];
   int          lost_count = 0;
   int          decisions_seen = 0;
@@ -373,6 +432,7 @@ module bracket_decoder_lag_tb #(
         taken++;
         pointer_seen = pointer_seen + 9'd1;
       end
+      if (!now_edge.exists(int'(now))) now_edge[int'(now)] = edge_number;
       if (decision_valid) begin
         decision_now[decisions_seen] = int'(now);
         ring_at_decision[decisions_seen] = int'(9'(attribute_pointer - retire_pointer));
@@ -386,8 +446,8 @@ module bracket_decoder_lag_tb #(
     end
   end
 
-  // The plan must give exactly its own brackets, each opened after the one before has settled,
-  // so that none can be lost and each reply belongs to one bracket.
+  // The plan must give exactly its own brackets. In cases A and B each opens after the one before
+  // has settled, so that none can be lost and each reply belongs to one bracket.
   task automatic check_plan();
     if (dropped != 0) begin
       $display("ERROR: %0d pulses met a full ring", dropped);
@@ -404,8 +464,34 @@ module bracket_decoder_lag_tb #(
                  reference[c].f1, reference[c].f2, bracket_f1[c], bracket_f2[c]);
         errors++;
       end
-      if (c > 0 && reference[c - 1].settle_index >= reference[c].f2) begin
+      if (case_name != "c" && c > 0 && reference[c - 1].settle_index >= reference[c].f2) begin
         $display("ERROR: bracket %0d opens before bracket %0d has settled", c, c - 1);
+        errors++;
+      end
+    end
+    if (case_name == "c") check_crowd();
+  endtask
+
+  // Case C holds only if the queue still lags at the F2s, so that they are decided 50 cycles apart,
+  // and the four first brackets have nothing left to wait for but the fourth F2.
+  task automatic check_crowd();
+    int fourth;
+    int last;
+    fourth = reference[CROWD - 1].f2;
+    for (int e = 0; e <= CROWD; e++) begin
+      if (decision_edge[reference[e].f2] != decision_edge[fourth] + 50 * (e + 1 - CROWD)) begin
+        $display("ERROR: F2 of bracket C%0d decided at cycle %0d, expected %0d", e + 1,
+                 decision_edge[reference[e].f2] - reset_edge, decision_edge[fourth] + 50 * (e + 1 - CROWD) - reset_edge);
+        errors++;
+      end
+      last = (e < CROWD) ? fourth : reference[e].f2;
+      if (reference[e].settle_index - 1 != last) begin
+        $display("ERROR: bracket C%0d waits for entry %0d, expected %0d", e + 1, reference[e].settle_index - 1, last);
+        errors++;
+      end
+      if (e < CROWD && decision_now[fourth] - (reference[e].t1 + SPI_OFFSET + tol) < DET_LAG) begin
+        $display("ERROR: bracket C%0d cannot settle by time at the decision of the fourth F2 (now %0d)", e + 1,
+                 decision_now[fourth]);
         errors++;
       end
     end
@@ -428,15 +514,46 @@ module bracket_decoder_lag_tb #(
       int limit;
       int take;
       int reply;
+      int start;
+      int due;
       bit ready;
       string take_text;
       string reply_text;
+      string basis;
       string mark;
       f2 = reference[c].f2;
       limit = reference[c].t1 + SPI_OFFSET + tol;
 
       // settling conditions when F2 is decided
       ready = decision_now[f2] - limit >= DET_LAG && reference[c].settle_index == f2 + 1;
+      start = decision_edge[f2];
+      due = start + REPLY_LIMIT;
+      basis = "";
+
+      // Case C counts from the decision of the last entry up to the end of the SPI window, or from
+      // the edge that samples now = end + DET_LAG when that comes later. The 32 cycles for the take
+      // run from the decision, so a bracket that settles by time well after it gets 12 cycles.
+      if (case_name == "c") begin
+        int settle;
+        int time_edge;
+        settle = reference[c].settle_index - 1;
+        time_edge = 0;
+        if (now_edge.exists(limit + DET_LAG)) time_edge = now_edge[limit + DET_LAG];
+        else begin
+          $display("ERROR: now never reached %0d", limit + DET_LAG);
+          errors++;
+        end
+        ready = 1'b1;
+        if (decision_edge[settle] >= time_edge) begin
+          start = decision_edge[settle];
+          due = start + REPLY_LIMIT;
+          basis = $sformatf(" after the decision at cycle %0d", start - reset_edge);
+        end else begin
+          start = time_edge;
+          due = ((decision_edge[settle] + TAKE_LIMIT > time_edge) ? decision_edge[settle] + TAKE_LIMIT : time_edge) + 12;
+          basis = $sformatf(" after now reaches %0d at cycle %0d", limit + DET_LAG, start - reset_edge);
+        end
+      end
 
       mark = "";
       take = (take_edge[f2] < 0) ? -1 : take_edge[f2] - decision_edge[f2];
@@ -455,7 +572,7 @@ module bracket_decoder_lag_tb #(
 
       reply = -1;
       if (c < reply_word.size()) begin
-        reply = reply_edge[c] - decision_edge[f2];
+        reply = reply_edge[c] - start;
         if (reply_word[c] !== reference[c].word) begin
           mismatched++;
           mark = {mark, " word"};
@@ -463,13 +580,13 @@ module bracket_decoder_lag_tb #(
                    reference[c].word, reply_word[c] ^ reference[c].word);
         end
       end
-      reply_text = (c < reply_word.size()) ? $sformatf("%0d", reply) : "none";
+      reply_text = (c < reply_word.size()) ? $sformatf("%0d%s", reply, basis) : "none";
       if (c >= reply_word.size()) begin
         mismatched++;
         mark = {mark, " reply-missing"};
       end else if (ready) begin
         if (reply > reply_worst) reply_worst = reply;
-        if (reply > REPLY_LIMIT) begin
+        if (reply_edge[c] > due) begin
           reply_over++;
           mark = {mark, " reply-late"};
         end
@@ -493,8 +610,13 @@ module bracket_decoder_lag_tb #(
 
     $display("take latency of F2: maximum %0d cycles, %0d of %0d brackets over %0d (every entry: maximum %0d)",
              take_worst, take_over, reference.size(), TAKE_LIMIT, entry_worst);
-    $display("reply latency: maximum %0d cycles, %0d of %0d brackets over %0d", reply_worst, reply_over,
-             reference.size(), REPLY_LIMIT);
+    if (case_name == "c") begin
+      $display("reply latency: maximum %0d cycles, %0d of %0d brackets late (over %0d after a decision, 12 after now)",
+               reply_worst, reply_over, reference.size(), REPLY_LIMIT);
+    end else begin
+      $display("reply latency: maximum %0d cycles, %0d of %0d brackets over %0d", reply_worst, reply_over,
+               reference.size(), REPLY_LIMIT);
+    end
     $display("replies: %0d observed, %0d expected, %0d mismatched or missing", reply_word.size(),
              reference.size(), mismatched);
     $display("lost brackets: %0d reply_lost events, 0 expected", lost_count);
@@ -506,7 +628,7 @@ module bracket_decoder_lag_tb #(
   initial begin
     int last_ts;
     if (!$value$plusargs("case=%s", case_name)) case_name = "a";
-    if (case_name != "a" && case_name != "b") begin
+    if (case_name != "a" && case_name != "b" && case_name != "c") begin
       $display("ERROR: unknown case %s", case_name);
       $display("TEST FAIL");
       $finish;
