@@ -68,13 +68,8 @@ check_flow: finish
 check_flow_test:
 	tests/check_flow/run.sh
 
-# a test that fails passes only while signoff/pending lists it
-.PHONY: listed_miss_test
-listed_miss_test:
-	tests/listed_miss/run.sh
-
 # everything that continuous integration holds a landing to
-ci: model-test metal_model_test function place check_floorplan check_floorplan_test stage_balance early check_flow_test listed_miss_test \
+ci: model-test metal_model_test function place check_floorplan check_floorplan_test stage_balance early check_flow_test \
 	equivalence_report_test check_flow release_check eco_check_flow release_1_1_check metal_check_flow metal_own_checks \
 	metal_equivalence metal_handoff_current \
 	lane4_model_test lane4_function lane4_place lane4_check_floorplan lane4_check_spares lane4_check_spares_test \
@@ -109,12 +104,12 @@ own_checks: finish
 
 # Every level from the sources to GDS, its own checks, and then the sign-off run of each level.
 # Releases 1.0 and 1.1 are rebuilt and compared with their routed databases, release 1.2 is the
-# three-lane level garble_resolver, release 2.1 the four-lane level garble_resolver_4lane, and the
-# compact level garble_resolver_compact is built from release 2.1's source with its own patch.
+# three-lane level garble_resolver, release 2.3 the four-lane level garble_resolver_4lane, and the
+# compact level garble_resolver_compact is built from release 2.3's source with its own patch.
 RELEASE_1_2_CHECKS = pictures stage_balance stage_balance_tree stage_balance_routed check_flow release_check release_1_2_check \
 	release_1_1_check metal_gds metal_masks metal_pictures metal_check_flow metal_clock_sinks metal_own_checks \
 	metal_mutants metal_units metal_equivalence power_sources_current metal_handoff metal_handoff_check \
-	metal_handoff_current repair_units_before listed_miss_test
+	metal_handoff_current repair_units_before
 RELEASE_2_1_CHECKS = lane4_gds lane4_pictures lane4_check_floorplan lane4_check_spares lane4_stage_balance \
 	lane4_stage_balance_tree lane4_stage_balance_routed lane4_reset_trees lane4_own_checks lane4_repair_units \
 	lane4_power_sources_current lane4_handoff lane4_handoff_check lane4_handoff_current lane4_check_flow lane4_equivalence

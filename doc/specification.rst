@@ -284,15 +284,9 @@ above t - 409, so the F1 search reads at most four entries however far back
 the window lies.
 
 A bracket also waits until the decoder has taken every entry with ts up to
-t1 + 493 + tol, which delays settling by the decoder's lag only, and until
-the decoder has read the entries between F1 and F2 for the code positions.
-It reads them after the opening, one a cycle on cycles of the attribute
-memory that nothing else takes, and a bracket that opens meanwhile with an
-earlier F1 moves the read back to its own F1. In a queue that lags by more
-than about 90 samples, the read therefore delays settling beyond the
-decoder's lag, by about two cycles an entry. The F2 pulse's own ``gap`` flag
-sets the incomplete flag, and X counts as a code position for the
-code-overlap flag.
+t1 + 493 + tol, which delays settling by the decoder's lag only. The F2
+pulse's own ``gap`` flag sets the incomplete flag, and X counts as a code
+position for the code-overlap flag.
 
 Amplitude check. Two aircraft on one bearing can fall into one cluster, and
 an F1 of one with a pulse of the other 20.3 us later then forms a phantom
@@ -332,8 +326,7 @@ Retiring entries. The oldest entry is retired when the decoder has passed it,
 no unsettled bracket has its F2 at or before it, and its age against the
 reference exceeds 406 + tol, where the reference is the time stamp of the
 oldest entry that the decoder has not taken, or ``now`` - DET_LAG when there
-is none. An entry that the code read has still to read also stays, so that a
-new pulse cannot take its place. A sweep over the clusters clears a record once ``now`` - r reaches 2^22
+is none. A sweep over the clusters clears a record once ``now`` - r reaches 2^22
 samples. By then no F1 candidate can lie at or before r + tol, so clearing it
 changes no result, and no record is compared across the wrap. Because entries and records are
 retired by time even without new pulses, and the decoder never waits for the

@@ -38,14 +38,12 @@ $({LEVEL}_DIR)/design.json: $({LEVEL}_DIR)/source.sum
 	cd $({LEVEL}_SOURCE) && tests/unit/run_cluster_engine.sh && tests/unit/run_rest_units.sh
 
 # Decoder take bound under the densest train and in a lagging queue, and APB accesses right after
-# presetn alone. The lagging queue with entries between F1 and F2 (case a) is a listed miss.
+# presetn alone
 .PHONY: {level}_repair_units
 {level}_repair_units: $({LEVEL}_DIR)/design.json
 	tests/unit/run_decoder_take.sh $({LEVEL}_SOURCE) $(abspath $({LEVEL}_DIR))/unit/decoder_take
 	tests/unit/run_apb_presetn.sh $({LEVEL}_SOURCE) $(abspath $({LEVEL}_DIR))/unit/apb_presetn
-	CASES=b tests/unit/run_decoder_lag.sh $({LEVEL}_SOURCE) $(abspath $({LEVEL}_DIR))/unit/decoder_lag_b
-	python3 scripts/listed_miss.py --pending signoff/pending --key $({LEVEL}_LEVEL)_decoder_code_read -- \
-		env CASES=a tests/unit/run_decoder_lag.sh $({LEVEL}_SOURCE) $(abspath $({LEVEL}_DIR))/unit/decoder_lag_a
+	CASES="a b c" tests/unit/run_decoder_lag.sh $({LEVEL}_SOURCE) $(abspath $({LEVEL}_DIR))/unit/decoder_lag
 
 # decision latency on the copy's RTL and workload, and a bound below it that must fail
 {level}_latency_rtl: $({LEVEL}_DIR)/design.json
