@@ -110,8 +110,9 @@ def main():
     best = max(slack for _, slack in stages.values())
     worst_stage = min(stages, key=lambda stage: stages[stage][1])
     best_stage = max(stages, key=lambda stage: stages[stage][1])
+    # the report gives whole picoseconds, so the spread is compared in them
     spread = best - worst
-    if spread > options.spread:
+    if round(best * 1000) - round(worst * 1000) > round(options.spread * 1000):
         print(f"stage balance FAIL: spread {spread:.3f} ns between stage {worst_stage} ({worst:.3f} ns) "
               f"and stage {best_stage} ({best:.3f} ns) exceeds {options.spread:.3f} ns")
         listed = listed_miss(options.pending, options.key) if options.pending else None

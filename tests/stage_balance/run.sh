@@ -30,6 +30,8 @@ expect missing 1 "stage 9 missing" "$here/missing.rpt"
 expect missing_endpoints 1 "unparsed line 'stage5 0 missing'" "$here/missing.rpt"
 expect no_report 1 "cannot read" "$here/absent.rpt"
 expect balanced 0 "stage balance PASS" "$here/balanced.rpt"
+expect at_limit 0 "spread 0.600 ns (limit 0.600 ns)" "$here/at_limit.rpt"
+expect over_limit 1 "spread 0.601 ns between stage 4" "$here/over_limit.rpt"
 expect nine_stages 0 "stage balance PASS" "$here/nine.rpt" --stages 1,2,3,4,6,7,8,9,10
 expect nine_of_ten 1 "stage 5 missing" "$here/nine.rpt"
 expect stage_not_listed 1 "stage 5 is not a lane stage" "$here/balanced.rpt" --stages 1,2,3,4,6,7,8,9,10
