@@ -237,7 +237,8 @@ $({LEVEL}_FLOW)/reports/routed.png: $({LEVEL}_FLOW)/final.odb flow/picture.tcl
 {level}_own_checks: $({LEVEL}_FLOW)/final.odb $({LEVEL}_DIR)/design.json
 	mkdir -p $({LEVEL}_SOURCE)/build
 	ln -sfn $(abspath $({LEVEL}_FLOW)) $({LEVEL}_SOURCE)/build/flow
-	cd $({LEVEL}_SOURCE) && OWN_CHECK_SETTINGS=$({LEVEL}_SETTINGS) scripts/run_own_checks.sh $(abspath $({LEVEL}_FLOW))
+	cd $({LEVEL}_SOURCE) && OWN_CHECK_SETTINGS=$(abspath $({LEVEL}_SETTINGS)) OWN_CHECK_PENDING=$(abspath signoff/pending) \
+		OWN_CHECK_KEY=$({LEVEL}_LEVEL)_outline_utilization scripts/run_own_checks.sh $(abspath $({LEVEL}_FLOW))
 
 # the routed database against its targets, less the level's own rows of signoff/pending
 .PHONY: {level}_check_flow

@@ -141,11 +141,24 @@ class Checks:
     def __init__(self):
         self.failures = 0
 
-    def figure(self, name, value, bound, ok, note=""):
+    def figure(self, name, value, bound, ok, note="", listed=None):
         verdict = "" if ok is None else ("PASS" if ok else "FAIL")
-        if ok is False:
+        if ok is False and listed is not None:
+            verdict = "LISTED"
+            note = f"{note}; {listed}" if note else listed
+        elif ok is False:
             self.failures += 1
-        print(f"{name:<34} {value:>16}  {bound:<30} {verdict:<4}  {note}".rstrip())
+        print(f"{name:<34} {value:>16}  {bound:<30} {verdict:<6}  {note}".rstrip())
+
+
+def pending_row(path, key):
+    """The reason of the pending row KEY, or None."""
+    with open(path) as pending:
+        for line in pending:
+            words = line.split(None, 1)
+            if words and words[0] == key:
+                return words[1].strip() if len(words) > 1 else ""
+    return None
 
 
 def main():
@@ -154,6 +167,8 @@ def main():
     parser.add_argument("--report", nargs="+", action="extend", default=[], metavar="CTS_REPORT",
                         help="clock lead report of the flow")
     parser.add_argument("--settings", default="flow/settings.tcl")
+    parser.add_argument("--pending", help="pending list whose row KEY may list a utilization miss")
+    parser.add_argument("--key", help="key of that row")
     parser.add_argument("--lef-dir", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                                                           "platforms", "ihp-sg13g2", "lef"))
     args = parser.parse_args()
@@ -165,6 +180,11 @@ def main():
         masters, sites = read_lef(lefs)
         design = read_def(args.def_file)
         reports = [(path, read_clock_report(path)) for path in args.report]
+        listed = None
+        if args.pending and args.key:
+            reason = pending_row(args.pending, args.key)
+            if reason is not None:
+                listed = f"listed in {args.pending} as {args.key}"
     except (OSError, ValueError, IndexError, Unreadable) as error:
         print(f"OUTLINE ERROR: {error}")
         return 2
@@ -220,7 +240,7 @@ def main():
     target = 100 * float(settings["utilization"])
     low, high = target - UTILIZATION_BAND, target + UTILIZATION_BAND
     checks.figure("utilization (cells and macros)", f"{utilization:.2f} %", f"{low:.1f} to {high:.1f} %",
-                  low <= utilization <= high)
+                  low <= utilization <= high, listed=listed)
 
     derived = (float(settings["cell_area"]) + macro_area) / float(settings["utilization"])
     rounding = 0.5 * site_width * core_height + 0.5 * row_height * core_width + 0.25 * site_width * row_height

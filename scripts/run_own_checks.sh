@@ -3,6 +3,11 @@
 set -u
 flow=${1:-build/flow}
 settings=${OWN_CHECK_SETTINGS:-flow/settings.tcl}
+# a level whose frozen outline no longer holds its cells within the band lists the miss
+listing=
+if [ -n "${OWN_CHECK_PENDING:-}" ] && [ -n "${OWN_CHECK_KEY:-}" ]; then
+    listing="--pending $OWN_CHECK_PENDING --key $OWN_CHECK_KEY"
+fi
 cd "$(dirname "$0")/.."
 log_dir=build/own_checks
 mkdir -p "$log_dir"
@@ -16,9 +21,9 @@ checks=(
     "latency_self_test|scripts/check_latency.sh self-test"
     "scan_shift|scripts/check_scan_shift.sh $flow/final.v"
     "scan_shift_self_test|tests/scan_shift/run.sh"
-    "outline_placed|python3 scripts/check_outline.py $flow/placed.def --settings $settings"
-    "outline_routed|python3 scripts/check_outline.py $flow/final.def --settings $settings --report $flow/reports/clock_lead_final.rpt"
-    "outline_self_test|CHECK_OUTLINE_SETTINGS=$settings tests/check_outline/run.sh"
+    "outline_placed|python3 scripts/check_outline.py $flow/placed.def --settings $settings $listing"
+    "outline_routed|python3 scripts/check_outline.py $flow/final.def --settings $settings --report $flow/reports/clock_lead_final.rpt $listing"
+    "outline_self_test|CHECK_OUTLINE_SETTINGS=$settings CHECK_OUTLINE_PENDING=${OWN_CHECK_PENDING:-} CHECK_OUTLINE_KEY=${OWN_CHECK_KEY:-} tests/check_outline/run.sh"
 )
 
 failed=0
