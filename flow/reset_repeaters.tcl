@@ -278,6 +278,49 @@ foreach repeater $repeaters {
 }
 puts "reset repeaters: $moved moved, [llength $removed] buffers taken out, $reset_built built in their trees"
 
+# The synchronized reset reaches the repeaters all over the die. Repair buffered its one net along
+# the net's tree, and the string of buffers on the way to the farthest repeater toured the die
+# (6.8 ns of buffers to a command repeater after the tree, run compact_r18). The net is split at
+# its multiplexer into a branch a repeater, each starting with a buffer there, so that repair
+# buffers every branch along its own path.
+set repeater_registers [lmap repeater $repeaters {lindex $repeater 1}]
+set repeater_bypasses [lmap repeater $repeaters {lindex $repeater 2}]
+set synchronizers {}
+foreach inst [$block getInsts] {
+    if {[regexp {^\S*u_\w+_reset\.u_bypass$} [$inst getName]] && [lsearch -exact $repeater_bypasses $inst] < 0} {
+        lappend synchronizers $inst
+    }
+}
+foreach inst $synchronizers {
+    lassign [reset_tree $inst] sinks buffers
+    set feeds_repeaters [llength $sinks]
+    foreach iterm $sinks {
+        if {[lsearch -exact $repeater_registers [$iterm getInst]] < 0} {
+            set feeds_repeaters 0
+        }
+    }
+    if {!$feeds_repeaters} continue
+    if {[llength $buffers]} {
+        remove_buffers {*}[lmap buffer $buffers {$buffer getName}]
+    }
+    lassign [reset_point $inst] x y
+    set trunk_net [[$inst findITerm X] getNet]
+    set master [$db findMaster [lindex $reset_tree_cells 0]]
+    set index 0
+    foreach iterm $sinks {
+        set branch [odb::dbInst_create $block $master reset_trunk_$index]
+        $branch setLocation $x $y
+        $branch setPlacementStatus PLACED
+        set net [odb::dbNet_create $block reset_trunk_${index}_net]
+        [$branch findITerm A] connect $trunk_net
+        [$branch findITerm X] connect $net
+        $iterm disconnect
+        $iterm connect $net
+        incr index
+    }
+    puts "reset trunk [$inst getName]: [llength $buffers] buffers taken out, $index branches"
+}
+
 # The tree's nets are wide and keep their neighbours at a distance, so that switching beside them
 # cannot glitch a reset pin.
 if {[info exists reset_tree_spacing]} {
