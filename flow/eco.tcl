@@ -69,4 +69,24 @@ if {[info exists eco_resize_cells]} {
     puts "eco: [llength $resized] cells resized: [lmap inst $resized {$inst getName}]"
 }
 
+# Nets on which the route finish left a marker that it cannot clear in place are routed again from
+# scratch, with every other wire kept.
+if {[info exists eco_reroute_nets]} {
+    set block [ord::get_db_block]
+    foreach name $eco_reroute_nets {
+        set net [$block findNet $name]
+        if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+            error "eco: no routed net $name to route again"
+        }
+        odb::dbWire_destroy [$net getWire]
+    }
+    global_route -start_incremental
+    global_route -end_incremental
+    detailed_route -droute_time_limit $eco_route_time_limit -verbose 1
+    if {[info exists ::env(ROUTE_FINISH_HOOK)]} {
+        source $::env(ROUTE_FINISH_HOOK)
+    }
+    puts "eco: [llength $eco_reroute_nets] nets routed again: $eco_reroute_nets"
+}
+
 write_db $build_dir/eco.odb
