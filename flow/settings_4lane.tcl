@@ -132,7 +132,9 @@ set eco_rounds 8
 # The repair's own extraction has no corner scale, while sign-off times the slow corner with 12% more
 # wire capacitance. On run closure_r2 the repair's last round read +0.116 ns where the finish stage's
 # scaled wires read -0.091 ns, and on closure_r1 sign-off read -0.051 ns against the repair's +0.109.
-set eco_setup_margin 0.3
+# At 0.3 ns the routed lane stages of release 2.3 spread 0.664 ns, stage 2 at +0.193 ns and stage 9
+# at +0.857 ns (run lane4_r12), so the repair aims at 0.5 ns, as the compact level's does.
+set eco_setup_margin 0.5
 set eco_route_time_limit 2400
 
 # finish

@@ -6,10 +6,10 @@ set memory_masters {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_b
 
 # floorplan
 # Standard cell area in um2 that sizes the core, as make compact_outline derives it from the
-# frozen compact netlist (123,443 cells, 1,639,233 um2): its synthesized cell area times 1.1466,
-# the growth from synthesis to placement of release 2.0 without its spare cells, plus their
-# 45,774 um2. The outline is frozen with it.
-set cell_area 1925000
+# compact netlist with the decoder's history of taken entries (135,293 cells, 1,808,417 um2): its
+# synthesized cell area times 1.1466, the growth from synthesis to placement of release 2.0 without
+# its spare cells, plus their 45,774 um2. The outline is frozen with it.
+set cell_area 2119000
 set utilization 0.62
 set aspect 1.6
 set core_margin 10.0
@@ -119,7 +119,10 @@ set clock_cluster_diameter 60
 set clock_max_skew 0.15
 set clock_sink_slew 0.15
 set memory_clock_buffer sg13g2_buf_8
-set memory_lead_aim 1.0
+# Routing raises the mean lead by 0.13 to 0.15 ns over the tree stage's estimate, and the SRAMs
+# spread over 0.21 ns routed (runs compact_r17 and lane4_r10). At an aim of 1.0 ns the lane SRAMs
+# routed at up to 1.218 ns (compact_r17); the lower aim centres them in the window below.
+set memory_lead_aim 0.91
 set memory_lead_cell sg13g2_buf_8
 set memory_lead_step 0.15
 set memory_lead_steps 8
@@ -155,6 +158,9 @@ set eco_rounds 8
 # release 2.0's 0.3 ns with its tree margin (runs compact_ct2 and compact_ct1).
 set eco_setup_margin 0.5
 set eco_route_time_limit 2400
+# A Metal2 spacing marker between the net of signature SRAM 0's A_DOUT[35] and a tie net beside
+# the pin, which the route finish left (run compact_r20), clears when the net is routed again.
+set eco_reroute_nets {_000365_}
 
 # finish
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
