@@ -201,9 +201,229 @@ module bracket_decoder_lag_tb #(
     train(RESUMED);
   endfunction
 
+  // Case D places its pulses off the train grid, at least SLOT samples apart. Filler clusters are
+  // kept clear of any pulse of theirs 406 samples back at the widest tolerance, so that only the
+  // planned brackets open.
+  localparam int ALIAS_SHIFT = 512;
+  localparam int ALIAS_REACH = 13;
+  localparam int WIDEST = 3;
+  localparam int ALIAS_BRACKETS = 6;
+
+  int next_free = GRID_START;
+  int fixed_ts [$];
+  bit fixed_member [$];
+  int spread_ts [$];
+
+  function automatic int deviation();
+    return int'($urandom_range(2 * tol)) - tol;
+  endfunction
+
+  function automatic bit meets_frame(input int ts, input int cluster);
+    for (int i = plan_ts.size() - 1; i >= 0 && plan_ts[i] >= ts - FRAME - WIDEST; i--) begin
+      if ((plan_cluster0[i] == cluster || plan_cluster1[i] == cluster) && plan_ts[i] <= ts - FRAME + WIDEST) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic void add_filler(input int ts, input int own);
+    int cluster;
+    do cluster = $urandom_range(4 * LANE_COUNT - 1);
+    while (cluster == own || meets_frame(ts, cluster));
+    add_pulse(ts, cluster, $urandom_range(7) == 0, amplitude());
+  endfunction
+
+  // pulses that fit strictly between neighbouring fixed time stamps
+  function automatic int room(input int gap);
+    return gap / SLOT - 1;
+  endfunction
+
+  function automatic int capacity();
+    int total;
+    total = fixed_ts.size() - 2;
+    for (int i = 0; i + 1 < fixed_ts.size(); i++) total += room(fixed_ts[i + 1] - fixed_ts[i]);
+    return total;
+  endfunction
+
+  // count time stamps at random strictly between the fixed ones, into spread_ts
+  function automatic void spread(input int count);
+    int share [$];
+    int total;
+    spread_ts.delete();
+    total = 0;
+    for (int i = 0; i + 1 < fixed_ts.size(); i++) begin
+      share.push_back(0);
+      total += room(fixed_ts[i + 1] - fixed_ts[i]);
+    end
+    if (count > total) count = total;
+    repeat (count) begin
+      int pick;
+      do pick = $urandom_range(share.size() - 1);
+      while (share[pick] >= room(fixed_ts[pick + 1] - fixed_ts[pick]));
+      share[pick]++;
+    end
+    foreach (share[i]) begin
+      int extra [$];
+      int ts;
+      for (int n = 0; n <= share[i]; n++) extra.push_back(0);
+      repeat (fixed_ts[i + 1] - fixed_ts[i] - SLOT * (share[i] + 1)) extra[$urandom_range(share[i])]++;
+      ts = fixed_ts[i];
+      for (int n = 0; n < share[i]; n++) begin
+        ts += SLOT + extra[n];
+        spread_ts.push_back(ts);
+      end
+    end
+  endfunction
+
+  // members of k among the fixed time stamps and fillers on spread_ts, in time order
+  function automatic void add_merged(input int k);
+    int f;
+    int s;
+    f = 0;
+    s = 0;
+    while (f < fixed_ts.size() || s < spread_ts.size()) begin
+      if (s < spread_ts.size() && (f >= fixed_ts.size() || spread_ts[s] < fixed_ts[f])) begin
+        add_filler(spread_ts[s], k);
+        s++;
+      end else begin
+        if (fixed_member[f]) begin
+          if (meets_frame(fixed_ts[f], k)) add_filler(fixed_ts[f], k);
+          else add_pulse(fixed_ts[f], k, $urandom_range(3) == 0, amplitude());
+        end
+        f++;
+      end
+    end
+  endfunction
+
+  // One bracket of cluster k with count entries between F1 and F2. Members of k lie on some code
+  // positions, and before F1 others lie 512 samples early on clear positions, the latest of them
+  // right before F1 and none more than 13 entries before it. A train of lead pulses comes first.
+  function automatic void alias_bracket(input int count, input int lead);
+    int number;
+    int k;
+    int t1;
+    int t2;
+    int amp1;
+    int amp2;
+    int first;
+    int aliases;
+    bit [13:1] code;
+    bit [13:1] early;
+
+    number = bracket_f1.size();
+    k = $urandom_range(4 * LANE_COUNT - 1);
+    amp1 = amplitude();
+    amp2 = f2_amplitude(number, amp1);
+    do code = 13'($urandom); while (code == '0 || code == '1);
+    do early = 13'($urandom) & ~code; while (early == '0);
+    first = 0;
+    aliases = 0;
+    for (int j = 13; j >= 1; j--) begin
+      if (early[j]) begin
+        first = j;
+        aliases++;
+      end
+    end
+
+    // lead train
+    repeat (lead) begin
+      add_filler(next_free, k);
+      next_free += SLOT;
+    end
+    t1 = next_free + tol + $urandom_range(60) + ALIAS_SHIFT - CODE_STEP * first;
+
+    // aliasing members of k, fillers only between them
+    fixed_ts.delete();
+    fixed_member.delete();
+    for (int j = 1; j <= 13; j++) begin
+      if (early[j]) begin
+        fixed_ts.push_back(t1 + CODE_STEP * j - ALIAS_SHIFT + deviation());
+        fixed_member.push_back(1'b1);
+      end
+    end
+    spread($urandom_range(ALIAS_REACH - aliases));
+    add_merged(k);
+
+    bracket_f1.push_back(plan_ts.size());
+    add_pulse(t1, k, number % 4 == 1, amp1);
+
+    // code members, a near miss of k on a clear position and fillers up to count entries
+    t2 = t1 + FRAME + deviation();
+    fixed_ts.delete();
+    fixed_member.delete();
+    fixed_ts.push_back(t1);
+    fixed_member.push_back(1'b0);
+    for (int j = 1; j <= 13; j++) begin
+      int ts;
+      ts = -1;
+      if (code[j]) ts = t1 + CODE_STEP * j + deviation();
+      else if ($urandom_range(5) == 0) ts = t1 + CODE_STEP * j + (($urandom_range(1) == 0) ? -tol - 1 : tol + 1);
+      if (ts >= 0) begin
+        fixed_ts.push_back(ts);
+        fixed_member.push_back(1'b1);
+      end
+    end
+    fixed_ts.push_back(t2);
+    fixed_member.push_back(1'b0);
+
+    // drop members, those that cost room first, until count entries fit
+    while (capacity() < count && fixed_ts.size() > 2) begin
+      int best;
+      int gain;
+      best = 1 + $urandom_range(fixed_ts.size() - 3);
+      gain = -1;
+      for (int i = 1; i + 1 < fixed_ts.size(); i++) begin
+        int saved;
+        int ts;
+        int member;
+        ts = fixed_ts[i];
+        member = fixed_member[i];
+        fixed_ts.delete(i);
+        fixed_member.delete(i);
+        saved = capacity();
+        fixed_ts.insert(i, ts);
+        fixed_member.insert(i, member);
+        if (saved > gain || (saved == gain && $urandom_range(1) == 0)) begin
+          best = i;
+          gain = saved;
+        end
+      end
+      fixed_ts.delete(best);
+      fixed_member.delete(best);
+    end
+    spread(count - (fixed_ts.size() - 2));
+    add_merged(k);
+
+    bracket_f2.push_back(plan_ts.size());
+    add_pulse(t2, k, number % 4 == 2, amp2);
+
+    // SPI member and a few fillers to the end of the window, then a pause
+    fixed_ts.delete();
+    fixed_member.delete();
+    fixed_ts.push_back(t2);
+    fixed_member.push_back(1'b0);
+    if ($urandom_range(1) == 0) begin
+      fixed_ts.push_back(t1 + SPI_OFFSET + deviation());
+      fixed_member.push_back(1'b1);
+    end
+    fixed_ts.push_back(t1 + SPI_OFFSET + tol + SLOT);
+    fixed_member.push_back(1'b0);
+    spread($urandom_range(6));
+    add_merged(k);
+    next_free = t1 + SPI_OFFSET + tol + 60 + $urandom_range(60);
+  endfunction
+
+  function automatic void alias_brackets();
+    int count [ALIAS_BRACKETS] = '{20, 35, 50, 66, 0, 0};
+    count[4] = $urandom_range(34, 18);
+    count[5] = $urandom_range(65, 36);
+    count.shuffle();
+    foreach (count[b]) alias_bracket(count[b], $urandom_range(400, 60));
+  endfunction
+
   // Case A: F1 in the train, the slots from t1 + 401 to the resume empty but for F2.
   // Case B: F1 six samples after a long train, nothing until F2, the train back after the SPI window.
   // Case C: five brackets after 460 to 500 train pulses, as crowd_brackets builds them.
+  // Case D: six brackets with 18 to 66 entries between F1 and F2, as alias_bracket builds them.
   // A pause drains the undecided queue before each train.
   function automatic int build_case(input string name);
     int count_a [6] = '{400, 415, 430, 445, 460, 423};
@@ -218,6 +438,8 @@ module bracket_decoder_lag_tb #(
       end
     end else if (name == "c") begin
       crowd_brackets($urandom_range(500, 460));
+    end else if (name == "d") begin
+      alias_brackets();
     end else begin
       foreach (count_b[b]) begin
         if (b > 0) skip_to(slot_ts(slot) + PAUSE);
@@ -235,6 +457,7 @@ module bracket_decoder_lag_tb #(
     int          cluster;
     int          t1;
     int          settle_index;
+    bit [13:1]   code;
     logic [63:0] word;
   } bracket_t;
 
@@ -314,6 +537,7 @@ module bracket_decoder_lag_tb #(
         b.cluster = k;
         b.t1 = t1;
         b.settle_index = last;
+        b.code = position;
         b.word = '0;
         b.word[TS_WIDTH-1:0] = TS_WIDTH'(t1);
         b.word[35:24] = {position[6], position[4], position[2], position[12], position[10], position[8],
@@ -470,6 +694,57 @@ module bracket_decoder_lag_tb #(
       end
     end
     if (case_name == "c") check_crowd();
+    if (case_name == "d") check_alias();
+  endtask
+
+  // Case D holds only with enough entries between F1 and F2 and, among the 13 entries before F1, a
+  // member of the bracket's cluster that lies 512 samples before a clear code position.
+  task automatic check_alias();
+    int positions;
+    positions = 0;
+    foreach (reference[c]) begin
+      int f1;
+      int between;
+      int aliased;
+      int farthest;
+      string set_text;
+      string alias_text;
+      f1 = reference[c].f1;
+      between = reference[c].f2 - f1 - 1;
+      aliased = 0;
+      farthest = 0;
+      set_text = "";
+      alias_text = "";
+      for (int n = 1; n <= 13; n++) begin
+        if (reference[c].code[n]) set_text = {set_text, $sformatf(" %0d", n)};
+      end
+      positions += $countones(reference[c].code);
+      for (int back = 1; back <= ALIAS_REACH && back <= f1; back++) begin
+        if (!belongs(f1 - back, reference[c].cluster)) continue;
+        for (int n = 1; n <= 13; n++) begin
+          if (!reference[c].code[n] && near(entry_ts[f1 - back] + ALIAS_SHIFT, reference[c].t1 + CODE_STEP * n)) begin
+            alias_text = {alias_text, $sformatf(" %0d", n)};
+            aliased++;
+            farthest = back;
+          end
+        end
+      end
+      $display("bracket D%0d plan: cluster %0d, %0d entries between F1 and F2, positions set%s, aliases of clear positions%s back to F1 - %0d",
+               c + 1, reference[c].cluster, between, (set_text == "") ? " none" : set_text,
+               (alias_text == "") ? " none" : alias_text, farthest);
+      if (between < 18) begin
+        $display("ERROR: bracket D%0d has only %0d entries between F1 and F2", c + 1, between);
+        errors++;
+      end
+      if (aliased == 0) begin
+        $display("ERROR: bracket D%0d has no member of its cluster before F1 on a clear position", c + 1);
+        errors++;
+      end
+    end
+    if (positions == 0) begin
+      $display("ERROR: no case D bracket sets a code position");
+      errors++;
+    end
   endtask
 
   // Case C holds only if the queue still lags at the F2s, so that they are decided 50 cycles apart,
@@ -628,11 +903,20 @@ module bracket_decoder_lag_tb #(
   initial begin
     int last_ts;
     if (!$value$plusargs("case=%s", case_name)) case_name = "a";
-    if (case_name != "a" && case_name != "b" && case_name != "c") begin
+    if (!$value$plusargs("tol=%d", tol)) tol = TOLERANCE;
+    if (case_name != "a" && case_name != "b" && case_name != "c" && case_name != "d") begin
       $display("ERROR: unknown case %s", case_name);
       $display("TEST FAIL");
       $finish;
     end
+
+    // The trains of cases A to C open brackets of their own above tolerance 0.
+    if (tol < 0 || tol > WIDEST || (case_name != "d" && tol != 0)) begin
+      $display("ERROR: case %s cannot run at tolerance %0d", case_name, tol);
+      $display("TEST FAIL");
+      $finish;
+    end
+    tolerance = 2'(tol);
     last_ts = build_case(case_name);
     if (plan_ts.size() > MAX_ENTRIES) $fatal(1, "plan of %0d pulses exceeds %0d", plan_ts.size(), MAX_ENTRIES);
 

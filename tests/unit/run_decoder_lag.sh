@@ -2,15 +2,16 @@
 # usage: tests/unit/run_decoder_lag.sh [SOURCE_ROOT] [BUILD_DIR]
 # Runs the lagging-queue cases of the bracket decoder against the decoder and attribute store of
 # SOURCE_ROOT (default: this checkout), with the lane count of its garble_resolver. CASES, SEEDS
-# and SIMULATORS narrow the set.
+# and SIMULATORS narrow the set, and TOLERANCES gives those of case d (cases a to c run at 0).
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 source_root=$(cd "${1:-$root}" && pwd)
 build=${2:-${BUILD_DIR:-/var/cache/grs/unit/decoder_lag}}
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-cases=${CASES:-"a b c"}
+cases=${CASES:-"a b c d"}
 seeds=${SEEDS:-"1"}
+tolerances=${TOLERANCES:-"0 3"}
 simulators=${SIMULATORS:-"verilator four_state"}
 top=bracket_decoder_lag_tb
 mkdir -p "$build"
@@ -35,29 +36,34 @@ fi
 passed=0
 failed=0
 for case in $cases; do
-  for seed in $seeds; do
-    for simulator in $simulators; do
-      name="case_${case}_seed${seed}"
-      log="$build/$name.$simulator.log"
-      if [ "$simulator" = verilator ]; then
-        if [ -x "$build/verilator/tb" ]; then
-          "$build/verilator/tb" +verilator+seed+"$seed" +case="$case" > "$log" 2>&1 || true
+  case_tolerances=0
+  [ "$case" = d ] && case_tolerances=$tolerances
+  for tolerance in $case_tolerances; do
+    for seed in $seeds; do
+      for simulator in $simulators; do
+        name="case_${case}_seed${seed}"
+        [ "$case" = d ] && name="case_${case}_tol${tolerance}_seed${seed}"
+        log="$build/$name.$simulator.log"
+        if [ "$simulator" = verilator ]; then
+          if [ -x "$build/verilator/tb" ]; then
+            "$build/verilator/tb" +verilator+seed+"$seed" +case="$case" +tol="$tolerance" > "$log" 2>&1 || true
+          else
+            cp "$build/verilator.log" "$log"
+          fi
         else
-          cp "$build/verilator.log" "$log"
+          "$root/tools/four_state_sim.sh" "$build/$top.f" "$top" "$seed" -DFUNCTIONAL -G LANE_COUNT="$lanes" \
+            +case="$case" +tol="$tolerance" > "$log" 2>&1 || true
         fi
-      else
-        "$root/tools/four_state_sim.sh" "$build/$top.f" "$top" "$seed" -DFUNCTIONAL -G LANE_COUNT="$lanes" \
-          +case="$case" > "$log" 2>&1 || true
-      fi
-      grep -h "^bracket \|^take latency\|^reply latency\|^replies\|^lost brackets\|^load" "$log" \
-        | sed "s/^/  $simulator: /" || true
-      if grep -qx "TEST PASS" "$log" && ! grep -q "TEST FAIL\|ERROR\|%Error" "$log"; then
-        passed=$((passed + 1))
-        echo "pass decoder_lag $name $simulator"
-      else
-        failed=$((failed + 1))
-        echo "FAIL decoder_lag $name $simulator (log $log)"
-      fi
+        grep -h "^bracket \|^take latency\|^reply latency\|^replies\|^lost brackets\|^load\|^ERROR: reply" "$log" \
+          | sed "s/^/  $simulator: /" || true
+        if grep -qx "TEST PASS" "$log" && ! grep -q "TEST FAIL\|ERROR\|%Error" "$log"; then
+          passed=$((passed + 1))
+          echo "pass decoder_lag $name $simulator"
+        else
+          failed=$((failed + 1))
+          echo "FAIL decoder_lag $name $simulator (log $log)"
+        fi
+      done
     done
   done
 done
