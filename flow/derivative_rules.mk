@@ -43,7 +43,7 @@ $({LEVEL}_DIR)/design.json: $({LEVEL}_DIR)/source.sum
 {level}_repair_units: $({LEVEL}_DIR)/design.json
 	tests/unit/run_decoder_take.sh $({LEVEL}_SOURCE) $(abspath $({LEVEL}_DIR))/unit/decoder_take
 	tests/unit/run_apb_presetn.sh $({LEVEL}_SOURCE) $(abspath $({LEVEL}_DIR))/unit/apb_presetn
-	CASES="a b c" tests/unit/run_decoder_lag.sh $({LEVEL}_SOURCE) $(abspath $({LEVEL}_DIR))/unit/decoder_lag
+	CASES="a b c d" tests/unit/run_decoder_lag.sh $({LEVEL}_SOURCE) $(abspath $({LEVEL}_DIR))/unit/decoder_lag
 
 # decision latency on the copy's RTL and workload, and a bound below it that must fail
 {level}_latency_rtl: $({LEVEL}_DIR)/design.json
