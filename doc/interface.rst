@@ -149,6 +149,7 @@ Release  Bits 7:0   ID           Reply bit 57
 2.0      0x20       0x4752_0420  amp_mismatch (four lanes)
 2.1      0x20       0x4752_0420  amp_mismatch (four lanes)
 2.2      0x22       0x4752_0422  amp_mismatch (four lanes)
+2.3      0x23       0x4752_0423  amp_mismatch (four lanes)
 =======  =========  ===========  ======================================
 
 From release 1.2 on, bits 7:0 hold the release as two BCD digits, and a

@@ -587,7 +587,7 @@ Area-recovered lanes
 --------------------
 
 The compact block (level ``garble_resolver_compact``) keeps the function,
-ports, pin edges, limits and ID (0x4752_0422) of the four-lane block and
+ports, pin edges, limits and ID (0x4752_0423) of the four-lane block and
 recovers area in the comparator lanes and the pulse list. Its RTL is the
 four-lane RTL with the changes below, built as a copy like the four-lane
 block's and judged by the same four-lane testbench and cases. The four-lane
