@@ -641,3 +641,102 @@ router; a dash means the run did not reach that stage.
      - 0
      - 2,496,798
      - ``lane4_r8_bars.txt``
+   * - ``lane4_r9``, release 2.3's decoder history, outline sized for it (2,517,000 um2)
+     - final; 2 wiring faults
+     - +0.159
+     - \-
+     - +0.106
+     - 0
+     - 0
+     - not kept
+     - ``release_2_3_layout.rst``
+   * - ``compact_r15``, the same RTL at the compact level (2,062,000 um2)
+     - final; setup missed in lane 0, stage 3 to 6
+     - -0.236
+     - \-
+     - +0.097
+     - 0
+     - 0
+     - not kept
+     - ``release_2_3_layout.rst``
+   * - ``lane4_r10``, history read registered, outline 2,529,000 um2
+     - sign-off FAIL: die over the locked limit (goals), 28 passed
+     - +0.178
+     - \-
+     - +0.093
+     - 0
+     - 0
+     - 2,624,107
+     - ``release_2_3_layout.rst``
+   * - ``compact_r16``, history read registered (2,074,000 um2)
+     - final; utilization 65.27% over the outline check's 65%
+     - +0.289
+     - \-
+     - +0.092
+     - 0
+     - 0
+     - 2,228,816
+     - ``release_2_3_layout.rst``
+   * - ``compact_r17``, outline from the compact netlist (2,119,000 um2)
+     - final; utilization 64.27%, SRAM clock lead 1.218 ns over 1.2 ns
+     - +0.355
+     - \-
+     - +0.090
+     - 0
+     - 0
+     - 2,224,928
+     - ``release_2_3_layout.rst``
+   * - ``compact_r18``, SRAM lead aimed at 0.91 ns
+     - final; core reset recovery missed by 0.662 ns
+     - -0.662
+     - \-
+     - +0.092
+     - 0
+     - 0
+     - 2,246,274
+     - ``release_2_3_layout.rst``
+   * - ``lane4_r12``, release 2.0's outline again, core reset split into branches
+     - final; routed lane stages spread 0.664 ns; 1 wiring fault
+     - +0.157
+     - \-
+     - +0.101
+     - 0
+     - 0
+     - not kept
+     - ``release_2_3_layout.rst``
+   * - ``compact_r20``, core reset split into branches
+     - final; 1 router marker, 1 track of global-route overflow
+     - +0.144
+     - \-
+     - +0.100
+     - 1
+     - 1
+     - not kept
+     - ``release_2_3_layout.rst``
+   * - ``lane4_r13``, ECO repair to 0.5 ns (layout of record of release 2.3)
+     - sign-off PASS with --record, 29 checks; routed netlist proved equal to the RTL; utilization 67.20% and 1 wiring fault listed
+     - +0.446
+     - 0.000
+     - +0.098
+     - 0
+     - 0
+     - 2,649,019
+     - ``lane4_r13_signoff.txt``
+   * - ``compact_r21``, one net routed again in the ECO stage (layout of the compact level)
+     - sign-off OPEN with --record, 28 checks passed, the cell-area goal missed and listed; routed netlist proved equal to the RTL; stage spread, overflow and 2 wiring faults listed
+     - +0.142
+     - 0.000
+     - +0.104
+     - 1
+     - 0
+     - 2,237,100
+     - ``release_2_3_layout.rst``
+   * - release bars of release 2.3 on run ``lane4_r13`` (``--release``, beside the lock)
+     - SIGNOFF PASS, 30 checks, lock, goals and record passed
+     - +0.446
+     - 0.000
+     - +0.098
+     - 0
+     - 0
+     - 2,649,019
+     - ``lane4_r13_bars.txt``
