@@ -3,15 +3,14 @@ Compact four-lane block
 
 ``garble_resolver_compact`` is the four-lane block with area-recovered lanes
 and a smaller outline. Its function, ports, clocks, modes, port budgets, pin
-edges, pin order and limits are those of release 2.2
+edges, pin order and limits are those of release 2.3
 (``garble_resolver_4lane``), whose RTL repairs it shares, and its ID register
-reads 0x4752_0422.
+reads 0x4752_0423.
 The lanes share one write-back buffer, form P and Q straight into their
 registers and use one logarithm unit, and the pulse list has no prefetch
-register (the specification, Area-recovered lanes). The standard cells take
-about 15% less area than release 2.0's, so the die is 4.54 mm2 against
-5.28 mm2. Release 2.2 stays the release to integrate until this level is
-released with its own ID.
+register (the specification, Area-recovered lanes). The die is 4.85 mm2
+against release 2.3's 5.28 mm2. Release 2.3 stays the release to integrate
+until this level is released with its own ID.
 
 The RTL and the outline below are frozen (see Freeze).
 
@@ -19,7 +18,7 @@ Source
 ------
 
 The level is built in ``build/compact`` from a copy of the tree in
-``build/compact/src``. The copy takes release 2.2's five patches in order,
+``build/compact/src``. The copy takes release 2.3's five patches in order,
 then ``derivative/compact.patch``, the area-recovered lanes. The level is
 judged by release 2.0's testbench, model and cases, so the compact patch
 must not change ``tb/``, ``model/`` or ``tests/cases/``, and make refuses
@@ -65,24 +64,26 @@ Outline
 -------
 
 The outline is a rectangle of 1.6:1, east to west, at 62% utilization,
-sized from the first synthesis of the frozen compact RTL (123,443 cells,
-11,746 registers, 1,639,233 um2 of standard cells). The standard cell area
-that sizes the core is that synthesized area grown as release 2.0 grew from
-synthesis to placement, without its spare cells, plus the spare cells
-(106 groups and 3,392 ties, 45,774 um2). Release 2.0 synthesized to
-1,975,941 um2 and placed 2,311,371 um2 in run ``lane4_r1``:
+sized from the synthesis of the compact RTL with release 2.3's decoder
+(135,293 cells, 1,808,417 um2 of standard cells, ``make compact_outline``).
+The standard cell area that sizes the core is that synthesized area grown as
+release 2.0 grew from synthesis to placement, without its spare cells, plus
+the spare cells (106 groups and 3,392 ties, 45,774 um2). Release 2.0
+synthesized to 1,975,941 um2 and placed 2,311,371 um2 in run ``lane4_r1``:
 
 ::
 
    growth    = (2,311,371 - 45,774) / 1,975,941 = 1.1466
-   cell area = 1,639,233 x 1.1466 + 45,774 = 1,925,000 um2
-   core area = (1,925,000 + 831,890) / 0.62 = 4,446,596 um2
-   width     = sqrt(1.6 x 4,446,596) = 2,667 um, height = 1,667 um
+   cell area = 1,808,417 x 1.1466 + 45,774 = 2,119,000 um2
+   core area = (2,119,000 + 831,890) / 0.62 = 4,759,500 um2
+   width     = sqrt(1.6 x 4,759,500) = 2,760 um, height = 1,725 um
 
-On the site and row grid the core is 2,667.36 x 1,666.98 um (5,557 sites by
-441 rows), and the die adds 10.08 um east and west and 11.34 um north and
-south: 2,687.52 x 1,689.66 um (4,540,995 um2), 211.68 um narrower and
-132.30 um lower than release 2.0's.
+On the site and row grid the core is 2,759.52 x 1,723.68 um (5,749 sites by
+456 rows), and the die adds 10.08 um east and west and 11.34 um north and
+south: 2,779.68 x 1,746.36 um (4,854,322 um2), 119.52 um narrower and
+75.60 um lower than release 2.3's. Release 2.2's compact RTL, without the
+history, was sized the same way from 1,639,233 um2 to a die of
+2,687.52 x 1,689.66 um.
 
 Floorplan
 ---------
@@ -102,9 +103,9 @@ signature 0, 2, 4  256x64  x 10.08, 577.92, 1,160.64; y 11.34      R90     east,
                                                                            pair's channel
 signature 1, 3, 5  256x64  x 419.04, 1,001.76, 1,474.56; y 11.34   R270    west, into the
                                                                            pair's channel
-attribute          256x48  2,558.40, 79.38                         R270    west
-lane 0, 1, 2       64x64   x 10.08, 854.88, 1,699.68; y 1,610.28   R0      south
-lane 3             64x64   1,683.84, 11.34                         MX      north
+attribute          256x48  2,650.56, 79.38                         R270    west
+lane 0, 1, 2       64x64   x 10.08, 854.88, 1,699.68; y 1,666.98   R0      south
+lane 3             64x64   1,729.92, 11.34                         MX      north
 =================  ======  ======================================  ======  ==================
 
 The pulse list writes each signature into the six signature SRAMs, from
@@ -272,17 +273,20 @@ vertical gcells at 100%, none over, against 218 on release 2.0) and
 Freeze
 ------
 
-The compact RTL (``derivative/compact.patch`` on release 2.0's source) and
-the outline above, a die of 2,687.52 x 1,689.66 um with a core of
-2,667.36 x 1,666.98 um, are frozen. The release, with the level's own ID, follows.
+The compact RTL (``derivative/compact.patch`` on release 2.3's source) and
+the outline above, a die of 2,779.68 x 1,746.36 um with a core of
+2,759.52 x 1,723.68 um, are frozen. The outline was derived again for release
+2.3's decoder, whose history the frozen outline of release 2.2's compact RTL
+(2,687.52 x 1,689.66 um) could not hold within the outline check's band. The
+release, with the level's own ID, follows.
 
 Repaired RTL
 ------------
 
-The level takes the RTL repairs of releases 2.1 and 2.2 (``runs/repairs.rst``,
-``runs/decoder_lag.rst``) with the rest of release 2.2's source, and was laid
-out again with the frozen outline (``runs/release_2_2_layout.rst``). Run
-``compact_r14`` is the layout of record. Its sign-off run in the clean clone of run ``release_2_2`` (``runs/release_2_2_signoff.txt``) printed SIGNOFF PASS with 29 checks. Its own checks
+With the RTL repairs of releases 2.1 and 2.2 (``runs/repairs.rst``,
+``runs/decoder_lag.rst``) and the rest of release 2.2's source, the level was
+laid out again with the outline of that RTL (``runs/release_2_2_layout.rst``).
+Run ``compact_r14`` was that RTL's layout of record. Its sign-off run in the clean clone of run ``release_2_2`` (``runs/release_2_2_signoff.txt``) printed SIGNOFF PASS with 29 checks. Its own checks
 printed OWN CHECKS PASS with 11 checks (8 scan chains of 1,458 to 1,463
 flops), and its routed netlist is proved equal to its RTL (``make
 compact_equivalence``).
@@ -310,8 +314,37 @@ commit ``58db67a`` holds it for run ``compact_r11``. The decoder of release
 2.2 took 146 registers off, which brought the routed utilization under the
 outline check's 65% again (run ``compact_r13`` had 65.17% without it). The
 pins keep release 2.0's order, but 217 of them moved along their edges with
-the new netlist, so ``doc/pin_order_compact.csv`` is that of run
-``compact_r14``. The placed stage spread of 0.575 ns is within its bound.
+the new netlist. The placed stage spread of 0.575 ns is within its bound.
+
+The level takes release 2.3's decoder (``runs/decoder_history.rst``) and was
+laid out again in the outline derived for it (``runs/release_2_3_layout.rst``).
+Run ``compact_r21`` is the layout of record. Its sign-off run with
+``--record`` (``runs/compact_r21_signoff.txt``) printed::
+
+   SIGNOFF OPEN garble_resolver_compact (not signed off): 28 passed; open: goals; not applicable: frozen, rebuilt, levels, faults, record
+
+Every check but the goals passed. The goal of at most 2,100,000 um2 of cells
+is missed and listed in ``signoff/pending``. Its own checks printed OWN
+CHECKS PASS with 11 checks (8 scan chains of 1,641 to 1,643 flops), and its
+routed netlist is proved equal to its RTL, 3,506 compare points with none
+open (``make compact_equivalence``).
+
+=====================================  ===============  ===================  ===================
+Figure                                 Target           ``compact_r21``      ``compact_r14``
+=====================================  ===============  ===================  ===================
+cell area routed, sign-off (um2)       2,100,000 most   2,237,100            2,055,193
+routed utilization, own check          59 to 65%        64.52%               64.93%
+synthesized cells                      (none)           135,293              125,119
+setup, slow corner (ns)                met              +0.142               +0.387
+hold, fast corner (ns)                 met              +0.104               +0.098
+power (mW)                             reported         107.6                96.6
+lane stage spread placed, tree,        0.6 most         0.497, 0.544, 0.607  0.575, 0.363, 0.467
+routed (ns)
+=====================================  ===============  ===================  ===================
+
+The routed stage spread is 7 ps over its bound, and one track of global-route
+overflow remains with detailed routing clean, both listed for the level's
+checks. ``doc/pin_order_compact.csv`` is that of run ``compact_r21``.
 
 Open
 ----
@@ -321,17 +354,19 @@ Open
   lanes); what is left is the lanes' arithmetic of stages 2 and 6, which
   the function needs exactly, and each lane still takes 21,107 to 21,371
   cells against the planned 17,500.
-- Four mutants survive the top-level testbench on run ``compact_r11``: the
+- Five mutants survive the top-level testbench on run ``compact_r21``: the
   table step of lane 1's logarithm unit (the lane result check of the
   cluster engine's unit testbench kills it), the inverted clock of a
   signature SRAM and the record sweep stuck at 0 (unit testbenches catch
-  both, as in release 2.0), and the inverted test of waiting brackets in the
-  decoder's scan restart, which only makes a scan start earlier and read
-  more entries. No test was written for the last, nor for the decoder's
-  ``sweep_index_delay_q`` without its reset, which survived on run
-  ``compact_r7``.
-- In a lagging queue the decoder's code read delays a bracket's reply beyond
-  the take bound, as in release 2.2 (``runs/decoder_lag.rst``).
+  both, as in release 2.0), a wrong group stride in the decoder's history
+  read (case d of the decoder's lag testbench catches it), and the decoder's
+  ``sweep_index_delay_q`` without its reset, for which no test was written.
+- The cell area misses the goal of at most 2,100,000 um2, because of release
+  2.3's decoder history, and the outline grew with it.
+- The routed lane stages spread 0.607 ns against 0.6 ns, and global routing
+  leaves one track over capacity (run ``compact_r21``).
+- Two rings of Metal1 remain on signal nets, which sign-off's routing check
+  passes and ``signoff/pending`` lists for the level's flow check.
 - A Q bit at 2^32 changes no lane result that a port or the lane result
   check sees.
 - The placed look of the crosstalk estimate names only the worst net, a

@@ -9,7 +9,9 @@ reply bit 57 and the ID register holding the lane count and the release. Its
 first release is numbered 2.0, so the ID reads 0x4752_0420. Release 2.1
 mends three faults of its RTL (``runs/repairs.rst``) and keeps that ID.
 Release 2.2 locates each pulse's framing window ahead of its decision
-(``runs/decoder_lag.rst``) and reads 0x4752_0422. Ports, clocks,
+(``runs/decoder_lag.rst``) and reads 0x4752_0422. Release 2.3 finds a
+bracket's code positions in a history of the last 68 decoded entries
+(``runs/decoder_history.rst``) and reads 0x4752_0423. Ports, clocks,
 modes, port budgets, pin edges and limits are those of the three-lane block
 (``signoff/garble_resolver_4lane.limits.toml``). The top module keeps the
 name ``garble_resolver``, so the derivative's views carry the same cell name
@@ -25,8 +27,9 @@ The derivative is built from a copy of the tree in ``build/lane4/src``, with
 five patches applied in order: ``eco/amp_mismatch.patch`` and
 ``eco/release_id.patch`` (the function of releases 1.1 and 1.2),
 ``derivative/lanes.patch`` (the derivative's RTL), ``derivative/repairs.patch``
-(the bracket decoder and APB repairs of releases 2.1 and 2.2, and the release
-byte 0x22, ``runs/repairs.rst`` and ``runs/decoder_lag.rst``) and
+(the bracket decoder and APB repairs of releases 2.1 to 2.3, and the release
+byte 0x23, ``runs/repairs.rst``, ``runs/decoder_lag.rst`` and
+``runs/decoder_history.rst``) and
 ``derivative/bench.patch`` (model, generated cases and testbenches at four
 lanes). The model's cases are generated again in the copy. The tree itself
 stays the three-lane release 1.0, so releases 1.0 to 1.2 rebuild byte for
@@ -110,6 +113,14 @@ On the site and row grid the core is 2,879.04 x 1,799.28 um (5,998 sites by
 and 11.34 um north and south: 2,899.20 x 1,821.96 um (5,282,227 um2). The
 placed design of run ``lane4_r1`` has 2,311,371 um2 of cells, 61.8% with the
 SRAMs.
+
+The outline stays frozen in the releases that follow, as the limits hold the
+die to it. Release 2.3's decoder history adds about 130,000 um2 of
+synthesized cells (``runs/decoder_history.rst``), so its routed cells and
+SRAMs fill 67.19% of the core (run ``lane4_r12``), above the band of the
+outline check. ``signoff/pending`` lists that as
+``garble_resolver_4lane_outline_utilization``, and the check reports the
+figure as listed.
 
 SRAMs block Metal1 to Metal4, and only Metal5 crosses them, horizontally.
 An SRAM whose long side lies east to west inside the core is therefore a
@@ -227,6 +238,16 @@ built by place:
 A tree so needs ceil(log8 N) levels for N pins, plus the buffer at the
 multiplexer, and that is the bound that ``scripts/check_reset_trees.py``
 holds every routed tree to.
+
+The synchronized core reset reaches the 17 repeaters, which stand all over
+the die. Its net is split at the synchronizer's multiplexer into one branch
+per repeater, each starting with an ``sg13g2_buf_8`` there, and repair
+buffers every branch along its own path. As one net, repair had buffered it
+along the net's tree, and in run ``compact_r18`` the string of 55 buffers to
+a command repeater toured the die and missed recovery by 0.66 ns. With the
+branches it is met by +0.470 ns in run ``lane4_r13`` and by +0.144 ns in run
+``compact_r21``, where it is the level's worst path, at the slow corner on
+the flow's wires.
 
 The bound has no term for distance. The longest wire that a tree buffer drives
 to a repeater input within the slow corner's slew limit less the repair's 20%

@@ -416,22 +416,25 @@ release is 2.0, whose ID register reads 0x4752_0420 (the interface document,
 Release identification). Its function is that of release 1.2. Release 2.1
 mends three faults of the RTL (the decoder's take bound, STATUS and counter
 reads after ``presetn`` alone, and the configuration transfer across
-``presetn``) and reads the same ID. Release 2.2, the release to integrate,
-also takes a pulse whose framing window lies far back in a lagging queue
-within the take bound, and its ID register reads 0x4752_0422. Its pins lie
-at release 2.0's offsets. Ports, clocks, modes,
+``presetn``) and reads the same ID. Release 2.2 also takes a pulse whose
+framing window lies far back in a lagging queue within the take bound and
+reads 0x4752_0422. Release 2.3, the release to integrate, lets a bracket with
+entries between F1 and F2 settle within the take bound in a lagging queue,
+and its ID register reads 0x4752_0423. Its pins lie at release 2.0's
+offsets. Ports, clocks, modes,
 port budgets, constraints, pin edges and pin sizes are those of the
 three-lane block, and so are the chip's TopMetal2 straps that its supply
 analysis assumes. The top module keeps the name ``garble_resolver``, so the
 cells of both blocks' views carry that name and a chip takes one block or the
 other. The sections above hold for it except where this one differs.
 
-Run ``lane4_r8`` is the layout of record of release 2.2, run ``lane4_r6``
-that of release 2.1 and run ``lane4_r2`` that of release 2.0. The table gives
-release 2.2's figures from its sign-off (run ``lane4_r8``). The other figures of this section are those of release
-2.0's sign-off (run ``lane4_r2`` sign-off) and of the views built from its
-routed database by ``make lane4_handoff lane4_handoff_check`` (run
-``lane4_r2`` views). On release 2.2 the same check found no port that reads
+Run ``lane4_r13`` is the layout of record of release 2.3, run ``lane4_r8``
+that of release 2.2, run ``lane4_r6`` that of release 2.1 and run
+``lane4_r2`` that of release 2.0. The table gives release 2.3's figures from
+its sign-off (run ``lane4_r13``). The other figures of this section are those
+of release 2.0's sign-off (run ``lane4_r2`` sign-off) and of the views built
+from its routed database by ``make lane4_handoff lane4_handoff_check`` (run
+``lane4_r2`` views). On release 2.3 the same check found no port that reads
 more slack at the top than in flat timing, at any corner in either mode, and
 the pin order built equals the committed one. The outline and the SRAM places are those frozen with
 run ``lane4_r1``. The same two targets build the views and their check again
@@ -440,16 +443,16 @@ lane4_handoff_current`` then compares the committed pin order with the new
 one.
 
 =============================  ================================  ================================
-Figure                         Three-lane, release 1.2           Four-lane, release 2.2
+Figure                         Three-lane, release 1.2           Four-lane, release 2.3
 =============================  ================================  ================================
 die                            2,659.20 x 1,670.76 um            2,899.20 x 1,821.96 um
 core                           2,639.04 x 1,648.08 um            2,879.04 x 1,799.28 um
 SRAMs                          ten                               eleven (six 256x64, one 256x48,
                                                                  four 64x64)
-scan chains                    8, 1,710 to 1,719 flops           8, 1,995 to 1,996 flops
-spare cells                    1,387 in 73 groups of 19          1,590 in 106 groups of 15
-power on the workload          92.4 mW (release 1.0)             98.7 mW
-static drop                    0.24% VSS, 0.09% VDD (release     0.108% VSS, 0.099% VDD
+scan chains                    8, 1,710 to 1,719 flops           8, 2,171 to 2,177 flops
+spare cells                    1,387 in 73 groups of 19          1,680 in 112 groups of 15
+power on the workload          92.4 mW (release 1.0)             109.0 mW
+static drop                    0.24% VSS, 0.09% VDD (release     0.092% VSS, 0.116% VDD
                                1.0)
 =============================  ================================  ================================
 
