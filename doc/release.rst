@@ -1,10 +1,48 @@
 Releases
 ========
 
+Release 2.3
+-----------
+
+Release 2.3 is ``garble_resolver_4lane`` with the RTL repairs of
+``derivative/repairs.patch``: those of releases 2.1 and 2.2, and a bracket
+decoder that keeps the code fields of the last 68 decoded entries in
+registers and reads a bracket's code positions from them when the bracket
+opens, so that the bracket settles as the specification's rule and the take
+bound give (``runs/decoder_history.rst``). On the decoder's lag testbench a
+bracket with 66 entries between F1 and F2 leaves 24 to 25 cycles after F2's
+decision, against 136 to 143 in release 2.2, and four such brackets settling
+together leave 24 to 27 cycles after the fourth decision with none lost. The
+ID register reads 0x4752_0423. The level was laid out anew with release
+2.0's outline, SRAM places and pin offsets (``runs/release_2_3_layout.rst``).
+Its layout of record is run ``lane4_r13``, routed DEF sha256
+``7cd4f54aa345b6db445531d766b20ed4c33d1d73066c87797b1ac38f9a23ce93``.
+
+The sign-off run of run ``lane4_r13`` with ``--record``
+(``runs/lane4_r13_signoff.txt``) printed::
+
+   SIGNOFF PASS garble_resolver_4lane: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+with setup +0.446 ns at the slow corner, hold +0.098 ns at the fast corner,
+2,649,019 um2 of standard cells, 109.0 mW on the workload and 8.94 m of wire.
+Its routed netlist is proved equal to the RTL, 3,590 compare points with none
+open (``make lane4_equivalence``), and its own checks printed ``OWN CHECKS
+PASS: 11 checks``, with the routed utilization of 67.20% reported as listed
+(``garble_resolver_4lane_outline_utilization`` in ``signoff/pending``).
+The release bars, run on the same build from the checkout beside the lock
+(``signoff run signoff/garble_resolver_4lane.toml --release``,
+``runs/lane4_r13_bars.txt``), printed::
+
+   SIGNOFF PASS garble_resolver_4lane: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The lock, goals and record checks passed there.
+
+No clean-clone ``make signoff`` has been run on release 2.3's sources yet.
+
 Release 2.2
 -----------
 
-Release 2.2 is ``garble_resolver_4lane`` with the RTL repairs of
+Release 2.2, at commit ``ffeb56f``, is ``garble_resolver_4lane`` with the RTL repairs of
 ``derivative/repairs.patch``: those of release 2.1, and a bracket decoder
 that locates each pulse's framing window by a binary search over the ring
 before the pulse is decided, so that its framing search reads at most four

@@ -9,7 +9,7 @@ cluster. Each reply leaves as a 64-bit AXI4-Stream word. The block is one flat
 hard macro in IHP SG13G2, 2,899.20 x 1,821.96 um, with eleven SRAM macros,
 closed at 160 MHz.
 
-Release 2.2 is the released design and the block at the size of the
+Release 2.3 is the released design and the block at the size of the
 specification. It is built as the level `garble_resolver_4lane`, and its top
 module keeps the name `garble_resolver`, so its views carry the cell name of
 the three-lane releases and a chip takes one block or the other. It is
@@ -20,33 +20,35 @@ bit 0 and counter reads are right from the first `pclk` cycle after
 `presetn` alone, and `presetn` no longer changes the configuration that the
 `clk` side may be capturing. Release 2.2 locates each pulse's framing window
 before the pulse is decided, so that a pulse whose window lies far back in a
-lagging issue queue is still taken within those 32 cycles (14 cycles on the
-decoder's lag testbench, against 74 in release 2.1, `runs/decoder_lag.rst`),
-and its ID register reads 0x4752_0422. Release 2.1 read release 2.0's
-0x4752_0420. It was laid out anew with release 2.0's outline, SRAM places and
-pin offsets (`doc/pin_order_4lane.csv`, `runs/release_2_2_layout.rst`). In a
-lagging queue, a bracket with entries between F1 and F2 still waits after its
-opening for the decoder to read them, which is open (Closed and open).
+lagging issue queue is still taken within those 32 cycles
+(`runs/decoder_lag.rst`). Release 2.3 keeps the code fields of the last 68
+decoded entries in registers, so that a bracket's code positions are found
+within the take bound and a bracket settles as soon as the specification's
+rule lets it, also in a lagging queue: on the decoder's lag testbench the
+reply leaves 24 to 27 cycles after F2's decision, against 116 to 143 in
+release 2.2, and no bracket is lost (`runs/decoder_history.rst`). Its ID
+register reads 0x4752_0423. It was laid out anew with release 2.0's outline,
+SRAM places and pin offsets (`doc/pin_order_4lane.csv`,
+`runs/release_2_3_layout.rst`). The history's cells fill the frozen core to
+67.2%, above the outline check's band, which `signoff/pending` lists.
 
-The layout of record of release 2.2 is run `lane4_r8`, whose sign-off run
+The layout of record of release 2.3 is run `lane4_r13`, whose sign-off run
 (`signoff run signoff/garble_resolver_4lane.toml --record`,
-`runs/lane4_r8_signoff.txt`) printed `SIGNOFF PASS garble_resolver_4lane: 29
-passed`. Setup is met by +0.262 ns at the slow corner and hold by +0.084 ns
+`runs/lane4_r13_signoff.txt`) printed `SIGNOFF PASS garble_resolver_4lane: 29
+passed`. Setup is met by +0.446 ns at the slow corner and hold by +0.098 ns
 at the fast corner, and the routed netlist is proved equal to the RTL (`make
 lane4_equivalence`). The own checks printed `OWN CHECKS PASS: 11 checks`.
-One `make -j3 signoff` on a clean clone of commit `43e93b5` (run
-`release_2_2`, 141 min 15 s) rebuilt every level from the sources and printed
-SIGNOFF PASS at all three, with release 2.2's routed DEF equal to run
-`lane4_r8`'s and the compact level's to run `compact_r14`'s
+No `make signoff` on a clean clone has been run on release 2.3's sources yet;
+the last one was run `release_2_2` on commit `43e93b5`
 (`runs/release_2_2_signoff.txt`).
-Release 2.1 is commit `58db67a` and release 2.0 commit `c1490c4`, and each
-is rebuilt from its commit. The
+Release 2.2 is commit `ffeb56f`, release 2.1 commit `58db67a` and release
+2.0 commit `c1490c4`, and each is rebuilt from its commit. The
 three-lane releases 1.0 to 1.2 have a section of their own below. They keep
-the faults that releases 2.1 and 2.2 mend and are not to be integrated.
+the faults that releases 2.1 to 2.3 mend and are not to be integrated.
 
-![Routed layout of release 2.2](doc/lane4_routed.png)
+![Routed layout of release 2.3](doc/lane4_routed.png)
 
-*Release 2.2 routed, from the routed DEF of run `lane4_r8` (`make
+*Release 2.3 routed, from the routed DEF of run `lane4_r13` (`make
 lane4_pictures`, which writes `build/lane4/flow/reports/routed.png`). The six
 signature SRAMs stand upright in three facing pairs along the south edge, the
 SRAMs of lanes 0 to 2 lie in a row along the north edge, lane 3's SRAM lies
@@ -57,43 +59,43 @@ same run, are `doc/lane4_placed.png` and `doc/lane4_congestion.png`
 
 ## Targets and results
 
-Sign-off figures are those of run `lane4_r8`'s sign-off run. The flow's
-figures are those of run `lane4_r8`, the layout of record of release 2.2
-(routed DEF sha256 `73180350...`). The outline and the SRAM places were
+Sign-off figures are those of run `lane4_r13`'s sign-off run. The flow's
+figures are those of run `lane4_r13`, the layout of record of release 2.3
+(routed DEF sha256 `7cd4f54a...`). The outline and the SRAM places were
 frozen with run `lane4_r1`. The runs are listed in `runs/README.rst`, and the
 releases are recorded in `doc/release.rst`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner, 5% OCV | 160 MHz (6.25 ns), 190 ps setup uncertainty | +0.262 ns at sign-off, +0.188 ns on the flow's wires, +0.369 ns placed, +0.544 ns after the tree | `lane4_r8` |
-| Hold, slow and fast corners | 50 ps uncertainty, slack >= 0 | +0.084 ns fast, +0.182 ns slow | `lane4_r8` |
-| Reset recovery and removal | slack >= 0 | recovery +1.175 ns, removal +0.124 ns | `lane4_r8` |
-| APB clock | 50 MHz, asynchronous | met within the slacks above, 237 crossings between the clocks, each through a listed synchronizer or handshake | `lane4_r8` |
-| Port budgets | samples 2.5 ns in, replies 3.1 ns out, APB 9 ns, event bus 2.8 ns | output setup +0.670 ns (`reply_tdata[63]`), output hold +0.205 ns (`reply_tdata[61]`) | `lane4_r8` |
-| Port skew | 0.5 ns `clk`, 0.6 ns `pclk` | 0.125 ns `clk`, 0.011 ns `pclk` | `lane4_r8` |
-| Clock pin slew | 150 ps | 84.9 ps at the typical corner | `lane4_r8` |
-| Event bus pass-through | two register stages, pins at matching offsets | 128 bits, bit i at y = 1,542.66 + 1.26 i um on both the west and the east edge | `lane4_r1`, kept in `lane4_r8` |
-| Pin edges | west samples and bus in, east bus out and replies, north APB, clocks, scan | 178 west, 194 east, 103 north, 0 south, every pin at its offset in `doc/pin_order_4lane.csv` (`make lane4_handoff_current`: equal) | `lane4_r8` |
-| Layers | Metal1 to Metal5 signals, Metal5 and TopMetal1 grid | no signal net above Metal5, no supply above TopMetal1 | `lane4_r8` |
-| Scan | 8 chains within 10%, shift at 25 MHz | 8 chains of 1,995 to 1,996 flops, each shifted through in simulation of the routed netlist, shift setup +17.482 ns, hold +0.084 ns | `lane4_r8` |
-| Outline | 1.6:1, 62% utilization at freeze, die 5,275,000 to 5,290,000 um2 | core aspect 1.600, die 5,282,227 um2, 61.4% placed, 64.3% routed | `lane4_r1`, `lane4_r8` |
-| Static IR drop | 3% per rail | 0.099% VDD, 0.108% VSS at 98.7 mW of workload power | `lane4_r8` |
-| Decision latency | constant, at most 50 cycles | 48 cycles on the RTL and on the routed netlist | `lane4_r8` (`make lane4_own_checks`) |
-| Throughput | one pulse per 50 cycles | 50 cycles a pulse on the workload run | `lane4_r8` |
-| Decoder take | a decided pulse within 32 cycles of its decision | at most 16 cycles on the decoder's take testbench, 14 on its lag testbench (`make lane4_repair_units`) | `runs/decoder_lag.rst` |
-| Decoder reply in a lagging queue | within the take bound and twelve cycles (44 cycles) of F2's decision when the bracket can settle then | 20 cycles with nothing between F1 and F2, 136 to 143 cycles with 66 entries between them (open) | `runs/decoder_lag.rst` |
-| Lane stage balance | worst slacks within 0.6 ns | 0.239 ns placed, 0.313 ns after the tree, 0.542 ns routed | `lane4_r8` |
-| Lane count | 2 to 5, planned 4 | 4, sixteen directions, 141,984 cells synthesized (134,622 at the first synthesis) | `first_synthesis`, `lane4_r8` |
-| SRAM clock lead | 0.8 to 1.2 ns slow, at least 0.2 ns fast | 0.917 to 1.147 ns slow, 0.353 ns fast, all eleven, routed (flow extraction) | `lane4_r8` |
-| Routing | no overflow, no DRC | 0 tracks of global route overflow at cuts of 0.15, 0 router markers, 0 antenna nets, two Metal1 rings that sign-off's routing check passes (listed for the flow check) | `lane4_r8` |
-| DRC and LVS | clean, no waiver | DRC clean (590 rules), LVS clean (364,306 instances, 174,527 nets, 477 ports) | `lane4_r8` |
-| Equivalence | routed netlist equal to the RTL | proved, 3,590 compare points, none open (`make lane4_equivalence`) | `lane4_r8` |
-| Wire | none, kept in `runs/signoff.csv` | 8.78 m (8.68 m in release 2.1, 13.05 m in release 1.2) | `lane4_r8` |
-| Coverage | 90% lines and branches | 99.3% lines, 98.4% branches | `lane4_r8` |
-| Mutants | 85% of all, 70% of control | 29 of 30, 18 of 20 control | `lane4_r8` |
-| Reset trees | buffers in series at most the levels of a fanout-8 tree plus one, no pin beyond 2,500 um | all 17 within their bound | `lane4_r8` (`make lane4_reset_trees`) |
-| Spare cells | about 1% of the cells, near every unit, every input freed alone | 1,590, 0 inputs that cannot be freed one at a time | `lane4_r8` (`make lane4_check_spares`) |
-| Sign-off | SIGNOFF PASS | `SIGNOFF PASS garble_resolver_4lane: 29 passed; not applicable: frozen, rebuilt, levels, faults, record` | `lane4_r8` |
+| Core clock, slow corner, 5% OCV | 160 MHz (6.25 ns), 190 ps setup uncertainty | +0.446 ns at sign-off, +0.395 ns on the flow's wires, +0.248 ns placed, +0.299 ns after the tree | `lane4_r13` |
+| Hold, slow and fast corners | 50 ps uncertainty, slack >= 0 | +0.098 ns fast, +0.237 ns slow | `lane4_r13` |
+| Reset recovery and removal | slack >= 0 | recovery +0.512 ns, removal +0.135 ns | `lane4_r13` |
+| APB clock | 50 MHz, asynchronous | met within the slacks above, 237 crossings between the clocks, each through a listed synchronizer or handshake | `lane4_r13` |
+| Port budgets | samples 2.5 ns in, replies 3.1 ns out, APB 9 ns, event bus 2.8 ns | output setup +0.745 ns (`reply_tdata[29]`), output hold +0.219 ns (`reply_tdata[57]`) | `lane4_r13` |
+| Port skew | 0.5 ns `clk`, 0.6 ns `pclk` | 0.118 ns `clk`, 0.010 ns `pclk` | `lane4_r13` |
+| Clock pin slew | 150 ps | 76.3 ps at the typical corner | `lane4_r13` |
+| Event bus pass-through | two register stages, pins at matching offsets | 128 bits, bit i at y = 1,542.66 + 1.26 i um on both the west and the east edge | `lane4_r1`, kept in `lane4_r13` |
+| Pin edges | west samples and bus in, east bus out and replies, north APB, clocks, scan | 178 west, 194 east, 103 north, 0 south, every pin at its offset in `doc/pin_order_4lane.csv` (`make lane4_handoff_current`: equal) | `lane4_r13` |
+| Layers | Metal1 to Metal5 signals, Metal5 and TopMetal1 grid | no signal net above Metal5, no supply above TopMetal1 | `lane4_r13` |
+| Scan | 8 chains within 10%, shift at 25 MHz | 8 chains of 2,171 to 2,177 flops, each shifted through in simulation of the routed netlist, shift setup +17.531 ns | `lane4_r13` |
+| Outline | 1.6:1, 62% utilization at freeze, die 5,275,000 to 5,290,000 um2 | core aspect 1.600, die 5,282,227 um2, 64.6% placed, 67.2% routed (listed, over the check's 65%) | `lane4_r1`, `lane4_r13` |
+| Static IR drop | 3% per rail | 0.116% VDD, 0.092% VSS at 109.0 mW of workload power | `lane4_r13` |
+| Decision latency | constant, at most 50 cycles | 48 cycles on the RTL and on the routed netlist | `lane4_r13` (`make lane4_own_checks`) |
+| Throughput | one pulse per 50 cycles | 50 cycles a pulse on the workload run | `lane4_r13` |
+| Decoder take | a decided pulse within 32 cycles of its decision | at most 24 cycles on the decoder's take testbench, 14 to 19 on its lag testbench (`make lane4_repair_units`) | `runs/decoder_history.rst` |
+| Decoder reply in a lagging queue | within the take bound and twelve cycles (44 cycles) of F2's decision when the bracket can settle then | 20 cycles with nothing between F1 and F2, 24 to 25 with 66 entries between them, 24 to 27 for four brackets settling together, none lost | `runs/decoder_history.rst` |
+| Lane stage balance | worst slacks within 0.6 ns | 0.537 ns placed, 0.340 ns after the tree, 0.462 ns routed | `lane4_r13` |
+| Lane count | 2 to 5, planned 4 | 4, sixteen directions, 150,211 cells synthesized (134,622 at the first synthesis) | `first_synthesis`, `lane4_r13` |
+| SRAM clock lead | 0.8 to 1.2 ns slow, at least 0.2 ns fast | 0.891 to 1.136 ns slow, 0.333 ns fast, all eleven, routed (flow extraction) | `lane4_r13` |
+| Routing | no overflow, no DRC | 0 tracks of global route overflow at cuts of 0.15, 0 router markers, 0 antenna nets, one Metal1 ring that sign-off's routing check passes (listed for the flow check) | `lane4_r13` |
+| DRC and LVS | clean, no waiver | DRC clean (590 rules), LVS clean (349,282 instances, 180,587 nets, 477 ports) | `lane4_r13` |
+| Equivalence | routed netlist equal to the RTL | proved, 3,590 compare points, none open (`make lane4_equivalence`) | `lane4_r13` |
+| Wire | none, kept in `runs/signoff.csv` | 8.94 m (8.78 m in release 2.2, 13.05 m in release 1.2) | `lane4_r13` |
+| Coverage | 90% lines and branches | 99.3% lines, 98.4% branches | `lane4_r13` |
+| Mutants | 85% of all, 70% of control | 27 of 30 (1 proved equivalent, 1 set aside), 19 of 20 control | `lane4_r13` |
+| Reset trees | buffers in series at most the levels of a fanout-8 tree plus one, no pin beyond 2,500 um | all 17 within their bound | `lane4_r13` (`make lane4_reset_trees`) |
+| Spare cells | about 1% of the cells, near every unit, every input freed alone | 1,680, 0 inputs that cannot be freed one at a time | `lane4_r13` (`make lane4_check_spares`) |
+| Sign-off | SIGNOFF PASS | `SIGNOFF PASS garble_resolver_4lane: 29 passed; not applicable: frozen, rebuilt, levels, faults, record` | `lane4_r13` |
 
 The derivation of the outline, the SRAM places, the grid, the spare cells and
 the reset trees is in `doc/derivative.rst`, and the first full pass, run
@@ -101,7 +103,7 @@ the reset trees is in `doc/derivative.rst`, and the first full pass, run
 
 ## Hand-off
 
-Release 2.2 has four lanes, the count that the specification plans. The first
+Release 2.3 has four lanes, the count that the specification plans. The first
 synthesis with four lanes gave 134,622 cells, 28% over the 105,000 instances
 estimated, because each lane synthesized to about 25,500 cells against 17,500
 planned (`runs/first_synthesis.rst`). The lane stage balance is the spread of
@@ -114,14 +116,14 @@ lane4_stage_balance_routed`, routed on the extracted slow wires).
 | lanes | 4, sixteen directions | frozen RTL, `lane4_r1` |
 | die | 2,899.20 x 1,821.96 um (5,282,227 um2) | frozen outline, `lane4_r1` |
 | core | 2,879.04 x 1,799.28 um (5,180,199 um2) | frozen outline, `lane4_r1` |
-| standard cells | 2,496,798 um2, 173,695 cells without fill | `lane4_r8`, routed |
+| standard cells | 2,649,019 um2, 179,746 cells without fill | `lane4_r13`, routed |
 | macros | 831,890 um2, eleven SRAMs (six 256x64, one 256x48, four 64x64) | `doc/derivative.rst`, Floorplan |
-| utilization | 64.3% (62% at the freeze) | `lane4_r8`, routed |
-| stage balance, placed | 0.239 ns (0.366 ns in release 2.0) | `lane4_r8` |
-| stage balance, after the tree | 0.313 ns (0.318 ns in release 2.0) | `lane4_r8` |
-| stage balance, routed | 0.542 ns (0.478 ns in release 2.0) | `lane4_r8` |
+| utilization | 67.2% (62% at the freeze, 64.3% in release 2.2) | `lane4_r13`, routed |
+| stage balance, placed | 0.537 ns (0.366 ns in release 2.0) | `lane4_r13` |
+| stage balance, after the tree | 0.340 ns (0.318 ns in release 2.0) | `lane4_r13` |
+| stage balance, routed | 0.462 ns (0.478 ns in release 2.0) | `lane4_r13` |
 
-`make lane4_handoff` builds the views of release 2.2 into
+`make lane4_handoff` builds the views of release 2.3 into
 `build/lane4/handoff/`: the merged GDS, the LEF abstract, Liberty of the
 functional and the shift mode at the slow, typical and fast corners, the
 routed netlist with and without supplies, SPEF per corner, the SDC of each
@@ -137,7 +139,7 @@ power, clock arrivals and the views' read-back figures.
 
 ## Closed and open
 
-Closed at the sign-off of release 2.2 (run `lane4_r8`): setup, hold, recovery
+Closed at the sign-off of release 2.3 (run `lane4_r13`): setup, hold, recovery
 and removal in both modes at every corner, slew, load, fanout and clock slew,
 port budgets and skew, crossings, equivalence with the synthesized netlist
 and with the RTL, gate-level simulation, routing, antennas, IR drop, DRC and
@@ -145,26 +147,25 @@ LVS. The routed netlist is proved equal to the RTL with every compare point
 decided (`make lane4_equivalence`, `runs/level_equivalence.rst`). The own
 checks printed `OWN CHECKS PASS: 11 checks`. The release bars (`signoff run
 signoff/garble_resolver_4lane.toml --release`, on the same layout from the
-checkout beside the lock) gave `SIGNOFF PASS garble_resolver_4lane: 30 passed; not applicable: frozen, rebuilt, levels, faults`, with the lock and record checks
-passed (`runs/lane4_r8_bars.txt`).
+checkout beside the lock) gave `SIGNOFF PASS garble_resolver_4lane: 30
+passed; not applicable: frozen, rebuilt, levels, faults`, with the lock, goals
+and record checks passed (`runs/lane4_r13_bars.txt`).
 
-### Open in release 2.2
+### Open in release 2.3
 
-- In a lagging queue, a bracket with entries between F1 and F2 waits after
-  its opening for the decoder to read them for the code positions, one a
-  cycle on cycles of the single attribute port that nothing else takes. On
-  the decoder's lag testbench, with 66 entries between F1 and F2, the reply
-  came 136 to 143 cycles after F2's decision, against the 44 that the take
-  bound and the port give (`runs/decoder_lag.rst`, case a). A bound in every
-  case needs the code fields of the last 68 taken entries in registers, about
-  90,000 um2 as scan flops, which the compact level's cell-area goal cannot
-  take (43,000 um2 left in run `compact_r11`). `signoff/pending` lists it for
-  both levels, and the testbench's case a runs in `make lane4_repair_units`
-  as a listed miss. An entry that this read has still to read also stays in
-  the ring, which the specification states.
-- The router left two rings of Metal1 on signal nets that the route finish
-  does not mend. Sign-off's routing check passes them, and `signoff/pending`
-  lists them for the flow check.
+- The routed cells and SRAMs fill 67.2% of the core, above the outline
+  check's band of 62% plus or minus 3 points. The locked limits hold the die
+  to release 2.0's outline, and the decoder's history adds about 130,000 um2
+  of synthesized cells (`runs/decoder_history.rst`). `signoff/pending` lists
+  it as `garble_resolver_4lane_outline_utilization`, and the outline check
+  reports the figure as listed. Setup, hold, routing and the lane stage
+  balance are met at that utilization.
+- The history's 1,443 registers are clocked in every cycle, though they
+  shift only when the decoder takes a pulse. Workload power is 109.0 mW
+  against release 2.2's 98.7 mW. No clock gate was tried on them.
+- The router left one ring of Metal1 on a signal net that the route finish
+  does not mend. Sign-off's routing check passes it, and `signoff/pending`
+  lists it for the flow check.
 - `scripts/check_flow.py` excuses a figure once the level's pending row
   exists, without checking the count against the row.
 - The router's repair estimates that switching neighbours could move some
@@ -177,13 +178,12 @@ passed (`runs/lane4_r8_bars.txt`).
   (`runs/lane4_handoff.rst`). A chip that cannot close `event_in` hold
   against the views can time the block flat with its netlist and SPEF.
 - No metal-only change has been tried on the spare cells.
-- In the mutant draw of run `lane4_r8`, three mutants survive the top-level
+- In the mutant draw of run `lane4_r13`, four mutants survive the top-level
   testbench: the inverted clock of signature SRAM 4 and the record sweep's
-  stale flag stuck at 0, which unit testbenches catch, and the inverted test
-  of waiting brackets in the decoder's scan restart, which no test catches
-  because it only makes a scan start earlier in the ring and read more
-  entries. The draw of run `lane4_r7` also left `sweep_index_delay_q`
-  without its reset, which no test catches. Amplitudes above 1,024 cannot
+  stale flag stuck at 0, which unit testbenches catch, a wrong group stride
+  in the history read, which counts entries before F1 as lying between F1
+  and F2 and which case d of the decoder's lag testbench catches, and
+  `sweep_index_delay_q` without its reset, which no test catches. Amplitudes above 1,024 cannot
   reach the amplitude check from the ports, so its boundary pairs up to
   2,047 are tested by the decoder's unit bench only.
 
@@ -226,56 +226,54 @@ passed (`runs/lane4_r8_bars.txt`).
 
 ## Compact level `garble_resolver_compact`
 
-The compact level is release 2.2's block with area-recovered lanes and a
+The compact level is release 2.3's block with area-recovered lanes and a
 smaller outline, not yet released. Its function, RTL repairs, ports, pin
-edges and order, limits and ID register (0x4752_0422) are release 2.2's. The
+edges and order, limits and ID register (0x4752_0423) are release 2.3's. The
 lanes share one write-back buffer, form P and Q straight into their
 registers and use one logarithm unit, and the pulse list has no prefetch
 register (`doc/specification.rst`, Area-recovered lanes). A lockstep
-simulation beside release 2.2's RTL compares the ports, each lane's results
+simulation beside release 2.3's RTL compares the ports, each lane's results
 and every SRAM write in every cycle of the testbench's runs and of random
 cluster-engine runs (`make compact_lockstep`). Its RTL and its outline,
-2,687.52 x 1,689.66 um, are frozen (`doc/compact.rst`). Release 2.2 stays the
-block to integrate until the compact level is released with its own ID.
+2,779.68 x 1,746.36 um, derived again for release 2.3's decoder, are frozen
+(`doc/compact.rst`). Release 2.3 stays the block to integrate until the
+compact level is released with its own ID.
 
 ![Routed layout of the compact level](doc/compact_routed.png)
 
-*The compact level routed, run `compact_r14` (`make compact_pictures`). The
+*The compact level routed, run `compact_r21` (`make compact_pictures`). The
 placement by unit and the gcell use map of the same run are
 `doc/compact_placed.png` and `doc/compact_congestion.png`.*
 
-Run `compact_r14`, the layout of release 2.2's RTL at this level, printed
-SIGNOFF PASS with 29 checks for `garble_resolver_compact` in the sign-off run
-of the clean clone (run `release_2_2`, `runs/release_2_2_signoff.txt`).
-Its own checks printed OWN CHECKS PASS with 11 checks, and its routed
-netlist is proved equal to its RTL, 3,506 compare points with none open
-(`make compact_equivalence`).
+Run `compact_r21`, the layout of release 2.3's RTL at this level, printed
+`SIGNOFF OPEN garble_resolver_compact (not signed off): 28 passed; open: goals; not applicable: frozen, rebuilt, levels, faults, record` in its sign-off run with `--record`
+(`runs/compact_r21_signoff.txt`). Every check but the goals passed, and its
+cell area misses the level's goal of at most 2,100,000 um2, which
+`signoff/pending` lists. Its own checks printed OWN CHECKS PASS with 11
+checks, and its routed netlist is proved equal to its RTL, 3,506 compare
+points with none open (`make compact_equivalence`).
 
-| Figure | Target | `compact_r14` | `compact_r11` | Release 2.2 |
+| Figure | Target | `compact_r21` | `compact_r14` | Release 2.3 |
 |---|---|---|---|---|
-| cell area routed (um2) | at most 2,100,000 | 2,055,193 | 2,056,753 | 2,496,798 |
-| die (um2) | 1.6:1 at 62% | 4,540,995 | 4,540,995 | 5,282,227 |
-| routed utilization (cells and SRAMs) | within 3 points of 62% | 64.93% | 64.97% | 64.3% |
-| synthesized cells | none | 125,119 | 124,879 | 141,984 |
-| setup / hold (ns) | met | +0.387 / +0.098 | +0.342 / +0.089 | +0.262 / +0.084 |
-| power (mW) | reported | 96.6 | 97.1 | 98.7 |
-| lane stage spread placed, tree, routed (ns) | 0.6 at most | 0.575, 0.363, 0.467 | 0.649, 0.495, 0.256 | 0.239, 0.313, 0.542 |
-| ports with a cell beyond 100 um of the pin | none | none | none | not measured |
-| reset tree nets named by the crosstalk estimate, routed | none | none | none | not measured |
+| cell area routed (um2) | at most 2,100,000 | 2,237,100 (missed, listed) | 2,055,193 | 2,649,019 |
+| die (um2) | 1.6:1 at 62% | 4,854,322 | 4,540,995 | 5,282,227 |
+| routed utilization (cells and SRAMs) | within 3 points of 62% | 64.52% | 64.93% | 67.20% (listed) |
+| synthesized cells | none | 135,293 | 125,119 | 150,211 |
+| setup / hold (ns) | met | +0.142 / +0.104 | +0.387 / +0.098 | +0.446 / +0.098 |
+| power (mW) | reported | 107.6 | 96.6 | 109.0 |
+| lane stage spread placed, tree, routed (ns) | 0.6 at most | 0.497, 0.544, 0.607 (listed) | 0.575, 0.363, 0.467 | 0.537, 0.340, 0.462 |
 
-Closed: the area goal, the placed stage spread (0.575 ns, within 0.6 ns for
-the first time since run `compact_r7`), the review findings R11 (port cells
-at their pins) and R12 (reset tree crosstalk), scan in 8 chains of 1,458 to
-1,463 flops, routing with no global-route overflow and no router marker, and
-the proof of the routed netlist. Open: the decoder's late code read in a
-lagging queue, as in release 2.2, the placed area of run `compact_r7`, 3.6%
-over 1.9 mm2 after three attempts at the lanes
-(`runs/compact_area_attempts.rst`), the surviving mutants of release 2.2,
-two rings of Metal1 on signal nets, which sign-off passes and
-`signoff/pending` lists for the level's flow check, and the release itself
-(its own ID) follows. The pins keep release 2.0's order, but 217 of them
-moved along their edges with the new netlist, so `doc/pin_order_compact.csv`
-is that of run `compact_r14`.
+Closed: setup, hold, scan in 8 chains of 1,641 to 1,643 flops, routing with
+no router marker, the proof of the routed netlist and every sign-off check
+but the goals. Open: the cell-area goal, missed by release 2.3's decoder
+history, the routed lane stage spread of 0.607 ns, 7 ps over its bound, one
+track of global-route overflow with detailed routing clean, two rings of
+Metal1 on signal nets, which sign-off passes, the placed area of run
+`compact_r7`, 3.6% over 1.9 mm2 after three attempts at the lanes
+(`runs/compact_area_attempts.rst`), the surviving mutants of release 2.3, and
+the release itself (its own ID). `signoff/pending` lists the first four for
+the level's checks. The pins keep release 2.0's order, and
+`doc/pin_order_compact.csv` is that of run `compact_r21`.
 
 ## Three-lane releases 1.0 to 1.2
 
@@ -291,7 +289,7 @@ gave 79,125, 106,016, 134,622 and 161,852 cells, and three lie nearest the
 | 1.1 | `5f2e265` | 0x4752_0301 | amplitude-consistency flag in reply bit 57, a functional ECO on the routed release 1.0 with buffers at far inputs and 1,387 spare cells | `relcheck_1_1` |
 | 1.2 | `04decb4` | 0x4752_0312 | release number in ID bits 7:0, a metal-only ECO on the routed release 1.1 that rewires nine spare cells and moves five clock pins to nearer leaves | `release_1_2`, `release_1_2_r2` |
 
-The three-lane releases keep the faults of the RTL that releases 2.1 and 2.2
+The three-lane releases keep the faults of the RTL that releases 2.1 to 2.3
 mend: their decoder falls up to 290 cycles behind its decisions when
 brackets open on consecutive decisions and up to 253 cycles behind a pulse
 whose framing window lies far back in a lagging queue, STATUS bit 0 and
@@ -369,7 +367,7 @@ Only its verdict SIGNOFF PASS signs a level off. Build results go to
 `build/`, which is best a link to a folder outside the checkout. Everything
 is built from the checkout, and no earlier commit is needed.
 
-Release 2.2 is built in `build/lane4` from a copy of the tree in
+Release 2.3 is built in `build/lane4` from a copy of the tree in
 `build/lane4/src` with five patches applied in order: both ECO patches of
 the three-lane releases, `derivative/lanes.patch` (the RTL at four lanes),
 `derivative/repairs.patch` (the decoder and APB repairs and the release
@@ -379,7 +377,7 @@ lane4_signoff` builds it from synthesis to GDS and runs its whole sign-off.
 Its targets are listed in `doc/derivative.rst`.
 
 The compact level is built in `build/compact` the same way, with
-`derivative/compact.patch` applied after release 2.2's patches (make refuses
+`derivative/compact.patch` applied after release 2.3's patches (make refuses
 a compact patch that touches `tb/`, `model/` or `tests/cases/`). `make
 compact_gds compact_signoff compact_own_checks` builds it from synthesis to
 GDS and signs it off, and its targets are listed in `doc/compact.rst`. CI
@@ -398,17 +396,15 @@ tree, routing, ECO and finish stages at full size. `scripts/check_flow.py`
 holds each routed database to its targets and fails on any miss that
 `signoff/pending` does not list, under the level's own key for release 2.0
 and the compact level (`make lane4_check_flow`, `make compact_check_flow`).
-Release 2.2's decoder take, decoder lag and `presetn` testbenches run on its
+Release 2.3's decoder take, decoder lag and `presetn` testbenches run on its
 source, and fail on release 1.2 for the faults that they test (`make
-lane4_repair_units repair_units_before`). The lag testbench's case with
-entries between F1 and F2 is a listed miss (`scripts/listed_miss.py`, shown
-failing by `make listed_miss_test`).
+lane4_repair_units repair_units_before`).
 The equivalence check then proves the last netlist of each level's flow, the
 routed netlist of the finish stage, equal to the RTL of that level's source
 (`make metal_equivalence`, `make lane4_equivalence`, `make
 compact_equivalence`), and fails unless every compare point is proved. The
 three-lane releases add the byte comparisons with releases 1.0 and 1.1, the
-metal-only ECO, the own checks and the pin order of release 1.2. Release 2.2
+metal-only ECO, the own checks and the pin order of release 1.2. Release 2.3
 adds the spare cell check and the tests of the reset tree check and of the
 placement picture, and the compact level its lockstep simulation.
 
@@ -416,8 +412,8 @@ A dry run of `.ci/run` from a clean clone of commit `cec196b`, with an empty
 HOME, passed in 91 min 41 s on cores 8 to 14 with 8 threads, beside
 sign-off runs on the other cores. It took every level through the finish
 stage and proved all three routed netlists. Its build inputs are those of
-release 2.1, and `make ci` has not been run again on release 2.2, which adds
-the decoder's lag testbench and the listed-miss test. The time
+release 2.1, and `make ci` has not been run again since, on releases 2.2 and
+2.3, which add the decoder's lag testbench and its cases. The time
 is under the 180 minutes allowed and three times the 30 minutes that the
 requirements aim at, because the flow of every level now runs through the
 finish stage with its proof.
@@ -430,23 +426,18 @@ routed DEF held to `eco/release_1_2.sha256`, with its
 mask change list, stage balance, flow checks, own checks, ID mutants, unit
 benches, equivalence check, clock pin report and hand-off views with their
 check, and the testbenches of the repairs are shown failing on it. Release
-2.2 and the compact level are built from synthesis to GDS with their
+2.3 and the compact level are built from synthesis to GDS with their
 pictures, floorplan, stage balance, reset tree, flow and own checks, the
 testbenches of the repairs, their equivalence checks, their feed points and
-their hand-off views with their check, and release 2.2 with its spare cell
+their hand-off views with their check, and release 2.3 with its spare cell
 check. `scripts/signoff_levels.sh` then runs `signoff run` on
 `garble_resolver`, `garble_resolver_4lane` and `garble_resolver_compact` one
 after the other, because one whole run takes about 30 GB. It prints each
-level's verdict and fails unless every level prints SIGNOFF PASS. On a clean
-clone of commit `43e93b5` with an empty `build/` (run `release_2_2`), `make
--j3 signoff` passed in 141 min 15 s: SIGNOFF PASS with 31 checks for
-`garble_resolver`, 29 for `garble_resolver_4lane` and 29 for
-`garble_resolver_compact`, OWN CHECKS PASS at every level, the three routed
-netlists proved equal to their RTL, the routed DEFs of releases 1.0 to 1.2
-held to their hashes, and those of release 2.2 and the compact level equal
-to runs `lane4_r8` and `compact_r14` (`runs/release_2_2_signoff.txt`). The
-lock check is not applicable in a clean clone. Later commits change only
-documents and run records.
+level's verdict and fails unless every level prints SIGNOFF PASS, so it
+fails while the compact level's cell-area goal stays missed (SIGNOFF OPEN).
+The last clean-clone run, `release_2_2` on commit `43e93b5`, passed in 141
+min 15 s with SIGNOFF PASS at all three levels (`runs/release_2_2_signoff.txt`);
+it predates release 2.3.
 
 `make compare_stages REFERENCE=FOLDER` compares the floorplan, macro and pin
 databases of this build with those of the build in FOLDER byte for byte, and
