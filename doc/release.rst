@@ -37,7 +37,21 @@ The release bars, run on the same build from the checkout beside the lock
 
 The lock, goals and record checks passed there.
 
-No clean-clone ``make signoff`` has been run on release 2.3's sources yet.
+One ``make -j3 signoff`` on a clean clone of commit ``c53a314`` with an
+empty ``build/`` (run ``release_2_3``, 145 min 2 s, started 13:38 UTC on
+2026-12-26) rebuilt releases 1.0 to 1.2 and held their routed DEFs to their
+hashes, built release 2.3 and the compact level from synthesis to GDS with
+all their checks and proofs, and ran the sign-off command on each level in
+turn (``runs/release_2_3_signoff.txt``)::
+
+   SIGNOFF PASS garble_resolver: 31 passed; not applicable: lock, levels, faults
+   SIGNOFF PASS garble_resolver_4lane: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   SIGNOFF OPEN garble_resolver_compact (not signed off): 28 passed; open: goals; not applicable: lock, frozen, rebuilt, levels, faults
+
+Release 2.3's routed DEF in the clone is that of run ``lane4_r13`` and the
+compact level's that of run ``compact_r21``. The compact level's verdict is
+OPEN for its cell-area goal alone, so ``scripts/signoff_levels.sh`` and the
+make ended in an error, as they do for any verdict but PASS.
 
 Release 2.2
 -----------

@@ -740,3 +740,12 @@ router; a dash means the run did not reach that stage.
      - 0
      - 2,649,019
      - ``lane4_r13_bars.txt``
+   * - ``make -j3 signoff`` on a clean clone of ``c53a314``, empty ``build/`` (run ``release_2_3``)
+     - SIGNOFF PASS for the three-lane level (31 checks) and release 2.3 (29), OPEN for the compact level (28 passed, goals open), own checks and three proofs passed, in 145 min 2 s; DEFs of releases 1.0 to 1.2 to their hashes, release 2.3 and compact equal to ``lane4_r13`` and ``compact_r21``
+     - +0.446
+     - 0.000
+     - +0.098
+     - 0
+     - 0
+     - 2,649,019
+     - ``release_2_3_signoff.txt``

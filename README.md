@@ -38,9 +38,13 @@ The layout of record of release 2.3 is run `lane4_r13`, whose sign-off run
 passed`. Setup is met by +0.446 ns at the slow corner and hold by +0.098 ns
 at the fast corner, and the routed netlist is proved equal to the RTL (`make
 lane4_equivalence`). The own checks printed `OWN CHECKS PASS: 11 checks`.
-No `make signoff` on a clean clone has been run on release 2.3's sources yet;
-the last one was run `release_2_2` on commit `43e93b5`
-(`runs/release_2_2_signoff.txt`).
+One `make -j3 signoff` on a clean clone of commit `c53a314` (run
+`release_2_3`, 145 min 2 s) rebuilt every level from the sources, with release
+2.3's routed DEF equal to run `lane4_r13`'s and the compact level's to run
+`compact_r21`'s. It printed SIGNOFF PASS for `garble_resolver` (31 checks)
+and `garble_resolver_4lane` (29 checks), and SIGNOFF OPEN for
+`garble_resolver_compact` (28 checks passed, its cell-area goal missed and
+listed), so the make itself ended in an error (`runs/release_2_3_signoff.txt`).
 Release 2.2 is commit `ffeb56f`, release 2.1 commit `58db67a` and release
 2.0 commit `c1490c4`, and each is rebuilt from its commit. The
 three-lane releases 1.0 to 1.2 have a section of their own below. They keep
@@ -435,9 +439,15 @@ check. `scripts/signoff_levels.sh` then runs `signoff run` on
 after the other, because one whole run takes about 30 GB. It prints each
 level's verdict and fails unless every level prints SIGNOFF PASS, so it
 fails while the compact level's cell-area goal stays missed (SIGNOFF OPEN).
-The last clean-clone run, `release_2_2` on commit `43e93b5`, passed in 141
-min 15 s with SIGNOFF PASS at all three levels (`runs/release_2_2_signoff.txt`);
-it predates release 2.3.
+On a clean clone of commit `c53a314` with an empty `build/` (run
+`release_2_3`), `make -j3 signoff` ran in 145 min 2 s: SIGNOFF PASS with 31
+checks for `garble_resolver` and 29 for `garble_resolver_4lane`, SIGNOFF
+OPEN for `garble_resolver_compact` (28 passed, the goals open), OWN CHECKS
+PASS at every level, the three routed netlists proved equal to their RTL, the
+routed DEFs of releases 1.0 to 1.2 held to their hashes, and those of release
+2.3 and the compact level equal to runs `lane4_r13` and `compact_r21`
+(`runs/release_2_3_signoff.txt`). The lock check is not applicable in a clean
+clone. Later commits change only documents and run records.
 
 `make compare_stages REFERENCE=FOLDER` compares the floorplan, macro and pin
 databases of this build with those of the build in FOLDER byte for byte, and
